@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/ldpc_pkg.sv",
     "rtl/common/clock_gate.sv",
+    "rtl/common/scan_lockup.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/bit_sync.sv",
     "rtl/common/clock_mux.sv",

@@ -19,7 +19,7 @@ port                dir   width  clock        function
 ``test_mode``       in    1      static       1 in scan test
 ``scan_en``         in    1      ``clk``      scan shift enable
 ``scan_in``         in    8      ``clk``      scan chains, stitched by the flow
-``scan_out``        out   8      ``clk``      scan chains, 0 in the RTL
+``scan_out``        out   8      ``clk``      scan chains, through the engines in the RTL
 ``s_axis_tdata``    in    128    ``clk``      LLRs, packed densely
 ``s_axis_tuser``    in    16     ``clk``      codeword fields, read on the first beat
 ``s_axis_tlast``    in    1      ``clk``

@@ -447,7 +447,7 @@ The engine's budget is 55% of the period outside its pins on each side, which is
 station register to an engine pin or back, and 400 ps inside the engine. Each engine port except ``scan_en`` is
 registered inside the engine next to its pin, and each top register on these paths stands at the station beside the
 engine. ``scan_en`` drives the test enables of the engine's clock gates directly, because a register at its pin would
-sit in the chains that it shifts. The top's tree clocks the station registers at the engine's insertion delay, taken
+sit in the chains that it shifts; at the top it passes the station's input gating, like the engine's other inputs. The top's tree clocks the station registers at the engine's insertion delay, taken
 from the engine's final views, so that station and engine port registers lie within 30 ps of each other. The flat-timing
 script checks this across the hierarchy.
 
@@ -497,9 +497,16 @@ All flops are scan flops except the reset and ``dec_pgood`` synchronizers. All f
 reset synchronizers, because no ASAP7 scan flop has an asynchronous one. A reset synchronizer is two of the kit's
 ``DFFASRHQNx1_ASAP7_75t_R``. The first stage has the reset on its RESETN pin and D tied to 1, and the second has the
 reset on its SETN pin and the first stage's QN as D. The second stage's QN is the released reset, so no inverter stands
-between the stages. Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper. Chains are stitched by the flow, eight in
-the top and eight in each engine. No chain ends on the first stage of a synchronizer, and a lockup latch stands wherever
-a chain passes between an engine and the top.
+between the stages. Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper.
+
+There are eight chains in each engine and eight at the top's pins. Top chain *k* enters at ``scan_in[k]`` and passes
+chain *k* of every engine, in the order 6, 4, 2, 0 (north along the west column) and 1, 3, 5, 7 (south along the east
+column), then the top's own flops, and leaves at ``scan_out[k]``. The RTL holds the part through the engines: each
+engine's ``scan_in`` and ``scan_en`` pass the station's input gating like data, and each ``scan_out`` passes the
+station's clamp and then a lockup latch (``scan_lockup``, the kit's ``DLLx1_ASAP7_75t_R``, open while ``clk`` is low)
+on its way to the next engine or to the top's flops. The flow stitches the engines' chains and the top's flops by
+location. No chain ends on the first stage of a synchronizer. A lockup latch stands wherever a chain passes from an
+engine to the top, and the flow adds one wherever a chain of the top's flops passes between clock branches.
 
 Resets
 ------

@@ -9,9 +9,9 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist import NetlistError, connect, evaluate, read_liberty, read_verilog  # noqa: E402
 
-# engine inputs that are not data: the clock comes from the ICG, the reset from an always-on pwr_seq register,
-# and scan_en and scan_in must stay live in shift, when the clamps are held open
-NOT_DATA = ["clk", "rst_n", "scan_en", "scan_in*"]
+# engine inputs that are not data: the clock comes from the ICG and the reset from an always-on pwr_seq register;
+# scan_en and scan_in are gated like data, since test_mode holds the gating open through shift
+NOT_DATA = ["clk", "rst_n"]
 
 
 def kit_liberty():

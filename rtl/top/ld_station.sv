@@ -66,7 +66,14 @@ module ld_station #(
   input  logic [1:0] engine_res_last,
   input  logic [1:0] engine_res_parity_ok,
   input  logic [1:0][3:0] engine_res_iters,
-  input  logic [1:0] engine_eng_idle
+  input  logic [1:0] engine_eng_idle,
+
+  // scan chains through the two engines
+  input  logic [1:0][7:0] chain_in,
+  output logic [1:0][7:0] chain_out,
+  output logic [1:0] engine_scan_en,
+  output logic [1:0][7:0] engine_scan_in,
+  input  logic [1:0][7:0] engine_scan_out
 );
 
   localparam int WEST = 2 * ROW;
@@ -84,6 +91,7 @@ module ld_station #(
   logic [1:0] res_parity_ok;
   logic [1:0][3:0] res_iters;
   logic [1:0] eng_idle;
+  logic [1:0][7:0] scan_out;
 
   logic [80:0] merged_data;
   logic [3:0] merged_iters;
@@ -178,23 +186,38 @@ module ld_station #(
       .engine_res_parity_ok(engine_res_parity_ok[k]),
       .engine_res_iters(engine_res_iters[k]),
       .engine_eng_idle(engine_eng_idle[k]),
+      .engine_scan_out(engine_scan_out[k]),
       .res_valid(res_valid[k]),
       .res_data(res_data[k]),
       .res_last(res_last[k]),
       .res_parity_ok(res_parity_ok[k]),
       .res_iters(res_iters[k]),
       .eng_idle(eng_idle[k]),
+      .scan_out(scan_out[k]),
       .ld_sel(ld_out_sel[WEST + k]),
       .ld_kind(ld_out_kind),
       .ld_addr(ld_out_addr),
       .ld_data(ld_out_data),
       .res_credit(credit_q[k]),
+      .scan_en(scan_en),
+      .scan_in(chain_in[k]),
       .engine_ld_sel(engine_ld_sel[k]),
       .engine_ld_kind(engine_ld_kind[k]),
       .engine_ld_addr(engine_ld_addr[k]),
       .engine_ld_data(engine_ld_data[k]),
-      .engine_res_credit(engine_res_credit[k])
+      .engine_res_credit(engine_res_credit[k]),
+      .engine_scan_en(engine_scan_en[k]),
+      .engine_scan_in(engine_scan_in[k])
     );
+
+    // a lockup latch after each clamped chain, where the chain leaves the engine's clock branch
+    for (genvar i = 0; i < 8; i++) begin : g_lockup
+      scan_lockup u_lockup (
+        .clock(clk),
+        .in(scan_out[k][i]),
+        .out(chain_out[k][i])
+      );
+    end
   end
 
   // result bus

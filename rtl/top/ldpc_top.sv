@@ -5,10 +5,7 @@ module ldpc_top
   input  logic rst_n,
   input  logic test_mode,
   input  logic scan_en,
-  /* verilator lint_off UNUSEDSIGNAL */
-  // the chains are stitched by the flow
   input  logic [7:0] scan_in,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0] scan_out,
 
   input  logic [127:0] s_axis_tdata,
@@ -168,7 +165,6 @@ module ldpc_top
   logic [ROWS:0] spine_res_parity_ok;
   logic [ROWS:0][3:0] spine_res_iters;
   logic [ROWS:0][7:0] spine_idle_down;
-  logic [7:0][7:0] engine_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // engine pins
@@ -185,8 +181,25 @@ module ldpc_top
   logic [7:0] engine_res_parity_ok;
   logic [7:0][3:0] engine_res_iters;
   logic [7:0] engine_eng_idle;
+  logic [7:0] engine_scan_en;
+  logic [7:0][7:0] engine_scan_in;
+  logic [7:0][7:0] engine_scan_out;
 
-  assign scan_out = 8'd0;
+  // scan chains
+  // Chain k passes chain k of every engine, north along the west column and south along the east one, from
+  // the scan pins at the south end; the flow adds the top's own flops after the last engine.
+  logic [7:0][7:0] chain_in;
+  logic [7:0][7:0] chain_out;
+
+  assign chain_in[6] = scan_in;
+  assign chain_in[4] = chain_out[6];
+  assign chain_in[2] = chain_out[4];
+  assign chain_in[0] = chain_out[2];
+  assign chain_in[1] = chain_out[0];
+  assign chain_in[3] = chain_out[1];
+  assign chain_in[5] = chain_out[3];
+  assign chain_in[7] = chain_out[5];
+  assign scan_out = chain_out[7];
 
   // reset synchronizers
   // rst_n enters one synchronizer at each end of the spine, so that tready at the north pins and tvalid at the
@@ -401,7 +414,12 @@ module ldpc_top
     .engine_res_last(engine_res_last[0 +: 2]),
     .engine_res_parity_ok(engine_res_parity_ok[0 +: 2]),
     .engine_res_iters(engine_res_iters[0 +: 2]),
-    .engine_eng_idle(engine_eng_idle[0 +: 2])
+    .engine_eng_idle(engine_eng_idle[0 +: 2]),
+    .chain_in(chain_in[0 +: 2]),
+    .chain_out(chain_out[0 +: 2]),
+    .engine_scan_en(engine_scan_en[0 +: 2]),
+    .engine_scan_in(engine_scan_in[0 +: 2]),
+    .engine_scan_out(engine_scan_out[0 +: 2])
   );
 
   ld_station #(
@@ -462,7 +480,12 @@ module ldpc_top
     .engine_res_last(engine_res_last[2 +: 2]),
     .engine_res_parity_ok(engine_res_parity_ok[2 +: 2]),
     .engine_res_iters(engine_res_iters[2 +: 2]),
-    .engine_eng_idle(engine_eng_idle[2 +: 2])
+    .engine_eng_idle(engine_eng_idle[2 +: 2]),
+    .chain_in(chain_in[2 +: 2]),
+    .chain_out(chain_out[2 +: 2]),
+    .engine_scan_en(engine_scan_en[2 +: 2]),
+    .engine_scan_in(engine_scan_in[2 +: 2]),
+    .engine_scan_out(engine_scan_out[2 +: 2])
   );
 
   ld_station #(
@@ -523,7 +546,12 @@ module ldpc_top
     .engine_res_last(engine_res_last[4 +: 2]),
     .engine_res_parity_ok(engine_res_parity_ok[4 +: 2]),
     .engine_res_iters(engine_res_iters[4 +: 2]),
-    .engine_eng_idle(engine_eng_idle[4 +: 2])
+    .engine_eng_idle(engine_eng_idle[4 +: 2]),
+    .chain_in(chain_in[4 +: 2]),
+    .chain_out(chain_out[4 +: 2]),
+    .engine_scan_en(engine_scan_en[4 +: 2]),
+    .engine_scan_in(engine_scan_in[4 +: 2]),
+    .engine_scan_out(engine_scan_out[4 +: 2])
   );
 
   ld_station #(
@@ -584,7 +612,12 @@ module ldpc_top
     .engine_res_last(engine_res_last[6 +: 2]),
     .engine_res_parity_ok(engine_res_parity_ok[6 +: 2]),
     .engine_res_iters(engine_res_iters[6 +: 2]),
-    .engine_eng_idle(engine_eng_idle[6 +: 2])
+    .engine_eng_idle(engine_eng_idle[6 +: 2]),
+    .chain_in(chain_in[6 +: 2]),
+    .chain_out(chain_out[6 +: 2]),
+    .engine_scan_en(engine_scan_en[6 +: 2]),
+    .engine_scan_in(engine_scan_in[6 +: 2]),
+    .engine_scan_out(engine_scan_out[6 +: 2])
   );
 
   // engines, even index west and odd index east, row i / 2
@@ -602,8 +635,8 @@ module ldpc_top
     .res_parity_ok(engine_res_parity_ok[0]),
     .res_iters(engine_res_iters[0]),
     .eng_idle(engine_eng_idle[0]),
-    .scan_en(scan_en),
-    .scan_in(8'd0),
+    .scan_en(engine_scan_en[0]),
+    .scan_in(engine_scan_in[0]),
     .scan_out(engine_scan_out[0])
   );
 
@@ -621,8 +654,8 @@ module ldpc_top
     .res_parity_ok(engine_res_parity_ok[1]),
     .res_iters(engine_res_iters[1]),
     .eng_idle(engine_eng_idle[1]),
-    .scan_en(scan_en),
-    .scan_in(8'd0),
+    .scan_en(engine_scan_en[1]),
+    .scan_in(engine_scan_in[1]),
     .scan_out(engine_scan_out[1])
   );
 
@@ -640,8 +673,8 @@ module ldpc_top
     .res_parity_ok(engine_res_parity_ok[2]),
     .res_iters(engine_res_iters[2]),
     .eng_idle(engine_eng_idle[2]),
-    .scan_en(scan_en),
-    .scan_in(8'd0),
+    .scan_en(engine_scan_en[2]),
+    .scan_in(engine_scan_in[2]),
     .scan_out(engine_scan_out[2])
   );
 
@@ -659,8 +692,8 @@ module ldpc_top
     .res_parity_ok(engine_res_parity_ok[3]),
     .res_iters(engine_res_iters[3]),
     .eng_idle(engine_eng_idle[3]),
-    .scan_en(scan_en),
-    .scan_in(8'd0),
+    .scan_en(engine_scan_en[3]),
+    .scan_in(engine_scan_in[3]),
     .scan_out(engine_scan_out[3])
   );
 
@@ -678,8 +711,8 @@ module ldpc_top
     .res_parity_ok(engine_res_parity_ok[4]),
     .res_iters(engine_res_iters[4]),
     .eng_idle(engine_eng_idle[4]),
-    .scan_en(scan_en),
-    .scan_in(8'd0),
+    .scan_en(engine_scan_en[4]),
+    .scan_in(engine_scan_in[4]),
     .scan_out(engine_scan_out[4])
   );
 
@@ -697,8 +730,8 @@ module ldpc_top
     .res_parity_ok(engine_res_parity_ok[5]),
     .res_iters(engine_res_iters[5]),
     .eng_idle(engine_eng_idle[5]),
-    .scan_en(scan_en),
-    .scan_in(8'd0),
+    .scan_en(engine_scan_en[5]),
+    .scan_in(engine_scan_in[5]),
     .scan_out(engine_scan_out[5])
   );
 
@@ -716,8 +749,8 @@ module ldpc_top
     .res_parity_ok(engine_res_parity_ok[6]),
     .res_iters(engine_res_iters[6]),
     .eng_idle(engine_eng_idle[6]),
-    .scan_en(scan_en),
-    .scan_in(8'd0),
+    .scan_en(engine_scan_en[6]),
+    .scan_in(engine_scan_in[6]),
     .scan_out(engine_scan_out[6])
   );
 
@@ -735,8 +768,8 @@ module ldpc_top
     .res_parity_ok(engine_res_parity_ok[7]),
     .res_iters(engine_res_iters[7]),
     .eng_idle(engine_eng_idle[7]),
-    .scan_en(scan_en),
-    .scan_in(8'd0),
+    .scan_en(engine_scan_en[7]),
+    .scan_in(engine_scan_in[7]),
     .scan_out(engine_scan_out[7])
   );
   // input
