@@ -74,7 +74,9 @@
       "+test=backpressure +seed=3",
       "+test=resets +seed=7",
       "+test=power +seed=11",
-      "+test=backpressure +vectors=codes +seed=9"
+      "+test=backpressure +vectors=codes +seed=9",
+      "+test=marginal",
+      "+test=codes +order=shuffle +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

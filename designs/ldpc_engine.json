@@ -33,6 +33,7 @@
   "bench": {
     "top": "ldpc_tb",
     "files": [
+      "rtl/common/scan_lockup.sv",
       "rtl/common/reset_sync.sv",
       "rtl/common/bit_sync.sv",
       "rtl/common/clock_mux.sv",
@@ -67,7 +68,9 @@
       "+test=backpressure +seed=3",
       "+test=resets +seed=7",
       "+test=power +seed=11",
-      "+test=backpressure +vectors=codes +seed=9"
+      "+test=backpressure +vectors=codes +seed=9",
+      "+test=marginal",
+      "+test=codes +order=shuffle +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

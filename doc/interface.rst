@@ -144,6 +144,11 @@ read-write register lies in byte 0, and a register write takes effect only when 
 ``s_axil_wstrb[0]`` at 0 changes nothing and is answered OKAY. A transaction in progress when the ``cfg_clk`` domain
 enters reset is dropped without a response.
 
+While ``test_mode`` is 1, ``cfg_clk`` is ``clk`` itself, so every ``clk`` rising edge is a ``cfg_clk`` edge and a
+master launches and samples at every edge. ``cfg_phase`` does not mark these edges. It comes from the divider, which
+keeps running in test mode, so it goes on alternating as in the functional modes. During scan shift its register is
+in a scan chain like every other flop, and ``cfg_phase`` then carries chain data.
+
 Registers
 ---------
 
@@ -225,6 +230,22 @@ at the second ``clk`` edge after ``rst_n`` asserts. After it falls it stays 0, a
 synchronized ``dec_pgood`` has been seen 0. A ``dec_pgood`` level must last at least 3 ``clk`` cycles to be seen by the
 two-stage synchronizer. While ``test_mode`` is 1, ``dec_pwr_req`` is 1.
 
+Test mode
+---------
+
+``test_mode`` is 1 only in scan test, where ``scan_en`` is 1 to shift and 0 to capture. It must change only while
+``rst_n`` is asserted, because it selects ``cfg_clk`` in a mux without glitch protection. While it is 1, ``cfg_clk``
+is ``clk``, ``dec_pwr_req`` is 1, and the station clamps and input gating are held open whatever the clamp registers
+hold. The engine clocks and resets still come from ``pwr_seq``: an engine clock runs while the sequencer enables it or
+while ``scan_en`` is 1, and the engine reset follows the sequencer.
+
+``test_mode`` at 1 with ``scan_en`` at 0 is the capture cycle of a scan test, not a functional mode. Every flop loads
+its functional input, and the registers can be written and read at every ``clk`` edge. The rest of the block runs as in
+``func`` with ``cfg_clk`` equal to ``clk``. Because the clamps are open, the outputs of engines that ``pwr_seq`` holds
+in reset with their clocks stopped reach the top unclamped, so ENGINE_IDLE, the dispatch of codewords and the result
+stream can see arbitrary values. No timing mode covers this state at 1.125 GHz, because the ``cfg_clk`` paths are
+timed at half that rate, so it is meant for the scan clock of 100 MHz.
+
 Engine ports
 ------------
 
@@ -280,6 +301,13 @@ for each codeword in all, so no credit is left over for the next. Because one cr
 does not depend on the register stages between ``gather`` and the engine. ``gather``'s result buffer holds 16 beats,
 and the beats in it plus its credits outstanding never exceed 16, so it never has to refuse a beat. The credit round
 trip of row 0, the farthest from ``gather``, is 15 cycles.
+
+While ``res_valid`` is 0, ``res_last`` is 0 and ``res_data`` holds the hard decisions of the last beat sent, or 0
+after reset. ``res_parity_ok`` and ``res_iters`` follow the engine's current codeword. They keep their values until the
+third cycle after its header is at the pins, read 0 from then until decoding ends, and from then on carry the result
+that its beats will carry, until the next header. A codeword that ends with a parity pass shows its iteration count
+before its parity result. Each station masks all three with ``res_valid`` before the result bus, so the top never uses
+them while ``res_valid`` is 0.
 
 Where requests meet
 -------------------

@@ -184,7 +184,25 @@ def backpressure(orders):
     return vectors, results
 
 
-SETS = (workload, throughput, codes, early_termination, errors, backpressure)
+def marginal(orders):
+    """codewords near and below the decoding threshold, so that every delivered bit rests on exact arithmetic"""
+    vectors = VectorSet("marginal", 17, True, 0, 8, 0xC0)
+    groups = [
+        ((8, 9), [(1.0, 8), (1.5, 6), (1.0, 0), (2.0, 5)]),
+        ((10, 11), [(2.0, 8), (2.5, 6), (2.5, 0), (3.0, 4)]),
+        ((0, 4), [(1.0, 8), (1.5, 5), (1.0, 0), (2.0, 3)]),
+    ]
+    results = []
+    for pair, plan in groups:
+        codes = [ldpc_codes.code_by_index(index) for index in pair]
+        vectors.use_slots(*codes)
+        for code in codes:
+            for ebn0_db, limit in plan:
+                results.append(vectors.codeword(code, orders[code.index][0], ebn0_db, limit))
+    return vectors, results
+
+
+SETS = (workload, throughput, codes, early_termination, errors, backpressure, marginal)
 
 
 def write_codes(directory, orders):

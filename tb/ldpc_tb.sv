@@ -111,6 +111,7 @@ module ldpc_tb;
   int hold_answer;
   int hold_beat;
   bit axil_random;
+  bit shuffle_order;
 
   // random numbers, own generator so that every simulator draws the same sequence
   int unsigned random_state;
@@ -188,6 +189,7 @@ module ldpc_tb;
   bit cfg_edge_happened;
   logic cfg_phase_previous;
   int reset_free_cycles;
+  int test_free_cycles;
   logic power_request_previous;
   logic pgood_previous;
   bit pgood_low_seen;
@@ -303,6 +305,71 @@ module ldpc_tb;
              set_name, codeword_count, input_total, output_total, et_enable, offset_value, default_limit);
   endtask
 
+  // software may order the blocks of a layer freely, so every layer of every code is shuffled here
+  // The layered decoding does not depend on that order, so the vectors stay valid, but the interlock stalls change.
+  // They are counted again by the rule of the interlock: a column at position p of the update pass is read at
+  // position k of the next minimum pass no earlier than 8 cycles after its update read.
+  task automatic shuffle_codes();
+    int base;
+    int start;
+    int pick;
+    int layers;
+    int layer_start [0:12];
+    logic [31:0] word;
+    int ready [0:31];
+    int size;
+    int next_size;
+    int next_start;
+    int cycle;
+    int stalls;
+
+    for (int code = 0; code < 12; code++) begin
+      base = code * CODE_WORDS;
+      layers = 0;
+      start = 0;
+      for (int index = 0; index < code_blocks[code]; index++) begin
+        if (code_words[base + index][LAYER_END]) begin
+          for (int last = index; last > start; last--) begin
+            pick = start + random_below(last - start + 1);
+            word = code_words[base + last];
+            code_words[base + last] = code_words[base + pick];
+            code_words[base + pick] = word;
+          end
+          for (int position = start; position <= index; position++) begin
+            code_words[base + position][CODE_END:LAYER_END] = 2'b00;
+          end
+          code_words[base + index][LAYER_END] = 1'b1;
+          layer_start[layers] = start;
+          layers = layers + 1;
+          start = index + 1;
+        end
+      end
+      code_words[base + code_blocks[code] - 1][CODE_END] = 1'b1;
+      layer_start[layers] = start;
+
+      stalls = 0;
+      for (int layer = 0; layer < layers; layer++) begin
+        size = layer_start[layer + 1] - layer_start[layer];
+        next_start = layer_start[(layer + 1) % layers];
+        next_size = layer_start[(layer + 1) % layers + 1] - next_start;
+        for (int column = 0; column < 32; column++) begin
+          ready[column] = 0;
+        end
+        for (int position = 0; position < size; position++) begin
+          ready[code_words[base + layer_start[layer] + position][4:0]] = position + 8;
+        end
+        cycle = size;
+        for (int position = 0; position < next_size; position++) begin
+          cycle = ((ready[code_words[base + next_start + position][4:0]] > cycle)
+                   ? ready[code_words[base + next_start + position][4:0]] : cycle) + 1;
+        end
+        stalls = stalls + cycle - size - next_size;
+      end
+      stall_counts[code][15:0] = 16'(stalls);
+      $display("code %0d shuffled: %0d stall cycles an iteration", code, stalls);
+    end
+  endtask
+
   function automatic int effective_limit(input int word);
     logic [3:0] limit;
     limit = codeword_info[word][23:20];
@@ -387,6 +454,19 @@ module ldpc_tb;
     end
     if (test_mode === 1'b1) begin
       pgood_low_seen = 1'b0;
+    end
+
+    // with test_mode at 1 every clk edge is a cfg_clk edge, and cfg_phase goes on alternating as the divider runs
+    if (test_mode === 1'b1 && rst_n === 1'b1) begin
+      test_free_cycles = test_free_cycles + 1;
+    end else begin
+      test_free_cycles = 0;
+    end
+    if (test_mode === 1'b1 && dec_pwr_req !== 1'b1) begin
+      fail("dec_pwr_req not 1 with test_mode 1");
+    end
+    if (test_free_cycles > 8 && cfg_phase === cfg_phase_previous) begin
+      fail("cfg_phase does not alternate with test_mode 1");
     end
     if (pgood_previous !== dec_pgood) begin
       pgood_change_cycle = cycle;
@@ -2023,6 +2103,7 @@ module ldpc_tb;
     cfg_edge_happened = 1'b0;
     cfg_phase_previous = 1'b0;
     reset_free_cycles = 0;
+    test_free_cycles = 0;
     power_request_previous = 1'b0;
     pgood_previous = 1'b0;
     pgood_low_seen = 1'b0;
@@ -2102,12 +2183,15 @@ module ldpc_tb;
     end
     void'($value$plusargs("vectors=%s", set_name));
     void'($value$plusargs("timeout=%d", deadline));
+    shuffle_order = $test$plusargs("order=shuffle");
     $display("run %s, vectors %s, seed %0d, period %0.4f ns", test_name, set_name, seed, period_ns);
     load_vectors();
+    if (shuffle_order) shuffle_codes();
 
     start_run(test_name == "power");
 
-    if (test_name == "workload" || test_name == "throughput" || test_name == "codes" || test_name == "backpressure") begin
+    if (test_name == "workload" || test_name == "throughput" || test_name == "codes" || test_name == "backpressure" ||
+        test_name == "marginal") begin
       power_up();
       run_vector_set(test_name == "codes", test_name == "codes", test_name == "codes", 1'b0);
       if (test_name == "codes") check_iteration_cycles();

@@ -25,6 +25,7 @@ package ldpc_tb_pkg;
   localparam int RESULT_ERROR = 13;
 
   localparam int CODE_WORDS = 128;
+  localparam int LAYER_END = 12;
   localparam int CODE_END = 13;
 
   localparam int MAX_CODEWORDS = 256;

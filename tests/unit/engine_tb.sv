@@ -36,6 +36,13 @@ module engine_tb;
   int           last_cycle = 0;
   logic         expected_parity;
   logic [3:0]   expected_iterations;
+  int           header_cycle = -100;
+  logic [80:0]  held_data = '0;
+  logic         previous_parity = 1'b0;
+  logic [3:0]   previous_iterations = '0;
+  logic         held_parity = 1'b0;
+  logic [3:0]   held_iterations = '0;
+  bit           result_left = 1'b0;
   int           stalls = 0;
   int           holds = 0;
   int           bubbles = 0;
@@ -110,6 +117,52 @@ module engine_tb;
     if (rst_n && ((^{res_valid, res_data, res_last, res_parity_ok, res_iters, eng_idle, scan_out}) === 1'bx)) begin
       $display("error: unknown output at cycle %0d", cycle);
       errors++;
+    end
+  end
+
+  // result fields while res_valid is 0
+  // res_data keeps the last beat. res_parity_ok and res_iters keep their values until the third cycle after a header,
+  // read 0 until decoding ends, and then the result that the beats carry.
+  always @(posedge clk) begin
+    if (ld_sel && ld_kind == KIND_HEADER) begin
+      header_cycle <= cycle;
+      previous_parity <= res_parity_ok;
+      previous_iterations <= res_iters;
+      result_left <= 1'b0;
+    end
+    if (res_valid) begin
+      held_data <= res_data;
+      held_parity <= res_parity_ok;
+      held_iterations <= res_iters;
+      result_left <= 1'b1;
+    end else if (rst_n) begin
+      if (res_data !== held_data || res_last !== 1'b0) begin
+        $display("error: res_data %h res_last %b without res_valid, the last beat was %h", res_data, res_last, held_data);
+        errors++;
+      end
+      if (cycle > header_cycle && cycle <= header_cycle + 2) begin
+        if (res_parity_ok !== previous_parity || res_iters !== previous_iterations) begin
+          $display("error: parity %b iterations %0d just after a header, expected the values before it", res_parity_ok,
+                   res_iters);
+          errors++;
+        end
+      end else if (cycle == header_cycle + 3) begin
+        if (res_parity_ok !== 1'b0 || res_iters !== 4'd0) begin
+          $display("error: parity %b iterations %0d three cycles after a header", res_parity_ok, res_iters);
+          errors++;
+        end
+      end else if (result_left) begin
+        if (res_parity_ok !== held_parity || res_iters !== held_iterations) begin
+          $display("error: parity %b iterations %0d after the beats, which carried %b %0d", res_parity_ok, res_iters,
+                   held_parity, held_iterations);
+          errors++;
+        end
+      end else if (!(res_parity_ok === 1'b0 || res_parity_ok === expected_parity) ||
+                   !(res_iters === 4'd0 || res_iters === expected_iterations)) begin
+        $display("error: parity %b iterations %0d before the beats, expected 0 or %b %0d", res_parity_ok, res_iters,
+                 expected_parity, expected_iterations);
+        errors++;
+      end
     end
   end
 
