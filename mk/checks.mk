@@ -98,3 +98,91 @@ check-scan: check-kit-cells
 	@$(check_python) scripts/xsim_prepare.py --out $(check_build)/scan
 	$(call check_simulate,$(check_build)/scan,scan_tb,$(check_build)/scan/scan_physical.v \
 	    $(check_build)/scan/netlist.v $(SCAN_MODELS) tests/xsim/scan_tb.sv,,SCAN PASS)
+
+# checks on sign-off's own outputs of both levels, which make signoff runs after the command
+SIGNOFF_ENGINE_RUN ?= $(BUILD)/signoff/ldpc_engine
+SIGNOFF_TOP_RUN ?= $(BUILD)/signoff/ldpc_top
+CHECK_THREADS ?= 2
+FLAT_ENGINE_NETLIST ?= $(SIGNOFF_ENGINE_RUN)/layout/final.v
+FLAT_ENGINE_PARASITICS ?= $(SIGNOFF_ENGINE_RUN)/parasitics
+FLAT_TOP_NETLIST ?= $(SIGNOFF_TOP_RUN)/layout/final.v
+FLAT_TOP_PARASITICS ?= $(SIGNOFF_TOP_RUN)/parasitics
+FLAT_MODES ?= func sleep shift
+FLAT_CORNERS ?= SS FF
+TREE_ENGINE_NETLIST ?= $(FLAT_ENGINE_NETLIST)
+TREE_ENGINE_PARASITICS ?= $(FLAT_ENGINE_PARASITICS)
+TREE_ENGINE_SDC ?= sdc/ldpc_engine.sdc
+TREE_TOP_NETLIST ?= $(FLAT_TOP_NETLIST)
+TREE_TOP_PARASITICS ?= $(FLAT_TOP_PARASITICS)
+TREE_TOP_SDC ?= sdc/ldpc_top.sdc
+TREE_ENGINE_VIEW ?= $(ENGINE_BUILD)/views/ldpc_engine_CORNER.lib
+UTILIZATION_ENGINE_DB ?= $(SIGNOFF_ENGINE_RUN)/layout/final.odb
+UTILIZATION_TOP_DB ?= $(SIGNOFF_TOP_RUN)/layout/final.odb
+UTILIZATION_ENGINE_PCT ?= 50 56
+TOP_FLOORPLAN_DB ?= $(TOP_BUILD)/3_place.odb
+
+.PHONY: signoff-scripts check-flat-timing check-clock-tree check-clock-tree-engine check-clock-tree-top \
+        check-utilization check-top-floorplan
+
+# each check runs even when one before it failed, and the target fails if any did
+signoff-scripts:
+	@status=0; \
+	for check in check-flat-timing check-clock-tree check-utilization; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-top-floorplan TOP_FLOORPLAN_DB=$(SIGNOFF_TOP_RUN)/layout/final.odb || status=1; \
+	exit $$status
+
+# setup and hold across the hierarchy, and clock arrival at station and engine port registers
+check-flat-timing:
+	@mkdir -p $(check_build)/flat
+	$(check_python) scripts/flat_timing.py --engine-netlist $(FLAT_ENGINE_NETLIST) \
+	    --engine-parasitics $(FLAT_ENGINE_PARASITICS) --top-netlist $(FLAT_TOP_NETLIST) \
+	    --top-parasitics "$(FLAT_TOP_PARASITICS)" --sdc sdc/ldpc_top.sdc --modes $(FLAT_MODES) \
+	    --corners $(FLAT_CORNERS) --jobs $(CHECK_THREADS) --out $(check_build)/flat
+
+# insertion delay, skew and clock-network slew of each level, port registers of the top
+check-clock-tree:
+	@status=0; \
+	$(MAKE) --no-print-directory check-clock-tree-engine || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree-top || status=1; \
+	exit $$status
+
+check-clock-tree-engine:
+	@mkdir -p $(check_build)/clock_tree/ldpc_engine
+	$(check_python) scripts/clock_tree.py --level ldpc_engine --netlist $(TREE_ENGINE_NETLIST) --top ldpc_engine \
+	    --parasitics "$(TREE_ENGINE_PARASITICS)" --sdc $(TREE_ENGINE_SDC) --modes func shift \
+	    --jobs $(CHECK_THREADS) --out $(check_build)/clock_tree/ldpc_engine
+
+check-clock-tree-top:
+	@mkdir -p $(check_build)/clock_tree/ldpc_top
+	$(check_python) scripts/clock_tree.py --level ldpc_top --netlist $(TREE_TOP_NETLIST) --top ldpc_top \
+	    --parasitics "$(TREE_TOP_PARASITICS)" --block-liberty $(TREE_ENGINE_VIEW) --sdc $(TREE_TOP_SDC) \
+	    --modes func sleep shift --port-rule-pct 5 --jobs $(CHECK_THREADS) --out $(check_build)/clock_tree/ldpc_top
+
+# utilization and SLVT share of each level's final database
+check-utilization:
+	@mkdir -p $(check_build)/utilization
+	@status=0; \
+	DB=$(abspath $(UTILIZATION_ENGINE_DB)) LEVEL=ldpc_engine UTILIZATION_PCT="$(UTILIZATION_ENGINE_PCT)" \
+	    openroad -no_init -exit -threads 1 scripts/utilization.tcl > $(check_build)/utilization/engine.log 2>&1 \
+	    || status=1; \
+	DB=$(abspath $(UTILIZATION_ENGINE_DB)) LIMIT_PCT=35 LEVEL=ldpc_engine \
+	    openroad -no_init -exit -threads 1 scripts/vt_share.tcl >> $(check_build)/utilization/engine.log 2>&1 \
+	    || status=1; \
+	DB=$(abspath $(UTILIZATION_TOP_DB)) LEVEL=ldpc_top \
+	    openroad -no_init -exit -threads 1 scripts/utilization.tcl > $(check_build)/utilization/top.log 2>&1 \
+	    || status=1; \
+	DB=$(abspath $(UTILIZATION_TOP_DB)) LIMIT_PCT=35 LEVEL=ldpc_top \
+	    openroad -no_init -exit -threads 1 scripts/vt_share.tcl >> $(check_build)/utilization/top.log 2>&1 \
+	    || status=1; \
+	grep -h '^utilization\|^vt_share\|rror' $(check_build)/utilization/engine.log $(check_build)/utilization/top.log; \
+	exit $$status
+
+# floorplan of the placed top against its plan
+check-top-floorplan:
+	@mkdir -p $(check_build)/floorplan
+	@TOP_ODB=$(abspath $(TOP_FLOORPLAN_DB)) openroad -no_init -exit -threads 1 scripts/check_top_floorplan.tcl \
+	    > $(check_build)/floorplan/top.log 2>&1; status=$$?; \
+	grep '^pass\|^FAIL\|^spine\|^margins\|^check_top\|rror' $(check_build)/floorplan/top.log; \
+	exit $$status
