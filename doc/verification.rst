@@ -120,7 +120,7 @@ The vectors are written by the reference model (model/gen_vectors.py) into tests
 Runs
 ----
 
-All runs together take 15 to 19 s of Verilator simulation on the design with eight 81-lane engines, depending on
+All runs together take 18 to 23 s of Verilator simulation on the design with eight 81-lane engines, depending on
 the load of the machine.
 
 .. list-table::
@@ -211,6 +211,20 @@ the load of the machine.
        and engines finishing out of order.
      - Output order, result credits, Control words and code slots
      - 0.9 s
+   * - ``+test=marginal``
+     - The 24 codewords of the marginal set back to back at offset 0, four of each of codes 8, 9, 10 and 11 (Z = 81)
+       and 0 and 4, near and below the decoding threshold, at limits 3 to 8 from TUSER or ITER_LIMIT. 21 of them reach
+       their limit without converging, so their delivered bits, parity results and iteration counts rest on every
+       step of the arithmetic in every lane.
+     - Arithmetic, Early termination and parity result
+     - 0.5 s
+   * - ``+test=codes +order=shuffle +seed=13``
+     - The codes run with the blocks of every layer of every code in a random order (``+order=shuffle``), which
+       raises the stalls from 0 to 8 cycles an iteration to 10 to 50. The vectors stay valid, because the order of the
+       blocks within a layer does not change the result. The stalls of each shuffled code are counted by the bench
+       for the iteration-cycle check.
+     - Control words and code slots (order free), Interlock
+     - 2.8 s
 
 Iteration cycles
 ~~~~~~~~~~~~~~~~
@@ -222,7 +236,10 @@ must differ by exactly (t2 - t1)(2B + S). B is counted from the control words an
 dispatch is round-robin and every engine is idle when a codeword arrives, so the n-th codeword sent goes to the same
 engine as the (n + 8)-th. With the present vectors this compares codes 0, 2, 6 and 7 with different iteration
 counts, and codes 0, 3, 5 and 11 with equal ones. The other codes have no pair that stopped early with different
-counts, and code 11 is measured by the throughput run.
+counts, and code 11 is measured by the throughput run. With ``+order=shuffle`` the bench counts the stall cycles of
+each shuffled code itself. With the update reads of a layer of d blocks at cycles 0 to d - 1, the column read at
+cycle p is ready at cycle p + 8. Each block of the next minimum pass issues at the later of its column's ready cycle
+and the cycle after the block before it, the first no earlier than cycle d, and the stalls are the cycles gained.
 
 The et run adds pairs from its last round. The rate-1/2 code 0 has a first layer of 7 blocks, so its early stop falls
 in the update pass of that layer, while code 6 (15 blocks) stops in the minimum pass. In the round every engine takes
@@ -329,17 +346,75 @@ was read against the RTL and the specification.
    * - ``res_data`` of an engine loaded while ``res_valid`` is 0
      - observable at the engine pins only. The station masks each engine's ``res_data`` with its ``res_valid``
        before the spine, so neither ``gather`` nor another engine's beats see it, and the bench reads no engine pin.
-       The interface specification does not define ``res_data`` while ``res_valid`` is 0.
-   * - ``res_iters`` of an engine kept from the codeword before until its first result beat
+       The engine's unit bench (tests/unit) checks the values that the interface specification gives for these pins
+       while ``res_valid`` is 0, but the sign-off command does not run it.
+   * - ``res_iters`` of an engine kept from the codeword before until its first result beat (``seq``, the header
+       arm of ``result_iterations``, also a survivor on the engine's own configuration)
      - observable at the engine pins only, for the same reason: the station masks ``res_iters`` and
-       ``res_parity_ok`` with ``res_valid`` as well, and every result beat carries the new value.
+       ``res_parity_ok`` with ``res_valid`` as well, and every result beat carries the new value. The unit bench
+       checks that both read 0 from the third cycle after a header.
+   * - input of a scan lockup latch after an engine's chain stuck at 0
+     - not observable in the RTL. The engine's ``scan_out`` is 0 in its RTL, so every bit that a chain carries out of
+       an engine is 0 before the clamp and the latch. The chains through the engines exist only after stitching, and
+       the scan shift simulation covers them.
+
+The engine's own configuration draws its mutants over the engine's modules alone. Its first draw left five more
+survivors, which are answered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - outcome
+   * - lane 62: the carry-in of a negative V2C lost in the offset-reduced magnitude
+     - caught by the marginal run. The reduced magnitude of a negative V2C in lane 62 is one too small, which changes
+       the minimum state whenever the magnitude lies between the offset and the offset plus 15. Lane 62 exists only at
+       Z = 81, and every codeword at Z = 81 in the other sets converges, so its delivered bits do not change. The
+       marginal set has 24 codewords near and below the decoding threshold at offset 0, 16 of them at Z = 81, and
+       most reach their limit without converging, so every delivered bit depends on exact arithmetic.
+   * - lane 1: the position match for the next block always taken from the stored minimum position
+     - caught by the marginal run. When the last block of a minimum pass is the new strict minimum and the old one was
+       block 0, the first update block, which follows at once, is matched against the old position and gets its own
+       magnitude in place of the new minimum. Only a codeword that does not converge delivers different bits.
+   * - ``seq_fetch``: entry 3 of the fetch queue loaded whenever entry 2 is filled and nothing is popped
+     - caught by the codes run with shuffled block orders. The word loaded is a copy of the youngest entry, because
+       the read data and its index hold while no read is issued. The queue keeps the copy only when a pop from a full
+       queue with no read in flight is followed by a cycle without a pop and then by a pop before the next word lands,
+       which needs a minimum-pass stall of three cycles or more followed by one of one or two cycles. The orders of the
+       vectors keep stalls few (at most 8 cycles an iteration) and never give that pattern. With ``+order=shuffle``
+       the bench loads every code with the blocks of each layer in a random order, which the specification allows and
+       which does not change the decoded result. This gives 10 to 50 stall cycles an iteration. The bench counts the
+       stalls of the new order by the rule of the interlock, so the iteration-cycle check stays exact.
+   * - ``seq``: ``issue_last`` of an update block taken from its control word's code-end bit, and that of a minimum
+       block from the end of the last layer
+     - not observable for any control words that the specification allows. This is reasoning, not a proof, because
+       the command's proof did not finish on the engine. ``issue_last`` is read only for update blocks (end of an
+       iteration), parity blocks (end of the parity pass, unchanged) and unload blocks (set in the other arm). Update
+       words come in layer order up to the layer-end word, and the code-end bit is set only on the last word of the
+       code together with its layer-end bit. So an update block has the code-end bit exactly when it is the last block
+       of the last layer, which is what the original gives. Nothing reads the value of a minimum block. A code-end bit
+       on a word without the layer-end bit would tell the two apart, but such words are outside the control-word
+       format.
+   * - ``seq``: the fetch not stopped when the iteration limit is reached with no decision changed and a check
+       unsatisfied
+     - not observable. This is reasoning, not a proof, for the same reason. The sequencer goes to UNLOAD as in the
+       original, and only the fetch goes on. No block issues while the decision is pending, so the fetch queue fills
+       and then stops reading. UNLOAD pops nothing, so the queue stays as it is until the next header restarts and
+       flushes the fetch. A flush clears the filled flags and keeps the entries, and no pop happens in either case,
+       so the word in entry 0, from which the block fields of the issue registers load in every cycle, is the same.
+       Those fields are used only for minimum, update and parity blocks. At most the control memory sees the reads
+       that fill the queue, and no output uses them.
 
 Not covered
 -----------
 
 The testbench does not check the clamps themselves, scan shift or the four-state behaviour of the engines while off
-(the project checks below do), nor ``cfg_phase`` while ``test_mode`` is 1, or a loss of ``dec_pgood`` during a power-up or
-a drain. The stall count is compared only for the codes listed under Iteration cycles.
+(the project checks below do), nor a loss of ``dec_pgood`` during a power-up or a drain. The stall count is compared
+only for the codes listed under Iteration cycles and for the shuffled orders. While ``test_mode`` is 1 the bench
+requires ``dec_pwr_req`` at 1 and ``cfg_phase`` alternating once ``rst_n`` has been released for 8 cycles, and the
+power run uses the registers at every ``clk`` edge with ``scan_en`` at 0. The values of the engine's result pins while
+``res_valid`` is 0 are checked by the engine's unit bench (tests/unit), which the sign-off command does not run.
 
 Project checks
 --------------
@@ -374,11 +449,14 @@ whose defaults are the flow's latest netlists and databases.
    * - ``check-xsim``
      - tests/xsim/xsim_tb.sv (``+test=power``), scripts/xsim_prepare.py
      - Four-state run of the top netlist (``XSIM_NETLIST``) with the engines' RTL in place of the hardened engine.
-       While VDD_DEC is off, every engine output is forced unknown. From 16 cycles after reset the run requires that
+       The always-on flops start at 0 or 1 drawn from a seed (``XSIM_SEED``, 1 by default), not unknown (see
+       below). While VDD_DEC is off, every engine output is forced unknown. From 16 cycles after reset the run requires that
        no top output and no output of any always-on flop of the netlist is unknown, in every cycle. Software then
        powers the engines up through POWER, loads the control words of both slots and decodes the first 8 codewords
        of the ``et`` set, one on each engine, which are compared beat by beat with the vectors. Last, the engines are
-       powered down and the check continues for 200 cycles with their outputs unknown again.
+       powered down and the check continues for 200 cycles with their outputs unknown again. The run takes 2,397
+       cycles and about 30 s in all, preparation and compilation included. A beat not taken in 2,000 cycles, an
+       answer missing 5,000 cycles after the last input, 20 errors or 20,000 cycles end it with ``XSIM FAIL``.
    * - ``check-xreset``
      - tests/xsim/xsim_tb.sv (``+test=reset``)
      - On the RTL and on the top netlist, with the engines off, ``s_axis_tready``, ``m_axis_tvalid``,
@@ -395,3 +473,147 @@ whose defaults are the flow's latest netlists and databases.
        100 MHz it shifts a random pattern through every chain and requires each bit to leave ``scan_out`` exactly the
        chain's length later, inverted where the chain inverts (every SDFH stage inverts). A hardened block on a chain
        is given by the ``scan_summary.tsv`` of its own run (``SCAN_SEGMENTS``).
+
+Four-state power cycle
+~~~~~~~~~~~~~~~~~~~~~~
+
+``check-xsim`` passes on a netlist without unknowns in about 30 s. It once took over 40 minutes, only on netlists
+that failed. A profile of Icarus (perf on ``vvp``) put over 80% of the time in the bench's check of the always-on
+flops: the compare-and-jump chain of ``flop_name``, a case over all 4,364 flops, and the copies of the wide
+``flop_q`` vector behind each variable bit select. The check looked up the name of every unknown flop in every cycle,
+even after it had stopped printing them, and with a stuck dispatch 1,633 flops were unknown. The stream source also
+waited for ``s_axis_tready`` without a limit, so such a run went on to the 200,000-cycle time limit with the RTL of
+eight engines clocked, at about 6 ms a cycle. The bench now searches the flops only while it prints reports and then
+counts the cycles, gives up on a beat after 2,000 cycles and stops at 20,000 cycles. The engines' own RTL is not the
+cause: with a clean netlist their decoding takes about 15 ms a cycle for eight engines.
+
+The check was run on a copy of a synthesized top netlist that passes (in 29 s), with the clamp gate of ``eng_idle``
+of ``u_engine_2`` tied open. It failed in 14 s: the unknown ``eng_idle`` reached the idle flags of the stations,
+``regs`` and ``dispatch``, and STATUS never showed the engines off.
+
+Gate-level four-state simulation is pessimistic where synthesis folds a synchronous reset into logic that also
+feeds back the flop's own output. A flop whose next value in reset reduces to the complement of (Q or not Q) stays
+unknown from the start, although the hardware resets it. On the top netlist synthesized from the present RTL this is
+``u_dispatch.pointer[1]``: started from all unknown, it never cleared, the unknown spread to ``load_engine[1]`` and
+``push_engine[1]`` of the dispatch and to the relays of the stations, and the run failed with 7,072 errors. This is a
+weakness of four-state netlist simulation, not of the netlist.
+
+``check-xsim`` therefore starts every always-on flop of the top, as real flops power up, at 0 or 1, drawn from a
+seeded random generator (``XSIM_SEED``, 1 by default; seed 1 sets 2,207 of the 4,364 flops to 1), before reset acts.
+The bench forces each flop's data net inside the kit cell, pulses the clock nets inside the top (``cfg_clk`` and the
+clock gates' outputs) and the lockup latches' own clocks once, and releases the data just after the first rising edge
+of ``clk``. The clock gates' latches are not set: they are open while ``clk`` is low and take their enable from the
+flops. The engines' outputs are still forced unknown while VDD_DEC is off, and from 16 cycles after reset no top
+output and no always-on flop may be unknown. ``check-xreset`` still starts from all unknown, as it must.
+
+On that netlist (engine view ``ldpc_engine_SS.lib`` of the frozen engine) the check passes with seed 1 in 27 s,
+preparation and compilation included, over 2,397 cycles. A copy with the clamp gate of ``eng_idle`` of ``u_engine_2``
+tied open fails in 13 s with 5,005 errors: ``u_regs.engine_idle_q[2]``, ``u_regs.status_idle[2]`` and the idle flags
+of the stations turn unknown in the first checked cycle, and STATUS never shows the engines off.
+
+Checks after sign-off
+~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-scripts`` runs the four checks below on what the sign-off runs of both levels leave under
+``build/signoff/ldpc_engine`` and ``build/signoff/ldpc_top``: each level's ``layout/final.v`` and ``layout/final.odb``
+and its ``parasitics/SS.spef`` and ``FF.spef``. Every check runs even when one before it fails, and the target fails
+when any of them does. The timing checks run OpenSTA (``sta``), one session for each mode and corner, two at a time
+(``CHECK_THREADS``). Every path and input is a make variable, listed at the head of the block in ``mk/checks.mk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - target
+     - scripts
+     - what it checks
+   * - ``check-flat-timing``
+     - scripts/flat_timing.py, scripts/flat_timing.tcl, scripts/sta_session.py
+     - Setup and hold across the hierarchy in ``func``, ``sleep`` and ``shift`` at SS and FF, with the top's netlist
+       linked to the engine's netlist in all eight copies, and the worst path into and out of each copy. Fails on any
+       negative slack, and when the station registers at an engine's pins and the engine's own port registers of that
+       copy spread over more than 30 ps in clock arrival.
+   * - ``check-clock-tree``
+     - scripts/clock_tree.py, scripts/clock_tree.tcl, scripts/sta_session.py
+     - For each level, mode and corner: insertion delay at the register clock pins (least, greatest, mean) and its
+       spread, the same at the memories' clock pins, and the worst slew over every pin of the clock network. At the
+       top, the registers at the ports against their mean arrival. Fails on a port register further than 5% of its
+       clock's period from that mean, and on any clock-network pin over a ``set_max_transition -clock_path`` limit
+       that the SDC sets.
+   * - ``check-utilization``
+     - scripts/utilization.tcl, scripts/vt_share.tcl
+     - Cells, taps and macros over the core of each level's final database, filler and decap cells aside, and the
+       share of the rows that the standard cells take. The engine fails outside 50% to 56% (``UTILIZATION_ENGINE_PCT``,
+       the plan's 53% within 3 points), and either level fails with SLVT over 35% of its cells. The top has no
+       utilization target and only prints its figures.
+   * - ``check-top-floorplan``
+     - scripts/check_top_floorplan.tcl
+     - The top's database (``TOP_FLOORPLAN_DB``, the placed top by default and the final one in
+       ``signoff-scripts``) against its floorplan: eight engines in two columns of four, ``u_engine_0`` and
+       ``u_engine_1`` at the north end, west at R0 and east at MY and fixed, channels between engine rows at most
+       12 um, every engine signal pin on the abstract edge that faces the spine, rows and cells only in the spine and
+       2 um clear of the engines, ``s_axis_*`` pins on the north edge and every other signal pin on the south edge
+       within the spine on M5, the supply pins under the bumps with VDD_DEC over the engine columns only and VDD
+       over the spine only, signals up to M7 and clocks on M4 to M7 (also in the wires of a routed database), VDD,
+       VDD_DEC and VSS straps on both M8 and M9, and no unconnected supply pin.
+
+The flat timing reads the SDC of the top once in each session, with the mode in ``SIGNOFF_MODE`` and the clocks
+propagated, and the kit's SS or FF views with the memories' typical views, as sign-off does. Two inputs are read
+from altered copies. The clock gates' Liberty is read from a copy without the condition on the clock arc,
+because OpenSTA passes no rising edge through an ICG whose enable is held by case analysis. The SPEF files, which
+sign-off writes with ``|`` as the divider from a flat database, are read from copies with ``/`` as the divider and an
+escaped ``/`` in each name, because the netlist keeps ``/`` as part of a flat name. A SPEF name that matches nothing
+makes the check fail. The arrival of a register is taken midway between its early and late clock arrival, so that the
+5% derates, which both sides share, do not count as skew. Station registers are those outside the engine in the
+fan-in of an engine input or the fan-out of an engine output (the clock and scan pins aside), and port registers are
+those inside it. A session set up in the same way on the engine alone gives an SS setup slack of +39.70 ps and
+hold slack of +21.98 ps, where the engine's sign-off run gives +39.70 ps and +21.91 ps, and the clock tree check gives
+the same mean insertion delay (294.9 ps) and register skew (59.9 ps) as that run.
+
+Each check was run on the inputs at hand, with these results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - target
+     - inputs and result
+     - bad input it was seen to fail on
+   * - ``check-flat-timing``
+     - The routed engine's sign-off outputs and a netlist written from the placed top (no clock tree, no scan, no
+       SPEF for the top, so its nets have no wire delay). It fails, as it must before the top's tree exists: the
+       top's clock port drives 1.3 pF directly, so station registers arrive at 3,729 ps and the engines' port
+       registers at 4,525 to 4,536 ps at SS (807 ps apart, 232 ps at FF), with setup WNS -4,488 ps and hold WNS
+       -2,061 ps in ``func`` at SS. Each session took about 6.5 minutes and 5 GB. A SPEF of the placed top written
+       by ``estimate_parasitics -placement`` was read as well, in ``func`` at SS: every name matched, and 568 drivers
+       were left without parasitics, against 21,512 without it.
+     - The placed top above, which fails on slack and on the 30 ps rule. An engine parasitics folder without
+       ``SS.spef``, and the placed engine's netlist with the routed engine's SPEF, whose names do not match: both
+       stop the check as unable to run.
+   * - ``check-clock-tree``
+     - The routed engine passes: 5,815 registers at 267.8 to 327.7 ps (mean 294.9 ps) at SS and 148.5 to 191.4 ps
+       at FF, the 17 memories at 271.9 to 317.6 ps at SS, worst clock-network slew 120.5 ps at the root buffer's
+       input at SS. Neither SDC sets a clock-path slew limit. The placed top fails in ``shift`` at SS, where the
+       ``cfg_clk`` registers, clocked through the bypass mux, lie 849 ps from the mean of the port registers against
+       500 ps.
+     - tests/cases/clock_slew_limit.sdc, the engine's SDC with a clock-path limit of 60 ps: 28 pins over at SS and
+       17 at FF.
+   * - ``check-utilization``
+     - The routed engine: 50.19% (57,741 cells, 17 macros, 23,100 um2 of core), SLVT 0 of 55,811 cells. The placed
+       top: 76.7% of the core with the engines, 10.3% of the spine's rows, SLVT 0 of 21,916 cells.
+     - The placed engine (3_place.odb, before the tree and hold repair), at 47.16%. A missing database, on which
+       both scripts stop.
+   * - ``check-top-floorplan``
+     - The placed top passes every item: channels 10.00 to 10.29 um, spine 41.01 um, 147 pins on the north edge and
+       213 on the south edge, 120 VDD_DEC and 24 VDD supply pins. The margins beside the engines (12.04 um west and
+       east, 6.48 and 6.77 um at the ends) are printed, not judged.
+     - The top's floorplan database (2_1_floorplan.odb), which has no pins placed, no M8 and M9 straps, no bumps
+       and no supply connections, and fails on those four items.
+
+Paths at the top's pins count in the flat slack, but their budgets are taken from the mean clock arrival over every
+register of the session, which flat includes the engines' registers, so their slack is not sign-off's, which judges
+the port budgets. The flat timing does not apply the engine's own constraints, and covers neither signal integrity
+nor the typical corner. The clock tree check
+takes the insertion delay of the rising edge only and does not look at pulse width or duty cycle. The floorplan check
+does not check the bump pitch, scan chains (``check-scan`` does) or congestion, and the utilization check sets no
+limit on the top.

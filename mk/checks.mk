@@ -67,10 +67,12 @@ check-kit-cells:
 	$(call check_simulate,$(check_build)/kit,kit_cells_tb,tests/xsim/kit_cells_tb.sv,,KIT PASS)
 
 # four-state power cycle of the top netlist, with each engine's rtl in place of the hardened engine
+# the always-on flops start at random values of this seed, as the hardware's do
+check-xsim: XSIM_SEED ?= 1
 check-xsim: check-kit-cells
 	@mkdir -p $(check_build)/xsim
 	@$(check_python) scripts/xsim_prepare.py --netlist $(abspath $(XSIM_NETLIST)) \
-	    --engine-lib $(abspath $(XSIM_ENGINE_LIB)) --out $(check_build)/xsim
+	    --engine-lib $(abspath $(XSIM_ENGINE_LIB)) --seed $(XSIM_SEED) --out $(check_build)/xsim
 	$(call check_simulate,$(check_build)/xsim,xsim_tb,$(abspath $(XSIM_NETLIST)) $(check_engine_rtl) \
 	    tests/xsim/xsim_tb.sv,+test=power,XSIM PASS)
 

@@ -61,6 +61,7 @@ module xsim_tb;
   string vectors;
   int count;
   int errors = 0;
+  int unknown_flop_cycles = 0;
   int cycle = 0;
   bit check_controls = 1'b0;
   bit check_in_reset = 1'b0;
@@ -74,7 +75,8 @@ module xsim_tb;
     errors++;
     $display("ERROR cycle %0d: %s", cycle, message);
     if (errors >= 20) begin
-      $display("XSIM FAIL (%0d errors)", errors);
+      $display("XSIM FAIL (%0d errors, always-on flops unknown in %0d cycles), stopped at: %s", errors,
+               unknown_flop_cycles, message);
       $finish;
     end
   endtask
@@ -150,6 +152,9 @@ module xsim_tb;
   endtask
 
   // always-on flops of the netlist, empty for the rtl
+  // power_up_flops gives each a seeded random value, as real flops power up at 0 or 1, and returns just after the
+  // first rising edge of clk, before reset has acted. It is empty unless the preparation was given a seed, and the
+  // reset run never calls it, so there the flops start unknown.
   `include "xsim_flops.svh"
 
   // four-state checks
@@ -191,11 +196,18 @@ module xsim_tb;
       report_unknown($sformatf("top output unknown: scan_out %h tdata %h tuser %h rdata %h", scan_out, m_axis_tdata,
                                m_axis_tuser, s_axil_rdata));
     end
+    // A variable bit select of the wide flop_q is slow in Icarus, and flop_name is a case over every flop, so the
+    // flops are searched one by one only while reports are still printed. Later cycles are only counted.
     if (check_all && FLOP_COUNT > 0 && $isunknown(flop_q)) begin
-      for (int i = 0; i < FLOP_COUNT; i++) begin
-        if ($isunknown(flop_q[i])) begin
-          report_unknown($sformatf("always-on flop unknown: %s", flop_name(i)));
+      unknown_flop_cycles++;
+      if (unknown_reports < 10) begin
+        for (int i = 0; i < FLOP_COUNT && unknown_reports < 10; i++) begin
+          if ($isunknown(flop_q[i])) begin
+            report_unknown($sformatf("always-on flop unknown: %s", flop_name(i)));
+          end
         end
+      end else begin
+        errors++;
       end
     end
   end
@@ -360,8 +372,10 @@ module xsim_tb;
   int beat_in_answer = 0;
   int sink_active = 0;
 
+  // a stalled input fails at once, rather than at the time limit with eight engines clocked
   task automatic send_codewords();
     int beat = 0;
+    int waited;
     for (int n = 0; n < count; n++) begin
       int beats = int'(codeword_words[n][15:0]);
       for (int b = 0; b < beats; b++) begin
@@ -369,9 +383,16 @@ module xsim_tb;
         s_axis_tuser = codeword_words[n][31:16];
         s_axis_tlast = (b == beats - 1);
         s_axis_tvalid = 1'b1;
+        waited = 0;
         do begin
           @(posedge clk);
-        end while (s_axis_tready !== 1'b1);
+          waited++;
+        end while (s_axis_tready !== 1'b1 && waited < 2000);
+        if (s_axis_tready !== 1'b1) begin
+          fail($sformatf("beat %0d of codeword %0d not taken in 2000 cycles", b, n));
+          s_axis_tvalid = 1'b0;
+          return;
+        end
         @(negedge clk);
         beat++;
       end
@@ -423,6 +444,7 @@ module xsim_tb;
     logic [31:0] descriptors;
 
     load_vectors();
+    power_up_flops();
 
     reset_both(10);
     wait_cycles(16);
@@ -454,7 +476,7 @@ module xsim_tb;
 
     sink_active = 1;
     send_codewords();
-    for (int i = 0; i < 20000 && answers < count; i++) begin
+    for (int i = 0; i < 5000 && answers < count; i++) begin
       @(negedge clk);
     end
     if (answers != count) begin
@@ -536,6 +558,9 @@ module xsim_tb;
     end
 
     $display("FIGURE cycles %0d", cycle);
+    if (unknown_flop_cycles > 0) begin
+      $display("always-on flops unknown in %0d cycles", unknown_flop_cycles);
+    end
     if (errors == 0) begin
       $display("XSIM PASS");
     end else begin
@@ -545,7 +570,7 @@ module xsim_tb;
   end
 
   initial begin
-    #(64'(PERIOD) * 200000);
+    #(64'(PERIOD) * 20000);
     $display("XSIM FAIL: time limit");
     $finish;
   end
