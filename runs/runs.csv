@@ -12,3 +12,4 @@ engine_cts_1,ldpc_engine,cts and repair,0.046,0.000,0.012,,,,,own tree stage: sl
 top_place_1,ldpc_top,global place,0.001,0.000,0.013,0,,,top_place.rst,placed engine abstract and budget timing model; 309.1 x 824.6 um die
 top_place_2,ldpc_top,global place,0.001,0.000,0.013,,,,top_place.rst,make place at 339398a on views of the placed engine; 4 threads
 engine_route_1,ldpc_engine,detailed route and sign-off,0.040,0.000,0.006,0,0,11593,engine_route.rst,SS setup +39.7 ps; FF hold +6.2 ps; router violations 0; sign-off 25 passed, failed ir (VDD_DEC 0.70% VSS 1.49%) and electrical (5 slew pins)
+engine_close_1,ldpc_engine,detailed route and sign-off,0.029,0.000,0.002,0,0,11582,engine_close.rst,grid with memory straps of 0.216 um at 1.08 um and core M5 at 2.7 um; slew margin 20% at tree and global route; IR VDD_DEC 0.23% VSS 0.24%; worst slew 0.251 ns; SIGNOFF PASS with 28 checks

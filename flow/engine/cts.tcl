@@ -184,6 +184,9 @@ report_clock_skew -setup > $reports/4_cts_skew.rpt
 report_clock_skew -hold >> $reports/4_cts_skew.rpt
 timing_summary $reports/4_cts_before_repair.rpt
 
+# slew with a fifth of the limit to spare, because routed wires came out up to 7% slower than estimated
+repair_design -slew_margin 20
+
 # setup at the slow corner, then hold at both, with a margin for the flat timing of the top
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 15

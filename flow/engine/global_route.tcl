@@ -16,8 +16,9 @@ global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 timing_summary $reports/5_1_grt_before_repair.rpt
 
-# slew and capacitance, then setup and hold, each with its moved cells routed again
-repair_design
+# slew and capacitance, then setup and hold, each with its moved cells routed again, and slew with a fifth
+# of the limit to spare for the detailed routes
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt

@@ -10,7 +10,8 @@ set_voltage_domain -name CORE -power VDD_DEC -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 at half the pitch of M6, because the 18 nm rails between two via stacks set most of a row's drop
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -23,9 +24,15 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend memory_masters [[$inst getMaster] getName]
     }
 }
+# the halo above and below stays under the 0.54 um between the macros and the rows, so that the core straps
+# still reach the outer rail of the last row with their via stacks
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells [lsort -unique $memory_masters] \
-    -halo {0.54 0.54 0.54 0.54}
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+    -halo {0.54 0.27 0.54 0.27}
+
+# wide straps at a fine pitch over the macros, which draw four fifths of the engine's power through the
+# M5 to M6 vias, and kept inside the macro edges clear of its pins
+add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.8 \
+    -number_of_straps 7
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
