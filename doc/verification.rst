@@ -434,10 +434,14 @@ whose defaults are the flow's latest netlists and databases.
    * - ``check-clamps``, ``check-rails``
      - scripts/check_isolation.py, scripts/netlist.py, scripts/check_rails.tcl
      - On the top netlist (``ISOLATION_NETLIST``), every load of every engine output pin is a clamp gate, and every
-       engine data input (``ld_*``, ``res_credit``) is driven by a gating gate, through buffers or inverters at
+       engine data input (``ld_*``, ``res_credit``, ``scan_en``, ``scan_in``) is driven by a gating gate, through buffers or inverters at
        most. A gate qualifies when its other inputs depend only on station clamp registers (``u_station_*clamp*``)
        and ``test_mode``, and its Liberty function gives 0 with the register at 1 and ``test_mode`` at 0, and passes
-       the data with the register at 0 or ``test_mode`` at 1. Every pin that fails is listed. On the top database
+       the data with the register at 0 or ``test_mode`` at 1. The gated data of each engine's ``scan_en`` pin must be
+       the port ``scan_en`` through buffers, not inverted, so that the pin is 0 whenever the port is; the false path
+       to the engines' ``scan_in`` pins in ``func`` and ``sleep`` (sdc/ldpc_top.sdc) rests on this. It was seen to
+       fail on a copy of the synthesized top in which that gate of ``u_engine_3`` took ``s_axis_tlast`` instead
+       ("gated data is port s_axis_tlast, not the port scan_en"). Every pin that fails is listed. On the top database
        (``RAILS_TOP_DB``) every engine instance has its power pins on VDD_DEC and every other instance on VDD, and on
        the engine database (``RAILS_ENGINE_DB``) every instance is on VDD_DEC, with every ground pin on VSS. The
        global connections stored in each database are printed.

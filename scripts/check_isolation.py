@@ -238,7 +238,31 @@ class Checker:
         faults = self.isolates(rows)
         if faults:
             return [f"driven by {gate} ({cell.name}), which " + " and ".join(faults)], None
+        if pin_name == "scan_en":
+            # the false path to the engines' scan_in pins in func and sleep rests on this pin being the port
+            # scan_en gated: with the port at 0 the pin is then 0 whatever the clamps do
+            source, inverted = self.buffered_source(instance.bits[data_pins[0]])
+            if source != ("port", "scan_en") or inverted:
+                return [f"gated data is {source[0]} {source[1]}{' inverted' if inverted else ''}, "
+                        f"not the port scan_en"], None
         return [], gate
+
+    def buffered_source(self, bit):
+        # the driver of a net through buffers and inverters, with whether it arrives inverted
+        inverted = False
+        net = bit
+        for _ in range(16):
+            kind, pin = self.driver(net)
+            if kind in ("constant", "none", "several", "port") or kind in self.engines:
+                return (kind, pin), inverted
+            cell = self.cell_of(kind)
+            inputs = [name for name, direction in cell.directions.items() if direction == "input"]
+            if cell.sequential or pin not in cell.functions or len(inputs) != 1:
+                return (kind, cell.name), inverted
+            if not evaluate(cell.functions[pin], {inputs[0]: True}):
+                inverted = not inverted
+            net = self.netlist.instances[kind].bits[inputs[0]]
+        return ("chain", "longer than 16 cells"), inverted
 
     def is_open_net(self, bit):
         registers, ports, gates, problems = self.open_cone(bit)
