@@ -15,7 +15,9 @@ TOP_ENGINE_LIB ?= $(ENGINE_BUILD)/$(ENGINE_VIEWS)/ldpc_engine_SS.lib
 
 .PHONY: pictures all place vectors model-test bench engine-placed-views ci-top-synth early checks ci signoff clean
 
-all: place
+# both levels to GDS, the top on the routed engine's views
+all: engine-gds engine-views
+	$(MAKE) --no-print-directory top-gds ENGINE_VIEWS=views
 
 include flow/engine.mk
 include flow/top.mk
@@ -51,24 +53,26 @@ early: engine-place ci-top-synth
 	$(SIGNOFF) run signoff/ldpc_engine.toml --early $(ENGINE_BUILD)/3_place.odb --out $(BUILD)/signoff/early-engine
 	$(SIGNOFF) run signoff/ldpc_top.toml --early $(TOP_BUILD)/synth/1_synth.v --out $(BUILD)/signoff/early-top
 
-# project checks of the placed engine and of the top's synthesized netlist; the four-state power cycle (check-xsim)
-# takes too long for CI and runs with make project-checks
+# project checks of the placed engine and of the top's synthesized netlist
 checks: engine-check engine-vt ci-top-synth
-	$(MAKE) --no-print-directory check-clamps check-xreset
+	$(MAKE) --no-print-directory check-clamps check-xreset check-xsim
 
 ci: model-test bench early checks
 
-# the engine to GDS and views with its full sign-off run; the top has no clock tree or routing yet
-signoff: engine-gds engine-views
-	$(SIGNOFF) run signoff/ldpc_engine.toml -j $(THREADS) --out $(BUILD)/signoff/ldpc_engine
-	@echo "make signoff: the top's clock tree, routing and GDS are not built yet, so ldpc_top is not signed off"
-	@exit 1
+# both levels to GDS and their full sign-off runs; the top's run reads the engine's for its levels and decks
+signoff: all
+	@status=0; \
+	$(SIGNOFF) run signoff/ldpc_engine.toml -j $(THREADS) --out $(BUILD)/signoff/ldpc_engine || status=1; \
+	$(SIGNOFF) run signoff/ldpc_top.toml -j $(THREADS) -D top=$(TOP_BUILD) -D engine=$(ENGINE_BUILD) \
+	    -D engine_report=$(BUILD)/signoff/ldpc_engine/report.json --out $(BUILD)/signoff/ldpc_top || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/ldpc_engine $(BUILD)/ldpc_top $(BUILD)/signoff
 
-# layout pictures of the placed levels for the documents
+# layout pictures of the placed levels and of the routed top for the documents
 pictures: place
+	$(MAKE) --no-print-directory top-picture ENGINE_VIEWS=views
 	@mkdir -p $(BUILD)/pictures doc/images
 	DB=$(ENGINE_BUILD)/3_place.odb PNG=$(abspath $(BUILD))/pictures/ldpc_engine.png RESOLUTION=0.15 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit scripts/placement_picture.tcl > $(BUILD)/pictures/ldpc_engine.log 2>&1

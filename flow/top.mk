@@ -2,6 +2,8 @@ TOP_BUILD ?= build/ldpc_top
 TOP_THREADS ?= 4
 TOP_ENGINE_LEF ?= build/ldpc_engine/views/ldpc_engine.lef
 TOP_ENGINE_LIB ?= build/ldpc_engine/views/ldpc_engine_SS.lib
+TOP_ENGINE_FAST_LIB ?= $(subst _SS.lib,_FF.lib,$(TOP_ENGINE_LIB))
+TOP_ENGINE_GDS ?= $(dir $(TOP_ENGINE_LEF))../final/6_final.gds
 
 top_build := $(abspath $(TOP_BUILD))
 top_platform := $(FLOW_HOME)/platforms/asap7
@@ -28,7 +30,8 @@ top_orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 top_environment := PLATFORM_DIR=$(top_platform) TOP_BUILD=$(top_build) \
                    TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath sdc/ldpc_top.sdc) \
                    TOP_ENGINE_LEF=$(abspath $(TOP_ENGINE_LEF)) TOP_ENGINE_LIB=$(abspath $(TOP_ENGINE_LIB)) \
-                   TOP_DONT_USE='$(TOP_DONT_USE)' 
+                   TOP_ENGINE_FAST_LIB=$(abspath $(TOP_ENGINE_FAST_LIB)) \
+                   TOP_DONT_USE='$(TOP_DONT_USE)'
 
 # A stage runs again only when the content of its inputs changed: the digest of its scripts, the engine's views,
 # its input and further inputs is kept beside its output. $(1) stage, $(2) input, $(3) output, $(4) further inputs.
@@ -41,14 +44,17 @@ define top_stage
 	else \
 	    echo "top $(1)"; \
 	    rm -f $(3) $(3).md5; \
+	    start=$$(date +%s); \
 	    $(top_environment) openroad -threads $(TOP_THREADS) -no_init -exit flow/top/$(1).tcl \
 	        > $(top_build)/logs/$(1).log 2>&1 \
 	        || { tail -20 $(top_build)/logs/$(1).log; exit 1; }; \
+	    echo "$(1) $$(( $$(date +%s) - start )) s" >> $(top_build)/logs/times.txt; \
 	    echo $$digest > $(3).md5; \
 	fi
 endef
 
-.PHONY: top-synth top-floorplan top-pins top-tapcell top-pdn top-bumps top-ir-grid top-place top-early
+.PHONY: top-synth top-floorplan top-scan top-pins top-tapcell top-pdn top-bumps top-ir-grid top-place top-early \
+        top-chains top-cts top-grt top-route top-fill top-final top-gds top-picture
 
 top-synth:
 	@mkdir -p $(top_build)/logs $(top_build)/synth
@@ -68,8 +74,11 @@ top-synth:
 top-floorplan: $(if $(filter command line,$(origin TOP_NETLIST)),,top-synth)
 	$(call top_stage,floorplan,$(TOP_NETLIST),$(top_build)/2_1_floorplan.odb)
 
-top-pins: top-floorplan
-	$(call top_stage,pins,$(top_build)/2_1_floorplan.odb,$(top_build)/2_2_pins.odb,flow/top/pin_constraints.tcl)
+top-scan: top-floorplan
+	$(call top_stage,scan_swap,$(top_build)/2_1_floorplan.odb,$(top_build)/2_1_scan.odb)
+
+top-pins: top-scan
+	$(call top_stage,pins,$(top_build)/2_1_scan.odb,$(top_build)/2_2_pins.odb,flow/top/pin_constraints.tcl)
 
 top-tapcell: top-pins
 	$(call top_stage,tapcell,$(top_build)/2_2_pins.odb,$(top_build)/2_3_tapcell.odb)
@@ -88,3 +97,70 @@ top-place: top-bumps
 
 top-early: top-place
 	signoff run signoff/ldpc_top.toml --early $(top_build)/3_place.odb --out $(top_build)/so-early
+
+top-chains: top-place
+	$(call top_stage,scan_chains,$(top_build)/3_place.odb,$(top_build)/3_1_scan_chains.odb)
+
+top_timing_inputs := flow/top/rc.tcl flow/top/timing_summary.tcl flow/top/hold_lines.tcl sdc/ldpc_top.sdc \
+                     $(TOP_ENGINE_FAST_LIB)
+
+top-cts: top-chains
+	$(call top_stage,cts,$(top_build)/3_1_scan_chains.odb,$(top_build)/4_1_cts.odb,$(top_timing_inputs))
+	$(call top_stage,cts_hold,$(top_build)/4_1_cts.odb,$(top_build)/4_cts.odb,$(top_timing_inputs))
+
+top-grt: top-cts
+	$(call top_stage,global_route,$(top_build)/4_cts.odb,$(top_build)/5_1_grt.odb,$(top_timing_inputs))
+
+top-route: top-grt
+	$(call top_stage,detail_route,$(top_build)/5_1_grt.odb,$(top_build)/5_2_route.odb)
+
+top-fill: top-route
+	$(call top_stage,fill,$(top_build)/5_2_route.odb,$(top_build)/5_3_fill.odb)
+
+top_final := $(top_build)/final/6_final
+
+top-final: top-fill
+	$(call top_stage,final,$(top_build)/5_3_fill.odb,$(top_final).odb,$(top_timing_inputs))
+
+# the stream takes the cells' layouts and the engine's own GDS for each copy; the engine's memories have no
+# layout and stay empty cells
+top_lefs := $(top_platform)/lef/asap7_tech_1x_201209.lef \
+            $(top_platform)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(top_platform)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+            $(abspath $(TOP_ENGINE_LEF))
+top_gds_cells := $(top_platform)/gds/asap7sc7p5t_28_L_220121a.gds \
+                 $(top_platform)/gds/asap7sc7p5t_28_R_220121a.gds \
+                 $(abspath $(TOP_ENGINE_GDS))
+
+top-gds: top-final
+	@digest=$$(cat $(top_final).def $(TOP_ENGINE_GDS) | md5sum | cut -d ' ' -f 1); \
+	if [ -f $(top_final).gds ] && [ "$$(cat $(top_final).gds.md5 2>/dev/null)" = "$$digest" ]; then \
+	    echo "top gds: inputs unchanged"; \
+	else \
+	    echo "top gds"; \
+	    rm -f $(top_final).gds $(top_final).gds.md5; \
+	    start=$$(date +%s); \
+	    $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	        --template $(top_platform)/KLayout/asap7.lyt \
+	        --output $(top_build)/final/klayout.lyt \
+	        --lef-files $(top_lefs) \
+	        --reference-dir $(top_build)/final \
+	        > $(top_build)/logs/gds.log 2>&1; \
+	    GDS_ALLOW_EMPTY='fake.*' klayout -zz \
+	        -rd design_name=ldpc_top \
+	        -rd in_def=$(top_final).def \
+	        -rd in_files="$(top_gds_cells)" \
+	        -rd seal_file= \
+	        -rd out_file=$(top_final).gds \
+	        -rd tech_file=$(top_build)/final/klayout.lyt \
+	        -rd layer_map= \
+	        -r $(FLOW_HOME)/util/def2stream.py >> $(top_build)/logs/gds.log 2>&1 \
+	        || { tail -20 $(top_build)/logs/gds.log; exit 1; }; \
+	    echo "gds $$(( $$(date +%s) - start )) s" >> $(top_build)/logs/times.txt; \
+	    echo $$digest > $(top_final).gds.md5; \
+	fi
+
+# the picture in the documents, from the final layout
+top-picture: top-gds
+	klayout -zz -rd gds=$(top_final).gds -rd layers=$(top_platform)/KLayout/asap7.lyp \
+	    -rd png=$(abspath doc/images/ldpc_top.png) -r scripts/layout_picture.py

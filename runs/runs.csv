@@ -13,3 +13,10 @@ top_place_1,ldpc_top,global place,0.001,0.000,0.013,0,,,top_place.rst,placed eng
 top_place_2,ldpc_top,global place,0.001,0.000,0.013,,,,top_place.rst,make place at 339398a on views of the placed engine; 4 threads
 engine_route_1,ldpc_engine,detailed route and sign-off,0.040,0.000,0.006,0,0,11593,engine_route.rst,SS setup +39.7 ps; FF hold +6.2 ps; router violations 0; sign-off 25 passed, failed ir (VDD_DEC 0.70% VSS 1.49%) and electrical (5 slew pins)
 engine_close_1,ldpc_engine,detailed route and sign-off,0.029,0.000,0.002,0,0,11582,engine_close.rst,grid with memory straps of 0.216 um at 1.08 um and core M5 at 2.7 um; slew margin 20% at tree and global route; IR VDD_DEC 0.23% VSS 0.24%; worst slew 0.251 ns; SIGNOFF PASS with 28 checks
+top_ir_grid_3,ldpc_top,grid only,,,,,,,top_route.rst,engine at its measured 155 mW on the grid sized for 47 mW: VDD_DEC 3.21% VSS 3.72% at the workload's power
+top_ir_grid_4,ldpc_top,grid only,,,,,,,top_route.rst,M7 pairs every 1.4 um; M8 11 of 12 straps for the engines' rails; M9 8 um; pads 25 um: VDD 0.55% VDD_DEC 1.96% VSS 1.95% at the workload's power (estimates)
+top_cts_1,ldpc_top,cts and hold,-0.040,-0.476,0.020,,,4002,top_route.rst,slow session setup and hold (hold -33.5 ps at SS); fast session hold +19.7 ps with 6033 hold buffers; top cells only
+top_grt_1,ldpc_top,global route,-0.114,-16.706,0.005,0,,4223,top_route.rst,slow session; llr input paths miss setup; 7.1% usage
+top_route_1,ldpc_top,detailed route and GDS,-0.161,-11.377,-0.094,0,0,4223,top_route.rst,router violations 0 after 5 passes; final report with both corners (FF hold there not sign-off's)
+top_ir_grid_5,ldpc_top,grid only,,,,,,,top_route.rst,as top_ir_grid_4 with M9 straps at the deck's 2 um: VDD 0.50% VDD_DEC 1.94% VSS 1.95% at the workload's power (estimates)
+top_signoff_1,ldpc_top,sign-off,-0.073,-5.416,-0.048,0,17893,4001,top_route.rst,SIGNOFF FAIL: 23 passed; failed structure (since allowed) drc (M4.W.3 M9.W.5) lvs (wells) slack clocks electrical record; IR VDD 1.80% VDD_DEC 1.97% VSS 1.95%

@@ -57,6 +57,15 @@ if {$mode eq "shift"} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
+# scan data into the engines
+# With scan_en at 0 the engines' scan flops take their functional inputs, but the engine's view puts no condition
+# on its scan_in checks, so the shift paths through the lockup latches are cut in func and sleep and timed in shift.
+# Proof: the port scan_en is 0 in func and sleep, and check-clamps shows on the netlist that each engine's scan_en
+# pin is that port through its gating gate, which gives 0 for a 0 whatever the clamps do.
+if {$mode ne "shift"} {
+    set_false_path -to [get_pins u_engine_*/scan_in*]
+}
+
 # clamp registers in sleep
 # In func the clamp registers are timed as data. In sleep VDD_DEC is cut, so every station's clamp register is fixed
 # at 1 (its QN at 0) and no path through an engine pin is timed.

@@ -10,7 +10,8 @@ set die [$block getDieArea]
 set width [expr {double([$die dx]) / $micron}]
 set height [expr {double([$die dy]) / $micron}]
 set pitch 50.0
-set pad 20.0
+# pads 25 um across, half the bump pitch
+set pad 25.0
 set columns [expr {int(floor(($width / 2 - $pad / 2) / $pitch))}]
 set rows [expr {int(floor(($height / 2 - $pitch / 2 - $pad / 2) / $pitch))}]
 set bumps {}

@@ -3,11 +3,12 @@ read_db $build/2_5_bumps.odb
 source [file join [file dirname [info script]] rc.tcl]
 
 # estimated currents at 1.25 times the workload's power
-# Each engine draws the specification's 47 mW, spread over its supply pins. The top's own logic is taken at 16 mW,
-# which is the engine's logic power per cell (47 mW less its 28.6 mW of memory estimates, over 26,000 cells) for
-# 15,000 cells, with half again for the load bus and the clock along the spine.
+# Each engine draws 155 mW, its power at the workload in its own sign-off run (129 mW of it the memories'
+# estimates), spread over its supply pins. The top's own logic is taken at 16 mW, which is the planned engine's
+# logic power per cell (47 mW less its 28.6 mW of memory estimates, over 26,000 cells) for 15,000 cells, with half
+# again for the load bus and the clock along the spine.
 set scale 1.25
-set engine_power 47.0e-3
+set engine_power 155.0e-3
 set top_power 16.0e-3
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {

@@ -52,14 +52,17 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offse
 
 # wide straps for both rails
 # Every M8 strap runs the full width, so VSS is joined in metal between the engines and the spine. Over the engines
-# the VDD straps feed nothing, and over the spine the VDD_DEC straps feed nothing, so the pattern gives VDD_DEC two
-# straps in six. Straps 1 um wide or more need 1 um of spacing on M8 and M9.
+# the VDD straps feed nothing, and over the spine the VDD_DEC straps feed nothing. The engines' current crosses each
+# column on M8, from the middle of their pins to the columns of bumps, so VDD_DEC and VSS take eleven straps in
+# twelve and VDD, which needs M8 only to join M7 to M9 in the spine, the last. M8 straps are at most 2 um wide, and
+# straps 1 um wide or more need 1 um of spacing on M8 and M9.
 set strap 2.0
 set spacing 1.0
-add_pdn_stripe -grid top -layer M8 -width $strap -spacing $spacing -pitch [expr {6 * ($strap + $spacing)}] \
-    -offset 1.0 -nets {VSS VDD_DEC VSS VDD_DEC VSS VDD}
+add_pdn_stripe -grid top -layer M8 -width $strap -spacing $spacing -pitch [expr {12 * ($strap + $spacing)}] \
+    -offset 1.0 -nets {VSS VDD_DEC VSS VDD_DEC VDD_DEC VSS VDD_DEC VSS VDD_DEC VSS VDD_DEC VDD}
 
-# M9 carries VDD_DEC over the engine columns and VDD over the spine, each beside VSS
+# M9 carries VDD_DEC over the engine columns and VDD over the spine, each beside VSS, in straps of the deck's
+# largest width of 2 um
 set pitch [expr {2 * ($strap + $spacing)}]
 set west_count [expr {int(($spine_left - $core_left - $spacing) / $pitch)}]
 set spine_count [expr {int(($spine_right - $spine_left - $spacing) / $pitch)}]
@@ -82,17 +85,19 @@ add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # engine supply pins
-# The drop analysis draws a macro's current from the middle of each of its supply pin shapes, so a VDD_DEC strap on
-# M7 is centred there and its current climbs straight to M8 instead of running along the engine's M6 pins.
+# The drop analysis draws a macro's current from the middle of each of its supply pin shapes, so a VDD_DEC and a VSS
+# strap on M7 stand side by side, at the least spacing, around the middle of the engine's pins, and the current of
+# both rails climbs to M8 within 0.35 um of where it enters. The pairs repeat every 1.4 um over the engines, where
+# the top routes no signal.
 set engine [[ord::get_db] findMaster ldpc_engine]
 set pin_box [lindex [[lindex [[$engine findMTerm VDD_DEC] getMPins] 0] getGeometry] 0]
 set pin_middle [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $micron}]
 set strap 0.544
-set pitch 5.4
-set offset [expr {fmod($pin_middle - $strap / 2, $pitch)}]
+set gap 0.072
+set pitch 1.4
+set offset [expr {fmod($pin_middle - $strap - $gap / 2, $pitch)}]
 define_pdn_grid -name engine -macro -instances $engines -grid_over_boundary -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_stripe -grid engine -layer M7 -width $strap -spacing [expr {$pitch / 2 - $strap}] -pitch $pitch \
-    -offset $offset -nets {VDD_DEC VSS}
+add_pdn_stripe -grid engine -layer M7 -width $strap -spacing $gap -pitch $pitch -offset $offset -nets {VDD_DEC VSS}
 add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid engine -layers {M7 M8} -cut_pitch 0.078
 

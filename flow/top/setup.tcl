@@ -9,11 +9,20 @@ foreach vt {R L} {
 }
 read_lef $::env(TOP_ENGINE_LEF)
 
-# slow corner timing
-foreach vt {RVT LVT} {
-    foreach part {AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz OA_${vt}_SS_nldm_211120.lib.gz
-        SEQ_${vt}_SS_nldm_220123.lib SIMPLE_${vt}_SS_nldm_211120.lib.gz} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[subst $part]
-    }
+# timing at the slow corner, and at the fast one too where a stage repairs hold
+if {![info exists corners]} {
+    set corners slow
 }
-read_liberty $::env(TOP_ENGINE_LIB)
+source $platform/liberty_suppressions.tcl
+define_corners {*}$corners
+foreach corner $corners {
+    set process [dict get {slow SS fast FF} $corner]
+    foreach vt {RVT LVT} {
+        foreach part {AO_${vt}_${process}_nldm_211120.lib.gz INVBUF_${vt}_${process}_nldm_220122.lib.gz
+            OA_${vt}_${process}_nldm_211120.lib.gz SEQ_${vt}_${process}_nldm_220123.lib
+            SIMPLE_${vt}_${process}_nldm_211120.lib.gz} {
+            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[subst $part]
+        }
+    }
+    read_liberty -corner $corner [dict get [list slow $::env(TOP_ENGINE_LIB) fast $::env(TOP_ENGINE_FAST_LIB)] $corner]
+}

@@ -1,0 +1,456 @@
+# the slow corner alone, because with both loaded the configuration clock, which is divided, takes the slow
+# latency up to its divider at the fast corner too; hold at the fast corner is repaired in a stage of its own
+set corners slow
+source [file join [file dirname [info script]] setup.tcl]
+read_db $build/3_1_scan_chains.odb
+source [file join [file dirname [info script]] rc.tcl]
+read_sdc $::env(TOP_SDC)
+set_dont_use $::env(TOP_DONT_USE)
+set reports $build/reports
+file mkdir $reports
+
+# the platform's clock wire is 51 ohm/um, and the tree runs on M5 with 19
+set_wire_rc -clock -layer M5
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set buffer_master [$db findMaster BUFx12_ASAP7_75t_L]
+
+# engine clock gates
+set engine_gates {}
+for {set index 0} {$index < 8} {incr index} {
+    set gate [[[[[$block findInst u_engine_$index] findITerm clk] getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        error "cts: u_engine_$index/clk is driven by [$gate getName], which is no clock gate"
+    }
+    lappend engine_gates $gate
+}
+
+# divider of the configuration clock and the test bypass of its mux
+set divider [$block findInst {u_clock_div.divided$_SDFF_PN0_}]
+set clock_mux [$block findInst u_clock_mux.u_cell]
+if {$divider eq "NULL" || $clock_mux eq "NULL"} {
+    error "cts: no configuration clock divider or mux"
+}
+set early_pins {}
+foreach gate $engine_gates {
+    lappend early_pins [$gate findITerm CLK]
+}
+
+# two roots at the middle of the spine
+# The engines' clock gates and the configuration clock's divider and bypass hang on an early branch of their
+# own. The register branch is delayed by the engine's insertion delay, so that the station registers are clocked
+# with the engines' port registers, and the configuration clock, which starts at the divider, with the rest.
+set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set middle_y [expr {($middle_y / $row_height) * $row_height}]
+foreach {name offset} {engine 0 register 1} {
+    set root [odb::dbInst_create $block $buffer_master clock_root_$name]
+    set net [odb::dbNet_create $block clock_$name]
+    $net setSigType CLOCK
+    [$root findITerm A] connect $clock_net
+    [$root findITerm Y] connect $net
+    $root setLocation [expr {$middle_x - [$buffer_master getWidth] / 2}] [expr {$middle_y + $offset * $row_height}]
+    $root setPlacementStatus PLACED
+    set roots($name) $net
+}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match clock_root_* [$inst getName]]} {
+        continue
+    }
+    $iterm disconnect
+    $iterm connect [expr {[lsearch -exact $early_pins $iterm] >= 0 ? $roots(engine) : $roots(register)}]
+}
+
+# the divider and the bypass share a buffer of their own on the early branch, beside the divider
+set configuration_root [odb::dbInst_create $block $buffer_master clock_root_configuration]
+set net [odb::dbNet_create $block clock_configuration]
+$net setSigType CLOCK
+[$configuration_root findITerm A] connect $roots(engine)
+[$configuration_root findITerm Y] connect $net
+foreach pin [list [$divider findITerm CLK] [$clock_mux findITerm B1]] {
+    $pin disconnect
+    $pin connect $net
+}
+
+# the lockup latch after the divider in its scan chain takes the divider's clock
+foreach iterm [[[$divider findITerm QN] getNet] getITerms] {
+    if {[string match DLLx* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+        set clock_pin [[$iterm getInst] findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $net
+    }
+}
+$configuration_root setLocation {*}[$divider getLocation]
+$configuration_root setPlacementStatus PLACED
+
+# a buffer at each engine's clock pin
+# The engine's clock pin loads 14 fF at the end of the channel, which the ICGx1 of the clock gate wrapper drives
+# with over 200 ps of slew at the slow corner, so a BUFx12 beside the pin drives it instead.
+set pin_buffer [$db findMaster BUFx12_ASAP7_75t_L]
+for {set index 0} {$index < 8} {incr index} {
+    set engine [$block findInst u_engine_$index]
+    set clock_pin [$engine findITerm clk]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set box [$engine getBBox]
+    set west [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2}]
+    set x [expr {$west ? $pin_x + 2 * $micron : $pin_x - 2 * $micron - [$pin_buffer getWidth]}]
+    set buffer [odb::dbInst_create $block $pin_buffer engine_clock_buffer_$index]
+    set output [odb::dbNet_create $block engine_clock_$index]
+    $output setSigType CLOCK
+    set gated [$clock_pin getNet]
+    $clock_pin disconnect
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $output
+    $clock_pin connect $output
+    $buffer setLocation $x [expr {($pin_y / $row_height) * $row_height}]
+    $buffer setPlacementStatus PLACED
+}
+
+# nets behind the other clock gates and the configuration clock mux get trees of their own
+set tree_nets [list clock_engine clock_register]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] && [lsearch -exact $engine_gates $inst] < 0} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    } elseif {[$inst getName] eq "u_clock_mux.u_cell"} {
+        lappend tree_nets [[[$inst findITerm Y] getNet] getName]
+    }
+}
+puts "cts: trees on [llength $tree_nets] nets, [llength $engine_gates] engine clock gates"
+
+# tree of BUFx12, with no dummy loads, because the tree builder's dummy cell has no layout in the library
+clock_tree_synthesis \
+    -clk_nets [join $tree_nets] \
+    -buf_list BUFx12_ASAP7_75t_L \
+    -root_buf BUFx12_ASAP7_75t_L \
+    -sink_clustering_enable \
+    -repair_clock_nets \
+    -apply_ndr none \
+    -dont_use_dummy_load
+detailed_placement
+
+# constraints again with the tree, which gives the port budgets their reference registers
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+
+# engine insertion delay from the slow view, the largest clock tree path of its clock pin
+set view [open $::env(TOP_ENGINE_LIB)]
+set text [read $view]
+close $view
+if {![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([0-9.]+)"\);} $text -> rise fall]} {
+    error "cts: no max_clock_tree_path on the engine's clk pin in $::env(TOP_ENGINE_LIB)"
+}
+set insertion [expr {max($rise, $fall) * 1e-12}]
+
+# mean arrival at the slow corner of a list of clock pins, in seconds
+proc mean_arrival {pins {clock clk}} {
+    sta::worst_slack_cmd max
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict exists $arrival $clock slow]} {
+            continue
+        }
+        set total [expr {$total + [dict get $arrival $clock slow]}]
+        incr count
+    }
+    return [expr {$count ? $total / $count : 0.0}]
+}
+
+proc engine_arrival {index} {
+    global insertion
+    return [expr {[mean_arrival [get_pins u_engine_$index/clk]] + $insertion}]
+}
+
+# station registers of each engine, two engines to a station
+set station_registers {}
+for {set index 0} {$index < 4} {incr index} {
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        if {[string match u_station_$index.* [get_full_name $pin]]} {
+            lappend pins $pin
+        }
+    }
+    lappend station_registers $pins
+}
+
+# configuration registers and the registers of the core clock
+set configuration_registers {}
+set core_registers {}
+sta::worst_slack_cmd max
+foreach pin [all_registers -clock_pins] {
+    if {[dict exists [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] cfg_clk]} {
+        lappend configuration_registers $pin
+    } else {
+        lappend core_registers $pin
+    }
+}
+
+# engine registers less their station's registers, for each engine, then the configuration registers less the
+# core clock's registers
+proc gaps {} {
+    global station_registers configuration_registers core_registers
+    estimate_parasitics -placement
+    set gaps {}
+    for {set index 0} {$index < 4} {incr index} {
+        set station [mean_arrival [lindex $station_registers $index]]
+        foreach engine [list [expr {2 * $index}] [expr {2 * $index + 1}]] {
+            lappend gaps [expr {[engine_arrival $engine] - $station}]
+        }
+    }
+    lappend gaps [expr {[mean_arrival $configuration_registers cfg_clk] - [mean_arrival $core_registers]}]
+    return $gaps
+}
+
+# a delay buffer before the loads of a net, or its undoing
+proc delay {net loads master location name} {
+    global block
+    set pins {}
+    foreach iterm $loads {
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    insert_buffer -buffer_cell $master -net [$net getName] -load_pins $pins -location $location \
+        -buffer_name $name -net_name $name
+    return [[[lindex $loads 0] getNet] getFirstOutput]
+}
+
+proc undo_delay {driver net} {
+    set buffer [$driver getInst]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# delay line at the register root
+# The register branch is delayed until no engine is clocked after its station's registers, and then each engine
+# that is clocked before them gets buffers of its own ahead of its clock gate.
+set gaps [gaps]
+puts "cts: engine registers less station registers and configuration registers less core registers before the delay lines: [lmap gap $gaps {format %.1f [expr {$gap * 1e12}]}] ps"
+set delays 0
+set root [$block findNet clock_register]
+set location [list [expr {$middle_x / double($micron)}] [expr {($middle_y + 2 * $row_height) / double($micron)}]]
+while {[tcl::mathfunc::max {*}$gaps] > 5e-12 && $delays < 20} {
+    delay $root [loads_of $root] BUFx4_ASAP7_75t_L $location clock_delay_$delays
+    incr delays
+    set gaps [gaps]
+}
+
+# delay lines of the engines and of the configuration clock
+# The first buffer of each line measures the delay of one, the rest of the line follows at once, and a last
+# buffer is kept only where it brings the line's registers nearer.
+for {set line 0} {$line < 9} {incr line} {
+    if {$line < 8} {
+        set inst [lindex $engine_gates $line]
+        set line_pins [list [$inst findITerm CLK]]
+        set name engine_clock_delay_$line
+    } else {
+        set inst $configuration_root
+        set line_pins [list [$configuration_root findITerm A]]
+        set name configuration_clock_delay
+    }
+    lassign [$inst getLocation] x y
+    set location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+    set gap [lindex $gaps $line]
+    if {$gap > -5e-12} {
+        continue
+    }
+    set count 0
+    set add 1
+    while {$add > 0 && $count < 40} {
+        for {set index 0} {$index < $add} {incr index} {
+            delay [[lindex $line_pins 0] getNet] $line_pins BUFx2_ASAP7_75t_L $location ${name}_$count
+            incr count
+        }
+        set before $gap
+        set gaps [gaps]
+        set gap [lindex $gaps $line]
+        if {$count == $add} {
+            set step [expr {($gap - $before) / $add}]
+        }
+        set add [expr {$step > 0 ? int(round(-$gap / $step)) : 0}]
+    }
+    if {$gap > $step / 2} {
+        set driver [[[lindex $line_pins 0] getNet] getFirstOutput]
+        set input [[[$driver getInst] findITerm A] getNet]
+        undo_delay $driver $input
+        incr count -1
+        set gaps [gaps]
+    }
+    incr delays $count
+}
+puts "cts: $delays delay buffers, engine registers less station registers and configuration registers less core registers: [lmap gap $gaps {format %.1f [expr {$gap * 1e12}]}] ps"
+
+
+# input registers near the mean
+# Port budgets count from the mean arrival at all registers of the clock, and the llr input leaves no margin inside
+# the top, so a register that takes an input port and is clocked before that mean gets buffers ahead of its clock
+# pin, one line for each leaf net, to reach the mean.
+proc input_registers {} {
+    set found {}
+    foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 2000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {![llength [get_ports -quiet [get_full_name $pin]]]} {
+            foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"] {
+                dict set found [get_full_name $clock_pin] $clock_pin
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+set means {}
+sta::worst_slack_cmd max
+foreach pin [all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        continue
+    }
+    dict for {clock by_corner} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+        dict lappend means $clock [dict get $by_corner slow]
+    }
+}
+set means [dict map {clock values} $means {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+set early {}
+foreach pin [input_registers] {
+    dict for {clock by_corner} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+        set lag [expr {[dict get $means $clock] - [dict get $by_corner slow]}]
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend early [list [[$iterm getNet] getName] [expr {int(round($lag / 20e-12))}]] $iterm
+    }
+}
+set trimmed 0
+dict for {key iterms} $early {
+    lassign $key net count
+    lassign [[[lindex $iterms 0] getInst] getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        delay [[lindex $iterms 0] getNet] $iterms BUFx2_ASAP7_75t_L [list [expr {$x / double($micron)}] \
+            [expr {$y / double($micron)}]] input_clock_delay_$trimmed
+        incr trimmed
+    }
+}
+puts "cts: $trimmed buffers ahead of input registers clocked before the mean"
+
+detailed_placement
+estimate_parasitics -placement
+
+# arrivals at the engines, the stations and the port registers, at the slow corner
+set arrivals [open $reports/4_cts_arrivals.tsv w]
+puts $arrivals "group\tpins\tmean_ps\tmin_ps\tmax_ps"
+proc arrival_row {channel name pins} {
+    sta::worst_slack_cmd max
+    set values {}
+    foreach pin $pins {
+        set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {[dict exists $arrival clk slow]} {
+            lappend values [expr {[dict get $arrival clk slow] * 1e12}]
+        }
+    }
+    if {![llength $values]} {
+        return
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts $channel [format "%s\t%d\t%.1f\t%.1f\t%.1f" $name [llength $values] $mean \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+for {set index 0} {$index < 8} {incr index} {
+    set pins [get_pins u_engine_$index/clk]
+    set value [expr {[mean_arrival $pins] * 1e12}]
+    puts $arrivals [format "engine %d registers\t1\t%.1f\t%.1f\t%.1f" $index [expr {$value + $insertion * 1e12}] \
+        [expr {$value + $insertion * 1e12}] [expr {$value + $insertion * 1e12}]]
+}
+for {set index 0} {$index < 4} {incr index} {
+    arrival_row $arrivals "station $index registers" [lindex $station_registers $index]
+}
+foreach {name ports} {north {s_axis_*} south {m_axis_* s_axil_* cfg_phase dec_pwr_req}} {
+    set pins {}
+    foreach path [find_timing_paths -through [get_ports $ports] -path_delay max -group_path_count 1000 \
+            -endpoint_path_count 1 -scenes slow] {
+        foreach end {startpoint endpoint} {
+            set pin [get_property $path $end]
+            if {![llength [get_ports -quiet [get_full_name $pin]]]} {
+                lappend pins {*}[get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]
+            }
+        }
+    }
+    arrival_row $arrivals "$name port registers" [lsort -unique $pins]
+}
+close $arrivals
+puts [exec cat $reports/4_cts_arrivals.tsv]
+
+report_clock_skew -setup > $reports/4_cts_skew.rpt
+report_clock_skew -hold >> $reports/4_cts_skew.rpt
+source [file join [file dirname [info script]] timing_summary.tcl]
+timing_summary $reports/4_cts_before_repair.rpt
+
+# the tree before repair, for a look at the clocks alone
+write_db $build/4_0_tree.odb
+
+# the divider's output is data to the timer and the source of the configuration clock, so repair leaves it alone
+# and buffers only the branches to the divider's own input and to the phase register
+set_dont_touch [get_nets [list [[[$divider findITerm QN] getNet] getName] [[[$clock_mux findITerm A1] getNet] getName]]]
+
+# input buffers, so that hold repair can reach the paths from the input ports
+buffer_ports -inputs
+
+# the phase register samples the divider, which is clocked a quarter period ahead of it, and repair stops at a path
+# whose first net it may not touch, so a line of buffers ahead of the register's input holds the bit until
+# 20 ps after its clock
+set phase [lindex [get_cells {u_clock_div.phase*}] 0]
+set phase_input [sta::sta_to_db_pin [get_pins -of_objects $phase -filter "lib_pin_name == D"]]
+lassign [$phase_input getAvgXY] found x y
+set location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+set phase_delays 0
+while {$phase_delays < 40} {
+    estimate_parasitics -placement
+    set slack [get_property [lindex [find_timing_paths -to [get_pins -of_objects $phase -filter "lib_pin_name == D"] \
+        -path_delay min] 0] slack]
+    if {$slack > 20.0} {
+        break
+    }
+    delay [$phase_input getNet] [list $phase_input] BUFx2_ASAP7_75t_L $location phase_hold_$phase_delays
+    incr phase_delays
+}
+puts [format "cts: %d buffers ahead of the phase register, hold slack %.1f ps" $phase_delays $slack]
+
+# setup, then hold, with a margin for the flat timing across the engines
+repair_timing -setup -repair_tns 100
+source [file join [file dirname [info script]] hold_lines.tcl]
+puts "cts: [hold_lines slow 20 18] buffers in hold lines of the input registers"
+repair_timing -hold -hold_margin 20 -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+timing_summary $reports/4_cts_summary.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -format full_clock_expanded > $reports/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded > $reports/4_cts_hold.rpt
+puts [exec cat $reports/4_cts_summary.rpt]
+
+write_db $build/4_1_cts.odb

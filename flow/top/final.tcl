@@ -1,0 +1,55 @@
+set corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+read_db $build/5_3_fill.odb
+file mkdir $build/final
+set stem $build/final/6_final
+set reports $build/reports
+
+# nets named as an instance
+# insert_buffer appends the same number to the names given for a buffer and its net, and a netlist with a net and
+# a cell of one name cannot be read, so each such net takes a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "final: $renamed nets renamed"
+
+# database, layout and netlist before extraction, which drops the router's patches
+global_connect
+write_db $stem.odb
+write_def $stem.def
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]
+                || [string match DECAP* [$master getName]]} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $stem.v
+
+# extracted timing at both corners, one read of the parasitics for each
+source [file join [file dirname [info script]] rc.tcl]
+source [file join [file dirname [info script]] timing_summary.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stem.spef
+read_spef -corner slow $stem.spef
+read_spef -corner fast $stem.spef
+
+timing_summary $reports/6_final_summary.rpt
+report_clock_skew -setup > $reports/6_final_skew.rpt
+report_clock_skew -hold >> $reports/6_final_skew.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -scenes slow \
+    -fields {slew cap fanout} -format full_clock_expanded > $reports/6_final_setup.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -scenes fast \
+    -format full_clock_expanded > $reports/6_final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
+puts [exec cat $reports/6_final_summary.rpt]

@@ -1,0 +1,120 @@
+# the slow corner alone, as in the tree stage
+set corners slow
+source [file join [file dirname [info script]] setup.tcl]
+read_db $build/4_cts.odb
+source [file join [file dirname [info script]] rc.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_dont_use $::env(TOP_DONT_USE)
+set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] timing_summary.tcl]
+set reports $build/reports
+
+# signals on M2 to M7 and the tree on M4 to M7, with the platform's quarter of each layer kept free; over the
+# engines, whose abstract blocks M1 to M6, only M7 is left
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# ties beside their loads
+# A tie cell of synthesis feeds the constant pins of the reset synchronizers at both ends of the spine, so each
+# load of a cell more than 20 um from its tie gets a tie of its own.
+set ties 0
+foreach inst [$block getInsts] {
+    if {![regexp {^TIE(HI|LO)x1_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] -> level]} {
+        continue
+    }
+    set output [$inst findITerm [expr {$level eq "HI" ? "H" : "L"}]]
+    lassign [$inst getLocation] tie_x tie_y
+    foreach iterm [[$output getNet] getITerms] {
+        set load [$iterm getInst]
+        lassign [$load getLocation] x y
+        if {$load eq $inst || [[$load getMaster] isBlock] || abs($x - $tie_x) + abs($y - $tie_y) < 20 * $micron} {
+            continue
+        }
+        set tie [odb::dbInst_create $block [$inst getMaster] tie_$ties]
+        set net [odb::dbNet_create $block tie_net_$ties]
+        [$tie findITerm [[$output getMTerm] getName]] connect $net
+        $iterm disconnect
+        $iterm connect $net
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        incr ties
+    }
+}
+puts "global_route: $ties ties beside their loads"
+
+# the test ports
+# Repair leaves alone the nets of the test ports, which the constraints hold constant, so their case analysis is
+# lifted while it runs.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+read_sdc $::env(TOP_SDC)
+
+# leaf buffers of the tree whose input sees more than 300 ps of slew at the slow corner share a buffer of their own
+set heavy {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+        set input [$inst findITerm A]
+        set slew [get_property [get_pins [$inst getName]/A] slew_max_rise]
+        if {$slew > 300.0} {
+            dict lappend heavy [[$input getNet] getName] $input
+        }
+    }
+}
+set split 0
+dict for {net inputs} $heavy {
+    set x 0
+    set y 0
+    foreach input $inputs {
+        lassign [[$input getInst] getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+    }
+    set location [list [expr {$x / [llength $inputs] / double($micron)}] [expr {$y / [llength $inputs] / double($micron)}]]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $net -location $location \
+        -load_pins [lmap input $inputs {get_pins [[$input getInst] getName]/A}] \
+        -buffer_name clock_split_$split -net_name clock_split_$split
+    incr split
+}
+puts "global_route: [dict size $heavy] clock nets split for slew"
+detailed_placement
+global_connect
+
+# first route
+pin_access
+global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+timing_summary $reports/5_1_grt_before_repair.rpt
+
+# slew and capacitance, then setup and hold, each with its moved cells routed again
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 20 -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
+check_placement -verbose
+global_connect
+
+# the platform's technology has no antenna rules and no diode cell, so this is a check that stays empty
+check_antennas -report_file $reports/5_1_antennas.rpt
+
+estimate_parasitics -global_routing
+timing_summary $reports/5_1_grt_summary.rpt
+report_clock_skew -setup > $reports/5_1_grt_skew.rpt
+report_clock_skew -hold >> $reports/5_1_grt_skew.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -format full_clock_expanded > $reports/5_1_grt_setup.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded > $reports/5_1_grt_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt_electrical.rpt
+puts [exec cat $reports/5_1_grt_summary.rpt]
+
+write_db $build/5_1_grt.odb
