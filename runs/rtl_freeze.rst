@@ -1,0 +1,39 @@
+RTL freeze
+==========
+
+The RTL of both levels is frozen at commit 013999d, the last commit that changed rtl/. From here on an RTL change
+needs a reason from a report, a review or a failing test, named in its commit message and in a record here.
+
+What the frozen RTL has been through
+------------------------------------
+
+========================================  ==========================================================================
+run                                       result on the frozen RTL
+========================================  ==========================================================================
+bench, top configuration                  11 runs pass; lines 99.8%, branches 99.4%; mutants 27 of 30 and 19 of 20
+                                          (sign-off run of the top, check groups bench, coverage and mutants)
+bench, engine configuration               14 of 14 items; mutants 30 of 30 and 17 of 20 (the engine's sign-off run)
+engine, full sign-off                     SIGNOFF PASS, 28 checks, on the routed engine of commit d71acee
+top, full sign-off                        SIGNOFF FAIL, 23 checks pass; the misses are rows of signoff/pending
+                                          (the top's first routed run, recorded in top_route.rst)
+equivalence and RTL against layout        pass at both levels (checks equiv and rtl of the two runs above)
+clamp check on the synthesized top        97 outputs clamped and 156 inputs gated per engine, scan_en and scan_in
+                                          among them
+four-state reset and power cycle          check-xreset and check-xsim pass on the synthesized top
+========================================  ==========================================================================
+
+The last changes before the freeze were those that the first routed runs called for: the top's scan chains pass
+through the engines in the RTL, with the engines' scan_in and scan_en behind the stations' input gating and each
+engine's scan_out behind its clamp and a lockup latch, so that the synthesized and the final netlists give the
+engines the same inputs and the flow adds only the top's own flops.
+
+The outline of each level joined its locked limits at the freeze as a die_area_um2 goal: 23,815 um2 for the engine
+(122 x 195.2 um) and 254,875 um2 for the top (309.096 x 824.58 um). The engine's goal was run with the check groups
+lock, placement and goals on its signed-off database, and passes at 23,814 um2.
+
+What the freeze leaves open
+---------------------------
+
+The misses of the top's sign-off run are in the clock tree, hold repair, buffering and grid of the flow, not in the
+RTL (signoff/pending). The engine outline and the top's die grew after the first synthesis, and that floorplan change
+has not had the review that the plan had (doc/design_review.rst).
