@@ -10,6 +10,9 @@ view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+# the memories have no layout, and their empty cells would show as named frames
+view.set_config("ghost-cells-visible", "false")
+view.set_config("min-inst-label-size", "100000")
 
 properties = view.begin_layers()
 while not properties.at_end():
