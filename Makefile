@@ -59,12 +59,14 @@ checks: engine-check engine-vt ci-top-synth
 
 ci: model-test bench early checks
 
-# both levels to GDS and their full sign-off runs; the top's run reads the engine's for its levels and decks
+# both levels to GDS, their full sign-off runs (the top's reads the engine's for its levels and decks), then the
+# project's checks on sign-off's final netlists and parasitics
 signoff: all
 	@status=0; \
 	$(SIGNOFF) run signoff/ldpc_engine.toml -j $(THREADS) --out $(BUILD)/signoff/ldpc_engine || status=1; \
 	$(SIGNOFF) run signoff/ldpc_top.toml -j $(THREADS) -D top=$(TOP_BUILD) -D engine=$(ENGINE_BUILD) \
 	    -D engine_report=$(BUILD)/signoff/ldpc_engine/report.json --out $(BUILD)/signoff/ldpc_top || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
 
 clean:

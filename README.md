@@ -7,73 +7,73 @@ AXI4-Stream output. Eight identical engines (`ldpc_engine`, 81 offset min-sum la
 the switched rail VDD_DEC. The top (`ldpc_top`) on the always-on rail VDD packs the LLRs, loads idle engines over a
 shared bus, gathers the answers in input order, and holds the AXI4-Lite registers, the power sequencer and the clamps.
 
-<img src="doc/images/ldpc_top_placed.png" height="420" alt="placed top: eight engines beside the central spine">
+<img src="doc/images/ldpc_top.png" height="420" alt="routed top: eight engines beside the central spine">
 <img src="doc/images/ldpc_engine.png" height="420" alt="routed engine: APP banks north, C2V banks south">
 
-The pictures show the placed top (left, 309 x 825 um; `make pictures`, from the placement that `make place` gave at
-commit 339398a with 4 threads) and the routed engine (right, 122 x 195.2 um; `make engine-picture`, from the GDS of the
-engine stages at commit 1c9ad6b).
+The pictures show M2 to M4 of the routed top (left, 309 x 825 um; `make top-picture`, from the GDS of the top stages
+at commit 2161a45) and of the routed engine (right, 122 x 195.2 um; `make engine-picture`, from the GDS of the engine
+stages at commit d71acee). The memories have no layout in the kit and show as gaps.
 
-**The design is not signed off.** Both levels are synthesized at full size and placed on their designed floorplans.
-The engine is routed, with its GDS and views, and its full `signoff run` passes 25 checks (timing in both modes at
-every corner, DRC, LVS, equivalence, gate-level simulation, mutants among them) and fails on static IR drop and five
-slew pins, which stand in signoff/pending. Its figures are recorded in runs/signoff.csv by that run (`--record`), which
-failed `record` only on the pending row that stood for it, since removed. The top has no clock tree or routing yet.
+**The engine is signed off; the top is not.** The RTL is frozen at commit 013999d (runs/rtl_freeze.rst). The engine's
+full `signoff run` gives SIGNOFF PASS (28 checks) on the database that the engine stages of commit d71acee build,
+and its figures are recorded in runs/signoff.csv by that run (`--record`). The top is routed to GDS by its own stages;
+its first full `signoff run` passes 23 checks and fails slack, clocks, electrical, lvs (wells), drc and record, each
+with its figure in signoff/pending.
 
 ## Targets and results
 
-Figures are from `make place` at commit 339398a with 4 threads, and from `make bench` at commit eac82e3, unless a row
-names another run. "Placed" timing is at SS after global
-placement and repair, with placement parasitics and ideal clocks; it leaves out the clock tree.
+Engine figures are from its sign-off run on the stages of commit d71acee (runs/engine_close.rst); top figures from
+the top's first full sign-off run on the stages of commit 2161a45 with one difference, M9 straps 8 um wide in place of
+2 um (runs/top_route.rst); bench figures from the top's sign-off run. Sign-off times setup at SS and hold at FF, with
+extracted parasitics, 25 ps setup and 10 ps hold uncertainty and 5% OCV.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, engine | 0.8888 ns at SS, 25 ps setup and 10 ps hold uncertainty, 5% OCV | routed and extracted: setup +39.7 ps at SS, hold +6.2 ps at FF, TNS 0, both modes; sign-off slack check passes | runs/engine_route.rst, engine sign-off run |
-| core clock, top | as above | placed, ideal clocks: setup +0.66 ps, hold +13.1 ps, TNS 0 | runs/top_place.rst |
+| core clock, engine | 0.8888 ns at SS | setup +29.2 ps at SS, hold +2.2 ps at FF, TNS 0, func and shift; slack check passes | engine sign-off |
+| core clock, top | 0.8888 ns at SS | setup -72.8 ps (318 LLR input endpoints), hold -47.5 ps at SS and -30.1 ps at FF; fails, pending | top sign-off |
 | one engine, 1944 bits, rate 5/6, 8 iterations | at most 2,000 cycles with load and unload | 1,398 cycles (`FIGURE codeword_cycles`) | bench run `throughput` |
-| throughput, eight engines | at least 7.29 Gbit/s | 10.4 Gbit/s at 0.8888 ns | from the cycle figure |
-| LLR input | 578 ps in, 578 ps out on ready | met at placement; the worst path of the top, +0.66 ps, is the LLR repacking register | runs/top_place.rst |
-| output stream, AXI4-Lite | 400 ps, 889 ps | met at placement (+188 ps, +308 ps, in the run with the budget model of the engine) | runs/top_place.rst |
-| SLVT share | at most 35% of cells per level | 0% at both levels (LVT and RVT only) | `make engine-vt`, runs/engine_synth.rst |
-| engine outline | near 1:1.6 at 53% | 122 x 195.2 um (1:1.60), 47.2% placed, about 52% estimated after tree and hold | runs/engine_floorplan.rst |
-| engine cells | estimate 26,000, limit 52,000 | 47,932 placed standard cells | runs/engine_place.rst |
-| top cells | estimate 15,000, limit 30,000 | 20,069 synthesized | runs/top_place.rst |
-| top floorplan | two columns of four, channels at most 12 um | 309.1 x 824.6 um, channels 10.0 to 10.3 um, spine 41 um | runs/top_place.rst |
-| static IR, top | 2.00% at the workload's power | grid only, estimated currents: VDD_DEC 0.97%, VSS 1.13%, VDD 0.39% (estimate) | runs/top_ir_grid.rst |
-| static IR, engine | 0.40% at the workload's power | VDD_DEC 0.70%, VSS 1.49% at 155 mW (fails; pending) | engine sign-off run |
-| engine power, workload | 47 mW planned | 155 mW, 129 mW of it the memories' estimates (estimate) | engine sign-off run |
-| engine DRC and LVS | no error beyond a stock block's | pass | engine sign-off run |
-| bench | every run passes | 9 of 9 runs pass on the RTL, 14.9 s of simulation | `make bench` |
-| coverage | 90% of lines and branches | lines 98.9%, branches 98.3% | `make bench` |
-| mutants | 26 of 30 and 14 of 20 in control logic | 28 of 30 and 18 of 20; the survivors are explained in doc/verification.rst | `make bench` |
-| top: timing in all three modes, DRC, LVS, power, IR at measured power | sign-off | not run | |
+| throughput, eight engines | at least 7.29 Gbit/s | 10.4 Gbit/s at 0.8888 ns | top sign-off figure |
+| LLR input | 578 ps in, 578 ps out on ready | missed by 72.8 ps at SS: 311 ps are left inside the top, and the port registers are clocked up to 73 ps after their mean | top sign-off |
+| port registers | within 5% of the period of their mean arrival | 72.7 ps at SS against 44.4 ps; fails, pending | top sign-off, check clocks |
+| SLVT share | at most 35% of cells per level | 0% at both levels (LVT and RVT only) | `make engine-vt`, check-utilization |
+| engine outline | near 1:1.6 at 53% | 122 x 195.2 um (1:1.60), 50.1% after routing | engine sign-off, runs/engine_close.rst |
+| engine cells | estimate 26,000, limit 52,000 | 49,450 synthesized; 55,638 placed with tree, hold and tap cells | engine sign-off |
+| top cells | estimate 15,000, limit 30,000 | 19,051 synthesized | top sign-off |
+| top floorplan | two columns of four, channels at most 12 um | 309.1 x 824.6 um, channels 10.0 to 10.3 um, spine 41 um | check-top-floorplan |
+| static IR, engine | 0.40% at the workload's power | VDD_DEC 0.234%, VSS 0.242% (estimate) | engine sign-off |
+| static IR, top | 2.00% at the workload's power | VDD 1.80%, VDD_DEC 1.97%, VSS 1.95% with each engine at its 155 mW (estimate) | top sign-off |
+| power, workload | 47 mW an engine planned | 155.4 mW an engine, 129 mW of it the memories' estimates; 1,257 mW for the block (estimate) | both sign-off runs |
+| DRC and LVS, engine | no error beyond a stock block's | pass | engine sign-off |
+| DRC and LVS, top | no error beyond a stock block's | DRC: M4.W.3 (17,862 markers by the east engines' pins), M9.W.5 (31, on the 8 um straps); LVS: 1,928 untapped n-wells; pending | top sign-off |
+| bench | every run passes | 11 of 11 runs pass on the RTL and on both netlists | top sign-off, checks bench and gatesim |
+| coverage | 90% of lines and branches | lines 99.8%, branches 99.4% | top sign-off |
+| mutants | 26 of 30 and 14 of 20 in control logic | 27 of 30 and 19 of 20 (top); 30 of 30 and 17 of 20 (engine) | both sign-off runs |
 
-The IR and power figures rest on the specification's SRAM power estimates (1.6, 1.9 and 0.9 mW a macro) and, for the
-top's grid-only run, on the planned 47 mW an engine; they are estimates. The engine's measured 155 mW is over three
-times the planned figure, so the top's grid-only IR result understates the drop and must be run again at that power.
-The engine sign-off figures come from the routed database that the engine stages of commit 1c9ad6b build.
+The power and IR figures rest on the specification's SRAM power estimates (1.6, 1.9 and 0.9 mW a macro); they are
+estimates. The engine's measured 155 mW is over three times the planned 47 mW; the top's grid was widened for it.
 
 ## Closed and open
 
-Closed: the specification and interface documents, the review table, the reference model and its vectors, the RTL of
-both levels at full size, the self-checking bench (with mutants and coverage in CI), constraints for every mode, and
-both levels synthesized and placed on their floorplans from a clean checkout with `make`, with placed setup met at SS,
-and the engine routed to GDS and views with setup and hold met at every corner and DRC and LVS passing.
-The project's clamp, rail, four-state reset and scan-shift checks exist and pass where their inputs exist
-(doc/verification.rst). The four-state power cycle (check-xsim) passed on the RTL before the engine's interlock
-registers were added; on the current RTL its Icarus run had not finished after 40 minutes, so it is open.
+Closed: the specification and interface documents, the review table, the reference model and its vectors, the RTL
+of both levels at full size, frozen; the self-checking bench with coverage, mutants and the four-state checks in CI;
+constraints for every mode; the engine from synthesis to GDS and views by its own stages, signed off; the top from
+synthesis to GDS by its own stages, with scan chains through the engines and lockup latches, its tree, hold repair,
+routing with no overflow and no router violation, and equivalence, RTL, gate-level, crossings, IR and levels checks
+passing; the project's checks (doc/verification.rst).
 
-Open:
-- the engine's static IR drop (the VSS rail of the last row under the APP banks has no M2 rail and is fed only from
-  its ends; the grid was drawn for 47 mW) and five pins over the slew limit;
-- the top's clock tree, routing, GDS and views, and its full sign-off run (`make signoff` runs the engine's and then
-  stops with an error on the top);
-- scan stitching of the top, with lockup latches where chains pass between the top and the engines;
-- the flat timing script across the hierarchy, and the clock-slew and skew scripts;
-- the top's IR at measured power on both rails (the grid-only run used the planned 47 mW an engine);
-- the four-state power cycle on the current RTL (see above), and scan shift through the top;
+Open (signoff/pending has each with its figure):
+- the top's clock tree is about 0.7 ns deep, so the LLR input misses setup at SS and the port registers spread over
+  more than 5% of the period; the tree needs a shallower register branch;
+- hold at the top: 10 core-to-configuration-clock endpoints at SS, LLR input endpoints at FF, and 19 AXI4-Lite read
+  data outputs in shift;
+- the test_mode net's slew (1.84 ns at the stations), five AXI4-Lite handshake outputs without a port buffer, and one
+  clock pin at 78.9 ps of slew at TT against 60 ps;
+- the top's DRC markers (M4.W.3 by the east engines' pins; M9.W.5 from 8 um straps, drawn at 2 um since and not yet
+  routed) and 1,928 n-wells without a tap;
+- the project's flat timing, clock tree and scan shift scripts on the top's final netlist and parasitics: written and
+  seen to fail on bad inputs, not yet run on a top sign-off output;
 - the engine outline grew from the planned 105 x 168 um to 122 x 195.2 um because the engine is 1.9 times its cell
-  estimate, and the top grew with it; that change to the floorplan has not had the review that the plan had
+  estimate, and the top grew with it; that floorplan change has not had the review that the plan had
   (doc/design_review.rst).
 
 ## Building and testing
@@ -84,10 +84,13 @@ The test command, which CI runs (`.ci/run`):
 
 It runs the model's self-test, the bench with coverage and mutants through `signoff`, the engine from synthesis to
 global placement with its floorplan, supply and SLVT checks, the top's synthesis on views of the placed engine,
-`signoff run --early` on both levels, and the clamp and four-state checks on the top's netlist.
+`signoff run --early` on both levels, and the clamp, four-state reset and four-state power-cycle checks on the top's
+netlist. It takes about 15 minutes with `make -j 2 THREADS=6 ci`.
 
-Other targets: `make place` (both levels to global placement), `make vectors` (regenerates tests/cases from the
-model), `make pictures`, `make project-checks` (every project check, on the latest databases).
+Other targets: `make signoff` (both levels from synthesis to GDS and views, both full `signoff run`s, then the
+project's flat timing, clock tree, utilization, floorplan and scan shift checks on sign-off's outputs; several hours),
+`make all` (both levels to GDS), `make place` (both levels to global placement), `make vectors` (regenerates
+tests/cases from the model), `make pictures`, `make project-checks` (the netlist checks, on the latest databases).
 
 Build results go to `build/` (a plain folder, or a link to a cache folder); nothing under it is committed.
 
