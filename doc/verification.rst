@@ -469,14 +469,32 @@ whose defaults are the flow's latest netlists and databases.
        through ``s_axil_aresetn`` alone (8 cycles) and ``rst_n`` alone (4 cycles). During the first reset the same
        outputs are checked from its fourth cycle, except the two responses, which are ``cfg_clk`` registers and
        stay unknown until ``cfg_clk`` runs again after ``rst_n``.
-   * - ``check-scan``
+   * - ``check-scan``, ``check-scan-levels``
      - scripts/scan_chains.py, tests/xsim/scan_tb.sv, scripts/write_netlist.tcl
      - Traces each chain from ``scan_in[k]`` to ``scan_out[k]`` through the SI pins of the scan flops, buffers,
-       inverters and lockup latches of a stitched netlist (``SCAN_NETLIST``, or one written from ``SCAN_DB``), and
-       fails when a scan flop is on no chain. In shift (``scan_en`` 1, ``test_mode`` 1 where the level has it) at
-       100 MHz it shifts a random pattern through every chain and requires each bit to leave ``scan_out`` exactly the
-       chain's length later, inverted where the chain inverts (every SDFH stage inverts). A hardened block on a chain
-       is given by the ``scan_summary.tsv`` of its own run (``SCAN_SEGMENTS``).
+       inverters, gates held open in shift and lockup latches of a stitched netlist (``SCAN_NETLIST``, or one written
+       from ``SCAN_DB``). A gate is held open when its other inputs, followed back through gates to ``scan_en`` and
+       ``test_mode`` at 1, pass the chain's bit whatever the flops and data inputs hold; this is how the chains cross
+       the stations' clamps and gating. It fails when a scan flop is on no chain. In shift (``scan_en`` 1,
+       ``test_mode`` 1 where the level has it) at 100 MHz it shifts a random pattern through every chain and requires
+       each bit to leave ``scan_out`` exactly the chain's length later, inverted where the chain inverts (every SDFH
+       stage inverts). A hardened block on a chain is given by the ``scan_summary.tsv`` of its own run
+       (``SCAN_SEGMENTS``). The simulation takes the block as a module of the same name and the ports of its
+       Liberty view (written to scan_blocks.v), whose chains are shift registers of the summary's lengths and
+       inversions, clocked by its ``clk`` while its ``scan_en`` is 1, with every other output at 0. The check also
+       fails when a chain of a block instance lies on no chain of the level, or on more than one.
+       ``check-scan-levels`` (part of ``signoff-scripts``) runs it on the engine's final netlist of sign-off and then
+       on the top's, with the summary just written for the engine (ldpc_engine_SS.lib of the routed engine's views
+       for the ports). On the signed-off engine the chains hold 726 flops (chain 0) and 727 (chains 1 to 7), all
+       5,815 scan flops. On the routed top the chains pass chain k of the eight engines and then the top's own
+       flops: 6,345 flops on chain 0, 6,353 on chains 1 to 6 and 6,349 on chain 7, with all 4,292 scan flops of the
+       top and all 64 engine chains; the 8 flops without scan are the reset and power-good synchronizers. The engine
+       takes about 60 s and the top about 55 s. A copy of the top netlist in which the lockup latch after chain 2 of
+       ``u_engine_2`` took its D from the chain before that engine failed: chain 2 traced at 5,626 flops and
+       "u_engine_2 chain 2 is on 0 chains". A copy in which that latch's clock was tied to 1 failed in simulation
+       with ``scan_out[2]`` unknown (``SCAN FAIL (64 errors)``). A summary with a wrong length is not found by the
+       top's run, whose model and expected length both come from it; ``check-scan-levels`` writes the summary from
+       the engine's netlist in the same run.
 
 Four-state power cycle
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -86,20 +86,36 @@ check-xreset: check-kit-cells
 	    tests/xsim/xsim_tb.sv,+test=reset,XSIM PASS)
 
 # scan shift through every chain of a stitched netlist, or of one written from a stitched database
+# a hardened block on the chains is simulated as shift registers of its own run's summary
+check-scan: SCAN_BUILD ?= $(check_build)/scan
 check-scan: check-kit-cells
-	@mkdir -p $(check_build)/scan
+	@mkdir -p $(SCAN_BUILD)
 	@if [ -n "$(SCAN_NETLIST)" ]; then \
-	    cp $(SCAN_NETLIST) $(check_build)/scan/netlist.v; \
+	    cp $(SCAN_NETLIST) $(SCAN_BUILD)/netlist.v; \
 	else \
-	    NETLIST_DB=$(abspath $(SCAN_DB)) NETLIST_OUT=$(check_build)/scan/netlist.v \
-	        openroad -no_init -exit -threads 1 scripts/write_netlist.tcl > $(check_build)/scan/write.log 2>&1 \
-	        || { tail -5 $(check_build)/scan/write.log; exit 1; }; \
+	    NETLIST_DB=$(abspath $(SCAN_DB)) NETLIST_OUT=$(abspath $(SCAN_BUILD))/netlist.v \
+	        openroad -no_init -exit -threads 1 scripts/write_netlist.tcl > $(SCAN_BUILD)/write.log 2>&1 \
+	        || { tail -5 $(SCAN_BUILD)/write.log; exit 1; }; \
 	fi
-	@$(check_python) scripts/scan_chains.py --netlist $(check_build)/scan/netlist.v --top $(SCAN_TOP) \
-	    $(addprefix --lib ,$(SCAN_LIBS)) $(addprefix --segment ,$(SCAN_SEGMENTS)) --out $(check_build)/scan
-	@$(check_python) scripts/xsim_prepare.py --out $(check_build)/scan
-	$(call check_simulate,$(check_build)/scan,scan_tb,$(check_build)/scan/scan_physical.v \
-	    $(check_build)/scan/netlist.v $(SCAN_MODELS) tests/xsim/scan_tb.sv,,SCAN PASS)
+	@$(check_python) scripts/scan_chains.py --netlist $(SCAN_BUILD)/netlist.v --top $(SCAN_TOP) \
+	    $(addprefix --lib ,$(SCAN_LIBS)) $(addprefix --segment ,$(SCAN_SEGMENTS)) --out $(SCAN_BUILD)
+	@$(check_python) scripts/xsim_prepare.py --out $(SCAN_BUILD)
+	$(call check_simulate,$(SCAN_BUILD),scan_tb,$(SCAN_BUILD)/scan_physical.v $(SCAN_BUILD)/scan_blocks.v \
+	    $(SCAN_BUILD)/netlist.v $(SCAN_MODELS) tests/xsim/scan_tb.sv,,SCAN PASS)
+
+.PHONY: check-scan-levels
+
+# scan shift through both levels of sign-off's final netlists, the top's chains through the engine's summary
+check-scan-levels: SCAN_LEVELS_ENGINE_NETLIST ?= $(SIGNOFF_ENGINE_RUN)/layout/final.v
+check-scan-levels: SCAN_LEVELS_TOP_NETLIST ?= $(SIGNOFF_TOP_RUN)/layout/final.v
+check-scan-levels: SCAN_LEVELS_ENGINE_LIB ?= $(ENGINE_BUILD)/views/ldpc_engine_SS.lib
+check-scan-levels:
+	$(MAKE) --no-print-directory check-scan SCAN_TOP=ldpc_engine SCAN_NETLIST=$(SCAN_LEVELS_ENGINE_NETLIST) \
+	    SCAN_SEGMENTS= SCAN_BUILD=$(check_build)/scan-levels/ldpc_engine
+	$(MAKE) --no-print-directory check-scan SCAN_TOP=ldpc_top SCAN_NETLIST=$(SCAN_LEVELS_TOP_NETLIST) \
+	    SCAN_LIBS="$(SCAN_LIBS) $(SCAN_LEVELS_ENGINE_LIB)" \
+	    SCAN_SEGMENTS=ldpc_engine=$(check_build)/scan-levels/ldpc_engine/scan_summary.tsv \
+	    SCAN_BUILD=$(check_build)/scan-levels/ldpc_top
 
 # checks on sign-off's own outputs of both levels, which make signoff runs after the command
 SIGNOFF_ENGINE_RUN ?= $(BUILD)/signoff/ldpc_engine
@@ -129,7 +145,7 @@ TOP_FLOORPLAN_DB ?= $(TOP_BUILD)/3_place.odb
 # each check runs even when one before it failed, and the target fails if any did
 signoff-scripts:
 	@status=0; \
-	for check in check-flat-timing check-clock-tree check-utilization; do \
+	for check in check-flat-timing check-clock-tree check-utilization check-scan-levels; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-top-floorplan TOP_FLOORPLAN_DB=$(SIGNOFF_TOP_RUN)/layout/final.odb || status=1; \

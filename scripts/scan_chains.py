@@ -20,7 +20,65 @@ def port_name(bit):
     return (match.group(1), int(match.group(2))) if match else (bit, None)
 
 
-def leads_on(netlist, cells, name, scan_out, depth):
+class ShiftValues:
+    # the value of a net in shift, from the test ports through gates; None where it depends on a flop or data
+    def __init__(self, netlist, cells, ports):
+        self.netlist = netlist
+        self.cells = cells
+        self.ports = ports
+        self.memo = {}
+
+    def value(self, net, depth=24):
+        if net in self.memo:
+            return self.memo[net]
+        if net.startswith("1'b"):
+            return net == "1'b1"
+        drivers = self.netlist.drivers.get(net, [])
+        result = None
+        if len(drivers) == 1 and drivers[0][0] == "port":
+            result = True if port_name(drivers[0][1])[0] in self.ports else None
+        elif len(drivers) == 1 and depth > 0:
+            name, pin = drivers[0]
+            instance = self.netlist.instances[name]
+            cell = self.cells[instance.cell]
+            if not cell.sequential and pin in cell.functions:
+                inputs = {input_pin: self.value(bit, depth - 1) for input_pin, bit in instance.bits.items()
+                          if cell.directions.get(input_pin) == "input"}
+                results = set(evaluate(cell.functions[pin], values) for values in assignments(inputs))
+                if len(results) == 1:
+                    result = results.pop()
+        self.memo[net] = result
+        return result
+
+    def passes(self, name, pin):
+        # a gate passes its pin in shift when its other inputs hold it open; returns the polarity, or None
+        instance = self.netlist.instances[name]
+        cell = self.cells[instance.cell]
+        outputs = [output for output, direction in cell.directions.items() if direction == "output"]
+        if cell.sequential or len(outputs) != 1 or outputs[0] not in cell.functions:
+            return None
+        others = {input_pin: self.value(bit) for input_pin, bit in instance.bits.items()
+                  if cell.directions.get(input_pin) == "input" and input_pin != pin}
+        polarities = set()
+        for values in assignments(others):
+            low = evaluate(cell.functions[outputs[0]], dict(values, **{pin: False}))
+            high = evaluate(cell.functions[outputs[0]], dict(values, **{pin: True}))
+            polarities.add(None if low == high else low)
+        if len(polarities) != 1:
+            return None
+        return polarities.pop()
+
+
+def assignments(inputs):
+    unknown = [pin for pin, value in inputs.items() if value is None]
+    for number in range(1 << len(unknown)):
+        values = dict(inputs)
+        for position, pin in enumerate(unknown):
+            values[pin] = bool(number >> position & 1)
+        yield values
+
+
+def leads_on(netlist, cells, shift, segments, name, scan_out, depth):
     instance = netlist.instances[name]
     cell = cells[instance.cell]
     outputs = [pin for pin, direction in cell.directions.items() if direction == "output"]
@@ -31,12 +89,14 @@ def leads_on(netlist, cells, name, scan_out, depth):
                 return True
             continue
         load_cell = cells[netlist.instances[load].cell]
+        if netlist.instances[load].cell in segments and pin.startswith("scan_in["):
+            return True
         if load_cell.sequential and pin == "SI":
             return True
         if load_cell.sequential and pin == "D" and load_cell.name.startswith(("DLL", "DHL")):
             return True
-        if not load_cell.sequential and len(netlist.instances[load].bits) == 2 and depth > 0:
-            if leads_on(netlist, cells, load, scan_out, depth - 1):
+        if depth > 0 and shift.passes(load, pin) is not None:
+            if leads_on(netlist, cells, shift, segments, load, scan_out, depth - 1):
                 return True
     return False
 
@@ -59,8 +119,57 @@ def read_segments(options):
     return segments
 
 
-def trace_chain(netlist, cells, scan_in, scan_out, segments):
-    # buffers, inverters and lockup latches pass the bit in the same cycle, so only scan flops are stages
+def write_block_model(stream, cells, cell_name, chains):
+    # a hardened block on the chains: shift registers of its summary's lengths, every other output at 0
+    if cell_name not in cells:
+        raise NetlistError(f"--segment {cell_name}: no liberty cell of that name")
+    cell = cells[cell_name]
+    for pin in ("clk", "scan_en", "scan_in", "scan_out"):
+        if pin not in cell.directions:
+            raise NetlistError(f"{cell_name} has no pin {pin}")
+    high, low = cell.buses.get("scan_out") or (0, 0)
+    for chain, (length, _) in sorted(chains.items()):
+        if chain < min(high, low) or chain > max(high, low):
+            raise NetlistError(f"{cell_name}: chain {chain} of the summary has no scan_out bit")
+        if length < 1:
+            raise NetlistError(f"{cell_name}: chain {chain} of the summary has length {length}")
+
+    ports = []
+    for pin, direction in cell.directions.items():
+        span = cell.buses.get(pin)
+        width = "" if span is None else f"[{span[0]}:{span[1]}] "
+        ports.append(f"  {direction} wire {width}{escaped(pin)}")
+    stream.write(f"module {escaped(cell_name)} (\n")
+    stream.write(",\n".join(ports))
+    stream.write("\n);\n")
+    for chain, (length, _) in sorted(chains.items()):
+        stream.write(f"  reg [{length - 1}:0] chain_{chain};\n")
+    for chain, (length, _) in sorted(chains.items()):
+        stream.write("\n  always @(posedge clk) begin\n")
+        stream.write("    if (scan_en) begin\n")
+        if length == 1:
+            stream.write(f"      chain_{chain} <= scan_in[{chain}];\n")
+        else:
+            stream.write(f"      chain_{chain} <= {{chain_{chain}[{length - 2}:0], scan_in[{chain}]}};\n")
+        stream.write("    end\n  end\n")
+    stream.write("\n")
+    for pin, direction in cell.directions.items():
+        if direction != "output":
+            continue
+        span = cell.buses.get(pin)
+        bits = [None] if span is None else range(min(span), max(span) + 1)
+        for bit in bits:
+            target = escaped(pin) if bit is None else f"{escaped(pin)}[{bit}]"
+            if pin == "scan_out" and bit in chains:
+                length, inverted = chains[bit]
+                stream.write(f"  assign {target} = chain_{bit}[{length - 1}] ^ 1'b{int(inverted)};\n")
+            else:
+                stream.write(f"  assign {target} = 1'b0;\n")
+    stream.write("endmodule\n")
+
+
+def trace_chain(netlist, cells, shift, scan_in, scan_out, segments):
+    # buffers, inverters, open gates and lockup latches pass the bit in the same cycle, so only scan flops are stages
     flops = []
     inverted = False
     net = scan_in
@@ -87,14 +196,14 @@ def trace_chain(netlist, cells, scan_in, scan_out, segments):
                     steps.append(("flop", load, outputs))
             elif cell.sequential and len(outputs) == 1 and pin in ("D",) and cell.name.startswith(("DLL", "DHL")):
                 steps.append(("latch", load, outputs))
-            elif not cell.sequential and len(outputs) == 1 and len(instance.bits) == 2:
+            elif shift.passes(load, pin) is not None:
                 steps.append(("buffer", load, outputs))
         # a flop output feeds its own logic too, so the chain takes the strongest step: the port, a scan input,
-        # a lockup latch, and only then a buffer or inverter that leads on to one of those
+        # a lockup latch, and only then a buffer, inverter or gate held open in shift that leads on to one of those
         for kind in ("end", "segment", "flop", "latch", "buffer"):
             chosen = [step for step in steps if step[0] == kind]
             if kind == "buffer":
-                chosen = [step for step in chosen if leads_on(netlist, cells, step[1], scan_out, 8)]
+                chosen = [step for step in chosen if leads_on(netlist, cells, shift, segments, step[1], scan_out, 8)]
             if chosen:
                 steps = chosen
                 break
@@ -124,12 +233,8 @@ def trace_chain(netlist, cells, scan_in, scan_out, segments):
         elif kind == "latch":
             stage_inverted = False
         else:
-            input_pin = [pin_name for pin_name in instance.bits if pin_name != output][0]
-            low = evaluate(cell.functions[output], {input_pin: False})
-            high = evaluate(cell.functions[output], {input_pin: True})
-            if low == high:
-                raise NetlistError(f"{name} ({cell.name}) on the chain is a constant")
-            stage_inverted = low
+            input_pin = [pin_name for pin_name, bit in instance.bits.items() if bit == net][0]
+            stage_inverted = shift.passes(name, input_pin)
         if stage_inverted:
             inverted = not inverted
         net = instance.bits[output]
@@ -162,13 +267,14 @@ def main():
                 raise NetlistError(f"{arguments.top} has no port {port}")
         scan_inputs = sorted((bit for bit in netlist.inputs if port_name(bit)[0] == "scan_in"),
                              key=lambda bit: port_name(bit)[1])
+        shift = ShiftValues(netlist, cells, ("scan_en", "test_mode"))
         chains = []
         for bit in scan_inputs:
             index = port_name(bit)[1]
             scan_out = f"scan_out[{index}]"
             if scan_out not in netlist.outputs:
                 raise NetlistError(f"no port {scan_out}")
-            flops, inverted = trace_chain(netlist, cells, bit, netlist.find(scan_out), segments)
+            flops, inverted = trace_chain(netlist, cells, shift, bit, netlist.find(scan_out), segments)
             if not flops:
                 raise NetlistError(f"chain {index} holds no flop")
             chains.append((index, flops, inverted))
@@ -180,6 +286,20 @@ def main():
                        and "SI" not in cells[instance.cell].directions]
         traced = sum(1 for _, flops, _ in chains for flop in flops if flop[1])
 
+        # each chain of each hardened block must lie on exactly one chain of this level
+        passes = {}
+        for _, flops, _ in chains:
+            for name, output, _ in flops:
+                if not output and name.endswith("/0"):
+                    block = name.rsplit("/", 1)[0]
+                    passes[block] = passes.get(block, 0) + 1
+        segment_faults = []
+        for name, instance in sorted(netlist.instances.items()):
+            for chain in sorted(segments.get(instance.cell, {})):
+                count = passes.get(f"{name}/{chain}", 0)
+                if count != 1:
+                    segment_faults.append(f"{name} chain {chain} is on {count} chains")
+
         os.makedirs(arguments.out, exist_ok=True)
         with open(os.path.join(arguments.out, "scan_chains.tsv"), "w") as record:
             record.write("chain\tposition\tflop\tinverted\n")
@@ -190,6 +310,10 @@ def main():
         with open(os.path.join(arguments.out, "scan_physical.v"), "w") as stream:
             for cell in sorted(netlist.physical):
                 stream.write(f"module {cell} ();\nendmodule\n")
+
+        with open(os.path.join(arguments.out, "scan_blocks.v"), "w") as stream:
+            for cell_name in sorted(segments):
+                write_block_model(stream, cells, cell_name, segments[cell_name])
 
         with open(os.path.join(arguments.out, "scan_summary.tsv"), "w") as record:
             record.write("chain\tlength\tinverted\n")
@@ -236,8 +360,14 @@ def main():
         print(f"chain {index}: {len(flops)} flops, scan_out {'inverted' if inverted else 'upright'}")
     print(f"scan_chains: {traced} of {scan_flops} scan flops on {len(chains)} chains, "
           f"{len(plain_flops)} flops without scan")
+    if segments:
+        blocks = sum(1 for instance in netlist.instances.values() if instance.cell in segments)
+        print(f"scan_chains: {len(passes)} chains of {blocks} hardened blocks on the chains")
+    for fault in segment_faults:
+        print(f"scan_chains: {fault}")
     if traced != scan_flops:
         print(f"scan_chains: {scan_flops - traced} scan flops on no chain")
+    if traced != scan_flops or segment_faults:
         return 1
     return 0
 
