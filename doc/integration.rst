@@ -24,7 +24,7 @@ Supplies and the regulator
    * - VDD_DEC
      - 0.7 V, cut in power save
      - the eight engines
-     - about 8 x 47 mW = 376 mW, 540 mA (estimate)
+     - 8 x 155.4 mW = 1.24 W, 1.78 A at the workload (sign-off's power check; estimate, see below)
    * - VSS
      - 0 V
      - both domains
@@ -128,8 +128,10 @@ Estimates
 ---------
 
 The SRAM macros have no power view, and their powers are the specification's estimates of 1.6 mW
-(``fakeregfile_64x64``), 1.9 mW (``fakeregfile_128x64``) and 0.9 mW (``fakeram7_256x32``). These give 28.6 mW of each
-engine's 47 mW. The following figures rest on them and are marked as estimates wherever they are reported.
+(``fakeregfile_64x64``), 1.9 mW (``fakeregfile_128x64``) and 0.9 mW (``fakeram7_256x32``), added to what the macros'
+Liberty gives. The plan put each engine at 47 mW; the engine's sign-off run measures 155.4 mW at the workload, 129.2 mW
+of it in the seventeen macros. The following figures rest on them and are marked as estimates wherever they are
+reported.
 
 * The power of the engine and of VDD_DEC, and the VDD_DEC current above.
 * The static IR drop of the engine and of the top on VDD_DEC, and the grid-only IR run before placement.

@@ -668,15 +668,16 @@ engine    0.5%                  0.40%                            2.8 mV
 top       2.5%                  2.00%                            14.0 mV
 ========  ====================  ===============================  ==========
 
-An engine draws about 47 mW (estimate), or about 2.0 W/mm2 over its 122 x 195.2 um outline, which makes the top's
-grid the hard part. The VDD
+The plan put an engine at about 47 mW (estimate). The engine's sign-off run measures 155.4 mW at the workload
+(estimate, 129.2 mW of it in the macros), or about 6.5 W/mm2 over its 122 x 195.2 um outline, which makes the top's
+grid the hard part; the top's grid is drawn for that figure. The VDD
 rail has no engine share below it, and it is held to the same 2.00%. Over the engines the bumps alternate between
 VDD_DEC and VSS, the bump grid's origin puts one column on the spine's center line, M8 and M9 are wide straps for both
 rails, and each bump feeds the straps under its whole pad. A grid-only IR run at the estimated currents comes before
 placement.
 
 The SRAM powers are estimates of 1.6 mW (``fakeregfile_64x64``), 1.9 mW (``fakeregfile_128x64``) and 0.9 mW
-(``fakeram7_256x32``) a macro, which is 28.6 mW of each engine's 47 mW. Power and IR figures that rest on them
+(``fakeram7_256x32``) a macro, added to what the macros' Liberty gives. Power and IR figures that rest on them
 are marked as estimates, and so are timing figures on macro paths, because the macros have only a typical
 view.
 
