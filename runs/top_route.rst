@@ -338,3 +338,78 @@ The rest of the run:
 Lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, crossings, placement, macros, grid, routing,
 power, ir, corners, parasitics, sdc, constrained, exceptions, levels and goals passed. The misses stand in the
 pending list.
+
+Second round
+------------
+
+The second round reran the top from the grid stage (M9 straps now 2 um) with four changes:
+
+- ``cts``: ``buffer_ports -outputs`` beside ``buffer_ports -inputs``, for the five AXI4-Lite handshake outputs that
+  their reset gates drove directly.
+- ``global_route``: the repair of slew and capacitance after the first global route lifts the case analysis of
+  ``scan_en`` and ``test_mode`` too, as the repair before the tree split does. That earlier repair runs before any
+  parasitics are estimated, so it saw only ``scan_en``; ``test_mode`` reached the stations' gates at 1.84 ns.
+- ``global_route``: hold lines into the configuration clock. The ten paths from the core clock into the status
+  registers that missed hold at SS by up to 47.5 ps had 24 ps of slack at global route. On the extracted wires the
+  launching branch of the core clock came out 110 ps faster than on the estimates, the capturing branch of the
+  configuration clock only 50 ps. Each path from a core clock register into a
+  configuration clock register below 100 ps of hold there takes buffers ahead of its register pin, at 20 ps each
+  and no more than its setup slack allows.
+- No change for the clock pin at 78.9 ps of slew: it is the only load of a long-wire buffer that repair put after
+  its leaf buffer, which no leaf split reaches.
+
+.. code-block:: text
+
+   [INFO RSZ-0028] Inserted 113 BUFx2_ASAP7_75t_R output buffers.
+   [INFO RSZ-0038] Inserted 372 buffers in 1 nets.
+   [INFO RSZ-0038] Inserted 37 buffers in 14 nets.
+   global_route: 289 buffers in hold lines into the configuration clock
+
+======================  ========  ========  ==========  ==========  ========  ========  ======  =========  =====
+round                   grid      place     cts         cts_hold    grt       route     fill    final      gds
+======================  ========  ========  ==========  ==========  ========  ========  ======  =========  =====
+first                   221 s     143 s     236 s       340 s       445 s     791 s     7 s     43 s       11 s
+second                  270 s     132 s     268 s       367 s       467 s     832 s     8 s     48 s       14 s
+======================  ========  ========  ==========  ==========  ========  ========  ======  =========  =====
+
+The grid column is pdn and bumps together. The second round took 40 minutes from the grid to the GDS, with 0
+violations after detailed routing.
+
+=================================  ==================  ==================
+figure                             first round         second round
+=================================  ==================  ==================
+global route, slow setup WNS       -114.1 ps           -71.6 ps
+global route, slow hold WNS        +5.3 ps             +4.7 ps
+final report, slow setup WNS       -160.6 ps           -127.9 ps
+final report, slow hold WNS        -93.8 ps            -88.3 ps
+sign-off setup, SS                 -72.8 ps            -58.5 ps
+sign-off hold, SS                  -47.5 ps            met
+sign-off hold, FF                  -28.5 ps            -27.6 ps
+sign-off output hold, shift FF     -18.1 ps            -13.1 ps
+sign-off output setup, SS          met                 -21.3 ps
+sign-off slew, SS                  39 pins, 1.84 ns    69 pins, 0.39 ns
+sign-off port buffers              5 ports             0 ports
+sign-off port skew, SS             72.7 ps             73.8 ps
+sign-off clock slew, TT            78.9 ps             78.9 ps
+sign-off drop VDD, VDD_DEC, VSS    1.80, 1.97, 1.95%   1.73, 1.95, 1.96%
+sign-off untapped n-wells          1,928               1,928
+=================================  ==================  ==================
+
+The final report times both corners in one session, so its hold figures are not sign-off's.
+
+The output buffers cost ``dec_pwr_req`` its setup at SS: it misses by 21.3 ps behind its new BUFx2, the one output
+of 113 that does. The read data ports in shift gained about 5 ps of output hold from them, and 17 still miss; the
+flow's repair times func only, where those ports have no hold budget. The slew that remains is on routed wires
+that global routing's repair judged under the limit: 62 of the 69 pins are inputs of the stations' isolation gates.
+
+Of the layout misses, ``M4.W.3`` lies in all eight engines (10,003 markers west, 7,859 east), on the 0.216 by 0.096
+um M4 landings of the engine's own grid vias (``VIA_via4_5_216_96_2_1_250_58``), four times the least width. The
+engine's GDS holds 7,413 such landings and none falls in the windows of its own run, so the fix is in the engine's
+grid. The untapped n-wells listed lie inside ``u_engine_3``. The engine's layout appears there unchanged, but the
+top's GDS holds each standard cell that the engine also uses twice over: the library's layout and the engine's copy
+of one name, merged into one cell. Whether that is the cause has not been shown.
+
+Of the second round's sign-off run, lock, design, bench, coverage, gatesim, size, structure, equiv, rtl, crossings,
+placement, macros, grid, routing, power, ir, corners, parasitics, sdc, constrained and exceptions passed; slack and
+electrical failed, and clocks and lvs are open under the pending rows. drc, mutants and the checks that wait on them
+had not finished when this was written, so ``M9.W.5`` on the 2 um straps has not been judged yet.

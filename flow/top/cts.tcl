@@ -416,6 +416,9 @@ set_dont_touch [get_nets [list [[[$divider findITerm QN] getNet] getName] [[[$cl
 # input buffers, so that hold repair can reach the paths from the input ports
 buffer_ports -inputs
 
+# output buffers, so that no port is driven by a register's logic
+buffer_ports -outputs
+
 # the phase register samples the divider, which is clocked a quarter period ahead of it, and repair stops at a path
 # whose first net it may not touch, so a line of buffers ahead of the register's input holds the bit until
 # 20 ps after its clock

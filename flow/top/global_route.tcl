@@ -89,7 +89,11 @@ estimate_parasitics -global_routing
 timing_summary $reports/5_1_grt_before_repair.rpt
 
 # slew and capacitance, then setup and hold, each with its moved cells routed again
+# The nets of the test ports span the die, so their slew is repaired once there are wires to see, with their case
+# analysis lifted as above.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+read_sdc $::env(TOP_SDC)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
@@ -97,6 +101,42 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_re
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 20 -max_buffer_percent 40
+
+# hold lines into the configuration clock
+# Paths from the core clock into the configuration clock's registers came out 70 ps shorter on hold after routing
+# than these estimates, since the core clock's trunk is faster on its extracted wires. Each such path below
+# 100 ps of hold gets a line of buffers ahead of its register pin, no longer than its setup slack allows. A later
+# search frees the paths of the one before, so every hold slack is read first.
+set lines {}
+foreach path [find_timing_paths -from [all_registers -clock clk -clock_pins] \
+        -to [all_registers -clock cfg_clk -data_pins] -path_delay min \
+        -group_path_count 1000 -endpoint_path_count 1 -slack_max 100.0] {
+    lappend lines [list [get_property $path endpoint] [get_property $path slack]]
+}
+set planned {}
+foreach line $lines {
+    lassign $line pin hold
+    set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+    set needed [expr {min(int(ceil((100.0 - $hold) / 20.0)), int(floor(($setup - 30.0) / 20.0)))}]
+    if {$needed > 0} {
+        lappend planned [list [sta::sta_to_db_pin $pin] $needed]
+    }
+}
+set configuration_lines 0
+foreach line $planned {
+    lassign $line iterm needed
+    lassign [[$iterm getInst] getLocation] x y
+    set location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+    set load [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    for {set index 0} {$index < $needed} {incr index} {
+        set name configuration_hold_$configuration_lines
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[$iterm getNet] getName] -load_pins [list $load] \
+            -location $location -buffer_name $name -net_name $name
+        incr configuration_lines
+    }
+}
+puts "global_route: $configuration_lines buffers in hold lines into the configuration clock"
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
