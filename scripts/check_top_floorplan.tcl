@@ -267,11 +267,12 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} {
-            continue
-        }
-        if {[[$shape getTechLayer] getRoutingLevel] > 7} {
+    # the decoder gives the layer of each path and via in the wire
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
             lappend high_signal [$net getName]
             break
         }
