@@ -580,7 +580,10 @@ when any of them does. The timing checks run OpenSTA (``sta``), one session for 
        VDD_DEC and VSS straps on both M8 and M9, and no unconnected supply pin.
 
 The flat timing reads the SDC of the top once in each session, with the mode in ``SIGNOFF_MODE`` and the clocks
-propagated, and the kit's SS or FF views with the memories' typical views, as sign-off does. Two inputs are read
+propagated, and the kit's SS or FF views with the memories' typical views, as sign-off does. In ``func`` and
+``sleep`` it adds a false path through the engines' ``scan_in`` pins: the SDC's false path to those pins names the
+engine's boundary, where no path ends in a flat netlist, and without it the first flat run counted the shift paths
+into the engines' first scan flops at the full clock (-283 ps at SS). Two inputs are read
 from altered copies. The clock gates' Liberty is read from a copy without the condition on the clock arc,
 because OpenSTA passes no rising edge through an ICG whose enable is held by case analysis. The SPEF files, which
 sign-off writes with ``|`` as the divider from a flat database, are read from copies with ``/`` as the divider and an

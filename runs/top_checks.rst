@@ -35,12 +35,19 @@ Both levels' final netlists, the top's SPEF and one engine SPEF a copy (``read_s
 
 Reading of the figures:
 
-* The worst func path ends on the SI pin of an engine's first scan flop. The top's constraints cut the paths to the
-  engines' ``scan_in`` pins in ``func`` and ``sleep`` (their scan enables are 0 there, which check-clamps proves on
-  the netlist), but in a flat netlist that pin is a hierarchical pin and the exception does not reach the flop, so
-  flat timing counts the shift path at the full clock. The sleep row, where the engines' inputs are gated, gives the
-  functional worst: the LLR input at -62.8 ps, as in sign-off. The flat script does not yet carry the exception
-  over; until it does, its func setup figure includes these paths.
+* In this run the worst func path ended on the SI pin of an engine's first scan flop. The top's constraints cut the
+  paths to the engines' ``scan_in`` pins in ``func`` and ``sleep`` (their scan enables are 0 there, which
+  check-clamps proves on the netlist), but in a flat netlist that pin is a hierarchical pin on which no path ends,
+  so the exception did not apply and flat timing counted the shift path at the full clock. The script now makes the
+  same cut through those pins in func and sleep; run again for func alone, it gives:
+
+  .. code-block:: text
+
+     mode   corner  setup WNS   setup TNS   hold WNS    hold TNS    (ps)
+     func   SS           -62.8     -6486.1         3.8         0.0
+     func   FF            96.5         0.0       -42.3     -6611.7
+
+  so the functional worst is the LLR input at -62.8 ps, as in sleep and as in sign-off (-58.5 ps there).
 * Hold: -42.3 ps at FF on the LLR input (``s_axis_tdata[126]``), as in sign-off (-27.6 ps there, whose port budget
   counts from the mean arrival of the port registers). Inside the engines flat hold is not worse than at the top's
   ports; the worst engine-boundary hold is +35.9 ps.

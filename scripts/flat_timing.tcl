@@ -44,6 +44,12 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 source $::env(FLAT_SDC)
 
+# The SDC cuts the paths to the engines' scan_in pins in func and sleep, where the engines' scan enables are 0. In a
+# flat netlist those are hierarchical pins that no path ends on, so the same cut is made through them.
+if {$mode ne "shift"} {
+    set_false_path -through [get_pins u_engine_*/scan_in*]
+}
+
 # slack of every endpoint
 foreach {check side} {setup max hold min} {
     set worst [expr {[sta::worst_slack_cmd $side] * 1e12}]
