@@ -412,4 +412,6 @@ of one name, merged into one cell. Whether that is the cause has not been shown.
 Of the second round's sign-off run, lock, design, bench, coverage, gatesim, size, structure, equiv, rtl, crossings,
 placement, macros, grid, routing, power, ir, corners, parasitics, sdc, constrained and exceptions passed; slack and
 electrical failed, and clocks and lvs are open under the pending rows. drc, mutants and the checks that wait on them
-had not finished when this was written, so ``M9.W.5`` on the 2 um straps has not been judged yet.
+had not finished when this was written, and the run then stopped without a verdict (its log ends after routing, at
+1,120 s; 119 of the deck's windows had run). So ``M9.W.5`` on the 2 um straps has not been judged, and the drc,
+mutants and record figures of the top stand from the first run.

@@ -17,8 +17,9 @@ stages at commit d71acee). The memories have no layout in the kit and show as ga
 **The engine is signed off; the top is not.** The RTL is frozen at commit 013999d (runs/rtl_freeze.rst). The engine's
 full `signoff run` gives SIGNOFF PASS (28 checks) on the database that the engine stages of commit d71acee build,
 and its figures are recorded in runs/signoff.csv by that run (`--record`). The top is routed to GDS by its own stages;
-its second full `signoff run` (stages of commit 3d44af5) fails slack, clocks, electrical, lvs (wells), drc and
-record, each with its figure in signoff/pending, and passes the other checks.
+its second full `signoff run` (stages of commit 3d44af5) fails slack, clocks, electrical and lvs (wells), each with
+its figure in signoff/pending; it stopped before its drc and mutants checks ended, so those and the record stand from
+the first run (stages of commit 2161a45), which failed drc and record and passed mutants.
 
 ## Targets and results
 
@@ -47,10 +48,10 @@ extracted parasitics, 25 ps setup and 10 ps hold uncertainty and 5% OCV.
 | static IR, top | 2.00% at the workload's power | VDD 1.73%, VDD_DEC 1.95%, VSS 1.96% with each engine at its 155 mW (estimate) | top sign-off |
 | power, workload | 47 mW an engine planned | 155.4 mW an engine, 129 mW of it the memories' estimates; 1,257 mW for the block (estimate) | both sign-off runs |
 | DRC and LVS, engine | no error beyond a stock block's | pass | engine sign-off |
-| DRC and LVS, top | no error beyond a stock block's | DRC: M4.W.3 (17,862 markers by the east engines' pins), M9.W.5 (31, on the 8 um straps); LVS: 1,928 untapped n-wells; pending | top sign-off |
+| DRC and LVS, top | no error beyond a stock block's | DRC (first run): M4.W.3, 17,862 markers on the engine's own grid vias in every copy, and M9.W.5, 31 on 8 um straps since drawn at 2 um; the second run's drc did not finish. LVS: 1,928 untapped n-wells in both runs; pending | top sign-off runs |
 | bench | every run passes | 11 of 11 runs pass on the RTL and on both netlists | top sign-off, checks bench and gatesim |
 | coverage | 90% of lines and branches | lines 99.8%, branches 99.4% | top sign-off |
-| mutants | 26 of 30 and 14 of 20 in control logic | 27 of 30 and 19 of 20 (top); 30 of 30 and 17 of 20 (engine) | both sign-off runs |
+| mutants | 26 of 30 and 14 of 20 in control logic | 27 of 30 and 19 of 20 (top, first run); 30 of 30 and 17 of 20 (engine) | sign-off runs |
 
 The power and IR figures rest on the specification's SRAM power estimates (1.6, 1.9 and 0.9 mW a macro); they are
 estimates. The engine's measured 155 mW is over three times the planned 47 mW; the top's grid was widened for it.
