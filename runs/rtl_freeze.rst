@@ -27,7 +27,8 @@ through the engines in the RTL, with the engines' scan_in and scan_en behind the
 engine's scan_out behind its clamp and a lockup latch, so that the synthesized and the final netlists give the
 engines the same inputs and the flow adds only the top's own flops.
 
-The outline of each level joined its locked limits at the freeze as a die_area_um2 goal: 23,815 um2 for the engine
+The outline of each level joined its sign-off configuration at the freeze as a die_area_um2 goal (beside, not
+inside, the locked limits, which the project copies unchanged): 23,815 um2 for the engine
 (122 x 195.2 um) and 254,875 um2 for the top (309.096 x 824.58 um). The engine's goal was run with the check groups
 lock, placement and goals on its signed-off database, and passes at 23,814 um2.
 

@@ -31,8 +31,3 @@ top_supply_layer = "M6"
 macro_mw.fakeregfile_64x64 = 1.6
 macro_mw.fakeregfile_128x64 = 1.9
 macro_mw.fakeram7_256x32 = 0.9
-
-# the outline as built at RTL freeze, 122 x 195.2 um
-[[goal]]
-figure = "die_area_um2"
-max = 23815

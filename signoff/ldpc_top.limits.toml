@@ -91,8 +91,3 @@ max = 2000
 figure = "throughput_gbps"
 value = "1620.0 * 8 / (bench_codeword_cycles * period_ns)"
 min = 7.29
-
-# the outline as built at RTL freeze, 309.096 x 824.58 um
-[[goal]]
-figure = "die_area_um2"
-max = 254875
