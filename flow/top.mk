@@ -19,7 +19,9 @@ top_sources := flow/top/config.mk \
 # DFFHQx4 has no scan twin; the platform sets this list itself, so it goes on the command line
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-top_orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS gets a make of its own: with the jobserver of a parallel make it runs the rule of its two synthesis
+# results twice at once, and the two Yosys runs write the same files
+top_orfs := MAKEFLAGS= make --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(abspath flow/top/config.mk) \
             WORK_HOME=$(top_build)/orfs \
             NUM_CORES=$(TOP_THREADS) \
