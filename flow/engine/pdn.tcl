@@ -33,10 +33,30 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -cells [lsort -uniqu
 # M5 to M6 vias, and kept inside the macro edges clear of its pins
 add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.8 \
     -number_of_straps 7
-add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M4 M5} -max_rows 1
 add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
+
+# The memories' M4 supply pins are 0.096 um tall, an even multiple of M4's least width (M4.W.3 of the deck), and
+# the memories' layouts are empty, so the M4 landings of these vias, which pdngen sizes to the pins, would stand
+# alone at that height in the GDS. Each landing is cut to 0.072 um (three times the least width) around its one
+# row of cuts, inside the pin.
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set landings 0
+foreach via [[ord::get_db_block] getVias] {
+    if {![$via hasParams] || [[$via getBottomLayer] getName] ne "M4"} {
+        continue
+    }
+    set params [$via getViaParams]
+    if {[$params getNumCutRows] != 1} {
+        error "pdn: via [$via getName] has [$params getNumCutRows] rows of cuts on the memory pins"
+    }
+    $params setYBottomEnclosure [expr {round(0.024 * $units)}]
+    $via setViaParams $params
+    incr landings
+}
+puts "pdn: $landings memory pin vias with 0.072 um landings on M4"
 
 foreach net {VDD_DEC VSS} {
     check_power_grid -net $net
