@@ -172,3 +172,12 @@ which has not been reviewed yet and stays open until it is. Testbench runs are n
        gives 0.97% on VDD_DEC, 1.13% on VSS and 0.39% on VDD, against 2.00%.
      - not tested yet by any testbench run. Floorplan check script on the placed engine and grid-only IR run of the
        top, with the IR check of sign-off to follow.
+   * - 24
+     - Clock pin at the south end. Its trunk to the roots at the middle of the spine took 0.3 ns at SS, and every
+       port path pays 5% derates on the whole insertion delay on each side, since sign-off gives no common-path credit
+       against the register that stands for the mean. The LLR input's TREADY register missed setup by 63 ps at
+       global route.
+     - open
+     - Not yet reviewed. The clock pin moves to the west edge, in the channel between the middle rows of engines
+       (trunk 134 um). The port registers at each end get a clock branch of their own with a delay line.
+     - top sign-off slack and clocks, check-top-floorplan (pins)

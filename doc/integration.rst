@@ -77,8 +77,9 @@ Liberty view gives as the insertion delay of ``clk``.
 Pins and bumps
 --------------
 
-The LLR input pins are on the north edge at the end of the spine. The output stream, the AXI4-Lite port, ``clk``, the
-resets, the power pins and the test pins are on the south edge. Signals use up to M7.
+The LLR input pins are on the north edge at the end of the spine. The output stream, the AXI4-Lite port, the resets,
+the power pins and the test pins are on the south edge. ``clk`` is on the west edge, on M4, in the channel between
+the second and third rows of engines (about 412 um from the south edge). Signals use up to M7.
 
 The bumps are on a 50 um grid whose origin puts one column on the spine's center line, 154.5 um from the west edge,
 so the columns lie at 54.5, 104.5, 154.5, 204.5 and 254.5 um, with 16 bumps in each column from 37.3 to 787.3 um

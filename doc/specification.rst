@@ -411,15 +411,20 @@ status lines and the scan, clamp and credit lines, if each engine's result runs 
 spine has 1,138 vertical tracks on M3, 854 on M5 and 640 on M7, so the long runs on M5 and M7 use about half of their
 1,494 tracks. The cells of the top fill about a tenth of the spine, and its width is set by routing.
 
-The LLR input pins and ``llr_in`` are at the north end of the spine, and the output, AXI4-Lite, clock, reset, power
-and test pins at the south end. Top signals use up to M7, and M8 and M9 carry both rails.
+The LLR input pins and ``llr_in`` are at the north end of the spine, and the output, AXI4-Lite, reset, power and test
+pins at the south end. The clock pin is on the west edge, on M4, in the channel between the two middle rows of
+engines, so that its trunk runs 134 um to the middle of the spine. Top signals use up to M7, and M8 and M9 carry both
+rails.
 
 Timing budgets
 --------------
 
-Port budgets count from the mean clock arrival at the port registers, so the launch latency cancels. The clock
-tree's root is at the middle of the spine, so that the port registers at the north and south ends lie within 5% of
-the period (44 ps) of their mean arrival.
+Port budgets count from the mean clock arrival at the registers, so the launch latency cancels, but for its
+derates. Sign-off gives no common-path credit between the register that stands for the mean and a port register, so
+5% of the insertion delay on each side comes off every port budget: about 80 ps of the LLR input's 311 ps at SS with
+the 0.8 ns of insertion that the engines' own insertion delay sets. The clock tree's roots are at the middle of the
+spine, and the port registers at the north and south ends have a branch each, whose delay line brings their mean to
+10 ps before the mean of all registers, so that every port register lies within 5% of the period (44 ps) of it.
 
 =====================================================  ===============  ==============
 interface                                              outside the top  inside the top

@@ -56,7 +56,7 @@ define top_stage
 endef
 
 .PHONY: top-synth top-floorplan top-scan top-pins top-tapcell top-pdn top-bumps top-ir-grid top-place top-early \
-        top-chains top-cts top-grt top-route top-fill top-final top-gds top-picture
+        top-chains top-cts top-grt top-grt-hold top-route top-fill top-final top-gds top-picture
 
 top-synth:
 	@mkdir -p $(top_build)/logs $(top_build)/synth
@@ -113,8 +113,12 @@ top-cts: top-chains
 top-grt: top-cts
 	$(call top_stage,global_route,$(top_build)/4_cts.odb,$(top_build)/5_1_grt.odb,$(top_timing_inputs))
 
-top-route: top-grt
-	$(call top_stage,detail_route,$(top_build)/5_1_grt.odb,$(top_build)/5_2_route.odb)
+top-grt-hold: top-grt
+	$(call top_stage,grt_hold,$(top_build)/5_1_grt.odb,$(top_build)/5_1_grt_hold.odb,$(top_timing_inputs))
+	$(call top_stage,grt_hold_shift,$(top_build)/5_1_grt_hold.odb,$(top_build)/5_1_grt_shift.odb,flow/top/grt_hold.tcl $(top_timing_inputs))
+
+top-route: top-grt-hold
+	$(call top_stage,detail_route,$(top_build)/5_1_grt_shift.odb,$(top_build)/5_2_route.odb)
 
 top-fill: top-route
 	$(call top_stage,fill,$(top_build)/5_2_route.odb,$(top_build)/5_3_fill.odb)

@@ -182,16 +182,20 @@ judge keepouts $keepout_ok \
         [microns [expr {$spine_left + $margin}]] [microns [expr {$spine_right - $margin}]] $halo] :
         [join [lrange $detail 0 4] ", "]}]
 
-# pins: llr input on the north edge, the rest on the south edge, within the spine, on M5
+# pins: llr input on the north edge, clock on the west edge in the middle channel on M4, the rest on the south
+# edge, within the spine, on M5
+set west_rows [lsort -integer -index 0 [lmap inst $west {list [[$inst getBBox] yMin] [[$inst getBBox] yMax]}]]
+set channel_bottom [lindex $west_rows 1 1]
+set channel_top [lindex $west_rows 2 0]
 set pins_ok 1
 set detail {}
-set counts [dict create north 0 south 0]
+set counts [dict create north 0 south 0 west 0]
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
     }
     set name [$bterm getName]
-    set side [expr {[string match s_axis_* $name] ? "north" : "south"}]
+    set side [expr {[string match s_axis_* $name] ? "north" : ($name eq "clk" ? "west" : "south")}]
     if {[llength [$bterm getBPins]] == 0} {
         set pins_ok 0
         lappend detail "$name is not placed"
@@ -200,9 +204,16 @@ foreach bterm [$block getBTerms] {
     foreach pin [$bterm getBPins] {
         foreach box [$pin getBoxes] {
             set layer [[$box getTechLayer] getName]
-            set edge_ok [expr {$side eq "north" ? [$box yMax] == [$die yMax] : [$box yMin] == [$die yMin]}]
-            set spine_ok [expr {[$box xMin] >= $spine_left && [$box xMax] <= $spine_right}]
-            if {!$edge_ok || !$spine_ok || $layer ne "M5"} {
+            if {$side eq "west"} {
+                set edge_ok [expr {[$box xMin] == [$die xMin]}]
+                set spine_ok [expr {[$box yMin] >= $channel_bottom && [$box yMax] <= $channel_top}]
+                set layer_ok [expr {$layer eq "M4"}]
+            } else {
+                set edge_ok [expr {$side eq "north" ? [$box yMax] == [$die yMax] : [$box yMin] == [$die yMin]}]
+                set spine_ok [expr {[$box xMin] >= $spine_left && [$box xMax] <= $spine_right}]
+                set layer_ok [expr {$layer eq "M5"}]
+            }
+            if {!$edge_ok || !$spine_ok || !$layer_ok} {
                 set pins_ok 0
                 lappend detail "$name at [microns [$box xMin]] [microns [$box yMin]] on $layer, planned on the $side edge"
             }
@@ -210,7 +221,7 @@ foreach bterm [$block getBTerms] {
     }
     dict incr counts $side
 }
-judge pins $pins_ok [expr {$pins_ok ? "[dict get $counts north] pins on the north edge, [dict get $counts south] on the south edge, within the spine on M5" :
+judge pins $pins_ok [expr {$pins_ok ? "[dict get $counts north] pins on the north edge, [dict get $counts south] on the south edge, within the spine on M5, clk on the west edge in the middle channel on M4" :
     [join [lrange $detail 0 4] ", "]}]
 
 # supply pins under the bumps: VDD_DEC over the engine columns only, VDD over the spine only

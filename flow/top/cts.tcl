@@ -41,7 +41,56 @@ foreach gate $engine_gates {
     lappend early_pins [$gate findITerm CLK]
 }
 
-# two roots at the middle of the spine
+# registers on port paths
+# Those at each end of the spine are clocked by a branch of their own, whose delay line brings them to the mean
+# arrival of all registers, because the port budgets count from that mean.
+set port_pins {}
+set inputs [lsearch -all -inline -not -exact [get_ports -quiet *] [get_ports clk]]
+foreach side {-from -to} {
+    set ends [expr {$side eq "-from" ? $inputs : [all_outputs]}]
+    foreach path [find_timing_paths $side $ends -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+        foreach end {startpoint endpoint} {
+            set pin [get_property $path $end]
+            if {[llength [get_ports -quiet [get_full_name $pin]]]} {
+                continue
+            }
+            foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"] {
+                set iterm [sta::sta_to_db_pin $clock_pin]
+                if {[$iterm getNet] eq $clock_net} {
+                    dict set port_pins [get_full_name $clock_pin] $iterm
+                }
+            }
+        }
+    }
+}
+set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set north_pins {}
+set south_pins {}
+foreach iterm [dict values $port_pins] {
+    lassign [[$iterm getInst] getLocation] x y
+    if {$y > $middle_y} {
+        lappend north_pins $iterm
+    } else {
+        lappend south_pins $iterm
+    }
+}
+puts "cts: [llength $north_pins] north and [llength $south_pins] south registers on port paths"
+
+# registers behind the clock gates other than the engines'
+set gated_registers {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact $engine_gates $inst] < 0} {
+        set names {}
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+                lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        lappend gated_registers [list $inst $names]
+    }
+}
+
+# three roots at the middle of the spine
 # The engines' clock gates and the configuration clock's divider and bypass hang on an early branch of their
 # own. The register branch is delayed by the engine's insertion delay, so that the station registers are clocked
 # with the engines' port registers, and the configuration clock, which starts at the divider, with the rest.
@@ -49,7 +98,7 @@ set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set middle_y [expr {($middle_y / $row_height) * $row_height}]
-foreach {name offset} {engine 0 register 1} {
+foreach {name offset} {engine 0 register 1 north -1 south -2} {
     set root [odb::dbInst_create $block $buffer_master clock_root_$name]
     set net [odb::dbNet_create $block clock_$name]
     $net setSigType CLOCK
@@ -65,7 +114,15 @@ foreach iterm [$clock_net getITerms] {
         continue
     }
     $iterm disconnect
-    $iterm connect [expr {[lsearch -exact $early_pins $iterm] >= 0 ? $roots(engine) : $roots(register)}]
+    if {[lsearch -exact $early_pins $iterm] >= 0} {
+        $iterm connect $roots(engine)
+    } elseif {[lsearch -exact $north_pins $iterm] >= 0} {
+        $iterm connect $roots(north)
+    } elseif {[lsearch -exact $south_pins $iterm] >= 0} {
+        $iterm connect $roots(south)
+    } else {
+        $iterm connect $roots(register)
+    }
 }
 
 # the divider and the bypass share a buffer of their own on the early branch, beside the divider
@@ -114,7 +171,7 @@ for {set index 0} {$index < 8} {incr index} {
 }
 
 # nets behind the other clock gates and the configuration clock mux get trees of their own
-set tree_nets [list clock_engine clock_register]
+set tree_nets [list clock_engine clock_register clock_north clock_south]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master] && [lsearch -exact $engine_gates $inst] < 0} {
@@ -188,6 +245,9 @@ set configuration_registers {}
 set core_registers {}
 sta::worst_slack_cmd max
 foreach pin [all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        continue
+    }
     if {[dict exists [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] cfg_clk]} {
         lappend configuration_registers $pin
     } else {
@@ -305,11 +365,86 @@ for {set line 0} {$line < 9} {incr line} {
 }
 puts "cts: $delays delay buffers, engine registers less station registers and configuration registers less core registers: [lmap gap $gaps {format %.1f [expr {$gap * 1e12}]}] ps"
 
+# lead of the port registers
+# Routing delays the registers at the ends of the spine more than these estimates show, so the port registers and
+# the registers behind the other clock gates are brought to 10 ps before the mean rather than onto it.
+set lead 10e-12
+proc port_gap {registers} {
+    global core_registers
+    estimate_parasitics -placement
+    return [expr {[mean_arrival $registers] - [mean_arrival $core_registers]}]
+}
+foreach end {north south} {
+    set registers [lmap iterm [set ${end}_pins] {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    set root [$block findNet clock_$end]
+    # the tree builder moves the branch's root towards its registers, so the line stands beside the root
+    lassign [[$block findInst clock_root_$end] getLocation] x y
+    set location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+    set gap [port_gap $registers]
+    set before $gap
+    set count 0
+    while {$gap < -$lead - 5e-12 && $count < 30} {
+        delay $root [loads_of $root] BUFx4_ASAP7_75t_L $location ${end}_clock_delay_$count
+        incr count
+        set gap [port_gap $registers]
+    }
+    puts [format "cts: %d delay buffers at the %s port registers, which lead the core registers by %.1f ps, then %.1f ps" \
+        $count $end [expr {-$before * 1e12}] [expr {-$gap * 1e12}]]
+}
 
-# input registers near the mean
-# Port budgets count from the mean arrival at all registers of the clock, and the llr input leaves no margin inside
-# the top, so a register that takes an input port and is clocked before that mean gets buffers ahead of its clock
-# pin, one line for each leaf net, to reach the mean.
+# delay lines ahead of the other clock gates
+# The tree builder clocks the registers behind these gates early, so each gate whose registers lead the mean by
+# more than the port registers' lead gets buffers ahead of its clock pin. The first buffer of every line gives the
+# step, and the rest of each line follows at once.
+proc gate_gaps {} {
+    global gated_registers core_registers
+    estimate_parasitics -placement
+    set core [mean_arrival $core_registers]
+    set gaps {}
+    foreach gate $gated_registers {
+        lassign $gate inst names
+        lappend gaps [expr {[mean_arrival [lmap name $names {get_pins $name}]] - $core}]
+    }
+    return $gaps
+}
+set gate_gaps [gate_gaps]
+set gate_delays 0
+set counts {}
+foreach gate $gated_registers gap $gate_gaps {
+    set inst [lindex $gate 0]
+    set count [expr {$gap < -$lead - 5e-12 ? 1 : 0}]
+    if {$count} {
+        lassign [$inst getLocation] x y
+        set clock_pin [$inst findITerm CLK]
+        delay [$clock_pin getNet] [list $clock_pin] BUFx2_ASAP7_75t_L \
+            [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] gate_clock_delay_$gate_delays
+        incr gate_delays
+    }
+    lappend counts $count
+}
+set after [gate_gaps]
+foreach gate $gated_registers before $gate_gaps gap $after count $counts {
+    if {!$count} {
+        continue
+    }
+    set step [expr {$gap - $before}]
+    set add [expr {$step > 0 ? int(round((-$lead - $gap) / $step)) : 0}]
+    set inst [lindex $gate 0]
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < $add && $index < 20} {incr index} {
+        set clock_pin [$inst findITerm CLK]
+        delay [$clock_pin getNet] [list $clock_pin] BUFx2_ASAP7_75t_L \
+            [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] gate_clock_delay_$gate_delays
+        incr gate_delays
+    }
+}
+puts "cts: $gate_delays buffers ahead of [llength $gated_registers] clock gates, gated registers less core registers: [lmap gap [gate_gaps] {format %.1f [expr {$gap * 1e12}]}] ps"
+
+
+# configuration registers near their mean
+# Port budgets count from the mean arrival at all registers of the clock, so a configuration register that takes
+# an input port and is clocked well before that mean gets buffers ahead of its clock pin, one line for each leaf
+# net, to come within the ports' lead of it.
 proc input_registers {} {
     set found {}
     foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 2000 -endpoint_path_count 1] {
@@ -337,9 +472,12 @@ set means [dict map {clock values} $means {expr {[tcl::mathop::+ {*}$values] / [
 set early {}
 foreach pin [input_registers] {
     dict for {clock by_corner} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+        if {$clock ne "cfg_clk"} {
+            continue
+        }
         set lag [expr {[dict get $means $clock] - [dict get $by_corner slow]}]
         set iterm [sta::sta_to_db_pin $pin]
-        dict lappend early [list [[$iterm getNet] getName] [expr {int(round($lag / 20e-12))}]] $iterm
+        dict lappend early [list [[$iterm getNet] getName] [expr {int(round(($lag - $lead) / 20e-12))}]] $iterm
     }
 }
 set trimmed 0
@@ -352,7 +490,7 @@ dict for {key iterms} $early {
         incr trimmed
     }
 }
-puts "cts: $trimmed buffers ahead of input registers clocked before the mean"
+puts "cts: $trimmed buffers ahead of configuration input registers clocked before their mean"
 
 detailed_placement
 estimate_parasitics -placement

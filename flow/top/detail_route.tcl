@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build/5_1_grt.odb
+read_db $build/5_1_grt_shift.odb
 set reports $build/reports
 
 # routing on the global routes kept in the database, signals on M2 to M7

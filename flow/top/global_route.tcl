@@ -88,11 +88,76 @@ global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 timing_summary $reports/5_1_grt_before_repair.rpt
 
+# port leaves near the mean
+# The routes move the leaves of the port branches apart by some 50 ps, so each leaf buffer whose port registers
+# lead the mean of all registers by more than 10 ps gets a line of buffers ahead of it, of about 23 ps a buffer at
+# the slow corner.
+proc port_leaves {} {
+    sta::worst_slack_cmd max
+    set inputs [lsearch -all -inline -not -exact [get_ports -quiet *] [get_ports clk]]
+    set ports {}
+    foreach side {-from -to} {
+        set ends [expr {$side eq "-from" ? $inputs : [all_outputs]}]
+        foreach path [find_timing_paths $side $ends -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+            foreach end {startpoint endpoint} {
+                set pin [get_property $path $end]
+                if {![llength [get_ports -quiet [get_full_name $pin]]]} {
+                    foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"] {
+                        dict set ports [get_full_name $clock_pin] $clock_pin
+                    }
+                }
+            }
+        }
+    }
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            continue
+        }
+        set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {[dict exists $arrival clk slow]} {
+            dict set arrivals [get_full_name $pin] [dict get $arrival clk slow]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set leaves {}
+    dict for {name pin} $ports {
+        if {[dict exists $arrivals $name]} {
+            set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+            if {$driver ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]]} {
+                dict lappend leaves [[$driver getInst] getName] [expr {$mean - [dict get $arrivals $name]}]
+            }
+        }
+    }
+    return $leaves
+}
+
+set leaf_buffers 0
+global_route -start_incremental
+dict for {leaf lags} [port_leaves] {
+    set lag [expr {[tcl::mathop::+ {*}$lags] / [llength $lags]}]
+    set count [expr {int(round(($lag - 10e-12) / 23e-12))}]
+    set inst [$block findInst $leaf]
+    set input [$inst findITerm A]
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$input getNet] getName] -load_pins [get_pins $leaf/A] \
+            -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+            -buffer_name port_leaf_delay_$leaf_buffers -net_name port_leaf_delay_$leaf_buffers
+        incr leaf_buffers
+    }
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_port_leaves.rpt
+estimate_parasitics -global_routing
+puts "global_route: $leaf_buffers buffers ahead of the leaves of early port registers"
+
 # slew and capacitance, then setup and hold, each with its moved cells routed again
 # The nets of the test ports span the die, so their slew is repaired once there are wires to see, with their case
-# analysis lifted as above.
+# analysis lifted as above. Slew and capacitance keep margins, because the detailed routes of the stations' nets
+# come out longer than these.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 read_sdc $::env(TOP_SDC)
 global_route -start_incremental
 detailed_placement
@@ -156,5 +221,8 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
     -format full_clock_expanded > $reports/5_1_grt_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt_electrical.rpt
 puts [exec cat $reports/5_1_grt_summary.rpt]
+
+port_offsets $reports/5_1_grt_ports.tsv
+puts [exec cat $reports/5_1_grt_ports.tsv]
 
 write_db $build/5_1_grt.odb
