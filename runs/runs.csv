@@ -22,4 +22,4 @@ top_ir_grid_5,ldpc_top,grid only,,,,,,,top_route.rst,as top_ir_grid_4 with M9 st
 top_signoff_1,ldpc_top,sign-off,-0.073,-5.416,-0.048,0,17893,4001,top_route.rst,SIGNOFF FAIL: 23 passed; failed structure (since allowed) drc (M4.W.3 M9.W.5) lvs (wells) slack clocks electrical record; IR VDD 1.80% VDD_DEC 1.97% VSS 1.95%
 top_route_2,ldpc_top,detailed route and GDS,-0.128,-12.353,-0.088,0,0,4249,top_route.rst,second round from the grid: output buffers; test_mode repaired after estimates; 289 hold buffers into the configuration clock; router violations 0 after 5 passes; final report with both corners
 top_signoff_2,ldpc_top,sign-off (stopped before drc and mutants ended),-0.058,-5.431,-0.028,0,,4248,top_route.rst,stages of 3d44af5; failed slack clocks electrical lvs (wells); port_buffers and SS hold now pass; IR VDD 1.73% VDD_DEC 1.95% VSS 1.96%
-engine_grid_vias,ldpc_engine,detailed route and sign-off,0.035,0.000,0.007,0,0,7104,engine_grid_vias.rst,memory pin vias with one row of cuts and 0.072 um M4 landings (M4.W.3); rebuilt from the grid; insertion at SS 277 ps; SIGNOFF PASS with 29 checks; recorded
+engine_grid_vias,ldpc_engine,detailed route and sign-off,0.035,0.000,0.007,0,0,11584,engine_grid_vias.rst,memory pin vias with one row of cuts and 0.072 um M4 landings (M4.W.3); rebuilt from the grid; insertion at SS 277 ps; SIGNOFF PASS with 29 checks; recorded
