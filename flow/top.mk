@@ -33,7 +33,7 @@ top_environment := PLATFORM_DIR=$(top_platform) TOP_BUILD=$(top_build) \
                    TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath sdc/ldpc_top.sdc) \
                    TOP_ENGINE_LEF=$(abspath $(TOP_ENGINE_LEF)) TOP_ENGINE_LIB=$(abspath $(TOP_ENGINE_LIB)) \
                    TOP_ENGINE_FAST_LIB=$(abspath $(TOP_ENGINE_FAST_LIB)) \
-                   TOP_DONT_USE='$(TOP_DONT_USE)'
+                   TOP_DONT_USE='$(TOP_DONT_USE)' TOP_SIGNOFF_RUN=$(abspath $(TOP_SIGNOFF_RUN))
 
 # A stage runs again only when the content of its inputs changed: the digest of its scripts, the engine's views,
 # its input and further inputs is kept beside its output. $(1) stage, $(2) input, $(3) output, $(4) further inputs.
@@ -56,7 +56,7 @@ define top_stage
 endef
 
 .PHONY: top-synth top-floorplan top-scan top-pins top-tapcell top-pdn top-bumps top-ir-grid top-place top-early \
-        top-chains top-cts top-grt top-grt-hold top-route top-fill top-final top-gds top-picture
+        top-chains top-cts top-grt top-grt-hold top-route top-fill top-final top-gds top-eco top-eco-gds top-picture
 
 top-synth:
 	@mkdir -p $(top_build)/logs $(top_build)/synth
@@ -128,6 +128,17 @@ top_final := $(top_build)/final/6_final
 top-final: top-fill
 	$(call top_stage,final,$(top_build)/5_3_fill.odb,$(top_final).odb,$(top_timing_inputs))
 
+# a round of hold buffer removal on the final layout, on the parasitics of its sign-off run, into eco/
+TOP_SIGNOFF_RUN ?= build/signoff/ldpc_top
+top_eco := $(top_build)/eco
+
+top-eco: top-final
+	$(call top_stage,eco_timing,$(top_final).odb,$(top_eco)/timing.slow.tsv,$(TOP_SIGNOFF_RUN)/parasitics/SS.spef $(top_timing_inputs))
+	$(call top_stage,eco_timing_fast,$(top_eco)/timing.slow.tsv,$(top_eco)/timing.fast.tsv,$(top_final).odb $(TOP_SIGNOFF_RUN)/parasitics/FF.spef flow/top/eco_timing.tcl $(top_timing_inputs))
+	$(call top_stage,eco,$(top_final).odb,$(top_eco)/5_4_eco.odb,$(top_eco)/timing.slow.tsv $(top_eco)/timing.fast.tsv)
+	$(call top_stage,eco_final,$(top_eco)/5_4_eco.odb,$(top_eco)/final/6_final.odb,flow/top/final.tcl $(top_timing_inputs))
+	@ln -sfn ../synth $(top_eco)/synth
+
 # the stream takes the cells' layouts and the engine's own GDS for each copy; the engine's memories have no
 # layout and stay empty cells
 top_lefs := $(top_platform)/lef/asap7_tech_1x_201209.lef \
@@ -135,36 +146,46 @@ top_lefs := $(top_platform)/lef/asap7_tech_1x_201209.lef \
             $(top_platform)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
             $(abspath $(TOP_ENGINE_LEF))
 top_gds_cells := $(top_platform)/gds/asap7sc7p5t_28_L_220121a.gds \
-                 $(top_platform)/gds/asap7sc7p5t_28_R_220121a.gds \
-                 $(abspath $(TOP_ENGINE_GDS))
+                 $(top_platform)/gds/asap7sc7p5t_28_R_220121a.gds
 
-top-gds: top-final
-	@digest=$$(cat $(top_final).def $(TOP_ENGINE_GDS) | md5sum | cut -d ' ' -f 1); \
-	if [ -f $(top_final).gds ] && [ "$$(cat $(top_final).gds.md5 2>/dev/null)" = "$$digest" ]; then \
+# $(1) the folder of the final layout
+define top_gds
+	@digest=$$(cat $(1)/6_final.def $(TOP_ENGINE_GDS) scripts/rename_vias.py | md5sum | cut -d ' ' -f 1); \
+	if [ -f $(1)/6_final.gds ] && [ "$$(cat $(1)/6_final.gds.md5 2>/dev/null)" = "$$digest" ]; then \
 	    echo "top gds: inputs unchanged"; \
 	else \
 	    echo "top gds"; \
-	    rm -f $(top_final).gds $(top_final).gds.md5; \
+	    rm -f $(1)/6_final.gds $(1)/6_final.gds.md5; \
 	    start=$$(date +%s); \
+	    klayout -zz -rd source=$(abspath $(TOP_ENGINE_GDS)) -rd target=$(1)/ldpc_engine.gds \
+	        -rd prefix=ldpc_engine_ -r scripts/rename_vias.py > $(top_build)/logs/gds.log 2>&1 \
+	        || { tail -20 $(top_build)/logs/gds.log; exit 1; }; \
 	    $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	        --template $(top_platform)/KLayout/asap7.lyt \
-	        --output $(top_build)/final/klayout.lyt \
+	        --output $(1)/klayout.lyt \
 	        --lef-files $(top_lefs) \
-	        --reference-dir $(top_build)/final \
-	        > $(top_build)/logs/gds.log 2>&1; \
+	        --reference-dir $(1) \
+	        >> $(top_build)/logs/gds.log 2>&1; \
 	    GDS_ALLOW_EMPTY='fake.*' klayout -zz \
 	        -rd design_name=ldpc_top \
-	        -rd in_def=$(top_final).def \
-	        -rd in_files="$(top_gds_cells)" \
+	        -rd in_def=$(1)/6_final.def \
+	        -rd in_files="$(top_gds_cells) $(1)/ldpc_engine.gds" \
 	        -rd seal_file= \
-	        -rd out_file=$(top_final).gds \
-	        -rd tech_file=$(top_build)/final/klayout.lyt \
+	        -rd out_file=$(1)/6_final.gds \
+	        -rd tech_file=$(1)/klayout.lyt \
 	        -rd layer_map= \
 	        -r $(FLOW_HOME)/util/def2stream.py >> $(top_build)/logs/gds.log 2>&1 \
 	        || { tail -20 $(top_build)/logs/gds.log; exit 1; }; \
 	    echo "gds $$(( $$(date +%s) - start )) s" >> $(top_build)/logs/times.txt; \
-	    echo $$digest > $(top_final).gds.md5; \
+	    echo $$digest > $(1)/6_final.gds.md5; \
 	fi
+endef
+
+top-gds: top-final
+	$(call top_gds,$(top_build)/final)
+
+top-eco-gds: top-eco
+	$(call top_gds,$(top_eco)/final)
 
 # the picture in the documents, from the final layout
 top-picture: top-gds

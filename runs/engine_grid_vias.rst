@@ -13,24 +13,24 @@ Fix
 ---
 
 The power grid stage now connects M4 to M5 over the memories with one row of cuts
-(``add_pdn_connect -max_rows 1``) and then sets the M4 enclosure of every such via to 24 nm on the cut's
-long sides, so that each landing is 0.072 um tall (three times the least width) and lies inside its pin.
-The stage prints the number of vias it changed:
+(``add_pdn_connect -max_rows 1``) and then sets the M4 enclosure of every generated via whose bottom
+layer is M4 to 24 nm on the cut's long sides, so that each such landing is 0.072 um tall (three times
+the least width). Two via definitions have an M4 bottom: the memories' ``via4_5_216_96_1_1_250_58``,
+whose landing now lies inside its pin, and the core grid's ``VIA45_1_2_58_58`` of the M2 to M5 stacks,
+whose landing grew from 0.024 to 0.072 um. The second was not intended, and the stage's message at the
+time of the run read "2 memory pin vias"; its text and comment were corrected afterwards to say what the
+stage does, so the committed stage's digest differs from that of this build and a rebuild reruns the
+engine from its grid. The router saw the taller landings as grid shapes, and the engine's LVS and
+sampled DRC pass. In the database, in nm:
 
 .. code-block:: text
 
-   pdn: 2 memory pin vias with 0.072 um landings on M4
+   via4_5_216_96_1_1_250_58   M4 -108 -36 108 36   V4 -108 -12 108 12
+   VIA45_1_2_58_58            M4  -52 -36  52 36   (was -52 -12 52 12)
 
-and the via in the database reads, in nm:
-
-.. code-block:: text
-
-   via4_5_216_96_1_1_250_58
-     cut 216 24 rows 1 cols 1 bot_enc 0 24
-     M4 -108 -36 108 36
-     V4 -108 -12 108 12
-
-The name keeps pdngen's, which was formed from the crossing before the enclosure changed.
+The names keep pdngen's, which were formed before the enclosure changed. The top has its own
+``VIA45_1_2_58_58`` with the 0.024 um landing, and the top's GDS merge kept one cell of that name for
+both levels, which gave the top's LVS a short (see the record of the top's clock and hold rework).
 
 Rebuild and sign-off
 --------------------

@@ -38,10 +38,10 @@ add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
-# The memories' M4 supply pins are 0.096 um tall, an even multiple of M4's least width (M4.W.3 of the deck), and
-# the memories' layouts are empty, so the M4 landings of these vias, which pdngen sizes to the pins, would stand
-# alone at that height in the GDS. Each landing is cut to 0.072 um (three times the least width) around its one
-# row of cuts, inside the pin.
+# Every generated via with an M4 landing gets one 0.072 um tall (three times M4's least width, since rule M4.W.3
+# forbids even multiples) around its one row of cuts. pdngen sizes the landings on the memories' supply pins to the
+# pins' 0.096 um, and the memories' layouts are empty, so those landings would stand alone in the GDS. The core
+# grid's stacks onto M5 get the same landing.
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set landings 0
 foreach via [[ord::get_db_block] getVias] {
@@ -50,13 +50,13 @@ foreach via [[ord::get_db_block] getVias] {
     }
     set params [$via getViaParams]
     if {[$params getNumCutRows] != 1} {
-        error "pdn: via [$via getName] has [$params getNumCutRows] rows of cuts on the memory pins"
+        error "pdn: via [$via getName] has [$params getNumCutRows] rows of cuts on M4"
     }
     $params setYBottomEnclosure [expr {round(0.024 * $units)}]
     $via setViaParams $params
     incr landings
 }
-puts "pdn: $landings memory pin vias with 0.072 um landings on M4"
+puts "pdn: $landings via definitions with 0.072 um landings on M4"
 
 foreach net {VDD_DEC VSS} {
     check_power_grid -net $net

@@ -1,9 +1,14 @@
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build/5_3_fill.odb
-file mkdir $build/final
-set stem $build/final/6_final
-set reports $build/reports
+if {![info exists final_input]} {
+    set final_input $build/5_3_fill.odb
+    set final_folder $build/final
+}
+read_db $final_input
+file mkdir $final_folder
+set stem $final_folder/6_final
+set reports [file join [file dirname $final_folder] reports]
+file mkdir $reports
 
 # nets named as an instance
 # insert_buffer appends the same number to the names given for a buffer and its net, and a netlist with a net and
