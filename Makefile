@@ -17,7 +17,7 @@ TOP_ENGINE_LIB ?= $(ENGINE_BUILD)/$(ENGINE_VIEWS)/ldpc_engine_SS.lib
 
 # both levels to GDS, the top on the routed engine's views
 all: engine-gds engine-views
-	$(MAKE) --no-print-directory top-gds ENGINE_VIEWS=views
+	$(MAKE) --no-print-directory top-eco-gds ENGINE_VIEWS=views
 
 include flow/engine.mk
 include flow/top.mk
@@ -59,12 +59,12 @@ checks: engine-check engine-vt ci-top-synth
 
 ci: model-test bench early checks
 
-# both levels to GDS, their full sign-off runs (the top's reads the engine's for its levels and decks), then the
-# project's checks on sign-off's final netlists and parasitics
+# both levels to GDS, their full sign-off runs (the top's, on its layout after the hold buffer round, reads the
+# engine's for its levels and decks), then the project's checks on sign-off's final netlists and parasitics
 signoff: all
 	@status=0; \
 	$(SIGNOFF) run signoff/ldpc_engine.toml -j $(THREADS) --out $(BUILD)/signoff/ldpc_engine || status=1; \
-	$(SIGNOFF) run signoff/ldpc_top.toml -j $(THREADS) -D top=$(TOP_BUILD) -D engine=$(ENGINE_BUILD) \
+	$(SIGNOFF) run signoff/ldpc_top.toml -j $(THREADS) -D top=$(TOP_BUILD)/eco -D engine=$(ENGINE_BUILD) \
 	    -D engine_report=$(BUILD)/signoff/ldpc_engine/report.json --out $(BUILD)/signoff/ldpc_top || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status

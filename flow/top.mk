@@ -56,7 +56,7 @@ define top_stage
 endef
 
 .PHONY: top-synth top-floorplan top-scan top-pins top-tapcell top-pdn top-bumps top-ir-grid top-place top-early \
-        top-chains top-cts top-grt top-grt-hold top-route top-fill top-final top-gds top-eco top-eco-gds top-picture
+        top-chains top-cts top-grt top-grt-hold top-route top-fill top-final top-gds top-parasitics top-eco top-eco-gds top-picture
 
 top-synth:
 	@mkdir -p $(top_build)/logs $(top_build)/synth
@@ -128,11 +128,15 @@ top_final := $(top_build)/final/6_final
 top-final: top-fill
 	$(call top_stage,final,$(top_build)/5_3_fill.odb,$(top_final).odb,$(top_timing_inputs))
 
-# a round of hold buffer removal on the final layout, on the parasitics of its sign-off run, into eco/
-TOP_SIGNOFF_RUN ?= build/signoff/ldpc_top
+# a round of hold buffer removal on the final layout, on the parasitics of sign-off's extraction, into eco/
+TOP_SIGNOFF_RUN ?= build/signoff/ldpc_top_parasitics
 top_eco := $(top_build)/eco
 
-top-eco: top-final
+top-parasitics: top-gds
+	signoff run signoff/ldpc_top.toml --only parasitics -D top=$(TOP_BUILD) \
+	    -D engine=$(ENGINE_BUILD) --out $(TOP_SIGNOFF_RUN)
+
+top-eco: $(if $(filter command line,$(origin TOP_SIGNOFF_RUN)),top-final,top-parasitics)
 	$(call top_stage,eco_timing,$(top_final).odb,$(top_eco)/timing.slow.tsv,$(TOP_SIGNOFF_RUN)/parasitics/SS.spef $(top_timing_inputs))
 	$(call top_stage,eco_timing_fast,$(top_eco)/timing.slow.tsv,$(top_eco)/timing.fast.tsv,$(top_final).odb $(TOP_SIGNOFF_RUN)/parasitics/FF.spef flow/top/eco_timing.tcl $(top_timing_inputs))
 	$(call top_stage,eco,$(top_final).odb,$(top_eco)/5_4_eco.odb,$(top_eco)/timing.slow.tsv $(top_eco)/timing.fast.tsv)
