@@ -139,7 +139,8 @@ top-parasitics: top-gds
 top-eco: $(if $(filter command line,$(origin TOP_SIGNOFF_RUN)),top-final,top-parasitics)
 	$(call top_stage,eco_timing,$(top_final).odb,$(top_eco)/timing.slow.tsv,$(TOP_SIGNOFF_RUN)/parasitics/SS.spef $(top_timing_inputs))
 	$(call top_stage,eco_timing_fast,$(top_eco)/timing.slow.tsv,$(top_eco)/timing.fast.tsv,$(top_final).odb $(TOP_SIGNOFF_RUN)/parasitics/FF.spef flow/top/eco_timing.tcl $(top_timing_inputs))
-	$(call top_stage,eco,$(top_final).odb,$(top_eco)/5_4_eco.odb,$(top_eco)/timing.slow.tsv $(top_eco)/timing.fast.tsv)
+	$(call top_stage,eco_timing_shift,$(top_eco)/timing.slow.tsv,$(top_eco)/timing.fast_shift.tsv,$(top_final).odb $(TOP_SIGNOFF_RUN)/parasitics/FF.spef flow/top/eco_timing.tcl $(top_timing_inputs))
+	$(call top_stage,eco,$(top_final).odb,$(top_eco)/5_4_eco.odb,$(top_eco)/timing.slow.tsv $(top_eco)/timing.fast.tsv $(top_eco)/timing.fast_shift.tsv)
 	$(call top_stage,eco_final,$(top_eco)/5_4_eco.odb,$(top_eco)/final/6_final.odb,flow/top/final.tcl $(top_timing_inputs))
 	@ln -sfn ../synth $(top_eco)/synth
 

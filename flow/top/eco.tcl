@@ -4,15 +4,19 @@ set block [ord::get_db_block]
 
 # hold buffers off the register inputs that miss setup
 # Each buffer taken out of a line before a register input gives that input at least 19 ps of setup at the slow
-# corner and takes at most 25 ps of hold there and 13 ps at the fast corner. Buffers are taken from the register's
-# end of the line while both hold slacks keep 5 ps.
+# corner and takes at most 25 ps of hold there and 18 ps at the fast corner. Buffers are taken from the register's
+# end of the line while both hold slacks keep 5 ps, the fast one the lesser of func and shift.
 set fast {}
-set input [open $build/eco/timing.fast.tsv]
-foreach line [split [string trim [read $input]] \n] {
-    lassign [split $line \t] name hold
-    dict set fast $name $hold
+foreach file {timing.fast.tsv timing.fast_shift.tsv} {
+    set input [open $build/eco/$file]
+    foreach line [split [string trim [read $input]] \n] {
+        lassign [split $line \t] name hold
+        if {![dict exists $fast $name] || $hold < [dict get $fast $name]} {
+            dict set fast $name $hold
+        }
+    }
+    close $input
 }
-close $input
 set removals {}
 set input [open $build/eco/timing.slow.tsv]
 foreach line [split [string trim [read $input]] \n] {
@@ -20,7 +24,7 @@ foreach line [split [string trim [read $input]] \n] {
     set fast_hold [dict get $fast $name]
     set count 0
     foreach buffer $buffers {
-        if {$setup + 19.0 * $count >= 0.0 || $hold - 25.0 * ($count + 1) < 5.0 || $fast_hold - 13.0 * ($count + 1) < 5.0} {
+        if {$setup + 19.0 * $count >= 0.0 || $hold - 25.0 * ($count + 1) < 5.0 || $fast_hold - 18.0 * ($count + 1) < 5.0} {
             break
         }
         lappend removals $buffer

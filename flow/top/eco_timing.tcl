@@ -2,10 +2,14 @@
 if {![info exists corners]} {
     set corners slow
 }
+if {![info exists eco_mode]} {
+    set eco_mode func
+}
 source [file join [file dirname [info script]] setup.tcl]
 read_db $build/final/6_final.odb
 source [file join [file dirname [info script]] rc.tcl]
 set ::clock_tree_built 1
+set ::sdc_mode $eco_mode
 read_sdc $::env(TOP_SDC)
 read_spef $::env(TOP_SIGNOFF_RUN)/parasitics/[dict get {slow SS fast FF} $corners].spef
 file mkdir $build/eco
@@ -29,7 +33,7 @@ proc hold_line {iterm} {
     return $line
 }
 
-set output [open $build/eco/timing.$corners.tsv w]
+set output [open $build/eco/timing.$corners[expr {$eco_mode eq "func" ? "" : "_$eco_mode"}].tsv w]
 if {$corners eq "slow"} {
     set failing {}
     foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.0] {
@@ -47,7 +51,8 @@ if {$corners eq "slow"} {
     set input [open $build/eco/timing.slow.tsv]
     foreach line [split [string trim [read $input]] \n] {
         set name [lindex [split $line \t] 0]
-        set hold [get_property [lindex [find_timing_paths -to [get_pins $name] -path_delay min] 0] slack]
+        set path [lindex [find_timing_paths -to [get_pins $name] -path_delay min] 0]
+        set hold [expr {$path eq "" ? 1e6 : [get_property $path slack]}]
         puts $output [join [list $name $hold] \t]
     }
     close $input
