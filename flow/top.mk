@@ -133,7 +133,7 @@ TOP_SIGNOFF_RUN ?= build/signoff/ldpc_top_parasitics
 top_eco := $(top_build)/eco
 
 top-parasitics: top-gds
-	signoff run signoff/ldpc_top.toml --only parasitics -D top=$(TOP_BUILD) \
+	$(SIGNOFF) run signoff/ldpc_top.toml --only parasitics -D top=$(TOP_BUILD) \
 	    -D engine=$(ENGINE_BUILD) --out $(TOP_SIGNOFF_RUN)
 
 top-eco: $(if $(filter command line,$(origin TOP_SIGNOFF_RUN)),top-final,top-parasitics)

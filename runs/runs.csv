@@ -23,3 +23,7 @@ top_signoff_1,ldpc_top,sign-off,-0.073,-5.416,-0.048,0,17893,4001,top_route.rst,
 top_route_2,ldpc_top,detailed route and GDS,-0.128,-12.353,-0.088,0,0,4249,top_route.rst,second round from the grid: output buffers; test_mode repaired after estimates; 289 hold buffers into the configuration clock; router violations 0 after 5 passes; final report with both corners
 top_signoff_2,ldpc_top,sign-off (stopped before drc and mutants ended),-0.058,-5.431,-0.028,0,,4248,top_route.rst,stages of 3d44af5; failed slack clocks electrical lvs (wells); port_buffers and SS hold now pass; IR VDD 1.73% VDD_DEC 1.95% VSS 1.96%
 engine_grid_vias,ldpc_engine,detailed route and sign-off,0.035,0.000,0.007,0,0,11584,engine_grid_vias.rst,memory pin vias with one row of cuts and 0.072 um M4 landings (M4.W.3); rebuilt from the grid; insertion at SS 277 ps; SIGNOFF PASS with 29 checks; recorded
+top_grt_3,ldpc_top,global route and hold after it,-0.020,-0.156,0.008,0,,,top_clock.rst,port branches with delay lines and 27 leaf buffers; port registers -26 to +3 ps from the mean at slow; fast hold stages +15.1 ps func +8.3 ps shift on their estimates
+top_signoff_3,ldpc_top,sign-off,-0.099,-9.861,0.003,0,2033,3957,top_clock.rst,stages of 48914d3 with L taps; SIGNOFF FAIL 24 passed; hold port skew output timing wells M4.W.3 M9.W.5 pass; LVS short and M4.AUX.3 M4.S.1 from a via cell name shared by both levels' GDS
+top_eco_1,ldpc_top,hold buffer round (13 ps a buffer at FF),-0.096,-5.610,-0.001,0,,,top_clock.rst,165 buffers out; sign-off run stopped at 448 s when the machine ran out of memory at -j 14; shift hold -0.5 ps at skid_last
+top_signoff_4,ldpc_top,hold buffer round (18 ps a buffer at FF) and sign-off,-0.099,-8.772,0.003,0,0,3953,top_clock.rst,stages of 6231354; 50 buffers out; SIGNOFF OPEN 26 passed; open slack (setup SS) clocks (slew TT) electrical (slew SS); DRC and LVS pass; recorded

@@ -85,3 +85,35 @@ that odb does not have), so it failed as unable to run. With the wires read thro
 every item on the top's final database: engine count and placement, channels 10.00 to 10.29 um, engine pin edges,
 utilization, keep-outs, pins, bump domains, routing layers (signals M2 to M7, clocks M4 to M7, none above M7, rails on
 M8 and M9) and supplies.
+
+Second round
+------------
+
+The same target was run on the engine's run with ``--record`` after its grid via change and on the top's final
+run (the top stages of commit 6231354, after the hold buffer round), with three threads, into a build folder of
+its own. It failed (exit 2) on flat timing alone; both clock trees, utilization, the SLVT share, scan shift through
+every chain of both levels and the top's floorplan, pins included, pass.
+
+.. code-block:: text
+
+   mode   corner  setup WNS   setup TNS   hold WNS    hold TNS    (ps)
+   func   SS           -35.6     -1031.4       -13.2      -323.4
+   sleep  SS           -35.6     -1031.4       -13.2      -323.4
+   shift  SS           213.5         0.0       -13.9      -376.5
+   func   FF            97.7         0.0       -33.8     -7264.9
+   sleep  FF            97.7         0.0       -33.8     -7177.4
+   shift  FF           459.6         0.0       -34.0     -7318.6
+
+   FAIL arrival func SS: station and engine port registers of 8 engines spread over more than 30 ps, worst
+        u_engine_0 121.2 ps (pair 119.6 ps, u_station_0.credit_q[0]$_SDFF_PN0_/CLK and u_engine_0/credit$_DFF_P_/CLK)
+
+* The setup and hold misses are all on the LLR input. Flat timing reads the engines' registers into the mean
+  arrival from which the port budgets count, where sign-off reads the engines by their Liberty views, so its port
+  reference differs: setup is 63 ps better than sign-off's and hold at FF 37 ps worse. Into and out of every
+  engine copy setup (worst +8.7 ps, u_engine_6) and hold pass.
+* Station and engine port registers lie 75 to 121 ps apart against 30 ps. The tree stage balances each station to
+  its engine's largest insertion delay (277 ps at SS), while the engine's port registers are clocked earlier than
+  its latest register.
+* The top's clock tree passes the 5% rule (worst 14.9 ps at SS against 44.4 ps). Top registers on ``clk`` span
+  329.5 to 760.3 ps at SS (mean 718.9 ps); the low end is the configuration divider and its phase register on the
+  engines' branch. The worst clock-network slew is 146.8 ps at SS; neither SDC sets a clock-path slew limit.

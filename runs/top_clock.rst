@@ -44,9 +44,8 @@ Changes
 - Taps use the L master, like the engines'.
 - An ECO round on the final layout (``make top-eco-gds``) reads sign-off's SS and FF parasitics and, for every
   register input that misses setup at SS, takes hold buffers out of the line just before it while the hold slacks
-  at SS and FF keep 5 ps, at an assumed 25 ps (SS) and 13 ps (FF) of hold and 19 ps of setup for each buffer.
-  It then reroutes incrementally and places fill again. On the run below it took out 165 buffers before 154 of
-  409 failing inputs.
+  at SS and FF keep 5 ps (at FF the lesser of func and shift), at an assumed 25 ps (SS) and 18 ps (FF) of hold
+  and 19 ps of setup for each buffer. It then reroutes incrementally and places fill again.
 
 Tree and global route
 ---------------------
@@ -100,3 +99,51 @@ via stacks took the engine's taller landing. The stream now renames the engine's
 The clock pin slew at TT comes from the south port branch. Its leaf ``clknet_3_5__leaf_clock_south`` reaches
 ``u_pwr_seq.request`` 100 um north of the rest of the leaf's registers. The three pins over the slew limit at SS
 are the D pins of lockup latches in station 3, behind engine scan outputs.
+
+Hold buffer round and the final sign-off run
+--------------------------------------------
+
+The parasitics come from ``signoff run --only parasitics`` on the final layout; its SPEF equals that of the full
+run but for the date line. The round's own sessions found 409 register inputs that miss setup at SS, the worst
+``u_llr_in.ready_q`` at -94.8 ps, against sign-off's 407 and -98.6 ps.
+
+At first each buffer was taken to cost 13 ps of hold at FF, and the hold slack at FF was read in func only. That
+round took out 165 buffers and left 344 inputs at -95.6 ps (5.61 ns in all), but sign-off found two shift hold
+misses at FF (-0.5 ps at ``u_llr_in.skid_last``): the line's buffer had cost about 18 ps of shift hold. That run
+was stopped at 448 s, when its 14 parallel jobs ran the machine out of memory. The round now reads hold in shift
+too and takes 18 ps a buffer, and takes out 50 buffers:
+
+.. code-block:: text
+
+   eco: 50 hold buffers taken out of the lines of 409 register inputs that miss setup
+   [INFO DRT-0199]   Number of violations = 0.
+
+The full sign-off run with ``--record`` on that layout, with 8 jobs, gives:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ldpc_top (not signed off): 26 passed; open: slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, faults, record
+   OPEN  slack   fail setup/func/SS: -0.098546 ns (at least 0), s_axis_tlast to u_llr_in.ready_q$_SDFF_PN0_/D;
+                 406 of 9878 endpoints miss, by 8.772 ns in all
+   PASS  lvs     7 of 7 items passed
+   PASS  drc     3 of 3 items passed (the deck ran on 515 of the die's 2573 windows)
+
+=====================================  ================  ================
+figure                                 before the round  after the round
+=====================================  ================  ================
+setup slack, SS                        -98.6 ps          -98.5 ps
+failing setup endpoints, TNS           407, -9.86 ns     406, -8.77 ns
+hold slack, FF                         +3.2 ps           +3.2 ps
+LVS shorts                             1                 0
+DRC M4.AUX.3 / M4.S.1                  236 / 1,597       pass
+=====================================  ================  ================
+
+The worst setup path, ``s_axis_tlast`` into ``ready_q``, has no hold buffer in front of its register, so the round
+cannot reach it, and at 18 ps a buffer the hold slack at FF allowed few removals elsewhere. The remaining misses stand in
+signoff/pending: setup at SS, 5 clock pins over 60 ps of slew at TT and 3 data pins over 0.32 ns at SS. The
+figures went to runs/signoff.csv.
+
+Not done: the hold lines of the tree stage and the fast-corner repair after global route are still sized without
+the slow corner's setup in view, which is what left the LLR input's buffers; the engines' branch of the tree,
+which sets the 0.72 ns of insertion delay, was not rebuilt by hand; DRC ran on its sampled windows only.

@@ -11,47 +11,50 @@ shared bus, gathers the answers in input order, and holds the AXI4-Lite register
 <img src="doc/images/ldpc_engine.png" height="420" alt="routed engine: APP banks north, C2V banks south">
 
 The pictures show M2 to M4 of the routed top (left, 309 x 825 um; `make top-picture`, from the GDS of the top stages
-at commit 3d44af5) and of the routed engine (right, 122 x 195.2 um; `make engine-picture`, from the GDS of the engine
-stages at commit d71acee). The memories have no layout in the kit and show as gaps.
+at commit 6231354, before the hold buffer round) and of the routed engine (right, 122 x 195.2 um; `make
+engine-picture`, from the GDS of the engine stages at commit 1ec3a3d). The memories have no layout in the kit and show
+as gaps. The clock enters on the west edge, in the channel between the middle rows of engines.
 
 **The engine is signed off; the top is not.** The RTL is frozen at commit 013999d (runs/rtl_freeze.rst). The engine's
-full `signoff run` gives SIGNOFF PASS (28 checks) on the database that the engine stages of commit d71acee build,
-and its figures are recorded in runs/signoff.csv by that run (`--record`). The top is routed to GDS by its own stages;
-its second full `signoff run` (stages of commit 3d44af5) fails slack, clocks, electrical and lvs (wells), each with
-its figure in signoff/pending; it stopped before its drc and mutants checks ended, so those and the record stand from
-the first run (stages of commit 2161a45), which failed drc and record and passed mutants.
+full `signoff run` gives SIGNOFF PASS (29 checks) on the database that the engine stages of commit 1ec3a3d build,
+and a second full run with `--record` wrote its figures to runs/signoff.csv. The top's full `signoff run` with
+`--record` on the layout of the top stages of commit 6231354, after the hold buffer round (`make top-eco-gds`),
+gives SIGNOFF OPEN: 26 checks pass (DRC on 515 of 2,573 windows, LVS, IR, hold, port skew and the rest), and
+slack (setup at SS), clocks (clock pin slew at TT) and electrical (slew at SS) are open, each with its figure in
+signoff/pending. Its figures are recorded in runs/signoff.csv.
 
 ## Targets and results
 
-Engine figures are from its sign-off run on the stages of commit d71acee (runs/engine_close.rst); top figures from
-the top's second full sign-off run on the stages of commit 3d44af5 (runs/top_route.rst); the project's checks from
-runs/top_checks.rst; bench figures from the top's sign-off run. Sign-off times setup at SS and hold at FF, with
+Engine figures are from its sign-off run on the stages of commit 1ec3a3d (runs/engine_grid_vias.rst); top figures
+from the top's sign-off run on the stages of commit 6231354 (runs/top_clock.rst); the project's checks from
+runs/top_checks.rst; bench figures from the top's sign-off run. Sign-off times setup and hold at SS, TT and FF, with
 extracted parasitics, 25 ps setup and 10 ps hold uncertainty and 5% OCV.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, engine | 0.8888 ns at SS | setup +29.2 ps at SS, hold +2.2 ps at FF, TNS 0, func and shift; slack check passes | engine sign-off |
-| core clock, top | 0.8888 ns at SS | setup -58.5 ps (330 LLR input endpoints), hold -27.6 ps at FF on the LLR input; fails, pending | top sign-off |
-| flat timing across the levels | every mode and corner | func SS -62.8 ps and FF hold -42.3 ps, both on the LLR input; every engine copy meets setup and hold at its boundary | check-flat-timing |
-| station and engine port registers | within 30 ps | 52 to 126 ps apart at SS; fails | check-flat-timing |
+| core clock, engine | 0.8888 ns at SS | setup +34.5 ps at SS, hold +7.5 ps at FF, TNS 0, func and shift; slack check passes | engine sign-off |
+| core clock, top | 0.8888 ns at SS | hold passes at every corner and mode; setup -98.5 ps at SS on 406 endpoints (the LLR input and two internal groups), pending | top sign-off |
+| flat timing across the levels | every mode and corner | func SS setup -35.6 ps, FF hold -33.8 ps, both on the LLR input; every engine copy meets setup (worst +8.7 ps) and hold at its boundary | check-flat-timing |
+| station and engine port registers | within 30 ps | 75 to 121 ps apart; fails | check-flat-timing |
 | one engine, 1944 bits, rate 5/6, 8 iterations | at most 2,000 cycles with load and unload | 1,398 cycles (`FIGURE codeword_cycles`) | bench run `throughput` |
 | throughput, eight engines | at least 7.29 Gbit/s | 10.4 Gbit/s at 0.8888 ns | top sign-off figure |
-| LLR input | 578 ps in, 578 ps out on ready | missed by 58.5 ps at SS: 311 ps are left inside the top, and the port registers are clocked up to 74 ps after their mean | top sign-off |
-| port registers | within 5% of the period of their mean arrival | 73.8 ps at SS against 44.4 ps; fails, pending | top sign-off, check clocks |
-| SLVT share | at most 35% of cells per level | 0% at both levels (LVT and RVT only) | `make engine-vt`, check-utilization |
-| engine outline | near 1:1.6 at 53% | 122 x 195.2 um (1:1.60), 50.1% after routing | engine sign-off, runs/engine_close.rst |
-| engine cells | estimate 26,000, limit 52,000 | 49,450 synthesized; 55,638 placed with tree, hold and tap cells | engine sign-off |
+| LLR input | 578 ps in, 578 ps out on ready | missed by up to 98.5 ps at SS (`s_axis_tlast` into `ready_q`); 5% derates on about 0.72 ns of insertion delay take some 70 ps of the 311 ps inside the top | top sign-off |
+| port registers | within 5% of the period of their mean arrival | 14.9 ps at SS against 44.4 ps | top sign-off, check-clock-tree |
+| clock pin slew | 60 ps at TT | engine 35.1 ps; top 101.1 ps at 5 of 4,381 pins, pending | sign-off runs |
+| SLVT share | at most 35% of cells per level | 0% at both levels (LVT and RVT only) | check-utilization |
+| engine outline | near 1:1.6 at 53% | 122 x 195.2 um (1:1.60), 50.1% after routing | engine sign-off |
+| engine cells | estimate 26,000, limit 52,000 | 49,450 synthesized; 55,700 placed with tree, hold and tap cells | engine sign-off |
 | top cells | estimate 15,000, limit 30,000 | 19,051 synthesized | top sign-off |
 | scan | every flop a scan flop but the synchronizers; lockup latches | 8 top chains of 6,345 to 6,353 stages through every engine; every chain shifts | check-scan-levels |
-| top floorplan | two columns of four, channels at most 12 um | 309.1 x 824.6 um, channels 10.0 to 10.3 um, spine 41 um | check-top-floorplan |
-| static IR, engine | 0.40% at the workload's power | VDD_DEC 0.234%, VSS 0.242% (estimate) | engine sign-off |
-| static IR, top | 2.00% at the workload's power | VDD 1.73%, VDD_DEC 1.95%, VSS 1.96% with each engine at its 155 mW (estimate) | top sign-off |
-| power, workload | 47 mW an engine planned | 155.4 mW an engine, 129 mW of it the memories' estimates; 1,257 mW for the block (estimate) | both sign-off runs |
-| DRC and LVS, engine | no error beyond a stock block's | pass | engine sign-off |
-| DRC and LVS, top | no error beyond a stock block's | DRC (first run): M4.W.3, 17,862 markers on the engine's own grid vias in every copy, and M9.W.5, 31 on 8 um straps since drawn at 2 um; the second run's drc did not finish. LVS: 1,928 untapped n-wells in both runs; pending | top sign-off runs |
+| top floorplan | two columns of four, channels at most 12 um | 309.1 x 824.6 um, channels 10.0 to 10.3 um, spine 41 um; pins pass | check-top-floorplan |
+| static IR, engine | 0.40% at the workload's power | VDD_DEC 0.235%, VSS 0.223% (estimate) | engine sign-off |
+| static IR, top | 2.00% at the workload's power | VDD 0.93%, VDD_DEC 1.95%, VSS 1.96% with each engine at its 155 mW (estimate) | top sign-off |
+| power, workload | 47 mW an engine planned | 155.4 mW an engine, 129 mW of it the memories' estimates; 1,256 mW for the block (estimate) | both sign-off runs |
+| DRC and LVS, engine | no error beyond a stock block's | pass (DRC on 52 of 260 windows) | engine sign-off |
+| DRC and LVS, top | no error beyond a stock block's | DRC passes on 515 of 2,573 windows (1.68 million markers in 20 rules that stock blocks break too, not judged); LVS passes | top sign-off |
 | bench | every run passes | 11 of 11 runs pass on the RTL and on both netlists | top sign-off, checks bench and gatesim |
 | coverage | 90% of lines and branches | lines 99.8%, branches 99.4% | top sign-off |
-| mutants | 26 of 30 and 14 of 20 in control logic | 27 of 30 and 19 of 20 (top, first run); 30 of 30 and 17 of 20 (engine) | sign-off runs |
+| mutants | 26 of 30 and 14 of 20 in control logic | 27 of 30 and 19 of 20 (top); 30 of 30 and 17 of 20 (engine) | sign-off runs |
 
 The power and IR figures rest on the specification's SRAM power estimates (1.6, 1.9 and 0.9 mW a macro); they are
 estimates. The engine's measured 155 mW is over three times the planned 47 mW; the top's grid was widened for it.
@@ -61,29 +64,31 @@ estimates. The engine's measured 155 mW is over three times the planned 47 mW; t
 Closed: the specification and interface documents, the review table, the reference model and its vectors, the RTL
 of both levels at full size, frozen; the self-checking bench with coverage, mutants and the four-state checks in CI;
 constraints for every mode; the engine from synthesis to GDS and views by its own stages, signed off; the top from
-synthesis to GDS by its own stages, with scan chains through the engines and lockup latches, its tree, hold repair,
-routing with no overflow and no router violation, and equivalence, RTL, gate-level, crossings, IR, routing and
-levels checks passing; the project's checks (doc/verification.rst), of which scan shift through every chain of both
-levels, the engine's clock tree, utilization, the SLVT share and the top's floorplan pass on the routed levels
-(runs/top_checks.rst).
+synthesis to GDS by its own stages, with scan chains through the engines and lockup latches, port clock branches,
+hold repair after global route in func and shift, routing with no overflow and no router violation, a scripted
+hold buffer round on the routed layout, and the hold, port skew, output, equivalence, RTL, gate-level, crossings,
+IR, LVS, routing and levels checks passing; the project's checks (doc/verification.rst), of which scan shift through
+every chain of both levels, both clock trees, utilization, the SLVT share and the top's floorplan pass on the
+routed levels (runs/top_checks.rst).
 
 Open (signoff/pending has each sign-off miss with its figure):
-- the top's clock tree is about 0.7 ns deep and leaves 50 to 95 ps within each station, so the LLR input misses
-  setup at SS and hold at FF, the port registers spread over more than 5% of the period, and the station and engine
-  port registers lie up to 126 ps apart against 30 ps; the tree needs a shallower register branch;
-- 69 pins over the 0.32 ns slew limit at SS (worst 0.39 ns, 62 of them on the stations' isolation gates), one clock
-  pin at 78.9 ps of slew at TT against 60 ps, output setup -21.3 ps on dec_pwr_req, and output hold -13.1 ps on 17
-  AXI4-Lite read data ports in shift;
-- DRC: M4.W.3 on the M4 landings of the engine's own grid vias (found by the top's DRC in every engine copy; the
-  engine's GDS holds 7,413 of them, and its own sign-off run, which samples 52 of its 260 windows, drew none of
-  them, so the engine's DRC pass does not cover them); LVS: 1,928 n-wells without a tap inside the engines of the
-  top's GDS, not yet traced;
-- the top's figures are not recorded in runs/signoff.csv yet (`--record` on a passing run);
-- the engine outline grew from the planned 105 x 168 um to 122 x 195.2 um because the engine is 1.9 times its cell
-  estimate, and the top grew with it; that floorplan change has not had the review that the plan had
-  (doc/design_review.rst);
-- `make signoff` has not been run in one piece from a clean checkout; the figures above come from the same stages and
-  sign-off runs, run level by level on this machine.
+- setup at SS on the LLR input (-98.5 ps, `s_axis_tlast` into `u_llr_in.ready_q`, whose path holds no hold buffer)
+  and on the skid and head registers, whose hold at FF leaves no room to take out the buffers that setup cannot
+  afford, plus `u_gather.acc` and `u_llr_pack.hold` on internal paths. About 0.72 ns of insertion delay, set by the
+  engines' branch and their own 277 ps, carries 5% derates on each side that the port budget pays in full; the
+  top needs a shallower, hand-built engines' branch;
+- the station and engine port registers lie 75 to 121 ps apart in flat timing against the plan's 30 ps, since the
+  tree balances the stations to the engine's latest register (its Liberty's largest insertion delay), not to its
+  port registers; flat timing also counts the port budgets from another mean than sign-off and shows -33.8 ps of
+  hold at FF on the LLR input that sign-off does not;
+- 5 clock pins at up to 101.1 ps of slew at TT against 60 ps (a south port leaf that reaches a register placed
+  100 um away), and 3 data pins at up to 0.368 ns against 0.32 ns at SS (lockup latches of station 3);
+- the engine grid change also gave the core grid's M2 to M5 stacks 0.072 um M4 landings, which was not intended
+  (runs/engine_grid_vias.rst); the engine's LVS and sampled DRC pass;
+- the engine outline grew from the planned 105 x 168 um to 122 x 195.2 um, and the clock pin moved to the west
+  edge; neither change has had the review that the plan had (doc/design_review.rst);
+- `make signoff` has not been run in one piece from a clean checkout; the figures above come from the same stages
+  and sign-off runs, run level by level on this machine.
 
 ## Building and testing
 
@@ -98,7 +103,8 @@ netlist. It takes about 15 minutes with `make -j 2 THREADS=6 ci`.
 
 Other targets: `make signoff` (both levels from synthesis to GDS and views, both full `signoff run`s, then the
 project's flat timing, clock tree, utilization, floorplan and scan shift checks on sign-off's outputs; several hours),
-`make all` (both levels to GDS), `make place` (both levels to global placement), `make vectors` (regenerates
+`make all` (both levels to GDS, the top through the hold buffer round, which reads the parasitics of a
+`signoff run --only parasitics` of its final layout), `make place` (both levels to global placement), `make vectors` (regenerates
 tests/cases from the model), `make pictures`, `make project-checks` (the netlist checks, on the latest databases).
 
 Build results go to `build/` (a plain folder, or a link to a cache folder); nothing under it is committed.
