@@ -179,5 +179,7 @@ which has not been reviewed yet and stays open until it is. Testbench runs are n
        global route.
      - open
      - Not yet reviewed. The clock pin moves to the west edge, in the channel between the middle rows of engines
-       (trunk 134 um). The port registers at each end get a clock branch of their own with a delay line.
+       (trunk 134 um). The port registers at each end get a clock branch of their own with a delay line. The
+       trunk then reached the register branch at 0.147 ns instead of 0.255 ns at SS, but the mean insertion delay
+       stayed at 0.72 ns, since the engines' branch sets it, and the LLR input still misses setup.
      - top sign-off slack and clocks, check-top-floorplan (pins)

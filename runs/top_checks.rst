@@ -115,5 +115,5 @@ every chain of both levels and the top's floorplan, pins included, pass.
   its engine's largest insertion delay (277 ps at SS), while the engine's port registers are clocked earlier than
   its latest register.
 * The top's clock tree passes the 5% rule (worst 14.9 ps at SS against 44.4 ps). Top registers on ``clk`` span
-  329.5 to 760.3 ps at SS (mean 718.9 ps); the low end is the configuration divider and its phase register on the
-  engines' branch. The worst clock-network slew is 146.8 ps at SS; neither SDC sets a clock-path slew limit.
+  329.5 to 760.3 ps at SS (mean 718.9 ps); which registers make the low end was not traced. The worst
+  clock-network slew is 146.8 ps at SS; neither SDC sets a clock-path slew limit.
