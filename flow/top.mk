@@ -129,7 +129,7 @@ top-final: top-fill
 	$(call top_stage,final,$(top_build)/5_3_fill.odb,$(top_final).odb,$(top_timing_inputs))
 
 # a round of hold buffer removal on the final layout, on the parasitics of sign-off's extraction, into eco/
-TOP_SIGNOFF_RUN ?= build/signoff/ldpc_top_parasitics
+TOP_SIGNOFF_RUN ?= $(or $(BUILD),build)/signoff/ldpc_top_parasitics
 top_eco := $(top_build)/eco
 
 top-parasitics: top-gds
