@@ -11,7 +11,7 @@ shared bus, gathers the answers in input order, and holds the AXI4-Lite register
 <img src="doc/images/ldpc_engine.png" height="420" alt="routed engine: APP banks north, C2V banks south">
 
 The pictures show M2 to M4 of the routed top (left, 309 x 825 um; `make top-picture`, from the GDS of the top stages
-at commit 6231354, before the hold buffer round) and of the routed engine (right, 122 x 195.2 um; `make
+at commit 48914d3, before the hold buffer round) and of the routed engine (right, 122 x 195.2 um; `make
 engine-picture`, from the GDS of the engine stages at commit 1ec3a3d). The memories have no layout in the kit and show
 as gaps. The clock enters on the west edge, in the channel between the middle rows of engines.
 
