@@ -64,7 +64,7 @@ ci: model-test bench early checks
 signoff: all
 	@status=0; \
 	$(SIGNOFF) run signoff/ldpc_engine.toml -j $(THREADS) --out $(BUILD)/signoff/ldpc_engine || status=1; \
-	$(SIGNOFF) run signoff/ldpc_top.toml -j $(THREADS) -D top=$(TOP_BUILD)/eco -D engine=$(ENGINE_BUILD) \
+	$(SIGNOFF) run signoff/ldpc_top.toml -j $(THREADS) -D top=$(TOP_BUILD)/eco2 -D engine=$(ENGINE_BUILD) \
 	    -D engine_report=$(BUILD)/signoff/ldpc_engine/report.json --out $(BUILD)/signoff/ldpc_top || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status

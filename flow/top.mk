@@ -1,4 +1,8 @@
 TOP_BUILD ?= build/ldpc_top
+# sign-off's extraction of the final layout and of the first ECO round's, for the ECO rounds (set before the
+# environment below, which takes its value when defined)
+TOP_SIGNOFF_RUN ?= $(or $(BUILD),build)/signoff/ldpc_top_parasitics
+TOP_SIGNOFF_RUN_2 ?= $(or $(BUILD),build)/signoff/ldpc_top_parasitics_2
 TOP_THREADS ?= 4
 TOP_ENGINE_LEF ?= build/ldpc_engine/views/ldpc_engine.lef
 TOP_ENGINE_LIB ?= build/ldpc_engine/views/ldpc_engine_SS.lib
@@ -36,7 +40,8 @@ top_environment := PLATFORM_DIR=$(top_platform) TOP_BUILD=$(top_build) \
                    TOP_DONT_USE='$(TOP_DONT_USE)' TOP_SIGNOFF_RUN=$(abspath $(TOP_SIGNOFF_RUN))
 
 # A stage runs again only when the content of its inputs changed: the digest of its scripts, the engine's views,
-# its input and further inputs is kept beside its output. $(1) stage, $(2) input, $(3) output, $(4) further inputs.
+# its input and further inputs is kept beside its output. $(1) stage, $(2) input, $(3) output, $(4) further inputs,
+# $(5) further settings of the environment.
 define top_stage
 	@mkdir -p $(top_build)/logs
 	@for input in $(2) $(4); do [ -f $$input ] || { echo "top $(1): $$input is missing"; exit 1; }; done
@@ -47,7 +52,7 @@ define top_stage
 	    echo "top $(1)"; \
 	    rm -f $(3) $(3).md5; \
 	    start=$$(date +%s); \
-	    $(top_environment) openroad -threads $(TOP_THREADS) -no_init -exit flow/top/$(1).tcl \
+	    $(top_environment) $(5) openroad -threads $(TOP_THREADS) -no_init -exit flow/top/$(1).tcl \
 	        > $(top_build)/logs/$(1).log 2>&1 \
 	        || { tail -20 $(top_build)/logs/$(1).log; exit 1; }; \
 	    echo "$(1) $$(( $$(date +%s) - start )) s" >> $(top_build)/logs/times.txt; \
@@ -56,7 +61,7 @@ define top_stage
 endef
 
 .PHONY: top-synth top-floorplan top-scan top-pins top-tapcell top-pdn top-bumps top-ir-grid top-place top-early \
-        top-chains top-cts top-grt top-grt-hold top-route top-fill top-final top-gds top-parasitics top-eco top-eco-gds top-picture
+        top-chains top-cts top-grt top-grt-hold top-route top-fill top-final top-gds top-parasitics top-eco top-eco-parasitics top-eco2 top-eco-gds top-picture
 
 top-synth:
 	@mkdir -p $(top_build)/logs $(top_build)/synth
@@ -128,21 +133,36 @@ top_final := $(top_build)/final/6_final
 top-final: top-fill
 	$(call top_stage,final,$(top_build)/5_3_fill.odb,$(top_final).odb,$(top_timing_inputs))
 
-# a round of hold buffer removal on the final layout, on the parasitics of sign-off's extraction, into eco/
-TOP_SIGNOFF_RUN ?= $(or $(BUILD),build)/signoff/ldpc_top_parasitics
+# Two ECO rounds on the final layout (hold buffers out and threshold swaps on paths that miss setup, clock and data
+# slew, delay buffers where hold misses), each on the parasitics of sign-off's extraction of the layout before it:
+# the first into eco/, the second, on the first's result, into eco2/.
 top_eco := $(top_build)/eco
+top_eco2 := $(top_build)/eco2
+
+# $(1) the round's folder, $(2) the folder of the layout it starts from, $(3) the sign-off run with its parasitics
+define top_eco_round
+	$(call top_stage,eco_timing,$(2)/final/6_final.odb,$(1)/timing.slow.tsv,$(3)/parasitics/SS.spef $(top_timing_inputs),TOP_ECO_BASE=$(2) TOP_ECO=$(1) TOP_SIGNOFF_RUN=$(abspath $(3)))
+	$(call top_stage,eco_timing_fast,$(1)/timing.slow.tsv,$(1)/cells.fast.tsv,$(2)/final/6_final.odb $(3)/parasitics/FF.spef flow/top/eco_timing.tcl $(top_timing_inputs),TOP_ECO_BASE=$(2) TOP_ECO=$(1) TOP_SIGNOFF_RUN=$(abspath $(3)))
+	$(call top_stage,eco_timing_shift,$(1)/timing.slow.tsv,$(1)/cells.fast_shift.tsv,$(2)/final/6_final.odb $(3)/parasitics/FF.spef flow/top/eco_timing.tcl $(top_timing_inputs),TOP_ECO_BASE=$(2) TOP_ECO=$(1) TOP_SIGNOFF_RUN=$(abspath $(3)))
+	$(call top_stage,eco,$(2)/final/6_final.odb,$(1)/5_4_eco.odb,$(addprefix $(1)/,timing.slow.tsv cells.slow.tsv cells.fast.tsv cells.fast_shift.tsv clock.slow.tsv slew.slow.tsv setup.slow.tsv hold.slow.tsv hold.fast.tsv hold.fast_shift.tsv),TOP_ECO_BASE=$(2) TOP_ECO=$(1))
+	$(call top_stage,eco_final,$(1)/5_4_eco.odb,$(1)/final/6_final.odb,flow/top/final.tcl $(top_timing_inputs),TOP_ECO=$(1))
+	@ln -sfn ../synth $(1)/synth
+endef
 
 top-parasitics: top-gds
 	$(SIGNOFF) run signoff/ldpc_top.toml --only parasitics -D top=$(TOP_BUILD) \
 	    -D engine=$(ENGINE_BUILD) --out $(TOP_SIGNOFF_RUN)
 
 top-eco: $(if $(filter command line,$(origin TOP_SIGNOFF_RUN)),top-final,top-parasitics)
-	$(call top_stage,eco_timing,$(top_final).odb,$(top_eco)/timing.slow.tsv,$(TOP_SIGNOFF_RUN)/parasitics/SS.spef $(top_timing_inputs))
-	$(call top_stage,eco_timing_fast,$(top_eco)/timing.slow.tsv,$(top_eco)/timing.fast.tsv,$(top_final).odb $(TOP_SIGNOFF_RUN)/parasitics/FF.spef flow/top/eco_timing.tcl $(top_timing_inputs))
-	$(call top_stage,eco_timing_shift,$(top_eco)/timing.slow.tsv,$(top_eco)/timing.fast_shift.tsv,$(top_final).odb $(TOP_SIGNOFF_RUN)/parasitics/FF.spef flow/top/eco_timing.tcl $(top_timing_inputs))
-	$(call top_stage,eco,$(top_final).odb,$(top_eco)/5_4_eco.odb,$(top_eco)/timing.slow.tsv $(top_eco)/timing.fast.tsv $(top_eco)/timing.fast_shift.tsv)
-	$(call top_stage,eco_final,$(top_eco)/5_4_eco.odb,$(top_eco)/final/6_final.odb,flow/top/final.tcl $(top_timing_inputs))
-	@ln -sfn ../synth $(top_eco)/synth
+	$(call top_eco_round,$(top_eco),$(top_build),$(TOP_SIGNOFF_RUN))
+
+top-eco-parasitics: top-eco
+	$(call top_gds,$(top_eco)/final)
+	$(SIGNOFF) run signoff/ldpc_top.toml --only parasitics -D top=$(TOP_BUILD)/eco \
+	    -D engine=$(ENGINE_BUILD) --out $(TOP_SIGNOFF_RUN_2)
+
+top-eco2: $(if $(filter command line,$(origin TOP_SIGNOFF_RUN_2)),top-eco,top-eco-parasitics)
+	$(call top_eco_round,$(top_eco2),$(top_eco),$(TOP_SIGNOFF_RUN_2))
 
 # the stream takes the cells' layouts and the engine's own GDS for each copy; the engine's memories have no
 # layout and stay empty cells
@@ -189,8 +209,8 @@ endef
 top-gds: top-final
 	$(call top_gds,$(top_build)/final)
 
-top-eco-gds: top-eco
-	$(call top_gds,$(top_eco)/final)
+top-eco-gds: top-eco2
+	$(call top_gds,$(top_eco2)/final)
 
 # the picture in the documents, from the final layout
 top-picture: top-gds

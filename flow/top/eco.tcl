@@ -1,43 +1,203 @@
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build/final/6_final.odb
+set eco_base [expr {[info exists ::env(TOP_ECO_BASE)] ? $::env(TOP_ECO_BASE) : $build}]
+set eco_folder [expr {[info exists ::env(TOP_ECO)] ? $::env(TOP_ECO) : "$build/eco"}]
+read_db $eco_base/final/6_final.odb
 set block [ord::get_db_block]
+set db [ord::get_db]
 
-# hold buffers off the register inputs that miss setup
-# Each buffer taken out of a line before a register input gives that input at least 19 ps of setup at the slow
-# corner and takes at most 25 ps of hold there and 18 ps at the fast corner. Buffers are taken from the register's
-# end of the line while both hold slacks keep 5 ps, the fast one the lesser of func and shift.
-set fast {}
-foreach file {timing.fast.tsv timing.fast_shift.tsv} {
-    set input [open $build/eco/$file]
-    foreach line [split [string trim [read $input]] \n] {
-        lassign [split $line \t] name hold
-        if {![dict exists $fast $name] || $hold < [dict get $fast $name]} {
-            dict set fast $name $hold
+# The tables name cells and pins as the timer does; the database escapes the brackets in its names.
+proc sta_name {name} {
+    string map [list "\\\[" "\[" "\\\]" "\]"] $name
+}
+proc db_inst {name} {
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1} {
+        error "eco: no single instance $name"
+    }
+    sta::sta_to_db_inst $cell
+}
+proc sta_pin {iterm} {
+    set pin [get_pins -quiet [sta_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    if {[llength $pin] != 1} {
+        error "eco: no single pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return $pin
+}
+
+# An ECO round on the routed layout, from the figures that eco_timing.tcl wrote on sign-off's parasitics:
+#  - setup: on each path under the target, hold buffers are taken out and regular-threshold cells swapped to the
+#    low threshold (same outline and pins, so no wire changes), worst path first, until the path's need is met;
+#  - hold: a change costs hold on every path through the cell; it is made only if every path through it keeps the
+#    margin, at the slow corner and at the fast one in func and in shift, as bounded below from the worst hold slack
+#    through each changed cell in its combinational fan-in and fan-out;
+#  - clock slew: a register clock pin over the mark moves to the nearest leaf net fed through the same gate at an
+#    arrival within 8 ps;
+#  - data slew: a buffer goes halfway between the driver and a pin over the mark;
+#  - hold: a register input under the hold margin gets delay buffers before it where its setup slack allows.
+# The figures of each change's gain and cost are estimates, written beside the plan in eco/plan.tsv; sign-off's
+# run on the result is the measure.
+
+# The flow's sessions read hold on the input ports up to 4 ps better than sign-off's (a layout after the first round
+# with a 3 ps margin missed by 1.3 ps in shift at FF where the flow read +2.4 ps), so the margin is 6 ps.
+set hold_margin 6.0
+# setup gained and hold spent, as parts of the cell's measured delay: taking out a buffer gives back most of its
+# delay and costs all of it and a little wire; the low threshold is taken as 15% faster, and charged 30% at hold
+set gain_factor {remove 0.85 swap 0.15}
+set cost_factor {remove 1.1 swap 0.3}
+set cost_extra {remove 1.0 swap 0.0}
+set corner_files {slow cells.slow.tsv fast cells.fast.tsv fast_shift cells.fast_shift.tsv}
+
+proc read_table {file} {
+    set input [open $file]
+    set lines [split [string trim [read $input]] \n]
+    close $input
+    lmap line $lines { if {$line eq ""} continue; split $line \t }
+}
+
+# hold slack and delay of each cell, per corner and mode
+set hold {}
+dict for {corner file} $corner_files {
+    foreach row [read_table $eco_folder/$file] {
+        lassign $row name slack delay
+        dict set hold $name $corner [list $slack $delay]
+    }
+}
+
+proc sequential {master} {
+    regexp {^(S?DFF|SDF|DHL|DLL|ICG)} [$master getName]
+}
+
+# changed cells in the combinational fan-out of a cell, as far as registers, latches, blocks and ports
+set cones {}
+proc cone {name} {
+    global cones block
+    if {[dict exists $cones $name]} {
+        return [dict get $cones $name]
+    }
+    set seen [dict create $name 1]
+    set waiting [list [db_inst $name]]
+    while {[llength $waiting]} {
+        set inst [lindex $waiting end]
+        set waiting [lrange $waiting 0 end-1]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach sink [$net getITerms] {
+                set next [$sink getInst]
+                set master [$next getMaster]
+                set next_name [sta_name [$next getName]]
+                if {![$sink isInputSignal] || [dict exists $seen $next_name] || [sequential $master]
+                    || [$master getType] ne "CORE"} {
+                    continue
+                }
+                dict set seen $next_name 1
+                lappend waiting $next
+            }
         }
     }
-    close $input
+    dict set cones $name $seen
+    return $seen
 }
-set removals {}
-set input [open $build/eco/timing.slow.tsv]
-foreach line [split [string trim [read $input]] \n] {
-    lassign [split $line \t] name setup hold buffers
-    set fast_hold [dict get $fast $name]
-    set count 0
-    foreach buffer $buffers {
-        if {$setup + 19.0 * $count >= 0.0 || $hold - 25.0 * ($count + 1) < 5.0 || $fast_hold - 18.0 * ($count + 1) < 5.0} {
+proc related {a b} {
+    expr {[dict exists [cone $a] $b] || [dict exists [cone $b] $a]}
+}
+
+# the plan
+set changes {}
+set paths [lsort -real -index 1 [read_table $eco_folder/timing.slow.tsv]]
+set kept {}
+set refused 0
+for {set index 0} {$index < [llength $paths]} {incr index} {
+    lassign [lindex $paths $index] endpoint slack cells
+    set need [expr {3.0 - $slack}]
+    foreach cell $cells {
+        lassign $cell name delay kind
+        if {[dict exists $changes $name]} {
+            set need [expr {$need - [dict get $gain_factor $kind] * $delay}]
+        }
+    }
+    # buffers first, the largest delay first; then threshold swaps, the largest delay first
+    set order [concat [lsort -real -decreasing -index 1 [lsearch -all -inline -index 2 $cells remove]] \
+                      [lsort -real -decreasing -index 1 [lsearch -all -inline -index 2 $cells swap]]]
+    foreach cell $order {
+        if {$need <= 0.0} {
             break
         }
-        lappend removals $buffer
-        incr count
+        lassign $cell name delay kind
+        if {[dict exists $changes $name] || ![dict exists $hold $name]} {
+            continue
+        }
+        # The cost at each corner, and the check on every path through this cell: such a path runs through some
+        # of the changed cells in its fan-in and fan-out; if the one of them with the largest hold slack has slack
+        # H, the path had at least H and loses at most the costs of the cells in the set whose slack is at most H.
+        set fits 1
+        set costs {}
+        set together {}
+        dict for {other data} $changes {
+            if {[related $name $other]} {
+                lappend together $other
+            }
+        }
+        foreach corner [dict keys $corner_files] {
+            if {![dict exists $hold $name $corner]} {
+                set fits 0
+                break
+            }
+            lassign [dict get $hold $name $corner] cell_slack cell_delay
+            set cost [expr {[dict get $cost_factor $kind] * $cell_delay + [dict get $cost_extra $kind]}]
+            dict set costs $corner $cost
+            set set [list [list $cell_slack $cost]]
+            foreach other $together {
+                lappend set [list [lindex [dict get $hold $other $corner] 0] [dict get $changes $other costs $corner]]
+            }
+            set spent 0.0
+            foreach entry [lsort -real -index 0 $set] {
+                lassign $entry entry_slack entry_cost
+                set spent [expr {$spent + $entry_cost}]
+                if {$entry_slack - $spent < $hold_margin} {
+                    set fits 0
+                    break
+                }
+            }
+            if {!$fits} {
+                break
+            }
+        }
+        if {!$fits} {
+            incr refused
+            continue
+        }
+        dict set changes $name [dict create kind $kind gain [expr {[dict get $gain_factor $kind] * $delay}] \
+                                    costs $costs endpoint $endpoint]
+        set need [expr {$need - [dict get $gain_factor $kind] * $delay}]
+    }
+    if {$need > 0.0} {
+        dict set kept $endpoint 1
     }
 }
-close $input
+
+set output [open $eco_folder/plan.tsv w]
+puts $output "# change\tcell\tendpoint\tsetup gain (ps, slow)\thold cost (ps: slow, fast func, fast shift)"
+dict for {name data} $changes {
+    puts $output [join [list [dict get $data kind] $name [dict get $data endpoint] [format %.1f [dict get $data gain]] \
+                            [join [lmap corner [dict keys $corner_files] {format %.1f [dict get $data costs $corner]}] { }]] \t]
+}
 
 remove_fillers
 global_route -start_incremental
-set touched 0
-foreach name [lsort -unique $removals] {
-    set inst [$block findInst $name]
+set counts {remove 0 swap 0 clock 0 slew 0 hold 0}
+
+# hold buffers out
+dict for {name data} $changes {
+    if {[dict get $data kind] ne "remove"} {
+        continue
+    }
+    set inst [db_inst $name]
     set input_net [[$inst findITerm A] getNet]
     set output_net [[$inst findITerm Y] getNet]
     foreach iterm [$output_net getITerms] {
@@ -51,14 +211,190 @@ foreach name [lsort -unique $removals] {
     if {[$input_net getWire] ne "NULL"} {
         odb::dbWire_destroy [$input_net getWire]
     }
-    incr touched
+    dict incr counts remove
 }
-puts "eco: $touched hold buffers taken out of the lines of [llength [split [string trim [exec cat $build/eco/timing.slow.tsv]] \n]] register inputs that miss setup"
-global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
+
+# threshold swaps: the low-threshold twin has the same outline and pins, so the wires stay
+dict for {name data} $changes {
+    if {[dict get $data kind] ne "swap"} {
+        continue
+    }
+    set inst [db_inst $name]
+    set twin [$db findMaster [regsub {_R$} [[$inst getMaster] getName] _L]]
+    if {$twin eq "NULL"} {
+        error "eco: no low-threshold twin of [[$inst getMaster] getName]"
+    }
+    $inst swapMaster $twin
+    dict incr counts swap
+}
+
+# clock pins onto a nearer leaf net; where there is none, the pins over the mark on one leaf net get a buffer of
+# their own halfway from the leaf driver to their centre (one a pin where they lie over 40 um apart)
+set groups {}
+foreach row [read_table $eco_folder/clock.slow.tsv] {
+    lassign $row pin slew net target
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    if {$target eq ""} {
+        dict lappend groups $net $iterm
+        continue
+    }
+    set old_net [$iterm getNet]
+    set new_net [$block findNet $target]
+    $iterm disconnect
+    $iterm connect $new_net
+    foreach net [list $old_net $new_net] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts $output "clock\t$pin\t$target\t[format %.1f $slew] ps at slow\t"
+    dict incr counts clock
+}
+proc centre {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+dict for {net iterms} $groups {
+    lassign [centre $iterms] x y
+    set spread 0.0
+    foreach iterm $iterms {
+        lassign [centre [list $iterm]] pin_x pin_y
+        set spread [expr {max($spread, abs($pin_x - $x) + abs($pin_y - $y))}]
+    }
+    set sets [expr {$spread > 40000 ? [lmap iterm $iterms {list $iterm}] : [list $iterms]}]
+    set driver [[$block findNet $net] getFirstOutput]
+    foreach set $sets {
+        # buffers spaced evenly from the leaf driver to the pins, no wire between them longer than 55 um (one
+        # buffer at 100 um from the driver left 50 ps at the typical corner, one at 150 um 77 ps)
+        lassign [centre $set] x y
+        lassign [centre [list $driver]] driver_x driver_y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        set count [expr {max(1, int(ceil($distance / 55000.0)) - 1)}]
+        set loads [lmap iterm $set {sta_pin $iterm}]
+        set label [join [lmap load $loads {get_full_name $load}] { }]
+        set names {}
+        for {set step $count} {$step >= 1} {incr step -1} {
+            set fraction [expr {double($step) / ($count + 1)}]
+            set number [dict get $counts clock]
+            set buffer_x [expr {($driver_x + $fraction * ($x - $driver_x)) / 1000.0}]
+            set buffer_y [expr {($driver_y + $fraction * ($y - $driver_y)) / 1000.0}]
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [sta_name [[[lindex $set 0] getNet] getName]]] \
+                -load_pins $loads -location [list $buffer_x $buffer_y] -buffer_name eco_clock_$number \
+                -net_name eco_clock_net_$number
+            # the buffer as placed: the driver of the loads' new net (its name may carry a number)
+            set new_net [[lindex $set 0] getNet]
+            if {[$new_net getName] eq $net && $step == $count} {
+                error "eco: no clock buffer went in before [join [lmap load $loads {get_full_name $load}] { }]"
+            }
+            $new_net setSigType CLOCK
+            set buffer [[$new_net getFirstOutput] getInst]
+            lappend names [$buffer getName]
+            set loads [list [sta_pin [$buffer findITerm A]]]
+            set set [list [$buffer findITerm A]]
+            dict incr counts clock
+        }
+        puts $output "clock\t$label\t[join $names { }]\tbuffers on $net\t"
+    }
+    set old_net [$block findNet $net]
+    if {[$old_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$old_net getWire]
+    }
+}
+
+# a buffer halfway along each net with a pin over the slew mark
+foreach row [read_table $eco_folder/slew.slow.tsv] {
+    lassign $row pin slew net_name
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        error "eco: $pin over the slew mark has no driver"
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    lassign [[$iterm getInst] getLocation] x y
+    set location [list [expr {($driver_x + $x) / 2000.0}] [expr {($driver_y + $y) / 2000.0}]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [sta_name [$net getName]]] -load_pins [get_pins $pin] \
+        -location $location -buffer_name eco_slew_[dict get $counts slew] -net_name eco_slew_net_[dict get $counts slew]
+    puts $output "slew\t$pin\teco_slew_[dict get $counts slew]\t[format %.1f $slew] ps at slow\t"
+    dict incr counts slew
+}
+
+# delay buffers (the low threshold's smallest) before register inputs under the hold margin, each taken as 8 ps at
+# the fast corner, 14 ps of hold and 24 ps of setup at the slow one, where the setup slack stays above 0
+set setup {}
+foreach row [read_table $eco_folder/setup.slow.tsv] {
+    dict set setup [lindex $row 0] [lindex $row 1]
+}
+set short {}
+foreach {file step} {hold.slow.tsv 14.0 hold.fast.tsv 8.0 hold.fast_shift.tsv 8.0} {
+    foreach row [read_table $eco_folder/$file] {
+        lassign $row pin slack
+        set count [expr {int(ceil(($hold_margin - $slack) / $step))}]
+        if {![dict exists $short $pin] || [dict get $short $pin] < $count} {
+            dict set short $pin $count
+        }
+    }
+}
+dict for {pin count} $short {
+    set room [expr {[dict exists $setup $pin] ? [dict get $setup $pin] : 0.0}]
+    if {$room - 24.0 * $count < 0.0} {
+        puts $output "hold\t$pin\t\tno setup room for $count buffers ([format %.1f $room] ps)\t"
+        continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    lassign [[$iterm getInst] getLocation] x y
+    set names {}
+    for {set step 0} {$step < $count} {incr step} {
+        set number [dict get $counts hold]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [sta_name [[$iterm getNet] getName]]] \
+            -load_pins [get_pins $pin] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name eco_hold_$number -net_name eco_hold_net_$number
+        lappend names [[[[$iterm getNet] getFirstOutput] getInst] getName]
+        dict incr counts hold
+    }
+    puts $output "hold\t$pin\t[join $names { }]\t[format %.1f $room] ps of setup\t"
+}
+close $output
+
+# new buffers into legal sites; every other cell stays where it is
+if {[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] eco_*]]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst [$block getInsts] {
+        if {[string match eco_* [$inst getName]]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+    }
+}
+puts "eco: [dict get $counts remove] hold buffers out, [dict get $counts swap] cells to the low threshold,\
+      [dict get $counts clock] clock pins moved or buffers put in, [dict get $counts slew] slew buffers,\
+      [dict get $counts hold] hold buffers put in;\
+      [dict size $kept] endpoints short of the setup target by the plan, $refused changes refused for hold"
+global_route -end_incremental -congestion_report_file $eco_folder/congestion.rpt
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
-    -output_drc $build/eco/route_drc.rpt \
+    -output_drc $eco_folder/route_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
 if {![design_is_routed]} {
@@ -75,4 +411,4 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-write_db $build/eco/5_4_eco.odb
+write_db $eco_folder/5_4_eco.odb

@@ -1,4 +1,15 @@
-# one corner a session, on the parasitics of the sign-off run of the final layout, so that the slacks are sign-off's
+# Timing data for the ECO round, one corner and mode a session, on the parasitics of the sign-off run of the final
+# layout, so that the slacks and delays are sign-off's own.
+#   slow, func:  timing.slow.tsv    every path under the setup target into a register input, with the hold buffers
+#                                   and regular-threshold cells on it and their delays there
+#                cells.slow.tsv     those cells: the worst hold slack through each and its delay on that path
+#                clock.slow.tsv     register clock pins over the clock slew mark, each with a nearer leaf net
+#                slew.slow.tsv      data pins over the slew mark
+#                setup.slow.tsv     setup slack of every register input
+#                hold.slow.tsv      register inputs under the hold margin
+#   fast, func and shift: cells.fast.tsv, cells.fast_shift.tsv, the hold figures of the same cells, and
+#                hold.fast.tsv, hold.fast_shift.tsv, register inputs under the hold margin
+# The round reads the layout in TOP_ECO_BASE/final and writes into TOP_ECO (the build's final/ and eco/ unless set).
 if {![info exists corners]} {
     set corners slow
 }
@@ -6,55 +17,234 @@ if {![info exists eco_mode]} {
     set eco_mode func
 }
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build/final/6_final.odb
+set eco_base [expr {[info exists ::env(TOP_ECO_BASE)] ? $::env(TOP_ECO_BASE) : $build}]
+set eco_folder [expr {[info exists ::env(TOP_ECO)] ? $::env(TOP_ECO) : "$build/eco"}]
+read_db $eco_base/final/6_final.odb
 source [file join [file dirname [info script]] rc.tcl]
 set ::clock_tree_built 1
 set ::sdc_mode $eco_mode
 read_sdc $::env(TOP_SDC)
 read_spef $::env(TOP_SIGNOFF_RUN)/parasitics/[dict get {slow SS fast FF} $corners].spef
-file mkdir $build/eco
-
-# register inputs that miss setup at the slow corner, each with the hold buffers in the line just before it
+file mkdir $eco_folder
 set block [ord::get_db_block]
-proc hold_line {iterm} {
-    set line {}
-    while {1} {
-        set driver [[$iterm getNet] getFirstOutput]
-        if {$driver eq "NULL"} {
-            break
-        }
-        set inst [$driver getInst]
-        if {![string match hold* [$inst getName]] || [llength [[$driver getNet] getITerms]] != 2} {
-            break
-        }
-        lappend line [$inst getName]
-        set iterm [$inst findITerm A]
-    }
-    return $line
+
+# setup target of the round at the slow corner (ps); paths under it are listed
+set setup_target 3.0
+# marks over which a pin is repaired: data slew at the slow corner (the limit is 320 ps), clock slew at the slow
+# corner (the limit, 60 ps, holds at the typical corner, where slews are lower)
+set data_slew_mark 300.0
+set clock_slew_mark 60.0
+
+proc output_pin {name} {
+    lindex [get_pins -of [get_cells $name] -filter "direction == output"] 0
 }
 
-set output [open $build/eco/timing.$corners[expr {$eco_mode eq "func" ? "" : "_$eco_mode"}].tsv w]
-if {$corners eq "slow"} {
-    set failing {}
-    foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.0] {
-        set pin [get_property $path endpoint]
+# delay of an instance on a path: arrival at its output less arrival at the point before
+proc cell_delay {path output} {
+    set output_name [get_full_name $output]
+    set before 0.0
+    foreach point [get_property $path points] {
+        set arrival [get_property $point arrival]
+        if {[get_full_name [get_property $point pin]] eq $output_name} {
+            return [expr {$arrival - $before}]
+        }
+        set before $arrival
+    }
+    return 0.0
+}
+
+# the worst hold slack through an instance's output, rising and falling, and its largest delay on those paths
+proc hold_through {name} {
+    set output [output_pin $name]
+    set slack 1e6
+    set delay 0.0
+    foreach through {-rise_through -fall_through} {
+        set path [lindex [find_timing_paths $through $output -path_delay min] 0]
+        if {$path eq ""} {
+            continue
+        }
+        set slack [expr {min($slack, [get_property $path slack])}]
+        set delay [expr {max($delay, [cell_delay $path $output])}]
+    }
+    list $slack $delay
+}
+
+proc sequential {master} {
+    regexp {^(S?DFF|SDF|DHL|DLL|ICG)} [$master getName]
+}
+
+# register inputs under the ECO round's hold margin (ps)
+set hold_margin 6.0
+proc write_hold {file} {
+    set output [open $file w]
+    foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+                     -slack_max $::hold_margin] {
+        set pin [get_property $end endpoint]
         if {![llength [get_ports -quiet [get_full_name $pin]]]} {
-            lappend failing [list $pin [get_property $path slack]]
+            puts $output [join [list [get_full_name $pin] [get_property $end slack]] \t]
         }
     }
-    foreach entry $failing {
-        lassign $entry pin setup
-        set hold [get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] slack]
-        puts $output [join [list [get_full_name $pin] $setup $hold [hold_line [sta::sta_to_db_pin $pin]]] \t]
+    close $output
+}
+
+set suffix [expr {$eco_mode eq "func" ? "" : "_$eco_mode"}]
+write_hold $eco_folder/hold.$corners$suffix.tsv
+if {$corners eq "slow"} {
+    set output [open $eco_folder/setup.slow.tsv w]
+    foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_property $end endpoint]
+        if {![llength [get_ports -quiet [get_full_name $pin]]]} {
+            puts $output [join [list [get_full_name $pin] [get_property $end slack]] \t]
+        }
     }
+    close $output
+
+    # paths under the target into register inputs (ports are outputs, timed against the outside)
+    set candidates {}
+    set paths {}
+    # (a search frees the paths of the one before, so the endpoints are taken first)
+    set endpoints {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $setup_target] {
+        set pin [get_property $end endpoint]
+        if {![llength [get_ports -quiet [get_full_name $pin]]]} {
+            lappend endpoints $pin
+        }
+    }
+    foreach pin $endpoints {
+        foreach path [find_timing_paths -to $pin -path_delay max -group_path_count 40 -endpoint_path_count 40 \
+                          -unique_paths_to_endpoint -slack_max $setup_target] {
+            set cells {}
+            set before 0.0
+            foreach point [get_property $path points] {
+                set point_pin [get_property $point pin]
+                set arrival [get_property $point arrival]
+                if {![$point_pin is_top_level_port] && [sta::pin_direction $point_pin] eq "output"} {
+                    set inst [sta::sta_to_db_inst [$point_pin instance]]
+                    set master [$inst getMaster]
+                    set name [$inst getName]
+                    if {[string match hold* $name] && [string match BUF* [$master getName]]} {
+                        lappend cells [list $name [expr {$arrival - $before}] remove]
+                        dict set candidates $name 1
+                    } elseif {[string match *_ASAP7_75t_R [$master getName]] && ![sequential $master]
+                              && [$master getType] eq "CORE"} {
+                        lappend cells [list $name [expr {$arrival - $before}] swap]
+                        dict set candidates $name 1
+                    }
+                }
+                set before $arrival
+            }
+            lappend paths [list [get_full_name $pin] [get_property $path slack] $cells]
+        }
+    }
+
+    set output [open $eco_folder/cells.slow.tsv w]
+    foreach name [dict keys $candidates] {
+        puts $output [join [concat $name [hold_through $name]] \t]
+    }
+    close $output
+
+    # clock pins over the mark, each with the leaf net whose driver is nearest to it among those fed through the
+    # same gate or port, at an arrival within 8 ps and with at most 24 sinks
+    proc root_of {driver} {
+        while {1} {
+            set inst [$driver getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} {
+                return [$inst getName]
+            }
+            set input [[$inst findITerm A] getNet]
+            if {$input eq "NULL"} {
+                return [$inst getName]
+            }
+            set next [$input getFirstOutput]
+            if {$next eq "NULL"} {
+                return port:[[lindex [$input getBTerms] 0] getName]
+            }
+            set driver $next
+        }
+    }
+    set leaves {}
+    foreach clock_pin [all_registers -clock_pins] {
+        set net [sta::sta_to_db_net [get_nets -of $clock_pin]]
+        if {[dict exists $leaves [$net getName]]} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] x y
+        set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+        dict set leaves [$net getName] [list $x $y $arrival [root_of $driver] [expr {[llength [$net getITerms]] - 1}]]
+    }
+    # leaf nets with a pin over the mark take no more sinks
+    set over {}
+    set crowded {}
+    foreach clock_pin [all_registers -clock_pins] {
+        if {[get_property $clock_pin slew_max] > $clock_slew_mark} {
+            lappend over $clock_pin
+            dict set crowded [[[sta::sta_to_db_pin $clock_pin] getNet] getName] 1
+        }
+    }
+    set output [open $eco_folder/clock.slow.tsv w]
+    foreach clock_pin $over {
+        set slew [get_property $clock_pin slew_max]
+        set iterm [sta::sta_to_db_pin $clock_pin]
+        set net [$iterm getNet]
+        if {![dict exists $leaves [$net getName]]} {
+            puts $output [join [list [get_full_name $clock_pin] $slew [$net getName] {}] \t]
+            continue
+        }
+        lassign [dict get $leaves [$net getName]] - - arrival root
+        lassign [[$iterm getInst] getLocation] x y
+        set driver [[$net getFirstOutput] getInst]
+        lassign [$driver getLocation] driver_x driver_y
+        # a leaf counts only if its driver is less than half as far away as the pin's own
+        set best {}
+        set best_distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 2.0}]
+        dict for {leaf data} $leaves {
+            lassign $data leaf_x leaf_y leaf_arrival leaf_root sinks
+            if {[dict exists $crowded $leaf] || $leaf_root ne $root || abs($leaf_arrival - $arrival) > 8.0 || $sinks >= 24} {
+                continue
+            }
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        puts $output [join [list [get_full_name $clock_pin] $slew [$net getName] $best] \t]
+    }
+    close $output
+
+    # data pins over the slew mark
+    set output [open $eco_folder/slew.slow.tsv w]
+    set clock_pins {}
+    foreach clock_pin [all_registers -clock_pins] {
+        dict set clock_pins [get_full_name $clock_pin] 1
+    }
+    foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+        if {[dict exists $clock_pins [get_full_name $pin]]} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew > $data_slew_mark} {
+            puts $output [join [list [get_full_name $pin] $slew [get_full_name [get_nets -of $pin]]] \t]
+        }
+    }
+    close $output
+
+    set output [open $eco_folder/timing.slow.tsv w]
+    foreach path $paths {
+        puts $output [join $path \t]
+    }
+    close $output
 } else {
-    set input [open $build/eco/timing.slow.tsv]
+    set input [open $eco_folder/cells.slow.tsv]
+    set output [open $eco_folder/cells.$corners$suffix.tsv w]
     foreach line [split [string trim [read $input]] \n] {
         set name [lindex [split $line \t] 0]
-        set path [lindex [find_timing_paths -to [get_pins $name] -path_delay min] 0]
-        set hold [expr {$path eq "" ? 1e6 : [get_property $path slack]}]
-        puts $output [join [list $name $hold] \t]
+        puts $output [join [concat $name [hold_through $name]] \t]
     }
     close $input
+    close $output
 }
-close $output
