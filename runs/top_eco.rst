@@ -1,0 +1,89 @@
+Top ECO rounds on sign-off's parasitics
+======================================
+
+The top's last recorded sign-off run (stages of commit 6231354, after the hold buffer round; see the record of the
+top's clock and hold rework) left setup at SS (-98.5 ps, 406 endpoints), clock pin slew at TT (101.1 ps against
+60 ps, 5 pins) and data slew at SS (3 pins up to 0.368 ns) open. This record covers the ECO stages that replaced
+the hold buffer round, and two trial rounds of them on that layout.
+
+Causes found
+------------
+
+- The hold buffer round only took buffers out of a line that runs straight into a failing register input, and
+  charged each buffer an assumed 18 ps of FF hold. The worst path, ``s_axis_tlast`` into ``u_llr_in.ready_q``,
+  carried five hold buffers spread along the logic (between the input buffer, the OA21, the AO221 and the
+  inverter), none of them in such a line, so it was never touched. Sign-off's sessions on the same parasitics
+  read FF hold slack of +35.5 ps on that endpoint and +45.7 ps through the largest of the five buffers, whose
+  measured FF delay is 17 ps (11 to 12 ps for the others) against 25 to 40 ps at SS.
+- The internal misses (``u_gather.acc`` from ``buffer_read_pointer``, -19 ps; ``u_llr_pack.hold`` from
+  ``u_llr_in.head_user``, -23 ps) run through regular-threshold cells and one hold buffer.
+- The clock slew misses are leaf nets of the register tree in the channel between the engine columns whose sinks
+  lie 60 to 150 um from their leaf buffer (``clknet_leaf_25``, ``_28``, ``_30``, ``_63``, ``_115``), and the south
+  port branch's leaf that reaches ``u_pwr_seq.request`` 100 um away.
+- The data slew misses are AND2x2 isolation outputs of station 3 driving lockup latches 140 um away.
+
+The stages
+----------
+
+``make top-eco-gds`` runs two rounds; each reads the layout before it and sign-off's extraction of that layout
+(``signoff run --only parasitics``), one corner and mode a session:
+
+- ``eco_timing`` (SS, func): every path under +3 ps into a register input (up to 40 per endpoint), with each hold
+  buffer and each regular-threshold combinational cell on it and its delay there; the worst hold slack through
+  each of those cells and its delay on that path; setup slack of every register input; register inputs under the
+  hold margin; clock pins over 60 ps and data pins over 300 ps of slew at SS.
+- ``eco_timing_fast`` and ``eco_timing_shift`` (FF, func and shift): the same cells' hold slack and delay, and
+  the register inputs under the hold margin.
+- ``eco``: worst path first, takes hold buffers out (setup gain taken as 85% of the buffer's SS delay on the
+  path, hold cost as 110% of its FF delay plus 1 ps), then swaps regular-threshold cells to their low-threshold
+  twins (same outline and pins, so no wire changes; gain 15%, cost 30% of the delay), until the path's need is met.
+  A change is made only if every hold path through the cell keeps 6 ps at SS and at FF in func and shift, bounded
+  from below: such a path runs through some of the changed cells in the cell's combinational fan-in and fan-out,
+  had at least the largest of their worst hold slacks, and loses at most the costs of those whose slack is no
+  larger. Clock pins over the mark get BUFx4 repeaters no more than 55 um apart from their leaf buffer; data pins
+  over the mark get a BUFx4 halfway from their driver; register inputs under the hold margin get BUFx2 of the low
+  threshold before them where setup stays above 0. New cells are legalised with every other cell locked, the
+  changed nets rerouted.
+- ``eco_final``: the final report and the final files into ``eco/final`` and ``eco2/final``; the GDS of the second
+  round is the top's GDS.
+
+The hold margin was 3 ps in the first trial round and is 6 ps in the stages as committed: after that round, the
+flow's FF shift session read +2.4 ps on ``u_llr_in.skid_data[72]`` where sign-off read -1.3 ps.
+
+Trial rounds on the recorded layout
+-----------------------------------
+
+Both rounds ran on the final layout of the stages of commit 6231354 (after its hold buffer round), with the
+engine snapshot that its sign-off run used. The first round ran with the 3 ps margin and with clock buffer
+insertion failing for pins whose names hold brackets (four of six groups stayed as they were; mended before the
+second round). Figures from ``signoff run --only parasitics,slack,clocks,electrical`` on each result:
+
+=====================  ===========  =================  =================
+                       before       after round 1      after round 2
+=====================  ===========  =================  =================
+changes                             134 buffers out,   1 buffer out,
+                                    219 swaps, 2 clock 37 swaps, 5 clock
+                                    buffers, 4 slew    buffers, 1 slew
+                                    buffers            and 1 hold buffer
+setup SS (func)        -98.5 ps     -53.3 ps           -50.5 ps
+endpoints over         406          183                111
+TNS                    8.77 ns      1.68 ns            1.00 ns
+hold FF (func)         pass         +3.1 ps            +3.2 ps
+hold FF (shift)        pass         -1.3 ps            +0.6 ps
+clock slew TT          101.1 ps     77.3 ps (3 pins)   52.3 ps (0 pins)
+data slew SS           0.368 ns     0.318 ns (pass)    0.300 ns (pass)
+port skew SS           14.9 ps      43.8 ps            43.6 ps (of 44.4)
+=====================  ===========  =================  =================
+
+Every remaining setup miss is an LLR input path into ``u_llr_in``'s head and skid registers (worst
+``s_axis_tuser[5]`` into ``head_user[5]``). The plan of the second round left 142 endpoints short, refusing 554
+changes for hold: the buffers left on those paths carry the hold of shorter paths from the same ports. The worst
+path still has one hold buffer (32 ps) and a 107 ps stage where a place buffer drives a long wire to the AO21
+beside the register. Moving hold delay from the shared segments onto the short paths' own inputs, and repeating
+that wire, are not done.
+
+The port skew figure rose because ``u_pwr_seq.request`` is now clocked through a repeater: 43.6 ps against the
+rule's 44.4 ps, and its output path to ``dec_pwr_req`` keeps +4.8 ps at SS. A different layout can fail both.
+
+Not done here: DRC, LVS and the other checks on these trial layouts (the full sign-off run belongs to the run of
+``make signoff``, see the record of that run).
