@@ -24,11 +24,11 @@ ldpc_top,core_area_um2,252430
 ldpc_top,die_area_um2,254874
 ldpc_top,excepted_endpoints,106
 ldpc_top,exceptions,8
-ldpc_top,hold_slack_ns,0.003192
+ldpc_top,hold_slack_ns,0.003342
 ldpc_top,max_delays_ns,0.8888
 ldpc_top,period_ns,0.8888
 ldpc_top,power_mw,1255.66
-ldpc_top,setup_slack_ns,-0.098546
+ldpc_top,setup_slack_ns,-0.059362
 ldpc_top,synth_cells,19051
 ldpc_top,throughput_gbps,10.4302
 ldpc_top,timed_endpoints,28711
