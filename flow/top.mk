@@ -149,17 +149,28 @@ define top_eco_round
 	@ln -sfn ../synth $(1)/synth
 endef
 
+# $(1) the folder of the build whose final layout is extracted, $(2) the run's folder. The SPEF carries the date of
+# its writing, so the extraction runs again only when the layout's content changed, and the rounds after it with it.
+define top_extract
+	@digest=$$(cat $(1)/final/6_final.odb | md5sum | cut -d ' ' -f 1); \
+	if [ -f $(2)/parasitics/SS.spef ] && [ -f $(2)/parasitics/FF.spef ] && [ "$$(cat $(2)/layout.md5 2>/dev/null)" = "$$digest" ]; then \
+	    echo "top parasitics of $(1): layout unchanged"; \
+	else \
+	    echo "$(SIGNOFF) run signoff/ldpc_top.toml --only parasitics -D top=$(1) -D engine=$(ENGINE_BUILD) --out $(2)"; \
+	    $(SIGNOFF) run signoff/ldpc_top.toml --only parasitics -D top=$(1) -D engine=$(ENGINE_BUILD) --out $(2) \
+	        && echo $$digest > $(2)/layout.md5 || exit 1; \
+	fi
+endef
+
 top-parasitics: top-gds
-	$(SIGNOFF) run signoff/ldpc_top.toml --only parasitics -D top=$(TOP_BUILD) \
-	    -D engine=$(ENGINE_BUILD) --out $(TOP_SIGNOFF_RUN)
+	$(call top_extract,$(TOP_BUILD),$(TOP_SIGNOFF_RUN))
 
 top-eco: $(if $(filter command line,$(origin TOP_SIGNOFF_RUN)),top-final,top-parasitics)
 	$(call top_eco_round,$(top_eco),$(top_build),$(TOP_SIGNOFF_RUN))
 
 top-eco-parasitics: top-eco
 	$(call top_gds,$(top_eco)/final)
-	$(SIGNOFF) run signoff/ldpc_top.toml --only parasitics -D top=$(TOP_BUILD)/eco \
-	    -D engine=$(ENGINE_BUILD) --out $(TOP_SIGNOFF_RUN_2)
+	$(call top_extract,$(TOP_BUILD)/eco,$(TOP_SIGNOFF_RUN_2))
 
 top-eco2: $(if $(filter command line,$(origin TOP_SIGNOFF_RUN_2)),top-eco,top-eco-parasitics)
 	$(call top_eco_round,$(top_eco2),$(top_eco),$(TOP_SIGNOFF_RUN_2))
