@@ -223,7 +223,7 @@ top-gds: top-final
 top-eco-gds: top-eco2
 	$(call top_gds,$(top_eco2)/final)
 
-# the picture in the documents, from the final layout
-top-picture: top-gds
-	klayout -zz -rd gds=$(top_final).gds -rd layers=$(top_platform)/KLayout/asap7.lyp \
+# the picture in the documents, from the final layout after the ECO rounds
+top-picture: top-eco-gds
+	klayout -zz -rd gds=$(top_eco2)/final/6_final.gds -rd layers=$(top_platform)/KLayout/asap7.lyp \
 	    -rd png=$(abspath doc/images/ldpc_top.png) -r scripts/layout_picture.py

@@ -27,3 +27,7 @@ top_grt_3,ldpc_top,global route and hold after it,-0.020,-0.156,0.008,0,,,top_cl
 top_signoff_3,ldpc_top,sign-off,-0.099,-9.861,0.003,0,2033,3957,top_clock.rst,stages of 48914d3 with L taps; SIGNOFF FAIL 24 passed; hold port skew output timing wells M4.W.3 M9.W.5 pass; LVS short and M4.AUX.3 M4.S.1 from a via cell name shared by both levels' GDS
 top_eco_1,ldpc_top,hold buffer round (13 ps a buffer at FF),-0.096,-5.610,-0.001,0,,,top_clock.rst,165 buffers out; sign-off run stopped at 448 s when the machine ran out of memory at -j 14; shift hold -0.5 ps at skid_last
 top_signoff_4,ldpc_top,hold buffer round (18 ps a buffer at FF) and sign-off,-0.099,-8.772,0.003,0,0,3953,top_clock.rst,stages of 6231354; 50 buffers out; SIGNOFF OPEN 26 passed; open slack (setup SS) clocks (slew TT) electrical (slew SS); DRC and LVS pass; recorded
+top_eco_trial_1,ldpc_top,ECO round on the layout of 6231354 (trial),-0.053,-1.684,-0.001,,,,top_eco.rst,hold margin 3 ps; 134 buffers out 219 swaps 2 clock and 4 slew buffers (4 clock groups skipped by a name fault); data slew passes; clock slew 77.3 ps; shift hold -1.3 ps; checks run: parasitics slack clocks electrical
+top_eco_trial_2,ldpc_top,second ECO round on the first (trial),-0.051,-1.000,0.001,,,,top_eco.rst,1 buffer out 37 swaps 5 clock repeaters 1 slew and 1 hold buffer; clock and data slew and hold pass; port skew 43.6 of 44.4 ps; checks run: parasitics slack clocks electrical
+release_engine,ldpc_engine,make signoff from a clean checkout,0.035,0.000,0.007,0,0,7104,release.rst,same sign-off figures as engine_grid_vias (area here is sign-off's cell area); SIGNOFF PASS with 29 checks
+release_top,ldpc_top,make signoff from a clean checkout,-0.059,-1.307,0.003,0,0,3949,release.rst,two ECO rounds; SIGNOFF OPEN 29 passed; open slack (setup SS on 146 LLR input endpoints); clocks electrical hold DRC LVS IR pass; flat timing fails

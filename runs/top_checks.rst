@@ -117,3 +117,9 @@ every chain of both levels and the top's floorplan, pins included, pass.
 * The top's clock tree passes the 5% rule (worst 14.9 ps at SS against 44.4 ps). Top registers on ``clk`` span
   329.5 to 760.3 ps at SS (mean 718.9 ps); which registers make the low end was not traced. The worst
   clock-network slew is 146.8 ps at SS; neither SDC sets a clock-path slew limit.
+
+Third round
+-----------
+
+The same target ran inside ``make signoff`` on the layout after the two ECO rounds; its results are in the record
+of that run.

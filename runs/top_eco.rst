@@ -87,3 +87,15 @@ rule's 44.4 ps, and its output path to ``dec_pwr_req`` keeps +4.8 ps at SS. A di
 
 Not done here: DRC, LVS and the other checks on these trial layouts (the full sign-off run belongs to the run of
 ``make signoff``, see the record of that run).
+
+In the clean build
+------------------
+
+``make signoff`` ran both rounds, as committed (6 ps hold margin, names mended), on a final layout byte-identical
+to the one above (see the record of that run). First round: 126 buffers out, 239 swaps, 7 clock repeaters for 9
+pins and one pin moved, 4 slew and 4 hold buffers; second round: 4 buffers out, 70 swaps, 1 slew buffer. The full
+sign-off run on the result: setup -59.4 ps on 146 endpoints (1.307 ns), hold +3.3 ps worst (shift, FF), clock
+slew 52.3 ps, data slew 0.2995 ns, port skew 43.7 ps, output ``dec_pwr_req`` +4.4 ps, DRC, LVS and IR pass. With
+the wider hold margin the rounds took fewer buffers out than the trial (130 against 135) and ended 8.9 ps worse.
+Flat timing (a project check) shows hold at FF out of three engines missing by up to 4.1 ps after the rounds,
+which sign-off on the engine's Liberty view does not show; the rounds judge hold on that view alone.

@@ -10,37 +10,37 @@ shared bus, gathers the answers in input order, and holds the AXI4-Lite register
 <img src="doc/images/ldpc_top.png" height="420" alt="routed top: eight engines beside the central spine">
 <img src="doc/images/ldpc_engine.png" height="420" alt="routed engine: APP banks north, C2V banks south">
 
-The pictures show M2 to M4 of the routed top (left, 309 x 825 um; `make top-picture`, from the GDS of the top stages
-at commit 48914d3, before the hold buffer round) and of the routed engine (right, 122 x 195.2 um; `make
-engine-picture`, from the GDS of the engine stages at commit 1ec3a3d). The memories have no layout in the kit and show
+The pictures show M2 to M4 of the routed top (left, 309 x 825 um; `make top-picture`, from the GDS that `make
+signoff` built at commit 67ecd0c, after both ECO rounds) and of the routed engine (right, 122 x 195.2 um; `make
+engine-picture`, from the GDS of the engine stages at commit 1ec3a3d, which the same run rebuilt with the same sign-off figures). The memories have no layout in the kit and show
 as gaps. The clock enters on the west edge, in the channel between the middle rows of engines.
 
-**The engine is signed off; the top is not.** The RTL is frozen at commit 013999d (runs/rtl_freeze.rst). The engine's
-full `signoff run` gives SIGNOFF PASS (29 checks) on the database that the engine stages of commit 1ec3a3d build,
-and a second full run with `--record` wrote its figures to runs/signoff.csv. The top's full `signoff run` with
-`--record` on the layout of the top stages of commit 6231354, after the hold buffer round (`make top-eco-gds`),
-gives SIGNOFF OPEN: 26 checks pass (DRC on 515 of 2,573 windows, LVS, IR, hold, port skew and the rest), and
-slack (setup at SS), clocks (clock pin slew at TT) and electrical (slew at SS) are open, each with its figure in
-signoff/pending. Its figures are recorded in runs/signoff.csv.
+**The engine is signed off; the top is not.** The RTL is frozen at commit 013999d (runs/rtl_freeze.rst). `make
+signoff` ran from a clean checkout (runs/release.rst; resumed twice in the same folder, at commits d5ee72e and
+67ecd0c, after a make fault and stale pending rows): the engine's full `signoff run` gives SIGNOFF PASS (29 checks),
+the same figures as its recorded run; the top's, on its layout after two ECO rounds, gives SIGNOFF OPEN: 29 checks
+pass (DRC on 515 of 2,573 windows, LVS, IR, hold, clocks, electrical and the rest) and slack is open on setup at SS
+alone, with its figure in signoff/pending. runs/signoff.csv holds both levels' recorded figures (the top's slack
+figures renewed from this layout).
 
 ## Targets and results
 
-Engine figures are from its sign-off run on the stages of commit 1ec3a3d (runs/engine_grid_vias.rst); top figures
-from the top's sign-off run on the stages of commit 6231354 (runs/top_clock.rst); the project's checks from
-runs/top_checks.rst; bench figures from the top's sign-off run. Sign-off times setup and hold at SS, TT and FF, with
+Figures are from the `make signoff` run of runs/release.rst (commit 67ecd0c; the engine's equal those of its stages
+at commit 1ec3a3d, runs/engine_grid_vias.rst), the project's checks from the same run; bench figures from the
+top's sign-off run. Sign-off times setup and hold at SS, TT and FF, with
 extracted parasitics, 25 ps setup and 10 ps hold uncertainty and 5% OCV.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock, engine | 0.8888 ns at SS | setup +34.5 ps at SS, hold +7.5 ps at FF, TNS 0, func and shift; slack check passes | engine sign-off |
-| core clock, top | 0.8888 ns at SS | hold passes at every corner and mode; setup -98.5 ps at SS on 406 endpoints (the LLR input and two internal groups), pending | top sign-off |
-| flat timing across the levels | every mode and corner | func SS setup -35.6 ps, FF hold -33.8 ps, both on the LLR input; every engine copy meets setup (worst +8.7 ps) and hold at its boundary | check-flat-timing |
-| station and engine port registers | within 30 ps | 75 to 121 ps apart; fails | check-flat-timing |
+| core clock, top | 0.8888 ns at SS | hold passes at every corner and mode (worst +3.3 ps); setup -59.4 ps at SS on 146 endpoints, all on the LLR input, pending | top sign-off |
+| flat timing across the levels | every mode and corner | func SS setup -53.3 ps (`dec_pwr_req`), hold -31.0 ps at SS and -39.6 ps at FF on the LLR input; into the engines setup and hold pass (worst +7.8 ps); out of them hold at FF misses by up to 4.1 ps | check-flat-timing |
+| station and engine port registers | within 30 ps | 74 to 143 ps apart; fails | check-flat-timing |
 | one engine, 1944 bits, rate 5/6, 8 iterations | at most 2,000 cycles with load and unload | 1,398 cycles (`FIGURE codeword_cycles`) | bench run `throughput` |
 | throughput, eight engines | at least 7.29 Gbit/s | 10.4 Gbit/s at 0.8888 ns | top sign-off figure |
-| LLR input | 578 ps in, 578 ps out on ready | missed by up to 98.5 ps at SS (`s_axis_tlast` into `ready_q`); 5% derates on about 0.72 ns of insertion delay take some 70 ps of the 311 ps inside the top | top sign-off |
-| port registers | within 5% of the period of their mean arrival | 14.9 ps at SS against 44.4 ps | top sign-off, check-clock-tree |
-| clock pin slew | 60 ps at TT | engine 35.1 ps; top 101.1 ps at 5 of 4,381 pins, pending | sign-off runs |
+| LLR input | 578 ps in, 578 ps out on ready | missed by up to 59.4 ps at SS (`s_axis_tuser[2]` into `head_user[2]`); 5% derates on about 0.72 ns of insertion delay take some 70 ps of the 311 ps inside the top | top sign-off |
+| port registers | within 5% of the period of their mean arrival | 43.7 ps at SS against 44.4 ps (`u_pwr_seq.request`, behind a clock repeater) | top sign-off, check-clock-tree |
+| clock pin slew | 60 ps at TT | engine 35.1 ps; top 52.3 ps | sign-off runs |
 | SLVT share | at most 35% of cells per level | 0% at both levels (LVT and RVT only) | check-utilization |
 | engine outline | near 1:1.6 at 53% | 122 x 195.2 um (1:1.60), 50.1% after routing | engine sign-off |
 | engine cells | estimate 26,000, limit 52,000 | 49,450 synthesized; 55,700 placed with tree, hold and tap cells | engine sign-off |
@@ -48,7 +48,7 @@ extracted parasitics, 25 ps setup and 10 ps hold uncertainty and 5% OCV.
 | scan | every flop a scan flop but the synchronizers; lockup latches | 8 top chains of 6,345 to 6,353 stages through every engine; every chain shifts | check-scan-levels |
 | top floorplan | two columns of four, channels at most 12 um | 309.1 x 824.6 um, channels 10.0 to 10.3 um, spine 41 um; pins pass | check-top-floorplan |
 | static IR, engine | 0.40% at the workload's power | VDD_DEC 0.235%, VSS 0.223% (estimate) | engine sign-off |
-| static IR, top | 2.00% at the workload's power | VDD 0.93%, VDD_DEC 1.95%, VSS 1.96% with each engine at its 155 mW (estimate) | top sign-off |
+| static IR, top | 2.00% at the workload's power | VDD 0.91%, VDD_DEC 1.95%, VSS 1.96% with each engine at its 155 mW (estimate) | top sign-off |
 | power, workload | 47 mW an engine planned | 155.4 mW an engine, 129 mW of it the memories' estimates; 1,256 mW for the block (estimate) | both sign-off runs |
 | DRC and LVS, engine | no error beyond a stock block's | pass (DRC on 52 of 260 windows) | engine sign-off |
 | DRC and LVS, top | no error beyond a stock block's | DRC passes on 515 of 2,573 windows (1.68 million markers in 20 rules that stock blocks break too, not judged); LVS passes | top sign-off |
@@ -65,30 +65,33 @@ Closed: the specification and interface documents, the review table, the referen
 of both levels at full size, frozen; the self-checking bench with coverage, mutants and the four-state checks in CI;
 constraints for every mode; the engine from synthesis to GDS and views by its own stages, signed off; the top from
 synthesis to GDS by its own stages, with scan chains through the engines and lockup latches, port clock branches,
-hold repair after global route in func and shift, routing with no overflow and no router violation, a scripted
-hold buffer round on the routed layout, and the hold, port skew, output, equivalence, RTL, gate-level, crossings,
-IR, LVS, routing and levels checks passing; the project's checks (doc/verification.rst), of which scan shift through
-every chain of both levels, both clock trees, utilization, the SLVT share and the top's floorplan pass on the
-routed levels (runs/top_checks.rst).
+hold repair after global route in func and shift, routing with no overflow and no router violation, two scripted
+ECO rounds on the routed layout (runs/top_eco.rst), and every sign-off check but setup passing; `make signoff`
+from a clean checkout; the project's checks (doc/verification.rst), of which scan shift through every chain of both
+levels, both clock trees, utilization, the SLVT share and the top's floorplan pass on the routed levels
+(runs/release.rst).
 
 Open (signoff/pending has each sign-off miss with its figure):
-- setup at SS on the LLR input (-98.5 ps, `s_axis_tlast` into `u_llr_in.ready_q`, whose path holds no hold buffer)
-  and on the skid and head registers, whose hold at FF leaves no room to take out the buffers that setup cannot
-  afford, plus `u_gather.acc` and `u_llr_pack.hold` on internal paths. About 0.72 ns of insertion delay, set by the
-  engines' branch and their own 277 ps, carries 5% derates on each side that the port budget pays in full; the
-  top needs a shallower, hand-built engines' branch;
-- the station and engine port registers lie 75 to 121 ps apart in flat timing against the plan's 30 ps, since the
+- setup at SS on the LLR input (-59.4 ps on 146 head and skid register inputs of `u_llr_in`): the ECO rounds took
+  out the hold buffers that hold allows, and the ones left carry the hold at FF of shorter paths from the same
+  ports. About 0.72 ns of insertion delay, set by the engines' branch and their own 277 ps, carries 5% derates on
+  each side that the port budget pays in full; the top needs a shallower, hand-built engines' branch, or hold
+  delay moved from the shared segments onto the short paths (runs/top_eco.rst);
+- the station and engine port registers lie 74 to 143 ps apart in flat timing against the plan's 30 ps, since the
   tree balances the stations to the engine's latest register (its Liberty's largest insertion delay), not to its
-  port registers; flat timing also counts the port budgets from another mean than sign-off and shows -33.8 ps of
-  hold at FF on the LLR input that sign-off does not;
-- 5 clock pins at up to 101.1 ps of slew at TT against 60 ps (a south port leaf that reaches a register placed
-  100 um away), and 3 data pins at up to 0.368 ns against 0.32 ns at SS (lockup latches of station 3);
+  port registers; flat timing also counts the port budgets from another mean than sign-off and shows -31.0 ps (SS)
+  and -39.6 ps (FF) of hold on the LLR input and -53.3 ps of setup on `dec_pwr_req` that sign-off does not;
+- out of the engines, flat timing shows hold at FF missing by up to 4.1 ps (`u_engine_1`, `_6`, `_7` into station
+  result registers) since the ECO rounds; sign-off passes them on the engine's Liberty view; the cause was not
+  traced;
+- the port register `u_pwr_seq.request` sits 43.7 ps from the mean against 44.4 ps, and its output keeps +4.4 ps,
+  after the ECO round's clock repeater;
 - the engine grid change also gave the core grid's M2 to M5 stacks 0.072 um M4 landings, which was not intended
   (runs/engine_grid_vias.rst); the engine's LVS and sampled DRC pass;
 - the engine outline grew from the planned 105 x 168 um to 122 x 195.2 um, and the clock pin moved to the west
   edge; neither change has had the review that the plan had (doc/design_review.rst);
-- `make signoff` has not been run in one piece from a clean checkout; the figures above come from the same stages
-  and sign-off runs, run level by level on this machine.
+- the `make signoff` run was resumed twice in its folder (runs/release.rst); no single uninterrupted call has run
+  all of it.
 
 ## Building and testing
 
@@ -103,8 +106,8 @@ netlist. It takes about 15 minutes with `make -j 2 THREADS=6 ci`.
 
 Other targets: `make signoff` (both levels from synthesis to GDS and views, both full `signoff run`s, then the
 project's flat timing, clock tree, utilization, floorplan and scan shift checks on sign-off's outputs; several hours),
-`make all` (both levels to GDS, the top through the hold buffer round, which reads the parasitics of a
-`signoff run --only parasitics` of its final layout), `make place` (both levels to global placement), `make vectors` (regenerates
+`make all` (both levels to GDS, the top through two ECO rounds, each of which reads the parasitics of a
+`signoff run --only parasitics` of the layout before it), `make place` (both levels to global placement), `make vectors` (regenerates
 tests/cases from the model), `make pictures`, `make project-checks` (the netlist checks, on the latest databases).
 
 Build results go to `build/` (a plain folder, or a link to a cache folder); nothing under it is committed.
