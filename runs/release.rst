@@ -75,8 +75,11 @@ chain of both levels and the top's floorplan pass.
   (-31.0 and -39.6 ps), more than before the ECO rounds (-13.2 and -33.8 ps), since the rounds spent the hold slack
   that sign-off reads there.
 - Out of the engines, flat hold at FF misses by up to 4.1 ps (``u_engine_1`` ``res_parity_ok`` into
-  ``u_station_0.res_out_parity_ok``; also ``u_engine_6`` -2.6 and ``u_engine_7`` -3.4 ps), where before the ECO
-  rounds it passed. Sign-off, which reads the engine by its Liberty view, passes these paths; which change of the
-  rounds moved them was not traced.
+  ``u_station_0.res_out_parity_ok``; also ``u_engine_6`` -2.6 and ``u_engine_7`` -3.4 ps). The ECO rounds did not
+  cause it: the same script, run by hand on this build's final layout before the rounds (with its extraction),
+  gives -4.0 ps on that path, which runs through no cell the rounds changed. Sign-off, which reads the engine by its
+  Liberty view, passes these paths. The second round of project checks (see the record of the project checks)
+  read hold out of every engine as passing on the layout of commit 6231354 after its hold buffer round; why the two
+  differ was not traced.
 - Station and engine port registers lie 74 to 143 ps apart against 30 ps, as before: the tree balances each
   station to the engine's largest insertion delay, not to its port registers.

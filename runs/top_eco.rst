@@ -98,4 +98,5 @@ sign-off run on the result: setup -59.4 ps on 146 endpoints (1.307 ns), hold +3.
 slew 52.3 ps, data slew 0.2995 ns, port skew 43.7 ps, output ``dec_pwr_req`` +4.4 ps, DRC, LVS and IR pass. With
 the wider hold margin the rounds took fewer buffers out than the trial (130 against 135) and ended 8.9 ps worse.
 Flat timing (a project check) shows hold at FF out of three engines missing by up to 4.1 ps after the rounds,
-which sign-off on the engine's Liberty view does not show; the rounds judge hold on that view alone.
+and -4.0 ps on the worst of those paths before them; sign-off on the engine's Liberty view passes them, and the
+rounds judge hold on that view alone.

@@ -34,7 +34,7 @@ extracted parasitics, 25 ps setup and 10 ps hold uncertainty and 5% OCV.
 |---|---|---|---|
 | core clock, engine | 0.8888 ns at SS | setup +34.5 ps at SS, hold +7.5 ps at FF, TNS 0, func and shift; slack check passes | engine sign-off |
 | core clock, top | 0.8888 ns at SS | hold passes at every corner and mode (worst +3.3 ps); setup -59.4 ps at SS on 146 endpoints, all on the LLR input, pending | top sign-off |
-| flat timing across the levels | every mode and corner | func SS setup -53.3 ps (`dec_pwr_req`), hold -31.0 ps at SS and -39.6 ps at FF on the LLR input; into the engines setup and hold pass (worst +7.8 ps); out of them hold at FF misses by up to 4.1 ps | check-flat-timing |
+| flat timing across the levels | every mode and corner | func SS setup -53.3 ps (`dec_pwr_req`), hold -31.0 ps at SS and -39.6 ps at FF on the LLR input; into the engines setup and hold pass (worst +7.8 ps); out of them hold at FF misses by up to 4.1 ps, before the ECO rounds too | check-flat-timing |
 | station and engine port registers | within 30 ps | 74 to 143 ps apart; fails | check-flat-timing |
 | one engine, 1944 bits, rate 5/6, 8 iterations | at most 2,000 cycles with load and unload | 1,398 cycles (`FIGURE codeword_cycles`) | bench run `throughput` |
 | throughput, eight engines | at least 7.29 Gbit/s | 10.4 Gbit/s at 0.8888 ns | top sign-off figure |
@@ -82,8 +82,8 @@ Open (signoff/pending has each sign-off miss with its figure):
   port registers; flat timing also counts the port budgets from another mean than sign-off and shows -31.0 ps (SS)
   and -39.6 ps (FF) of hold on the LLR input and -53.3 ps of setup on `dec_pwr_req` that sign-off does not;
 - out of the engines, flat timing shows hold at FF missing by up to 4.1 ps (`u_engine_1`, `_6`, `_7` into station
-  result registers) since the ECO rounds; sign-off passes them on the engine's Liberty view; the cause was not
-  traced;
+  result registers), before the ECO rounds as well (-4.0 ps); sign-off passes them on the engine's Liberty view;
+  the cause was not traced;
 - the port register `u_pwr_seq.request` sits 43.7 ps from the mean against 44.4 ps, and its output keeps +4.4 ps,
   after the ECO round's clock repeater;
 - the engine grid change also gave the core grid's M2 to M5 stacks 0.072 um M4 landings, which was not intended
