@@ -31,3 +31,8 @@ top_supply_layer = "M6"
 macro_mw.fakeregfile_64x64 = 1.6
 macro_mw.fakeregfile_128x64 = 1.9
 macro_mw.fakeram7_256x32 = 0.9
+
+# the outline at 53% utilization, near 1:1.6
+[[goal]]
+figure = "die_area_um2"
+max = 22525

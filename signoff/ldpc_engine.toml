@@ -51,8 +51,3 @@ reason = "scan flops are swapped in and chains stitched after placement"
 
 [power]
 workload = "test=workload"
-
-# the outline as built at RTL freeze, 122 x 195.2 um (runs/rtl_freeze.rst)
-[[goal]]
-figure = "die_area_um2"
-max = 23815

@@ -91,3 +91,8 @@ max = 2000
 figure = "throughput_gbps"
 value = "1620.0 * 8 / (bench_codeword_cycles * period_ns)"
 min = 7.29
+
+# eight engine outlines at 53%, a 41 um spine and channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 248000

@@ -79,8 +79,3 @@ reason = "scan flops are swapped in and chains stitched after placement"
 
 [power]
 workload = "test=workload"
-
-# the outline as built at RTL freeze, 309.096 x 824.58 um (runs/rtl_freeze.rst)
-[[goal]]
-figure = "die_area_um2"
-max = 254875
