@@ -38,25 +38,59 @@ add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
-# Every generated via with an M4 landing gets one 0.072 um tall (three times M4's least width, since rule M4.W.3
-# forbids even multiples) around its one row of cuts. pdngen sizes the landings on the memories' supply pins to the
-# pins' 0.096 um, and the memories' layouts are empty, so those landings would stand alone in the GDS. The core
-# grid's stacks onto M5 get the same landing.
+# memory pin vias
+# Each via onto a memory's M4 supply pin gets an M4 landing 0.072 um tall (three times M4's least width, since rule
+# M4.W.3 forbids even multiples) around its one row of cuts. pdngen sizes these landings to the pins' 0.096 um, and
+# the memories' layouts are empty, so the landings would stand alone in the GDS. The core grid's M2 to M5 stacks
+# keep their own landings.
+set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
-set landings 0
-foreach via [[ord::get_db_block] getVias] {
-    if {![$via hasParams] || [[$via getBottomLayer] getName] ne "M4"} {
-        continue
+set memory_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend memory_boxes [$inst getBBox]
     }
+}
+set memory_vias {}
+set elsewhere {}
+foreach net {VDD_DEC VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [set via [$box getBlockVia]] eq "NULL" || ![$via hasParams]} {
+                continue
+            }
+            if {[[$via getBottomLayer] getName] ne "M4"} {
+                continue
+            }
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set inside 0
+            foreach memory $memory_boxes {
+                if {$x >= [$memory xMin] && $x <= [$memory xMax] && $y >= [$memory yMin] && $y <= [$memory yMax]} {
+                    set inside 1
+                    break
+                }
+            }
+            dict set [expr {$inside ? "memory_vias" : "elsewhere"}] [$via getName] $via
+        }
+    }
+}
+foreach name [dict keys $memory_vias] {
+    if {[dict exists $elsewhere $name]} {
+        error "pdn: via $name lands on M4 both on the memories and elsewhere"
+    }
+    set via [dict get $memory_vias $name]
     set params [$via getViaParams]
     if {[$params getNumCutRows] != 1} {
-        error "pdn: via [$via getName] has [$params getNumCutRows] rows of cuts on M4"
+        error "pdn: via $name has [$params getNumCutRows] rows of cuts on M4"
     }
     $params setYBottomEnclosure [expr {round(0.024 * $units)}]
     $via setViaParams $params
-    incr landings
 }
-puts "pdn: $landings via definitions with 0.072 um landings on M4"
+if {[dict size $memory_vias] == 0} {
+    error "pdn: no via onto the memories' M4 supply pins"
+}
+puts "pdn: [dict size $memory_vias] memory pin via definitions with 0.072 um landings on M4, [dict size $elsewhere] other M4 via definitions unchanged"
 
 foreach net {VDD_DEC VSS} {
     check_power_grid -net $net
