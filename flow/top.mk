@@ -41,9 +41,9 @@ top_environment := PLATFORM_DIR=$(top_platform) TOP_BUILD=$(top_build) \
 
 # A stage runs again only when the content of its inputs changed: the digest of its scripts, the engine's views,
 # its input and further inputs is kept beside its output. $(1) stage, $(2) input, $(3) output, $(4) further inputs,
-# $(5) further settings of the environment.
+# $(5) further settings of the environment, $(6) the folder of its log, if not the build's own.
 define top_stage
-	@mkdir -p $(top_build)/logs
+	@mkdir -p $(top_build)/logs $(or $(6),$(top_build)/logs)
 	@for input in $(2) $(4); do [ -f $$input ] || { echo "top $(1): $$input is missing"; exit 1; }; done
 	@digest=$$( (cat flow/top/setup.tcl flow/top/$(1).tcl $(TOP_ENGINE_LEF) $(TOP_ENGINE_LIB) $(2) $(4)) | md5sum | cut -d ' ' -f 1 ); \
 	if [ -f $(3) ] && [ "$$(cat $(3).md5 2>/dev/null)" = "$$digest" ]; then \
@@ -53,9 +53,9 @@ define top_stage
 	    rm -f $(3) $(3).md5; \
 	    start=$$(date +%s); \
 	    $(top_environment) $(5) openroad -threads $(TOP_THREADS) -no_init -exit flow/top/$(1).tcl \
-	        > $(top_build)/logs/$(1).log 2>&1 \
-	        || { tail -20 $(top_build)/logs/$(1).log; exit 1; }; \
-	    echo "$(1) $$(( $$(date +%s) - start )) s" >> $(top_build)/logs/times.txt; \
+	        > $(or $(6),$(top_build)/logs)/$(1).log 2>&1 \
+	        || { tail -20 $(or $(6),$(top_build)/logs)/$(1).log; exit 1; }; \
+	    echo "$(1) $$(( $$(date +%s) - start )) s" >> $(or $(6),$(top_build)/logs)/times.txt; \
 	    echo $$digest > $(3).md5; \
 	fi
 endef
@@ -141,11 +141,11 @@ top_eco2 := $(top_build)/eco2
 
 # $(1) the round's folder, $(2) the folder of the layout it starts from, $(3) the sign-off run with its parasitics
 define top_eco_round
-	$(call top_stage,eco_timing,$(2)/final/6_final.odb,$(1)/timing.slow.tsv,$(3)/parasitics/SS.spef $(top_timing_inputs),TOP_ECO_BASE=$(2) TOP_ECO=$(1) TOP_SIGNOFF_RUN=$(abspath $(3)))
-	$(call top_stage,eco_timing_fast,$(1)/timing.slow.tsv,$(1)/cells.fast.tsv,$(2)/final/6_final.odb $(3)/parasitics/FF.spef flow/top/eco_timing.tcl $(top_timing_inputs),TOP_ECO_BASE=$(2) TOP_ECO=$(1) TOP_SIGNOFF_RUN=$(abspath $(3)))
-	$(call top_stage,eco_timing_shift,$(1)/timing.slow.tsv,$(1)/cells.fast_shift.tsv,$(2)/final/6_final.odb $(3)/parasitics/FF.spef flow/top/eco_timing.tcl $(top_timing_inputs),TOP_ECO_BASE=$(2) TOP_ECO=$(1) TOP_SIGNOFF_RUN=$(abspath $(3)))
-	$(call top_stage,eco,$(2)/final/6_final.odb,$(1)/5_4_eco.odb,$(addprefix $(1)/,timing.slow.tsv cells.slow.tsv cells.fast.tsv cells.fast_shift.tsv clock.slow.tsv slew.slow.tsv setup.slow.tsv hold.slow.tsv hold.fast.tsv hold.fast_shift.tsv),TOP_ECO_BASE=$(2) TOP_ECO=$(1))
-	$(call top_stage,eco_final,$(1)/5_4_eco.odb,$(1)/final/6_final.odb,flow/top/final.tcl $(top_timing_inputs),TOP_ECO=$(1))
+	$(call top_stage,eco_timing,$(2)/final/6_final.odb,$(1)/timing.slow.tsv,$(3)/parasitics/SS.spef $(top_timing_inputs),TOP_ECO_BASE=$(2) TOP_ECO=$(1) TOP_SIGNOFF_RUN=$(abspath $(3)),$(1)/logs)
+	$(call top_stage,eco_timing_fast,$(1)/timing.slow.tsv,$(1)/cells.fast.tsv,$(2)/final/6_final.odb $(3)/parasitics/FF.spef flow/top/eco_timing.tcl $(top_timing_inputs),TOP_ECO_BASE=$(2) TOP_ECO=$(1) TOP_SIGNOFF_RUN=$(abspath $(3)),$(1)/logs)
+	$(call top_stage,eco_timing_shift,$(1)/timing.slow.tsv,$(1)/cells.fast_shift.tsv,$(2)/final/6_final.odb $(3)/parasitics/FF.spef flow/top/eco_timing.tcl $(top_timing_inputs),TOP_ECO_BASE=$(2) TOP_ECO=$(1) TOP_SIGNOFF_RUN=$(abspath $(3)),$(1)/logs)
+	$(call top_stage,eco,$(2)/final/6_final.odb,$(1)/5_4_eco.odb,$(addprefix $(1)/,timing.slow.tsv cells.slow.tsv cells.fast.tsv cells.fast_shift.tsv clock.slow.tsv slew.slow.tsv setup.slow.tsv hold.slow.tsv hold.fast.tsv hold.fast_shift.tsv),TOP_ECO_BASE=$(2) TOP_ECO=$(1),$(1)/logs)
+	$(call top_stage,eco_final,$(1)/5_4_eco.odb,$(1)/final/6_final.odb,flow/top/final.tcl $(top_timing_inputs),TOP_ECO=$(1),$(1)/logs)
 	@ln -sfn ../synth $(1)/synth
 endef
 

@@ -87,6 +87,18 @@ judge engine_placement $placement_ok \
     [expr {$placement_ok ? "u_engine_0 to u_engine_7 from north to south in pairs, west R0, east MY, fixed" :
            [join [lrange $detail 0 4] ", "]}]
 
+# engine pins on the top's M4 tracks, which needs every engine's origin on the M4 pitch
+set m4 [[ord::get_db_tech] findLayer M4]
+set m4_pitch [$m4 getPitch]
+set off_track {}
+foreach inst [concat $west $east] {
+    if {[[$inst getBBox] yMin] % $m4_pitch != 0} {
+        lappend off_track [format "%s at y %.3f" [$inst getName] [microns [[$inst getBBox] yMin]]]
+    }
+}
+judge pin_tracks [expr {[llength $off_track] == 0}] \
+    [expr {[llength $off_track] ? "off the M4 pitch: [join $off_track {, }]" : "every engine row on the M4 pitch"}]
+
 # channels between the engine rows at most 12 um
 set gaps {}
 foreach column [list $west $east] {

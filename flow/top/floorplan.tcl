@@ -17,7 +17,15 @@ set row_height 0.270
 set spine_width 41.0
 set edge_margin 12.0
 set end_margin 6.48
-set channel 10.2
+
+# engine rows on a pitch of 2.16 um, the least common multiple of the row height and the M4 pitch, so that the pins
+# of every engine row lie on the top's M4 tracks
+set row_grid 2.16
+set pitch [expr {ceil(($engine_height + 10.2) / $row_grid - 1e-6) * $row_grid}]
+set channel [expr {$pitch - $engine_height}]
+if {$channel > 12.0} {
+    error "floorplan: channels of $channel um between engine rows"
+}
 set die_width [expr {2 * ($edge_margin + $engine_width) + $spine_width}]
 set die_height [expr {2 * $end_margin + 4 * $engine_height + 3 * $channel}]
 set die_width [expr {ceil($die_width / $site_width / 2) * 2 * $site_width}]
@@ -35,8 +43,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set west_x [expr {round(($die_width / 2 - $spine_width / 2 - $engine_width) / $site_width) * $site_width}]
 set east_x [expr {$die_width - $west_x - $engine_width}]
 for {set row 0} {$row < 4} {incr row} {
-    set y [expr {$die_height - $end_margin - $engine_height - $row * ($engine_height + $channel)}]
-    set y [expr {round($y / $row_height) * $row_height}]
+    set y [expr {$end_margin + (3 - $row) * $pitch}]
     place_macro -macro_name u_engine_[expr {2 * $row}] -location [list $west_x $y] -orientation R0
     place_macro -macro_name u_engine_[expr {2 * $row + 1}] -location [list $east_x $y] -orientation MY
 }
