@@ -145,7 +145,8 @@ TOP_FLOORPLAN_DB ?= $(TOP_BUILD)/3_place.odb
 # each check runs even when one before it failed, and the target fails if any did
 signoff-scripts:
 	@status=0; \
-	for check in check-flat-timing check-clock-tree check-utilization check-scan-levels; do \
+	for check in check-final-clamps check-final-rails check-final-xsim check-final-xreset \
+	             check-flat-timing check-clock-tree check-utilization check-scan-levels; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-top-floorplan TOP_FLOORPLAN_DB=$(SIGNOFF_TOP_RUN)/layout/final.odb || status=1; \
@@ -204,3 +205,82 @@ check-top-floorplan:
 	    > $(check_build)/floorplan/top.log 2>&1; status=$$?; \
 	grep '^pass\|^FAIL\|^spine\|^margins\|^check_top\|rror' $(check_build)/floorplan/top.log; \
 	exit $$status
+
+# final data of each level: the layout that sign-off read, as its run wrote it out, else the flow's final database,
+# and a netlist written from that database where the run left none
+FINAL_TOP_DB ?= $(firstword $(wildcard $(SIGNOFF_TOP_RUN)/layout/final.odb) $(TOP_BUILD)/eco2/final/6_final.odb)
+FINAL_ENGINE_DB ?= $(firstword $(wildcard $(SIGNOFF_ENGINE_RUN)/layout/final.odb) $(ENGINE_BUILD)/final/6_final.odb)
+FINAL_TOP_NETLIST ?= $(firstword $(wildcard $(SIGNOFF_TOP_RUN)/layout/final.v) $(check_build)/final/ldpc_top.v)
+FINAL_ENGINE_NETLIST ?= $(firstword $(wildcard $(SIGNOFF_ENGINE_RUN)/layout/final.v) \
+                                    $(check_build)/final/ldpc_engine.v)
+FINAL_ENGINE_LIB ?= $(ENGINE_BUILD)/views/ldpc_engine_SS.lib
+FINAL_ENGINE_LAYOUT ?= $(ENGINE_BUILD)/final/6_final.odb
+FINAL_ENGINE_REPORT ?= $(SIGNOFF_ENGINE_RUN)/report.json
+final_build := $(check_build)/final
+
+.PHONY: check-final check-final-clamps check-final-rails check-final-xsim check-final-xreset check-final-engine-proof
+
+check-final:
+	@status=0; \
+	for check in check-final-clamps check-final-rails check-final-xsim check-final-xreset; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+$(final_build)/ldpc_top.v: $(FINAL_TOP_DB)
+	@mkdir -p $(@D)
+	@NETLIST_DB=$(abspath $<) NETLIST_OUT=$(abspath $@) openroad -no_init -exit -threads 1 scripts/write_netlist.tcl \
+	    > $(@D)/ldpc_top_write.log 2>&1 || { tail -5 $(@D)/ldpc_top_write.log; rm -f $@; exit 1; }
+
+$(final_build)/ldpc_engine.v: $(FINAL_ENGINE_DB)
+	@mkdir -p $(@D)
+	@NETLIST_DB=$(abspath $<) NETLIST_OUT=$(abspath $@) openroad -no_init -exit -threads 1 scripts/write_netlist.tcl \
+	    > $(@D)/ldpc_engine_write.log 2>&1 || { tail -5 $(@D)/ldpc_engine_write.log; rm -f $@; exit 1; }
+
+# clamps and gating on the top's final netlist; the full list of faults stays in the log
+check-final-clamps: $(FINAL_TOP_NETLIST)
+	@mkdir -p $(final_build)
+	@TOP_NETLIST=$(abspath $(FINAL_TOP_NETLIST)) TOP_ENGINE_LIB=$(abspath $(FINAL_ENGINE_LIB)) \
+	    $(check_python) scripts/check_isolation.py > $(final_build)/clamps.log 2>&1; status=$$?; \
+	grep -v '^FAIL' $(final_build)/clamps.log; \
+	grep -m 20 '^FAIL' $(final_build)/clamps.log; \
+	exit $$status
+
+# the rail of every cell in each level's final database, which must hold the cells of that level's final netlist
+check-final-rails: $(FINAL_TOP_NETLIST) $(FINAL_ENGINE_NETLIST)
+	@mkdir -p $(final_build)
+	@status=0; \
+	RAILS_DB=$(abspath $(FINAL_TOP_DB)) RAILS_NETLIST=$(abspath $(FINAL_TOP_NETLIST)) RAILS_LEVEL=top \
+	    openroad -no_init -exit -threads 1 scripts/check_rails.tcl > $(final_build)/rails_top.log 2>&1 \
+	    || status=1; \
+	grep -v '^OpenROAD\|^Features\|^This program\|^Components\|ORD-0030' $(final_build)/rails_top.log; \
+	RAILS_DB=$(abspath $(FINAL_ENGINE_DB)) RAILS_NETLIST=$(abspath $(FINAL_ENGINE_NETLIST)) RAILS_LEVEL=engine \
+	    openroad -no_init -exit -threads 1 scripts/check_rails.tcl > $(final_build)/rails_engine.log 2>&1 \
+	    || status=1; \
+	grep -v '^OpenROAD\|^Features\|^This program\|^Components\|ORD-0030' $(final_build)/rails_engine.log; \
+	exit $$status
+
+# the engine's sign-off proof of its final layout against the rtl that the simulations compile
+check-final-engine-proof:
+	@$(check_python) scripts/engine_proof.py --report $(FINAL_ENGINE_REPORT) --layout $(FINAL_ENGINE_LAYOUT) \
+	    --rtl $(check_engine_rtl)
+
+# four-state power cycle of the top's final netlist
+# The engine's rtl stands in for its final netlist, which its sign-off run proved equal to it. The netlist runs over
+# ten times slower, and its unreset flops turn the always-on registers behind them unknown, where hardware has 0 or 1.
+check-final-xsim: XSIM_SEED ?= 1
+check-final-xsim: $(FINAL_TOP_NETLIST) check-kit-cells
+	@mkdir -p $(final_build)/xsim
+	@$(check_python) scripts/xsim_prepare.py --netlist $(abspath $(FINAL_TOP_NETLIST)) \
+	    --engine-lib $(abspath $(FINAL_ENGINE_LIB)) --seed $(XSIM_SEED) --out $(final_build)/xsim
+	$(call check_simulate,$(final_build)/xsim,xsim_tb,$(abspath $(FINAL_TOP_NETLIST)) $(check_engine_rtl) \
+	    tests/xsim/xsim_tb.sv,+test=power,XSIM PASS)
+	@$(MAKE) --no-print-directory check-final-engine-proof
+
+# control outputs after each reset on the top's final netlist, from unknown flops
+check-final-xreset: $(FINAL_TOP_NETLIST) check-kit-cells
+	@mkdir -p $(final_build)/xreset
+	@$(check_python) scripts/xsim_prepare.py --netlist $(abspath $(FINAL_TOP_NETLIST)) \
+	    --engine-lib $(abspath $(FINAL_ENGINE_LIB)) --out $(final_build)/xreset
+	$(call check_simulate,$(final_build)/xreset,xsim_tb,$(abspath $(FINAL_TOP_NETLIST)) $(check_engine_rtl) \
+	    tests/xsim/xsim_tb.sv,+test=reset,XSIM PASS)

@@ -171,31 +171,56 @@ class Checker:
             yield pin_name, cell.directions[pin_name.split("[")[0]], bit
 
     def check_output(self, engine, pin_name, bit):
+        # A buffer or inverter between the pin and its clamp gate is a VDD cell whose input floats while the engine
+        # is off, so each one is a fault. The gate after it is still judged, with the polarity that it receives.
         faults = []
         clamp_gates = []
-        for load, load_pin in self.netlist.loads.get(bit, []):
-            if load == "port":
-                faults.append(f"reaches top port {load_pin} directly")
-                continue
-            if load in self.engines:
-                faults.append(f"reaches {load}/{load_pin} directly")
-                continue
-            cell = self.cell_of(load)
-            outputs = [name for name, direction in cell.directions.items() if direction == "output"]
-            if cell.sequential or len(outputs) != 1 or outputs[0] not in cell.functions:
-                faults.append(f"reaches {load} ({cell.name}), not a gate")
-                continue
-            rows, problems = self.gate_rows(load, outputs[0], load_pin)
-            if problems:
-                faults.append(f"reaches {load} ({cell.name}), whose other inputs are not clamp-open nets: "
-                              + "; ".join(problems))
-                continue
-            gate_faults = self.isolates(rows)
-            if gate_faults:
-                faults.append(f"reaches {load} ({cell.name}), which " + " and ".join(gate_faults))
-                continue
-            clamp_gates.append(load)
-        return faults, clamp_gates
+        between = []
+        stack = [(bit, False, [])]
+        while stack:
+            net, inverted, chain = stack.pop()
+            for load, load_pin in self.netlist.loads.get(net, []):
+                if load == "port":
+                    faults.append(f"reaches top port {load_pin} directly")
+                    continue
+                if load in self.engines:
+                    faults.append(f"reaches {load}/{load_pin} directly")
+                    continue
+                cell = self.cell_of(load)
+                instance = self.netlist.instances[load]
+                inputs = [name for name, direction in cell.directions.items() if direction == "input"]
+                outputs = [name for name, direction in cell.directions.items() if direction == "output"]
+                if cell.sequential or len(outputs) != 1 or outputs[0] not in cell.functions:
+                    faults.append(f"reaches {load} ({cell.name}), not a gate")
+                    continue
+                if len(inputs) == 1:
+                    low = evaluate(cell.functions[outputs[0]], {inputs[0]: False})
+                    high = evaluate(cell.functions[outputs[0]], {inputs[0]: True})
+                    if low == high:
+                        faults.append(f"reaches {load} ({cell.name}), a constant cell")
+                    elif len(chain) >= 16:
+                        faults.append("buffer chain longer than 16 cells")
+                    else:
+                        stack.append((instance.bits[outputs[0]], inverted != low, chain + [load]))
+                        if load not in between:
+                            between.append(load)
+                    continue
+                rows, problems = self.gate_rows(load, outputs[0], load_pin)
+                if problems:
+                    faults.append(f"reaches {load} ({cell.name}), whose other inputs are not clamp-open nets: "
+                                  + "; ".join(problems))
+                    continue
+                if inverted:
+                    rows = {(clamp, test, data): rows[(clamp, test, not data)] for clamp, test, data in rows}
+                gate_faults = self.isolates(rows)
+                if gate_faults:
+                    faults.append(f"reaches {load} ({cell.name}), which " + " and ".join(gate_faults))
+                    continue
+                if chain:
+                    faults.append(f"reaches clamp gate {load} ({cell.name}) through {len(chain)} "
+                                  f"{'cell' if len(chain) == 1 else 'cells'} on VDD before it: {', '.join(chain)}")
+                clamp_gates.append(load)
+        return faults, clamp_gates, between
 
     def check_input(self, engine, pin_name, bit):
         # buffers and inverters after the gating gate stay on VDD and keep its value
@@ -249,9 +274,10 @@ class Checker:
 
     def buffered_source(self, bit):
         # the driver of a net through buffers and inverters, with whether it arrives inverted
+        # On the routed top the scan_en port reaches the last station through about 80 repeaters along the spine.
         inverted = False
         net = bit
-        for _ in range(16):
+        for _ in range(256):
             kind, pin = self.driver(net)
             if kind in ("constant", "none", "several", "port") or kind in self.engines:
                 return (kind, pin), inverted
@@ -262,7 +288,7 @@ class Checker:
             if not evaluate(cell.functions[pin], {inputs[0]: True}):
                 inverted = not inverted
             net = self.netlist.instances[kind].bits[inputs[0]]
-        return ("chain", "longer than 16 cells"), inverted
+        return ("chain", "longer than 256 cells"), inverted
 
     def is_open_net(self, bit):
         registers, ports, gates, problems = self.open_cone(bit)
@@ -304,12 +330,18 @@ def main():
 
     print(f"netlist {arguments.netlist}")
     failures = []
+    buffered_pins = 0
+    buffers = set()
     for engine in checker.engines:
-        counts = {"output": 0, "input": 0, "other": 0, "unloaded": 0}
+        counts = {"output": 0, "buffered": 0, "input": 0, "other": 0, "unloaded": 0}
         registers = set()
         for pin_name, direction, bit in checker.engine_pins(engine):
             if direction == "output":
-                faults, gates = checker.check_output(engine, pin_name, bit)
+                faults, gates, between = checker.check_output(engine, pin_name, bit)
+                if between:
+                    counts["buffered"] += 1
+                    buffered_pins += 1
+                    buffers.update(between)
                 if not faults and not gates:
                     counts["unloaded"] += 1
                 elif not faults:
@@ -317,7 +349,9 @@ def main():
                 for gate in gates:
                     gate_instance = netlist.instances[gate]
                     for gate_pin, gate_bit in gate_instance.bits.items():
-                        if gate_bit != bit and cells[gate_instance.cell].directions.get(gate_pin) == "input":
+                        if cells[gate_instance.cell].directions.get(gate_pin) != "input":
+                            continue
+                        if checker.is_open_net(gate_bit):
                             registers |= checker.open_cone(gate_bit)[0]
             elif any(fnmatch.fnmatchcase(pin_name, pattern) for pattern in NOT_DATA):
                 counts["other"] += 1
@@ -328,14 +362,19 @@ def main():
                     counts["input"] += 1
             for fault in faults:
                 failures.append(f"{engine}/{pin_name}: {fault}")
-        print(f"{engine}: {counts['output']} outputs clamped, {counts['unloaded']} outputs unloaded, "
-              f"{counts['input']} data inputs gated, {counts['other']} other inputs not gated "
-              f"({', '.join(NOT_DATA)}); clamp registers {', '.join(sorted(registers)) or 'none'}")
+        print(f"{engine}: {counts['output']} outputs clamped at the pin, {counts['buffered']} behind buffers, "
+              f"{counts['unloaded']} outputs unloaded, {counts['input']} data inputs gated, "
+              f"{counts['other']} other inputs not gated ({', '.join(NOT_DATA)}); "
+              f"clamp registers {', '.join(sorted(registers)) or 'none'}")
+    if buffers:
+        print(f"{len(buffers)} buffers and inverters on VDD between {buffered_pins} engine output pins and their "
+              f"clamp gates")
 
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
-        print(f"ISOLATION FAIL ({len(failures)} pins)")
+        pins = {failure.split(": ", 1)[0] for failure in failures}
+        print(f"ISOLATION FAIL ({len(failures)} faults on {len(pins)} pins)")
         return 1
     print("ISOLATION PASS")
     return 0

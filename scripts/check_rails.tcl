@@ -6,6 +6,7 @@ proc setting {name default} {
 }
 
 set database [setting RAILS_DB ""]
+set netlist [setting RAILS_NETLIST ""]
 set level [setting RAILS_LEVEL top]
 set engines [setting RAILS_ENGINES {u_engine_*}]
 set always_on [setting RAILS_ALWAYS_ON VDD]
@@ -14,6 +15,11 @@ set ground [setting RAILS_GROUND VSS]
 
 if {$database eq "" || ![file exists $database]} {
     puts "check_rails: cannot run: database '$database' is missing"
+    puts "RAILS FAIL"
+    exit 2
+}
+if {$netlist ne "" && ![file exists $netlist]} {
+    puts "check_rails: cannot run: netlist '$netlist' is missing"
     puts "RAILS FAIL"
     exit 2
 }
@@ -45,9 +51,63 @@ foreach net [list $always_on $switched $ground] {
     }
 }
 
-# every instance on its own rail
 set failures {}
 set failing {}
+
+# the database holds the cells of the netlist, and the netlist every cell with a signal pin
+if {$netlist ne ""} {
+    set stream [open $netlist]
+    set modules {}
+    set netlist_cells [dict create]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\s*module\s+(\S+)} $line -> module]} {
+            lappend modules $module
+            continue
+        }
+        if {[regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(} $line -> master name]} {
+            if {$master ni {module input output inout wire assign}} {
+                regsub {^\\} $name {} name
+                dict set netlist_cells $name $master
+            }
+        }
+    }
+    close $stream
+    if {$modules ne [list [$block getName]] || [dict size $netlist_cells] == 0} {
+        puts "check_rails: cannot run: $netlist holds modules '$modules' and [dict size $netlist_cells] cells, not\
+              the flat netlist of [$block getName]"
+        puts "RAILS FAIL"
+        exit 2
+    }
+    set netlist_count [dict size $netlist_cells]
+
+    # the database escapes brackets in names, and the netlist writer drops those escapes
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $netlist_cells $name]} {
+            if {[dict get $netlist_cells $name] ne $master} {
+                lappend failures "$name is $master in the database and [dict get $netlist_cells $name] in the netlist"
+                dict set failing $name 1
+            }
+            dict unset netlist_cells $name
+            continue
+        }
+        foreach mterm [[$inst getMaster] getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                lappend failures "$name ($master) is not in the netlist"
+                dict set failing $name 1
+                break
+            }
+        }
+    }
+    dict for {name master} $netlist_cells {
+        lappend failures "$name ($master) of the netlist is not in the database"
+        dict set failing $name 1
+    }
+    puts "netlist $netlist: $netlist_count cells, [dict size $netlist_cells] of them not in the database"
+}
+
+# every instance on its own rail
 set counts [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -44,6 +44,7 @@ def kit_models(output, thresholds):
 # latch has an inverted clock of its own, which is pulsed open and shut.
 POWER_UP_NETS = {
     "DFFHQN": ("int_fwire_d", None, []),
+    "SDFH": ("int_fwire_d", None, []),
     "DFFASRHQN": ("int_fwire_d", None, ["int_fwire_s", "int_fwire_r"]),
     "DLL": ("delayed_D", "int_fwire_clk", []),
 }
