@@ -316,6 +316,11 @@ foreach row [read_table $eco_folder/slew.slow.tsv] {
     if {$driver eq "NULL"} {
         error "eco: $pin over the slew mark has no driver"
     }
+    # an engine output reaches its clamp gate with no cell between
+    if {[[[$driver getInst] getMaster] isBlock]} {
+        puts $output "slew\t$pin\t\t[format %.1f $slew] ps at slow on an engine output, left\t"
+        continue
+    }
     lassign [[$driver getInst] getLocation] driver_x driver_y
     lassign [[$iterm getInst] getLocation] x y
     set location [list [expr {($driver_x + $x) / 2000.0}] [expr {($driver_y + $y) / 2000.0}]]

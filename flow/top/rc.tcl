@@ -4,3 +4,12 @@
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 1.0e-2 -capacitance 1.47e-1
 set_layer_rc -layer M9 -resistance 1.0e-2 -capacitance 1.47e-1
+
+# engine outputs untouched
+# An engine output must reach its clamp gate with no cell between, since a buffer on VDD whose input floats while
+# VDD_DEC is off draws current, so repair and hold buffers go after the clamp gates.
+set engine_outputs [get_nets -quiet -of_objects [get_pins -quiet -of_objects [get_cells -quiet u_engine_*] \
+    -filter "direction == output"]]
+if {[llength $engine_outputs]} {
+    set_dont_touch $engine_outputs
+}
