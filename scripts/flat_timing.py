@@ -79,6 +79,7 @@ def main():
     slack_rows = ["mode   corner  setup WNS   setup TNS   hold WNS    hold TNS    (ps)"]
     path_rows = ["mode   corner engine      into setup  into hold  out setup   out hold  (ps)"]
     worst_rows = []
+    reference_rows = ["mode   corner clock      top mean  registers  all mean  registers  reference arrival  register"]
     arrival_rows = ["mode   corner engine      station: count    min      max     mean  engine: count    min      max"
                     "     mean   spread    pair"]
     for (mode, corner, *_), rows in zip(sessions, results):
@@ -87,6 +88,13 @@ def main():
             if check not in slack:
                 fail(f"flat_timing: cannot run: no {check} slack in {mode} {corner}\nFLAT FAIL")
         setup, hold = slack["setup"], slack["hold"]
+
+        references = [row[1:] for row in rows if row[0] == "reference"]
+        if not references:
+            fail(f"flat_timing: cannot run: no port reference in {mode} {corner}\nFLAT FAIL")
+        for clock, register, arrival, mean, count, all_mean, all_count in references:
+            reference_rows.append(f"{mode:6} {corner:6} {clock:8} {float(mean):10.1f} {int(count):10} "
+                                  f"{float(all_mean):9.1f} {int(all_count):10} {float(arrival):18.1f}  {register}")
         slack_rows.append(f"{mode:6} {corner:6} " + " ".join(f"{shown(value):>11}" for value in
                                                              (setup[0], setup[1], hold[0], hold[1])))
         for check, values in (("setup", setup), ("hold", hold)):
@@ -100,6 +108,8 @@ def main():
         for row in rows:
             if row[0] == "unannotated":
                 notes.append(f"{mode} {corner}: {row[1]} drivers without parasitics")
+            if row[0] == "partial" and int(row[1]) and arguments.top_parasitics:
+                failures.append(f"parasitics {mode} {corner}: {row[1]} drivers with part of their net annotated")
             if row[0] == "engine":
                 engine, way, check, value, start, end = row[1:7]
                 boundary.setdefault(engine, {})[(way, check)] = value
@@ -140,6 +150,9 @@ def main():
                             f"spread over more than {arguments.skew_limit:.0f} ps, worst {engine} {spread:.1f} ps "
                             f"(pair {float(pair[0]):.1f} ps, {pair[1]} and {pair[2]})")
 
+    lines += ["port budgets count from the top register nearest the mean clock arrival at the top's own registers "
+              "(ps, midway between early and late)"]
+    lines += reference_rows + [""]
     lines += slack_rows + ["", "worst slack into and out of each engine"] + path_rows
     lines += ["", "worst path into and out of the engines"] + worst_rows
     lines += ["", "clock arrival at station and engine port registers (ps, midway between early and late)"]

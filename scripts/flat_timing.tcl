@@ -26,23 +26,94 @@ if {[llength $engines] == 0} {
 }
 emit engines {*}$engines
 
+# A net across an engine's edge is split between the top's file and the engine's, and OpenSTA joins the two parts
+# at the engine pin only as networks. Reduced file by file, each part was annotated alone, so the engine's clock pin
+# lost about 11 fF and 7 ps of wire inside the engine, and each engine output the top's wire.
 if {$::env(FLAT_TOP_SPEF) ne ""} {
-    read_spef -reduce $::env(FLAT_TOP_SPEF)
+    read_spef $::env(FLAT_TOP_SPEF)
 }
 foreach engine $engines {
-    read_spef -reduce -path $engine $::env(FLAT_ENGINE_SPEF)
+    read_spef -path $engine $::env(FLAT_ENGINE_SPEF)
 }
 sta::redirect_string_begin
 report_parasitic_annotation
 set annotation [sta::redirect_string_end]
-if {[regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
-    emit unannotated $count
+foreach {kind pattern} {unannotated {Found (\d+) unannotated drivers} partial {Found (\d+) partially unannotated}} {
+    if {![regexp $pattern $annotation -> count]} {
+        error "flat_timing: no count of $kind drivers in the annotation report"
+    }
+    emit $kind $count
+}
+
+# port reference
+# The SDC counts the port budgets from the register that this procedure returns, since at_mean_arrival would take the
+# engines' registers into the mean here. It is the top register nearest the mean of the top's own registers, found and
+# ranked with at_mean_arrival's own procedures, and it is measured in this session rather than read from sign-off's
+# constraints, so that the check needs no sign-off run and follows the netlist and parasitics that it is given.
+proc top_reference_register {clock} {
+    global engines register_latencies
+    if {![info exists register_latencies]} {
+        set register_latencies [::clock_arrival::latencies]
+    }
+    if {![dict exists $register_latencies $clock]} {
+        error "flat_timing: $clock reaches no register"
+    }
+    set own {}
+    set top_times {}
+    set all_times {}
+    dict for {pin corners} [dict get $register_latencies $clock] {
+        set inside [expr {[lindex [split [name $pin] /] 0] in $engines}]
+        dict for {corner time} $corners {
+            dict lappend all_times $corner $time
+            if {!$inside} {
+                dict lappend top_times $corner $time
+            }
+        }
+        if {!$inside} {
+            dict set own $pin $corners
+        }
+    }
+    if {[dict size $own] == 0} {
+        error "flat_timing: $clock reaches no register of the top"
+    }
+    set means [dict map {corner times} $top_times {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+
+    set ranked {}
+    dict for {pin corners} $own {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $clock]} {
+            continue
+        }
+        set off 0.0
+        dict for {corner time} [dict get $rising $clock] {
+            set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+        }
+        lappend ranked [list $off [name $pin] $pin [dict get $rising $clock]]
+    }
+    if {[llength $ranked] == 0} {
+        error "flat_timing: $clock reaches every register of the top inverted"
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin arrivals
+    dict for {corner time} $means {
+        set all [dict get $all_times $corner]
+        emit reference $clock $label [expr {[dict get $arrivals $corner] * 1e12}] [expr {$time * 1e12}] \
+            [llength [dict get $top_times $corner]] [expr {[tcl::mathop::+ {*}$all] / [llength $all] * 1e12}] \
+            [llength $all]
+    }
+    set ::reference($clock) $label
+    return $pin
 }
 
 # constraints of the mode
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
+set ::port_reference_command top_reference_register
 source $::env(FLAT_SDC)
+foreach clock [all_clocks] {
+    if {![info exists ::reference([get_name $clock])]} {
+        error "flat_timing: the SDC took no port reference for [get_name $clock] from this session"
+    }
+}
 
 # The SDC cuts the paths to the engines' scan_in pins in func and sleep, where the engines' scan enables are 0. In a
 # flat netlist those are hierarchical pins that no path ends on, so the same cut is made through them.

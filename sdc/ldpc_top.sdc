@@ -98,6 +98,17 @@ set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# port reference
+# Port budgets count from the mean clock arrival at the top's own registers, which at_mean_arrival finds where the
+# engines are read as macros. Flat timing reads them as netlists, so it sets port_reference_command to a command that
+# returns the clock pin of the reference register chosen from the top's registers alone.
+proc port_reference {clock} {
+    if {[info exists ::port_reference_command]} {
+        return [list -clock $clock -reference_pin [{*}$::port_reference_command $clock]]
+    }
+    return [at_mean_arrival $clock]
+}
+
 set asynchronous [get_ports {rst_n s_axil_aresetn dec_pgood}]
 set llr_inputs [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid}]
 set llr_outputs [get_ports s_axis_tready]
@@ -112,7 +123,7 @@ set other_outputs [get_ports {cfg_phase dec_pwr_req scan_out*}]
 
 # port budgets in shift
 if {$mode eq "shift"} {
-    set outside [at_mean_arrival clk]
+    set outside [port_reference clk]
     set inputs [concat $llr_inputs $result_inputs $config_inputs $other_inputs]
     set outputs [concat $llr_outputs $result_outputs $config_outputs $other_outputs]
     set_input_delay {*}$outside -min 0 $inputs
@@ -123,8 +134,8 @@ if {$mode eq "shift"} {
 
 # port budgets in func and sleep
 if {$mode ne "shift"} {
-    set outside [at_mean_arrival clk]
-    set config_outside [at_mean_arrival cfg_clk]
+    set outside [port_reference clk]
+    set config_outside [port_reference cfg_clk]
 
     # llr input
     set_input_delay {*}$outside -min 0 $llr_inputs
