@@ -22,6 +22,7 @@ all: engine-gds engine-views
 include flow/engine.mk
 include flow/top.mk
 include mk/checks.mk
+include mk/handoff.mk
 
 place: engine-placed-views
 	$(MAKE) --no-print-directory top-place
@@ -59,11 +60,20 @@ checks: engine-check engine-vt ci-top-synth
 
 ci: model-test bench early checks
 
-# both levels to GDS, their full sign-off runs (the top's, on its layout after the hold buffer round, reads the
-# engine's for its levels and decks), then the project's checks on sign-off's final netlists and parasitics
-signoff: all
-	@status=0; \
-	$(SIGNOFF) run signoff/ldpc_engine.toml -j $(THREADS) --out $(BUILD)/signoff/ldpc_engine || status=1; \
+# both levels to GDS and their full sign-off runs, then the project's checks on sign-off's final netlists and
+# parasitics; the engine's run goes alongside the top's build, and the top's, on its layout after the ECO rounds,
+# reads the engine's for its levels and decks
+ENGINE_SIGNOFF_THREADS ?= 4
+
+signoff: engine-gds engine-views
+	@mkdir -p $(BUILD)/signoff; \
+	status=0; \
+	$(SIGNOFF) run signoff/ldpc_engine.toml -j $(ENGINE_SIGNOFF_THREADS) --out $(BUILD)/signoff/ldpc_engine \
+	    > $(BUILD)/signoff/ldpc_engine.log 2>&1 & engine=$$!; \
+	$(MAKE) --no-print-directory top-eco-gds ENGINE_VIEWS=views || status=1; \
+	wait $$engine || status=1; \
+	cat $(BUILD)/signoff/ldpc_engine.log; \
+	[ $$status = 0 ] || exit 1; \
 	$(SIGNOFF) run signoff/ldpc_top.toml -j $(THREADS) -D top=$(TOP_BUILD)/eco2 -D engine=$(ENGINE_BUILD) \
 	    -D engine_report=$(BUILD)/signoff/ldpc_engine/report.json --out $(BUILD)/signoff/ldpc_top || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \

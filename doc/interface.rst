@@ -243,8 +243,9 @@ while ``scan_en`` is 1, and the engine reset follows the sequencer.
 its functional input, and the registers can be written and read at every ``clk`` edge. The rest of the block runs as in
 ``func`` with ``cfg_clk`` equal to ``clk``. Because the clamps are open, the outputs of engines that ``pwr_seq`` holds
 in reset with their clocks stopped reach the top unclamped, so ENGINE_IDLE, the dispatch of codewords and the result
-stream can see arbitrary values. No timing mode covers this state at 1.125 GHz, because the ``cfg_clk`` paths are
-timed at half that rate, so it is meant for the scan clock of 100 MHz.
+stream can see arbitrary values. It is meant for the scan clock of 100 MHz, and no timing mode covers it: ``func``
+times the functional paths with ``cfg_clk`` from the divider, at half the rate of ``clk``, and ``shift`` times only the
+shift paths with ``cfg_clk`` through the bypass.
 
 Engine ports
 ------------
