@@ -13,7 +13,7 @@ ENGINE_VIEWS ?= views-placed
 TOP_ENGINE_LEF ?= $(ENGINE_BUILD)/$(ENGINE_VIEWS)/ldpc_engine.lef
 TOP_ENGINE_LIB ?= $(ENGINE_BUILD)/$(ENGINE_VIEWS)/ldpc_engine_SS.lib
 
-.PHONY: pictures all place vectors model-test bench engine-placed-views ci-top-synth early checks ci signoff clean
+.PHONY: pictures all place vectors model-test formal bench engine-placed-views ci-top-synth early checks ci signoff clean
 
 # both levels to GDS, the top on the routed engine's views
 all: engine-gds engine-views
@@ -33,6 +33,10 @@ vectors:
 
 model-test:
 	$(PYTHON) model/selftest.py
+
+# proofs of the sequencer and pipeline control behind three mutants that no bench can tell apart (outside CI)
+formal:
+	BUILD=$(abspath $(BUILD))/formal sh tests/unit/run_formal.sh
 
 # bench, coverage and mutants on the rtl; the top's mutants are drawn over the engine's modules too
 bench:

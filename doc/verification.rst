@@ -320,8 +320,33 @@ Design review
 Mutants
 -------
 
+Both sign-off configurations were run with ``--only lock,design,bench,coverage,mutants`` on the present RTL and bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 18 18 20
+
+   * - configuration
+     - lines
+     - branches
+     - mutants, all modules
+     - mutants, control logic
+     - survivors
+   * - ``ldpc_engine``
+     - 100% (488 of 488)
+     - 98.98% (194 of 196)
+     - 30 of 30
+     - 17 of 20
+     - 102, 106, 108
+   * - ``ldpc_top``
+     - 99.83% (1,146 of 1,148)
+     - 99.38% (477 of 480)
+     - 27 of 30, 1 set aside
+     - 19 of 20, 1 proved equivalent
+     - 8, 25, 28, 102
+
 Some mutants are caught by one check of one run only, and some cannot be caught from the ports. Each of the following
-was read against the RTL and the specification.
+was read against the RTL and the specification. The formal checks named in the tables are described below them.
 
 .. list-table::
    :header-rows: 1
@@ -335,25 +360,29 @@ was read against the RTL and the specification.
    * - ``seq`` keeps ``pass_update`` when a header arrives
      - caught by the et run: after a stop in the update pass the next codeword skips the minimum pass of its first
        layer and takes 7 cycles less than the same codeword after a stop in the minimum pass
-   * - test enable of a lane write gate inverted
+   * - test enable of a lane write gate inverted (top survivor 25)
      - not observable. The gate then runs in ``func``, and the lane's write registers load in every cycle. Memory
        writes come exactly one cycle after each cycle in which the gate is enabled, so every write takes the value
        loaded in the cycle before, as without the mutant. With ``scan_en`` at 1 the gate follows its enable, which
-       gives the same outputs, and the lane registers reach no port through a chain in the RTL.
-   * - bit 3 of the position register after the issue stage inverted
-     - equivalent. Every later copy of the position comes from this register, and the lanes only store positions and
-       compare them for equality, in the minimum and update passes alike, so the inversion changes no comparison.
-   * - ``res_data`` of an engine loaded while ``res_valid`` is 0
+       gives the same outputs, and the lane registers reach no port through a chain in the RTL. This is reasoning.
+   * - bit 3 of the position register after the issue stage inverted (top survivor 8)
+     - equivalent. ``position.sby`` proves that the mutant's ``pipeline_control`` gives the outputs of the design's,
+       except that bit 3 of ``lane_position`` and ``lane_next_position`` is inverted in every bank. The lanes only
+       store these positions (``smallest_position``) and compare them for equality (``position_match``), in the
+       minimum and update passes alike, so the inversion changes no comparison.
+   * - ``res_data`` of an engine loaded while ``res_valid`` is 0 (top survivor 102)
      - observable at the engine pins only. The station masks each engine's ``res_data`` with its ``res_valid``
        before the spine, so neither ``gather`` nor another engine's beats see it, and the bench reads no engine pin.
-       The engine's unit bench (tests/unit) checks the values that the interface specification gives for these pins
-       while ``res_valid`` is 0, but the sign-off command does not run it.
-   * - ``res_iters`` of an engine kept from the codeword before until its first result beat (``seq``, the header
-       arm of ``result_iterations``, also a survivor on the engine's own configuration)
+       The engine's unit bench fails on this mutant (``error: res_data ... without res_valid``), but the sign-off
+       configurations do not run it.
+   * - ``res_iters`` of an engine kept from the codeword before until the end of decoding (``seq``, the header arm
+       of ``result_iterations``, engine survivor 106)
      - observable at the engine pins only, for the same reason: the station masks ``res_iters`` and
        ``res_parity_ok`` with ``res_valid`` as well, and every result beat carries the new value. The unit bench
-       checks that both read 0 from the third cycle after a header.
-   * - input of a scan lockup latch after an engine's chain stuck at 0
+       checks that both read 0 from the third cycle after a header and fails on this mutant (``error: parity 0
+       iterations 1 three cycles after a header``). A trial run of the engine's configuration with the unit bench
+       added as an extra bench caught it, which gave 18 of 20 in control logic.
+   * - input of a scan lockup latch after an engine's chain stuck at 0 (top survivor 28)
      - not observable in the RTL. The engine's ``scan_out`` is 0 in its RTL, so every bit that a chain carries out of
        an engine is 0 before the clamp and the latch. The chains through the engines exist only after stitching, and
        the scan shift simulation covers them.
@@ -387,24 +416,94 @@ survivors, which are answered as follows.
        which does not change the decoded result. This gives 10 to 50 stall cycles an iteration. The bench counts the
        stalls of the new order by the rule of the interlock, so the iteration-cycle check stays exact.
    * - ``seq``: ``issue_last`` of an update block taken from its control word's code-end bit, and that of a minimum
-       block from the end of the last layer
-     - not observable for any control words that the specification allows. This is reasoning, not a proof, because
-       the command's proof did not finish on the engine. ``issue_last`` is read only for update blocks (end of an
-       iteration), parity blocks (end of the parity pass, unchanged) and unload blocks (set in the other arm). Update
-       words come in layer order up to the layer-end word, and the code-end bit is set only on the last word of the
-       code together with its layer-end bit. So an update block has the code-end bit exactly when it is the last block
-       of the last layer, which is what the original gives. Nothing reads the value of a minimum block. A code-end bit
-       on a word without the layer-end bit would tell the two apart, but such words are outside the control-word
-       format.
+       block from the end of the last layer (survivor 102)
+     - not observable for any control words that the specification allows, proved in two parts. ``seq_last.sby``
+       proves that the design issues an update block with ``issue_last`` exactly when the block's control word has
+       the code-end bit, which is the value that the mutant gives it. Parity blocks take the code-end bit in both,
+       and unload blocks take it from the other arm. ``pipeline_last.sby`` proves that ``pipeline_control`` and
+       ``res_if`` give the same outputs whatever ``issue_last`` is on a minimum block or in a cycle without an
+       issue. A code-end bit on a word without the layer-end bit would tell the two apart, but such words are outside
+       the control-word format, and ``seq_last.sby`` fails when it allows them.
    * - ``seq``: the fetch not stopped when the iteration limit is reached with no decision changed and a check
-       unsatisfied
-     - not observable. This is reasoning, not a proof, for the same reason. The sequencer goes to UNLOAD as in the
-       original, and only the fetch goes on. No block issues while the decision is pending, so the fetch queue fills
-       and then stops reading. UNLOAD pops nothing, so the queue stays as it is until the next header restarts and
-       flushes the fetch. A flush clears the filled flags and keeps the entries, and no pop happens in either case,
-       so the word in entry 0, from which the block fields of the issue registers load in every cycle, is the same.
-       Those fields are used only for minimum, update and parity blocks. At most the control memory sees the reads
-       that fill the queue, and no output uses them.
+       unsatisfied (survivor 108)
+     - not observable. ``seq_stop.sby`` proves that the mutant's ``seq`` gives the design's job state, result fields,
+       cancel and issue flag in every cycle, and the same kind and fields for every block that it issues. Every
+       control-memory read of the design is made by the mutant at the same address in the same cycle, and the
+       mutant's further reads never come while the engine is idle, when the memory takes its writes. The rest is
+       reasoning on the RTL that follows ``seq``. The block fields of a cycle without an issue, and the index,
+       position and flags of an unload block, load only registers whose values are used for minimum, update and
+       parity blocks. A read changes nothing in the control memory, and the design reads every word that it uses in
+       the cycle before, so the mutant's further reads reach no output.
+
+Formal checks
+~~~~~~~~~~~~~
+
+The checks are SymbiYosys jobs in tests/unit, run by ``tests/unit/run_formal.sh`` (not by ``make`` or CI) in 7 to 9
+minutes. Each has a prove task and a fault task that checks a changed copy and must fail. The script fails when a
+prove task does not pass, a fault task does not fail or a cover task is not reached. Yosys builds each mutant from
+the RTL with its own ``mutate`` command in the check's Tcl script, so no copy of the RTL is kept. Every check starts
+in reset, takes every input as free unless the table says otherwise, and allows a reset in any later cycle.
+``pipeline_last.sby`` and ``position.sby`` start their two copies from unrelated states, because ``pipeline_control``
+has registers without reset, and compare them after 8 cycles of reset. ``seq_stop.sby`` compares its copies from the
+first cycle after reset, and the block fields only where a block is issued.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 26 20
+
+   * - job
+     - claim
+     - inputs constrained
+     - result
+   * - ``pipeline_last.sby``
+     - ``pipeline_control`` and ``res_if`` give the same outputs when ``issue_last`` of a minimum block and of a
+       cycle without an issue is replaced by a free input. ``beat_last`` is compared through ``res_last``, its only
+       reader.
+     - none
+     - passes (``abc pdr``) in 16 s. Fails in 15 s when update blocks are replaced too (``iteration_end``
+       differs).
+   * - ``position.sby``
+     - ``pipeline_control`` with bit 3 of ``p2_position`` inverted gives the outputs of the design's, with bit 3 of
+       ``lane_position`` and ``lane_next_position`` inverted in all nine banks.
+     - none
+     - passes (``abc pdr``) in 13 s. Fails in 10 s when the mutant inverts bit 2 instead.
+   * - ``seq_stop.sby``
+     - ``seq`` with ``!report_changed`` of the fetch stop held at 0 gives the claims of the outcome above. An unload
+       block is compared on its column, shift, rotation and last flag, the only fields that it uses.
+     - a header only while idle, LLR beats only while loading, columns 0 to 23 in every control word read and every
+       unload. The two copies share one read data input, which the address check makes sound.
+     - passes (``abc pdr``) in 5 to 7 minutes. Fails in 14 s when the term is inverted instead (the design reads for
+       a parity pass that the mutant does not start).
+   * - ``seq_last.sby``
+     - in ``seq``, an update block is issued with ``issue_last`` exactly when its control word has the code-end bit.
+       One control-memory word at a free address is tracked, so the claim covers every word.
+     - the tracked word has the code-end bit only with the layer-end bit and changes only while the engine is idle.
+       Every other read is free. Headers and LLR beats as above. Every layer has 7 to 24 blocks, the last layer
+       starts at word 7 or later, and every issued word lies below word 100, as in every code of the standard
+       (at most 88 words). The interlock flags and the settle, iteration and load counts are cut to free inputs,
+       which only widens the claim.
+     - passes by k-induction of depth 4 (``smtbmc yices``) in 13 s, with invariants of the fetch queue, the
+       captured words and the passes asserted beside the claim. The cover task reaches the last update block of a
+       code at step 33 in 45 s. Fails at step 13, in 4 s, when the tracked word may have the code-end bit without
+       the layer-end bit.
+
+A column above 23 reads an undefined stored rotation in the RTL, which a check of two copies would take
+independently in each, so ``seq_stop.sby`` keeps columns in range. Its fault task maps the memories of ``seq`` and
+sets that read to 0, because the trace of a failing run cannot be written for the unnamed inputs that an undefined
+read leaves.
+
+Engine unit bench
+~~~~~~~~~~~~~~~~~
+
+The engine's unit bench, ``engine_tb`` in tests/unit/engine_tb.sv, drives one engine at its pins with 26 jobs of
+eight codes from the model's vectors (tests/cases/engine_*.hex, written by tests/unit/engine_vectors.py). It checks
+every result beat, the result pins while ``res_valid`` is 0 as the interface specification gives them, and that no
+output is unknown after reset. It keeps to the rules of a sign-off bench, takes ``+period_ns`` and ends on ``BENCH
+PASS``. ``tests/unit/run_engine.sh`` runs it inside ``engine_stalls`` (tests/unit/engine_stalls.sv), which also
+compares the interlock stalls of each job with early termination off against the model's count by reading the
+sequencer, and ``run_engine.sh icarus`` runs the same in Icarus Verilog. It passes in 0.2 s of Verilator simulation
+and 40 s in Icarus. With the expected stall count of the last job raised by one it fails (``error: 12 stalls,
+expected 13``), and it fails on engine survivor 106 and top survivor 102 as the tables above give.
 
 Not covered
 -----------
@@ -414,7 +513,8 @@ The testbench does not check the clamps themselves, scan shift or the four-state
 only for the codes listed under Iteration cycles and for the shuffled orders. While ``test_mode`` is 1 the bench
 requires ``dec_pwr_req`` at 1 and ``cfg_phase`` alternating once ``rst_n`` has been released for 8 cycles, and the
 power run uses the registers at every ``clk`` edge with ``scan_en`` at 0. The values of the engine's result pins while
-``res_valid`` is 0 are checked by the engine's unit bench (tests/unit), which the sign-off command does not run.
+``res_valid`` is 0 are checked by the engine's unit bench (see Mutants), which the sign-off configurations do not
+run. The formal checks under Mutants are not run by ``make`` or CI.
 
 Project checks
 --------------

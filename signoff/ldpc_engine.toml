@@ -51,3 +51,9 @@ reason = "scan flops are swapped in and chains stitched after placement"
 
 [power]
 workload = "test=workload"
+
+# the engine's own bench, which checks the result pins while res_valid is 0, where the top's stations mask them
+[[extra_bench]]
+top = "engine_tb"
+files = ["tests/unit/engine_tb.sv"]
+plusargs = ["+vectors=tests/cases"]

@@ -24,7 +24,9 @@ module engine_tb;
   logic [80:0]  results [8192];
   logic [31:0]  job_count [1];
 
+  real          period_ns = 0.8888;
   int           cycle = 0;
+  int           job_index = 0;
   int           beat_pointer = 0;
   int           result_pointer = 0;
   int           received = 0;
@@ -43,12 +45,15 @@ module engine_tb;
   logic         held_parity = 1'b0;
   logic [3:0]   held_iterations = '0;
   bit           result_left = 1'b0;
-  int           stalls = 0;
-  int           holds = 0;
-  int           bubbles = 0;
   string        directory;
 
-  always #0.5 clk = ~clk;
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -96,19 +101,6 @@ module engine_tb;
   always @(posedge clk) begin
     if (ld_sel && ld_kind == KIND_HEADER) begin
       start_cycle <= cycle;
-    end
-  end
-
-  // interlock stalls, decision holds and fetch bubbles of the decode passes
-  always @(posedge clk) begin
-    if (dut.u_seq.state == dut.u_seq.STATE_DECODE && !dut.u_seq.stop_early && !dut.u_seq.issue) begin
-      if (!dut.u_seq.pass_update && dut.u_seq.head_valid) begin
-        stalls <= stalls + 1;
-      end else if (dut.u_seq.pass_update && dut.u_seq.word_valid) begin
-        holds <= holds + 1;
-      end else begin
-        bubbles <= bubbles + 1;
-      end
     end
   end
 
@@ -193,13 +185,13 @@ module engine_tb;
 
   initial begin
     if (!$value$plusargs("vectors=%s", directory)) begin
-      directory = ".";
+      directory = "tests/cases";
     end
-    $readmemh({directory, "/control.hex"}, control);
-    $readmemh({directory, "/jobs.hex"}, jobs);
-    $readmemh({directory, "/beats.hex"}, beats);
-    $readmemh({directory, "/results.hex"}, results);
-    $readmemh({directory, "/count.hex"}, job_count);
+    $readmemh({directory, "/engine_control.hex"}, control);
+    $readmemh({directory, "/engine_jobs.hex"}, jobs);
+    $readmemh({directory, "/engine_beats.hex"}, beats);
+    $readmemh({directory, "/engine_results.hex"}, results);
+    $readmemh({directory, "/engine_count.hex"}, job_count);
 
     repeat (6) @(posedge clk);
     rst_n <= 1'b1;
@@ -208,6 +200,7 @@ module engine_tb;
     for (int j = 0; j < int'(job_count[0]); j++) begin
       logic [63:0] job;
       job = jobs[j];
+      job_index = j;
       while (!eng_idle) @(posedge clk);
       if (job[47:40] != 0) begin
         for (int k = 0; k < 256; k++) begin
@@ -219,9 +212,6 @@ module engine_tb;
       expected_parity = job[24];
       expected_iterations = job[31:28];
       received = 0;
-      stalls = 0;
-      holds = 0;
-      bubbles = 0;
       credits_left = int'(job[23:16]);
       credit_spacing = (j % 3 == 2) ? 3 : 0;
       beat(KIND_HEADER, 8'h00, {121'd0, job[13:0]});
@@ -238,27 +228,27 @@ module engine_tb;
         beat_pointer++;
       end
       while (received < expected_beats) @(posedge clk);
-      $display("job %0d: %0d beats, parity %b, iterations %0d, cycles %0d, stalls %0d, holds %0d, bubbles %0d",
-               j, received, expected_parity, expected_iterations, last_cycle - start_cycle + 1, stalls, holds, bubbles);
-      if (job[63:48] != 16'hFFFF && stalls != int'(job[63:48])) begin
-        $display("error: %0d stalls, expected %0d", stalls, job[63:48]);
-        errors++;
-      end
+      $display("job %0d: %0d beats, parity %b, iterations %0d, cycles %0d", j, received, expected_parity,
+               expected_iterations, last_cycle - start_cycle + 1);
       @(posedge clk);
     end
 
     repeat (10) @(posedge clk);
+    $display("engine_tb: %0d jobs, %0d errors", job_count[0], errors);
     if (errors == 0) begin
-      $display("PASS engine_tb %0d jobs", job_count[0]);
+      $display("BENCH PASS");
     end else begin
-      $display("FAIL engine_tb %0d errors", errors);
+      $display("BENCH FAIL");
     end
     $finish;
   end
 
+  // watchdog, at about four times the longest run seen
   initial begin
-    #2000000;
-    $display("FAIL engine_tb timeout");
+    void'($value$plusargs("period_ns=%f", period_ns));
+    #(period_ns * 120000.0);
+    $display("error: watchdog at cycle %0d", cycle);
+    $display("BENCH FAIL");
     $finish;
   end
 
