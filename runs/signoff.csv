@@ -3,18 +3,18 @@ ldpc_engine,bench_codeword_cycles,1398
 ldpc_engine,bench_cycles,4320
 ldpc_engine,bench_workload_end_ns,2555
 ldpc_engine,bench_workload_start_ns,1202
-ldpc_engine,cell_area_um2,7104.05
-ldpc_engine,core_area_um2,23100.1
-ldpc_engine,die_area_um2,23814.4
+ldpc_engine,cell_area_um2,7015.34
+ldpc_engine,core_area_um2,21856
+ldpc_engine,die_area_um2,22517.4
 ldpc_engine,excepted_endpoints,0
 ldpc_engine,exceptions,1
-ldpc_engine,hold_slack_ns,0.007477
+ldpc_engine,hold_slack_ns,0.007517
 ldpc_engine,period_ns,0.8888
-ldpc_engine,power_mw,155.416
-ldpc_engine,setup_slack_ns,0.034541
+ldpc_engine,power_mw,155.253
+ldpc_engine,setup_slack_ns,0.030721
 ldpc_engine,synth_cells,49450
 ldpc_engine,timed_endpoints,25952
-ldpc_engine,wire_length_um,402229
+ldpc_engine,wire_length_um,387499
 ldpc_top,bench_codeword_cycles,1398
 ldpc_top,bench_cycles,4320
 ldpc_top,bench_workload_end_ns,2555
