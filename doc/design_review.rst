@@ -3,8 +3,11 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Each row
 gives a fault with the case that shows it, the fix in the specification and the check that covers it. Rows 18 to 22
-were found when the fixed plan was read a second time. Row 23 is a change of the floorplan after first synthesis,
-which has not been reviewed yet and stays open until it is. Testbench runs are named by their run name.
+were found when the fixed plan was read a second time. Rows 23 and 24 are changes of the floorplan and the clock
+pin after first synthesis. Rows 25 to 29 were found when the engine outline at 53% and the top's clock tree with a
+branch for each engine's station registers were reviewed, with only the requirements and the revised floorplan,
+timing budget, clocking and IR sections in hand, and that review also covered rows 23 and 24. Testbench runs are
+named by their run name.
 
 .. list-table::
    :header-rows: 1
@@ -162,24 +165,54 @@ which has not been reviewed yet and stays open until it is. Testbench runs are n
      - backpressure
    * - 23
      - Outline grown after first synthesis. The engine netlist has about 49,900 logic cells, 1.9 times the estimate
-       of 26,000 (81 lanes of about 465, rotator about 7,900, sequencer about 2,850). At 105 x 168 um it was about
-       67% full as placed and about 72% after clock tree and hold repair.
-     - open
-     - Not yet reviewed. The engine is sized again from its placed area by the same rule: 122 x 195.2 um (1:1.6),
-       core 23,100 um2, 48.9% placed, about 52.3% after clock tree and hold repair (estimate). The top grows to
-       309.1 x 824.6 um, and its 41 um spine runs 824.6 um, 811 um of it along the engine rows. An engine's 47 mW
-       (estimate) gives about 2.0 W/mm2. The grid-only IR run on the grown floorplan at the estimated workload power
-       gives 0.97% on VDD_DEC, 1.13% on VSS and 0.39% on VDD, against 2.00%.
-     - not tested yet by any testbench run. Floorplan check script on the placed engine and grid-only IR run of the
-       top, with the IR check of sign-off to follow.
+       of 26,000. At 105 x 168 um it was about 67% full as placed and about 72% after clock tree and hold repair.
+     - serious
+     - Fixed. The engine is sized from its routed area at 53%: 118.8 x 189.54 um (1:1.60, 22,517 um2), and the top
+       follows at 302.6 x 805.1 um (243,648 um2), both within the limits of the specification. The review found the
+       top's outline closes only on the smaller engine and leaves little room for a larger one (row 26).
+     - the limits' die_area_um2 goals at both levels, utilization script on the final engine, top IR at sign-off
    * - 24
      - Clock pin at the south end. Its trunk to the roots at the middle of the spine took 0.3 ns at SS, and every
        port path pays 5% derates on the whole insertion delay on each side, since sign-off gives no common-path credit
-       against the register that stands for the mean. The LLR input's TREADY register missed setup by 63 ps at
-       global route.
-     - open
-     - Not yet reviewed. The clock pin moves to the west edge, in the channel between the middle rows of engines
-       (trunk 134 um). The port registers at each end get a clock branch of their own with a delay line. The
-       trunk then reached the register branch at 0.147 ns instead of 0.255 ns at SS, but the mean insertion delay
-       stayed at 0.72 ns, since the engines' branch sets it, and the LLR input still misses setup.
+       against the register that stands for the mean.
+     - serious
+     - Fixed. The clock pin is on the west edge in the middle channel. The review measured the trunk at 151 um, 133 um
+       of it where no cell can stand, about 10 ps more than the 134 um first given, which fails nothing; the
+       specification gives 151 um.
      - top sign-off slack and clocks, check-top-floorplan (pins)
+   * - 25
+     - ``s_axis_tready`` is gated by a reset. Taken from the synchronizer at the south end, its release would cross
+       the spine inside the LLR input's budget (about 700 ps against 223 ps).
+     - serious
+     - The top already has its own ``rst_n`` synchronizer for ``llr_in`` (Resets). The placed layout still stood it
+       away from the pin, and the ``tready`` output missed by about 42 ps at placement with ideal clocks, so the
+       placement stage now puts the synchronizer and the ``tready`` register under the ``tready`` pin (+155 ps).
+     - top sign-off output timing on ``s_axis_tready``, top placement report
+   * - 26
+     - The top's outline fits its limit only with the engine at its new outline. An engine core above about
+       22,426 um2 puts the top over 248,000 um2, and the one engine that had been routed (23,100 um2) gives
+       254,560 um2.
+     - minor
+     - No change. The engine's outline is fixed at 22,517 um2 by its own limit, and its routed utilization is
+       measured on its own run (runs/). The 12 um outer margins stay, since the top meets its limit with them.
+     - die_area_um2 goals, utilization script
+   * - 27
+     - Engine rows on a pitch of 199.74 um would put three of the four rows' M4 pins off the top's 0.048 um M4
+       tracks, which the kit's M4 rules (on-grid, rectangles only) do not let the router reach cleanly.
+     - serious
+     - Fixed. The rows stand on a pitch of 200.88 um, a multiple of 2.16 um (the row height and the M4 pitch), so the
+       channels are 11.34 um.
+     - check-top-floorplan (pin_tracks, seen failing on a row moved by one row height)
+   * - 28
+     - The eight engine clock gates are on the earliest branch, about 0.31 ns before the registers that launch their
+       enables, and an enable from ``pwr_seq`` at the south end would miss setup at the north engines by about 86 ps.
+     - minor
+     - No change. Each engine's clock enable is a register of its own station (``clock_enable_q``), beside its gate,
+       on the station branch.
+     - top sign-off clock gating checks
+   * - 29
+     - The LLR input's budget after derates was given as 223 ps, which leaves out the 10 ps lead of the north port
+       registers: 213 ps.
+     - minor
+     - Fixed in the specification.
+     - top sign-off setup on the LLR input

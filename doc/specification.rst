@@ -36,7 +36,11 @@ K x Z - 1. The reference model numbers the twelve codes as length code x 4 + rat
 
 No copy of the standard was at hand when the base matrices were typed. They were compared between independent public
 transcriptions of Tables F-1 to F-3, and one entry (1296 bits, rate 2/3, block row 3, column 10, shift 22) rests on
-that comparison alone.
+that comparison alone. It remains an open risk until it is checked against the standard. No test can find a wrong
+entry, because the reference model, its control words and the test vectors all take the matrix from the same table,
+and the engine decodes whatever words it is given. Every run would pass, while codewords of that code from another
+encoder would fail to decode. The engines hold no matrix, so a correction changes only the model's table and the
+control words that software loads for that code.
 
 Decoding
 --------
@@ -358,9 +362,9 @@ Floorplan
 Engine
 ~~~~~~
 
-The engine's outline is sized from its placed area, with an allowance for the clock tree and hold repair, at 53%
-utilization and an aspect ratio of 1:1.6. The allowance covers about five hold buffers on each of the 1,304 driven
-macro inputs, a quarter of a hold buffer for each flop, a tree of about 300 buffers and 2% of further repair.
+The engine's outline is sized from its routed area, so that cells, taps and macros fill 53% of the core at an
+aspect ratio near 1:1.6. The routed area includes the clock tree and the hold repair, which are a large share of the
+cells at the macro inputs.
 
 ==========================================================  =============
 item                                                        area (um2)
@@ -368,20 +372,21 @@ item                                                        area (um2)
 9 ``fakeregfile_64x64`` of 8.36 x 28.0 um                   2,107
 7 ``fakeregfile_128x64`` of 8.36 x 33.6 um                  1,966
 1 ``fakeram7_256x32`` of 8.36 x 42.0 um                     351
-cells and taps, placed                                      6,872
-allowance for clock tree and hold repair (estimate)         790
-placed area after clock tree and hold repair (estimate)     12,086
+cells and taps, routed (57,630 cells)                       7,160
+routed area                                                 11,584
 ==========================================================  =============
 
-At 53% the core needs 12,086 / 0.53 = 22,800 um2. The outline is 122 x 195.2 um (1:1.6), and its core of 23,100 um2
-is 48.9% full as placed and about 52.3% after the clock tree and hold repair. The utilization after the tree is an
-estimate until the tree stage runs. The macros' clock pins hang on the register tree, and one tie cell serves each
-write mask, to keep the hold buffers and ties at the macros few.
+At 53% the core needs 11,584 / 0.53 = 21,857 um2. The core is 116.64 x 187.38 um (2,160 sites by 694 rows), which is
+21,856 um2, and a margin of four rows on each side gives an outline of 118.8 x 189.54 um (1:1.60) and 22,517 um2.
+The routed area was measured on the engine routed in a core of 23,100 um2 (50.2%), and a denser core needs some more
+hold and repair cells, so the routed utilization of the smaller outline is a result of its own run (runs/). The
+macros' clock pins hang on the register tree, and one tie cell serves each write mask, to keep the hold buffers and
+ties at the macros few.
 
 The nine APP banks stand in a row along the north edge, and the seven C2V banks in a row along the south edge with
 the control macro at its east end. Each macro has its pins on its west edge on M4, so the macros are placed in facing
 pairs, MY to the west and R0 to the east, with both pin edges of a pair facing one channel. The channels share the
-free width of the row, 8.9 um in the north row and 13.2 um in the south row. A hard placement blockage fills each
+free width of the row, about 8 um in the north row and 12 um in the south row. A hard placement blockage fills each
 channel up to the top of the shorter macro of its pair, and the rows stop 2.7 um short of the macros. The row pieces
 left in the channels are too short for tap cells and are removed. The macros carry no halo, because odb keeps an
 instance halo as one box and halos on both sides made the global placer diverge.
@@ -396,35 +401,38 @@ Top
 The engines stand in two columns of four beside a central spine. The west column is at R0 and the east column at MY,
 so each pin edge faces the spine. The outline follows from the engine's abstract.
 
-* Width: 2 x 122 um of engines, a 41 um spine and a margin of 12 um outside each column give 309 um, and the top is
-  309.1 um wide on the site grid.
-* Height: 4 x 195.2 um of engines, 3 channels of 10.2 um between the engine rows and 6.48 um at each end give
-  824.4 um, and the top is 824.6 um tall on the row grid.
+* Width: 2 x 118.8 um of engines, a 41 um spine and a margin of 12 um outside each column give 302.6 um, and the top
+  is 302.616 um wide on the site grid.
+* Height: the engine rows stand on a pitch of 200.88 um, the first multiple of 2.16 um (the least common multiple of
+  the row height and the M4 pitch) that leaves a channel of at least 10.2 um, so that every engine's pins lie on the
+  top's M4 tracks. This gives channels of 11.34 um, and with 6.48 um at each end the top is 805.14 um tall.
+
+The top's outline is then 243,648 um2, against the limit of 248,000 um2.
 
 The channels and margins are at most 12 um. Rows exist only in the spine, starting 2 um from the engine edges, so
 every cell of the top is placed there. The clamp and gating gates of each engine stand in the spine beside its pins,
 and the 255 engine pins face them on M4.
 
-The spine runs the full 824.6 um from the north pins to the south pins, and the load bus and the result lines cross
-the 811 um of the engine rows. Above the bottom row about 750 signals cross it: 153 load bus lines, 6 x 89 result and
+The spine runs the full 805.1 um from the north pins to the south pins, and the load bus and the result lines cross
+the 792 um of the engine rows. Above the bottom row about 750 signals cross it: 153 load bus lines, 6 x 89 result and
 status lines and the scan, clamp and credit lines, if each engine's result runs to ``gather`` on its own. A 41 um
 spine has 1,138 vertical tracks on M3, 854 on M5 and 640 on M7, so the long runs on M5 and M7 use about half of their
 1,494 tracks. The cells of the top fill about a tenth of the spine, and its width is set by routing.
 
 The LLR input pins and ``llr_in`` are at the north end of the spine, and the output, AXI4-Lite, reset, power and test
 pins at the south end. The clock pin is on the west edge, on M4, in the channel between the two middle rows of
-engines, so that its trunk runs 134 um to the middle of the spine. Top signals use up to M7, and M8 and M9 carry both
+engines, so that its trunk runs 151 um to the middle of the spine, 133 um of it across the margin and the engine
+beside the channel, where no cell can stand. Top signals use up to M7, and M8 and M9 carry both
 rails.
 
 Timing budgets
 --------------
 
-Port budgets count from the mean clock arrival at the registers, so the launch latency cancels, but for its
+Port budgets count from the mean clock arrival at the top's registers, so the launch latency cancels, but for its
 derates. Sign-off gives no common-path credit between the register that stands for the mean and a port register, so
-5% of the insertion delay on each side comes off every port budget: about 80 ps of the LLR input's 311 ps at SS with
-the 0.8 ns of insertion that the engines' own insertion delay sets. The clock tree's roots are at the middle of the
-spine, and the port registers at the north and south ends have a branch each, whose delay line brings their mean to
-10 ps before the mean of all registers, so that every port register lies within 5% of the period (44 ps) of it.
+5% of the insertion delay on each side comes off every port budget. The top's tree (see Clock tree) puts the mean
+insertion at about 0.63 ns at SS, which costs the LLR input about 63 ps of its 311 ps, and every port register lies
+within 5% of the period (44 ps) of the mean.
 
 =====================================================  ===============  ==============
 interface                                              outside the top  inside the top
@@ -439,8 +447,14 @@ every port in scan shift, at 100 MHz                   3 ns             7 ns
 The demapper drives the LLR inputs and samples TREADY unregistered, to meet its acknowledgment turnaround, so this
 port has the largest outside share.
 
-The LLR input leaves 888.8 - 578 = 311 ps inside the top, and 286 ps after the 25 ps of setup uncertainty, for the
-input buffer, the wire and the setup of the first flop. ``llr_in`` therefore stands at the north pins. Its TREADY
+The LLR input leaves 888.8 - 578 = 311 ps inside the top, 286 ps after the 25 ps of setup uncertainty and about
+213 ps after the derates and the 10 ps lead of the north port registers, for the input buffer, the wire, any hold delay and the setup of the first flop. The head
+and skid registers of ``llr_in`` therefore stand in a band at the north end of the spine, each under its own pin, and
+the pins are ordered by the placement of the logic behind them. At FF the derates on about 0.38 ns of insertion ask
+for about 38 ps of data delay from the pin to the register, and 48 ps with the hold uncertainty, of which the input
+buffer and the head register's multiplexer give about half, so hold repair adds a few tens of picoseconds on these
+paths, which the 213 ps at SS can carry. The ``tready`` register and the north reset synchronizer that gates it
+stand in the same band under the ``tready`` pin. Its TREADY
 comes straight from a flop, gated only by the reset (see Resets), and its skid buffer absorbs the beat that arrives
 in the cycle after TREADY is computed to fall.
 
@@ -452,9 +466,10 @@ The engine's budget is 55% of the period outside its pins on each side, which is
 station register to an engine pin or back, and 400 ps inside the engine. Each engine port except ``scan_en`` is
 registered inside the engine next to its pin, and each top register on these paths stands at the station beside the
 engine. ``scan_en`` drives the test enables of the engine's clock gates directly, because a register at its pin would
-sit in the chains that it shifts; at the top it passes the station's input gating, like the engine's other inputs. The top's tree clocks the station registers at the engine's insertion delay, taken
-from the engine's final views, so that station and engine port registers lie within 30 ps of each other. The flat-timing
-script checks this across the hierarchy.
+sit in the chains that it shifts; at the top it passes the station's input gating, like the engine's other inputs. The top's tree clocks the station registers facing each engine with
+that engine's port registers, whose arrival after the engine's clock pin the engine's final slow view carries, so
+that station and engine port registers lie within 30 ps of each other. The flat-timing script checks this across the
+hierarchy.
 
 Clocking
 --------
@@ -512,6 +527,43 @@ station's clamp and then a lockup latch (``scan_lockup``, the kit's ``DLLx1_ASAP
 on its way to the next engine or to the top's flops. The flow stitches the engines' chains and the top's flops by
 location. No chain ends on the first stage of a synchronizer. A lockup latch stands wherever a chain passes from an
 engine to the top, and the flow adds one wherever a chain of the top's flops passes between clock branches.
+
+Clock tree
+~~~~~~~~~~
+
+The clock pin is on the west edge in the channel between the two middle rows of engines, and its trunk runs 151 um
+to the middle of the spine, where the roots of the branches stand.
+
+=====================  ==========================================  ==============================================
+branch                 sinks                                       arrival
+=====================  ==========================================  ==============================================
+engine                 the eight engine clock gates, with a        no added delay, the earliest branch
+                       BUFx12 at each engine's clock pin, and the
+                       ``cfg_clk`` divider and bypass
+station (eight)        the station registers on the side of the    the engine's port registers, which is the
+                       spine that faces one engine                 engine's clock pin plus the port register
+                                                                   arrival of its slow view
+register               every other register of the top             the mean of the station branches
+north and south port   the registers on port paths at each end     10 ps before the mean of all registers
+=====================  ==========================================  ==============================================
+
+Each branch is built by the tree builder from its root, and delay lines of buffers at the roots then set the
+arrivals in the table, measured on the placed tree at SS. An engine whose station branch is later than its port
+registers gets buffers of its own ahead of its clock gate, and the ``cfg_clk`` domain follows the mean of the
+``clk`` registers through a line ahead of the divider.
+
+The least insertion is set by the engines. At SS the port and the trunk take about 0.15 ns, the spine run of up to
+300 um to the farthest engine's clock gate and pin buffer about 0.25 ns at the 60 ps per 100 um of repeated M5 wire
+that the tree builder gives, and the engine's own tree about 0.23 ns to its port registers. The station registers
+follow the port registers, and the rest of the top follows the stations, so the mean insertion of the top is about
+0.63 ns at SS and 0.38 ns at FF. The tree stage reports the arrival of each branch against its target (runs/).
+Balancing the stations to the engine's latest register (0.28 ns in its tree) in place of its port registers put the
+mean at 0.72 ns and left the station registers 74 to 143 ps after the engines' port registers.
+
+A trunk on M7 with wide wire and a non-default rule, and taps along the spine, would take some of the 0.25 ns of the
+spine run, which every register pays equally. It is not built. A port path would gain only the derates on the time
+taken off, about 10 ps for each 0.1 ns, while the engine's own tree and the length of the spine set most of the
+mean.
 
 Resets
 ------
@@ -674,7 +726,7 @@ top       2.5%                  2.00%                            14.0 mV
 ========  ====================  ===============================  ==========
 
 The plan put an engine at about 47 mW (estimate). The engine's sign-off run measures 155.4 mW at the workload
-(estimate, 129.2 mW of it in the macros), or about 6.5 W/mm2 over its 122 x 195.2 um outline, which makes the top's
+(estimate, 129.2 mW of it in the macros), or about 6.9 W/mm2 over its 118.8 x 189.54 um outline, which makes the top's
 grid the hard part; the top's grid is drawn for that figure. The VDD
 rail has no engine share below it, and it is held to the same 2.00%. Over the engines the bumps alternate between
 VDD_DEC and VSS, the bump grid's origin puts one column on the spine's center line, M8 and M9 are wide straps for both
