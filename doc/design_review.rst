@@ -214,5 +214,13 @@ named by their run name.
      - The LLR input's budget after derates was given as 223 ps, which leaves out the 10 ps lead of the north port
        registers: 213 ps.
      - minor
-     - Fixed in the specification.
+     - Fixed in the specification, which gives 204 ps at the 0.72 ns of insertion of the tree as built (row 30).
      - top sign-off setup on the LLR input
+   * - 30
+     - The reviewed tree, with a branch for the station registers facing each engine balanced to that engine's port
+       registers, was not shown to fail on paper. Built once, it left the shared register branch spread over 460 ps
+       at SS, 18,000 hold buffers and overflow at global route.
+     - serious
+     - Not built. The tree stays as before, with the stations on the engines' latest register, and the 30 ps
+       between station and engine port registers stays open.
+     - top tree stage report, flat-timing script (arrival)

@@ -431,7 +431,7 @@ Timing budgets
 Port budgets count from the mean clock arrival at the top's registers, so the launch latency cancels, but for its
 derates. Sign-off gives no common-path credit between the register that stands for the mean and a port register, so
 5% of the insertion delay on each side comes off every port budget. The top's tree (see Clock tree) puts the mean
-insertion at about 0.63 ns at SS, which costs the LLR input about 63 ps of its 311 ps, and every port register lies
+insertion at about 0.72 ns at SS, which costs the LLR input about 72 ps of its 311 ps, and every port register lies
 within 5% of the period (44 ps) of the mean.
 
 =====================================================  ===============  ==============
@@ -448,12 +448,12 @@ The demapper drives the LLR inputs and samples TREADY unregistered, to meet its 
 port has the largest outside share.
 
 The LLR input leaves 888.8 - 578 = 311 ps inside the top, 286 ps after the 25 ps of setup uncertainty and about
-213 ps after the derates and the 10 ps lead of the north port registers, for the input buffer, the wire, any hold delay and the setup of the first flop. The head
+204 ps after the derates and the 10 ps lead of the north port registers, for the input buffer, the wire, any hold delay and the setup of the first flop. The head
 and skid registers of ``llr_in`` therefore stand in a band at the north end of the spine, each under its own pin, and
-the pins are ordered by the placement of the logic behind them. At FF the derates on about 0.38 ns of insertion ask
-for about 38 ps of data delay from the pin to the register, and 48 ps with the hold uncertainty, of which the input
+the pins are ordered by the placement of the logic behind them. At FF the derates on about 0.43 ns of insertion ask
+for about 43 ps of data delay from the pin to the register, and 53 ps with the hold uncertainty, of which the input
 buffer and the head register's multiplexer give about half, so hold repair adds a few tens of picoseconds on these
-paths, which the 213 ps at SS can carry. The ``tready`` register and the north reset synchronizer that gates it
+paths, which the 204 ps at SS can carry. The ``tready`` register and the north reset synchronizer that gates it
 stand in the same band under the ``tready`` pin. Its TREADY
 comes straight from a flop, gated only by the reset (see Resets), and its skid buffer absorbs the beat that arrives
 in the cycle after TREADY is computed to fall.
@@ -466,10 +466,12 @@ The engine's budget is 55% of the period outside its pins on each side, which is
 station register to an engine pin or back, and 400 ps inside the engine. Each engine port except ``scan_en`` is
 registered inside the engine next to its pin, and each top register on these paths stands at the station beside the
 engine. ``scan_en`` drives the test enables of the engine's clock gates directly, because a register at its pin would
-sit in the chains that it shifts; at the top it passes the station's input gating, like the engine's other inputs. The top's tree clocks the station registers facing each engine with
-that engine's port registers, whose arrival after the engine's clock pin the engine's final slow view carries, so
-that station and engine port registers lie within 30 ps of each other. The flat-timing script checks this across the
-hierarchy.
+sit in the chains that it shifts; at the top it passes the station's input gating, like the engine's other inputs. The top's tree clocks the station registers at the engine's insertion
+delay, the largest clock tree path of its final slow view, so that no engine port register is clocked after its
+station's registers. The plan asks for station and engine port registers within 30 ps of each other, which the
+flat-timing script checks across the hierarchy. The engine's port registers are clocked about 40 ps before its
+latest register, and the view carries their arrival after its clock pin, but the tree does not yet balance the
+stations to it (see Clock tree).
 
 Clocking
 --------
@@ -540,25 +542,25 @@ branch                 sinks                                       arrival
 engine                 the eight engine clock gates, with a        no added delay, the earliest branch
                        BUFx12 at each engine's clock pin, and the
                        ``cfg_clk`` divider and bypass
-station (eight)        the station registers on the side of the    the engine's port registers, which is the
-                       spine that faces one engine                 engine's clock pin plus the port register
-                                                                   arrival of its slow view
-register               every other register of the top             the mean of the station branches
+register               the station registers and every other       the engines' latest registers: delayed until
+                       register of the top                         no engine's latest register is clocked after
+                                                                   its station's registers
 north and south port   the registers on port paths at each end     10 ps before the mean of all registers
 =====================  ==========================================  ==============================================
 
 Each branch is built by the tree builder from its root, and delay lines of buffers at the roots then set the
-arrivals in the table, measured on the placed tree at SS. An engine whose station branch is later than its port
-registers gets buffers of its own ahead of its clock gate, and the ``cfg_clk`` domain follows the mean of the
-``clk`` registers through a line ahead of the divider.
+arrivals in the table, measured on the placed tree at SS. An engine whose latest register is clocked before its
+station's registers gets buffers of its own ahead of its clock gate, and the ``cfg_clk`` domain follows the mean of
+the ``clk`` registers through a line ahead of the divider.
 
 The least insertion is set by the engines. At SS the port and the trunk take about 0.15 ns, the spine run of up to
 300 um to the farthest engine's clock gate and pin buffer about 0.25 ns at the 60 ps per 100 um of repeated M5 wire
-that the tree builder gives, and the engine's own tree about 0.23 ns to its port registers. The station registers
-follow the port registers, and the rest of the top follows the stations, so the mean insertion of the top is about
-0.63 ns at SS and 0.38 ns at FF. The tree stage reports the arrival of each branch against its target (runs/).
-Balancing the stations to the engine's latest register (0.28 ns in its tree) in place of its port registers put the
-mean at 0.72 ns and left the station registers 74 to 143 ps after the engines' port registers.
+that the tree builder gives, and the engine's own tree about 0.24 ns to its port registers and 0.28 ns to its latest
+register. With the stations on the latest register the mean insertion of the top is about 0.72 ns at SS and
+0.43 ns at FF. Balancing the stations to the engines' port registers instead would bring it to about 0.65 ns and put
+station and engine port registers within the planned 30 ps, but the one build of that tree, with a branch for the
+station registers facing each engine, left the shared register branch spread over 460 ps and global routing
+overflowed (runs/). It stays open.
 
 A trunk on M7 with wide wire and a non-default rule, and taps along the spine, would take some of the 0.25 ns of the
 spine run, which every register pays equally. It is not built. A port path would gain only the derates on the time
