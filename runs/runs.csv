@@ -31,3 +31,4 @@ top_eco_trial_1,ldpc_top,ECO round on the layout of 6231354 (trial),-0.053,-1.68
 top_eco_trial_2,ldpc_top,second ECO round on the first (trial),-0.051,-1.000,0.001,,,,top_eco.rst,1 buffer out 37 swaps 5 clock repeaters 1 slew and 1 hold buffer; clock and data slew and hold pass; port skew 43.6 of 44.4 ps; checks run: parasitics slack clocks electrical
 release_engine,ldpc_engine,make signoff from a clean checkout,0.035,0.000,0.007,0,0,7104,release.rst,same sign-off figures as engine_grid_vias (area here is sign-off's cell area); SIGNOFF PASS with 29 checks
 release_top,ldpc_top,make signoff from a clean checkout,-0.059,-1.307,0.003,0,0,3949,release.rst,two ECO rounds; SIGNOFF OPEN 29 passed; open slack (setup SS on 146 LLR input endpoints); clocks electrical hold DRC LVS IR pass; flat timing fails
+engine_53,ldpc_engine,sign-off of the engine built by the stages of df108cf,0.031,0.000,0.008,0,0,7015,engine_53.rst,outline 118.8 x 189.54 um; routed utilization 52.6%; 5872 hold buffers; all checks pass but record (old outline in the record)
