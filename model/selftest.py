@@ -2,6 +2,7 @@
 import filecmp
 import pathlib
 import random
+import subprocess
 import sys
 import tempfile
 
@@ -199,6 +200,9 @@ def check_vectors():
         gen_vectors.generate(fresh, report=lambda line: None)
         check_control_words(fresh)
         check_vector_files(fresh)
+        # the engine's unit bench vectors, which its own generator derives from the committed codes and stalls
+        engine = gen_vectors.REPOSITORY / "tests" / "unit" / "engine_vectors.py"
+        subprocess.run([sys.executable, str(engine), "--out", str(fresh)], check=True, stdout=subprocess.DEVNULL)
         names = sorted(path.name for path in fresh.iterdir())
         present = sorted(path.name for path in committed.glob("*.hex"))
         check(names == present, f"tests/cases holds {present}, a fresh generation gives {names}")
