@@ -21,10 +21,13 @@ set eco_base [expr {[info exists ::env(TOP_ECO_BASE)] ? $::env(TOP_ECO_BASE) : $
 set eco_folder [expr {[info exists ::env(TOP_ECO)] ? $::env(TOP_ECO) : "$build/eco"}]
 read_db $eco_base/final/6_final.odb
 source [file join [file dirname [info script]] rc.tcl]
+# parasitics ahead of the constraints too, since the port budgets' reference register is chosen when they are read
+set spef $::env(TOP_SIGNOFF_RUN)/parasitics/[dict get {slow SS fast FF} $corners].spef
+read_spef $spef
 set ::clock_tree_built 1
 set ::sdc_mode $eco_mode
 read_sdc $::env(TOP_SDC)
-read_spef $::env(TOP_SIGNOFF_RUN)/parasitics/[dict get {slow SS fast FF} $corners].spef
+read_spef $spef
 file mkdir $eco_folder
 set block [ord::get_db_block]
 
