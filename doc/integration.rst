@@ -1,18 +1,20 @@
 Integration notes
 =================
 
-``ldpc_top`` is delivered as a hard block of 309.096 x 824.58 um in ASAP7, with the eight ``ldpc_engine`` instances
+``ldpc_top`` is delivered as a hard block of 302.616 x 805.14 um in ASAP7, with the eight ``ldpc_engine`` instances
 placed inside it. Every signal pin of the block is on the always-on rail VDD, and the isolation of the switched
 engines is built into the block, so the chip adds no isolation and no level shifter at its boundary. The block's UPF
 describes both rails and is loaded into the chip's UPF at the instance's scope, following IEEE Std 1801-2013 (UPF
 2.1).
 
-The block is not signed off. Its sign-off run passes every check but setup at the slow corner on the LLR input, and
-the flat timing across the two levels misses in places (see Estimates and open risks).
+The block is not signed off. Its latest sign-off run, on the build of commit f99e1eb with the engine at its 53%
+outline of 118.8 x 189.54 um, misses setup at the slow corner inside the top (``llr_in`` into ``llr_pack``) and on
+the LLR input, the output budget of ``s_axis_tready`` and hold at one ``u_gather`` register (signoff/pending).
 
-Figures in this note come from two runs on one build, and are renewed together when a later run replaces them:
-``make signoff`` of commit 67ecd0c (the run record "Make signoff from a clean checkout"), and ``make handoff`` on
-the build of that run. Each table names its run.
+The other figures in this note come from two runs on the earlier build of commit 67ecd0c, whose engine was
+122 x 195.2 um and whose top was 309.096 x 824.58 um: ``make signoff`` of that commit (the run record "Make signoff
+from a clean checkout", as it stood then) and ``make handoff`` on its build. They are renewed together when
+``make handoff`` runs on a newer build. Each table names its run.
 
 Hand-off views
 --------------

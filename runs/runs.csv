@@ -32,3 +32,5 @@ top_eco_trial_2,ldpc_top,second ECO round on the first (trial),-0.051,-1.000,0.0
 release_engine,ldpc_engine,make signoff from a clean checkout,0.035,0.000,0.007,0,0,7104,release.rst,same sign-off figures as engine_grid_vias (area here is sign-off's cell area); SIGNOFF PASS with 29 checks
 release_top,ldpc_top,make signoff from a clean checkout,-0.059,-1.307,0.003,0,0,3949,release.rst,two ECO rounds; SIGNOFF OPEN 29 passed; open slack (setup SS on 146 LLR input endpoints); clocks electrical hold DRC LVS IR pass; flat timing fails
 engine_53,ldpc_engine,sign-off of the engine built by the stages of df108cf,0.031,0.000,0.008,0,0,7015,engine_53.rst,outline 118.8 x 189.54 um; routed utilization 52.6%; 5872 hold buffers; all checks pass but record (old outline in the record)
+release_2_engine,ldpc_engine,make signoff from a clean checkout of f99e1eb,0.031,0.000,0.008,0,0,7015,release.rst,SIGNOFF PASS with 29 checks and again with --release; final database byte-identical to engine_53
+release_2_top,ldpc_top,make signoff from a clean checkout of f99e1eb,-0.156,-49.697,-0.002,0,0,4141,release.rst,SIGNOFF FAIL: slack (setup SS 756 endpoints in llr_pack and the LLR input; tready output -48.4 ps; hold FF one endpoint) and record; DRC on 503 of 2511 windows LVS IR clocks electrical pass; exit checks scan utilization floorplan pass; flat timing and top clock tree check fail

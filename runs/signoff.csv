@@ -19,17 +19,17 @@ ldpc_top,bench_codeword_cycles,1398
 ldpc_top,bench_cycles,4320
 ldpc_top,bench_workload_end_ns,2555
 ldpc_top,bench_workload_start_ns,1202
-ldpc_top,cell_area_um2,3953.02
-ldpc_top,core_area_um2,252430
-ldpc_top,die_area_um2,254874
+ldpc_top,cell_area_um2,4140.69
+ldpc_top,core_area_um2,241260
+ldpc_top,die_area_um2,243648
 ldpc_top,excepted_endpoints,106
 ldpc_top,exceptions,8
-ldpc_top,hold_slack_ns,0.003342
+ldpc_top,hold_slack_ns,-0.002317
 ldpc_top,max_delays_ns,0.8888
 ldpc_top,period_ns,0.8888
-ldpc_top,power_mw,1255.66
-ldpc_top,setup_slack_ns,-0.059362
+ldpc_top,power_mw,1254.65
+ldpc_top,setup_slack_ns,-0.156082
 ldpc_top,synth_cells,19051
 ldpc_top,throughput_gbps,10.4302
 ldpc_top,timed_endpoints,28711
-ldpc_top,wire_length_um,419524
+ldpc_top,wire_length_um,423768

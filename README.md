@@ -10,88 +10,88 @@ shared bus, gathers the answers in input order, and holds the AXI4-Lite register
 <img src="doc/images/ldpc_top.png" height="420" alt="routed top: eight engines beside the central spine">
 <img src="doc/images/ldpc_engine.png" height="420" alt="routed engine: APP banks north, C2V banks south">
 
-The pictures show M2 to M4 of the routed top (left, 309 x 825 um; `make top-picture`, from the GDS that `make
-signoff` built at commit 67ecd0c, after both ECO rounds) and of the routed engine (right, 122 x 195.2 um; `make
-engine-picture`, from the GDS of the engine stages at commit 1ec3a3d, which the same run rebuilt with the same sign-off figures). The memories have no layout in the kit and show
-as gaps. The clock enters on the west edge, in the channel between the middle rows of engines.
+The pictures show M2 to M4 of the routed top (left, 302.6 x 805.1 um) and of the routed engine (right, 118.8 x
+189.54 um), both from the GDS that `make signoff` built from a clean checkout of commit f99e1eb (runs/release.rst).
+The memories have no layout in the kit and show as gaps. The clock enters on the west edge, in the channel between
+the middle rows of engines.
 
-**The engine is signed off; the top is not.** The RTL is frozen at commit 013999d (runs/rtl_freeze.rst). `make
-signoff` ran from a clean checkout (runs/release.rst; resumed twice in the same folder, at commits d5ee72e and
-67ecd0c, after a make fault and stale pending rows): the engine's full `signoff run` gives SIGNOFF PASS (29 checks),
-the same figures as its recorded run; the top's, on its layout after two ECO rounds, gives SIGNOFF OPEN: 29 checks
-pass (DRC on 515 of 2,573 windows, LVS, IR, hold, clocks, electrical and the rest) and slack is open on setup at SS
-alone, with its figure in signoff/pending. runs/signoff.csv holds both levels' recorded figures (the top's slack
-figures renewed from this layout).
+**The engine is signed off; the top is not.** `make signoff` ran once, uninterrupted, from a clean checkout of
+commit f99e1eb at 8 threads (runs/release.rst). The engine's full `signoff run` gives SIGNOFF PASS (29 checks), and
+so does `signoff run --release` on it. The top's gives SIGNOFF FAIL: 28 checks pass, among them DRC, LVS, IR, clocks and electrical, and `slack` misses setup at SS (756 endpoints, worst -156.1 ps inside the top), the output budget of `s_axis_tready` and hold at FF on one register; `record` failed on the new outline and was renewed. Its misses are listed with their
+figures and causes in signoff/pending, so the release bars are not met and no release is declared. The RTL is frozen
+at commit 013999d (runs/rtl_freeze.rst).
 
 ## Targets and results
 
-Figures are from the `make signoff` run of runs/release.rst (commit 67ecd0c; the engine's equal those of its stages
-at commit 1ec3a3d, runs/engine_grid_vias.rst), the project's checks from the same run; bench figures from the
-top's sign-off run. Sign-off times setup and hold at SS, TT and FF, with
-extracted parasitics, 25 ps setup and 10 ps hold uncertainty and 5% OCV.
+Figures are from the `make signoff` run of commit f99e1eb (runs/release.rst) unless a row names another run. Sign-off
+times setup and hold at SS, TT and FF, with extracted parasitics, 25 ps setup and 10 ps hold uncertainty and 5% OCV.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, engine | 0.8888 ns at SS | setup +34.5 ps at SS, hold +7.5 ps at FF, TNS 0, func and shift; slack check passes | engine sign-off |
-| core clock, top | 0.8888 ns at SS | hold passes at every corner and mode (worst +3.3 ps); setup -59.4 ps at SS on 146 endpoints, all on the LLR input, pending | top sign-off |
-| flat timing across the levels | every mode and corner | func SS setup -53.3 ps (`dec_pwr_req`), hold -31.0 ps at SS and -39.6 ps at FF on the LLR input; into the engines setup and hold pass (worst +7.8 ps); out of them hold at FF misses by up to 4.1 ps, before the ECO rounds too | check-flat-timing |
-| station and engine port registers | within 30 ps | 74 to 143 ps apart; fails | check-flat-timing |
+| core clock, engine | 0.8888 ns at SS | setup +30.7 ps at SS, hold +7.5 ps at FF, TNS 0, func and shift | engine sign-off |
+| core clock, top | 0.8888 ns at SS | setup -156.1 ps at SS on 756 endpoints (TNS -49.65 ns), worst `u_llr_in.head_user[1]` into `u_llr_pack.hold[181]`; at TT -15.5 ps on the LLR input; hold -2.3 ps at FF on one `u_gather` register | top sign-off |
+| LLR input | 578 ps in, 578 ps out on ready | input paths miss at SS and by 15.5 ps at TT (`s_axis_tuser[3]`); `s_axis_tready` misses by 48.4 ps at SS, from the north reset synchronizer | top sign-off |
+| flat timing across the levels | every mode and corner | the top's own paths as sign-off (setup -156.1 ps at SS, hold -2.3 ps at FF); into `u_engine_5` -2.7 ps at SS; out of the engines hold passes (worst +8.9 ps at FF); fails | check-flat-timing |
+| station and engine port registers | within 30 ps | up to 119.8 ps apart at SS, 77.7 ps at FF; fails | check-flat-timing |
 | one engine, 1944 bits, rate 5/6, 8 iterations | at most 2,000 cycles with load and unload | 1,398 cycles (`FIGURE codeword_cycles`) | bench run `throughput` |
 | throughput, eight engines | at least 7.29 Gbit/s | 10.4 Gbit/s at 0.8888 ns | top sign-off figure |
-| LLR input | 578 ps in, 578 ps out on ready | missed by up to 59.4 ps at SS (`s_axis_tuser[2]` into `head_user[2]`); 5% derates on about 0.72 ns of insertion delay take some 70 ps of the 311 ps inside the top | top sign-off |
-| port registers | within 5% of the period of their mean arrival | 43.7 ps at SS against 44.4 ps (`u_pwr_seq.request`, behind a clock repeater) | top sign-off, check-clock-tree |
-| clock pin slew | 60 ps at TT | engine 35.1 ps; top 52.3 ps | sign-off runs |
+| port registers | within 5% of the period of their mean arrival | 43.2 ps at SS against 44.4 ps over 389 port registers (sign-off); the project's check reads up to 70.1 ps and fails | top sign-off |
+| clock pin slew | 60 ps at TT | engine 34.6 ps; top 52.2 ps | sign-off runs |
 | SLVT share | at most 35% of cells per level | 0% at both levels (LVT and RVT only) | check-utilization |
-| engine outline | near 1:1.6 at 53% | 122 x 195.2 um (1:1.60), 50.1% after routing | engine sign-off |
-| engine cells | estimate 26,000, limit 52,000 | 49,450 synthesized; 55,700 placed with tree, hold and tap cells | engine sign-off |
-| top cells | estimate 15,000, limit 30,000 | 19,051 synthesized | top sign-off |
+| engine outline | near 1:1.6 at 53%, at most 22,525 um2 | 118.8 x 189.54 um (1:1.60, 22,517 um2), 52.6% after routing | engine sign-off, check-utilization |
+| top outline | at most 248,000 um2 | 302.6 x 805.1 um (243,648 um2), channels 11.34 um, engine rows on the M4 pitch | top sign-off, check-top-floorplan |
+| engine cells | estimate 26,000, limit 52,000 | 49,450 synthesized; 57,344 routed with tree, hold and tap cells | engine sign-off, check-utilization |
 | scan | every flop a scan flop but the synchronizers; lockup latches | 8 top chains of 6,345 to 6,353 stages through every engine; every chain shifts | check-scan-levels |
-| top floorplan | two columns of four, channels at most 12 um | 309.1 x 824.6 um, channels 10.0 to 10.3 um, spine 41 um; pins pass | check-top-floorplan |
-| static IR, engine | 0.40% at the workload's power | VDD_DEC 0.235%, VSS 0.223% (estimate) | engine sign-off |
-| static IR, top | 2.00% at the workload's power | VDD 0.91%, VDD_DEC 1.95%, VSS 1.96% with each engine at its 155 mW (estimate) | top sign-off |
-| power, workload | 47 mW an engine planned | 155.4 mW an engine, 129 mW of it the memories' estimates; 1,256 mW for the block (estimate) | both sign-off runs |
-| DRC and LVS, engine | no error beyond a stock block's | pass (DRC on 52 of 260 windows) | engine sign-off |
-| DRC and LVS, top | no error beyond a stock block's | DRC passes on 515 of 2,573 windows (1.68 million markers in 20 rules that stock blocks break too, not judged); LVS passes | top sign-off |
-| bench | every run passes | 11 of 11 runs pass on the RTL and on both netlists | top sign-off, checks bench and gatesim |
-| coverage | 90% of lines and branches | lines 99.8%, branches 99.4% | top sign-off |
-| mutants | 26 of 30 and 14 of 20 in control logic | 27 of 30 and 19 of 20 (top); 30 of 30 and 17 of 20 (engine) | sign-off runs |
+| static IR, engine | 0.40% at the workload's power | VDD_DEC 0.240%, VSS 0.232% (estimate) | engine sign-off |
+| static IR, top | 2.00% at the workload's power | VDD 0.80%, VDD_DEC 1.98%, VSS 1.99% (estimate) | top sign-off |
+| power, workload | 47 mW an engine planned | 155.3 mW an engine, most of it the memories' estimates | engine sign-off |
+| DRC and LVS, engine | no error beyond a stock block's | pass (DRC on 46 of 228 windows) | engine sign-off |
+| DRC and LVS, top | no error beyond a stock block's | DRC passes on 503 of 2,511 windows (1.53 million markers in 19 rules that stock blocks break too, not judged); LVS passes | top sign-off |
+| isolation and rails on the final netlists | every engine output through a clamp, every cell on its rail | pass: 97 outputs of each engine clamped at the pin, no buffer between; every cell of both final netlists on its rail | check-final-clamps, check-final-rails |
+| four-state checks on the final netlist | no unknown at top outputs or always-on flops; decode after power-up; no unknown control output after reset | pass: 2,397 cycles of power cycle with 8 codewords compared (engines by their RTL, backed by the engine's proof of its layout); reset run passes | check-final-xsim, check-final-xreset |
+| bench | every run passes | every run passes on the RTL and on both netlists | sign-off runs, checks bench and gatesim |
+| coverage | 90% of lines and branches | top lines 99.8%, branches 99.4%; engine lines 100%, branches 99.0% | sign-off runs |
+| mutants | 26 of 30 and 14 of 20 in control logic | every survivor answered by a test, a proof or written reasoning (doc/verification.rst) | sign-off runs |
 
 The power and IR figures rest on the specification's SRAM power estimates (1.6, 1.9 and 0.9 mW a macro); they are
 estimates. The engine's measured 155 mW is over three times the planned 47 mW; the top's grid was widened for it.
 
 ## Closed and open
 
-Closed: the specification and interface documents, the review table, the reference model and its vectors, the RTL
-of both levels at full size, frozen; the self-checking bench with coverage, mutants and the four-state checks in CI;
-constraints for every mode; the engine from synthesis to GDS and views by its own stages, signed off; the top from
-synthesis to GDS by its own stages, with scan chains through the engines and lockup latches, port clock branches,
-hold repair after global route in func and shift, routing with no overflow and no router violation, two scripted
-ECO rounds on the routed layout (runs/top_eco.rst), and every sign-off check but setup passing; `make signoff`
-from a clean checkout; the project's checks (doc/verification.rst), of which scan shift through every chain of both
-levels, both clock trees, utilization, the SLVT share and the top's floorplan pass on the routed levels
-(runs/release.rst).
+Closed: the specification and interface documents, the review table (with the review of the 53% outline and the
+clock plan, rows 23 to 30), the reference model and its vectors, the RTL of both levels at full size, frozen; the
+self-checking bench with coverage, mutants and the four-state checks in CI; proofs behind the mutants that no bench
+can tell apart (`make formal`); constraints for every mode; the engine at the specification's 53% outline, from
+synthesis to GDS and views by its own stages, signed off, also under the release bars; the top from synthesis to
+GDS by its own stages with two scripted ECO rounds; `make signoff` from a clean checkout in one call; exit checks on
+the final netlists run by `make signoff`; `make handoff` (views of both levels from the databases that sign-off
+judged, with their own load and timing checks; built on the earlier build of commit 67ecd0c, not yet on this one);
+the integration notes (doc/integration.rst, whose figures are still those of commit 67ecd0c).
 
-Open (signoff/pending has each sign-off miss with its figure):
-- setup at SS on the LLR input (-59.4 ps on 146 head and skid register inputs of `u_llr_in`): the ECO rounds took
-  out the hold buffers that hold allows, and the ones left carry the hold at FF of shorter paths from the same
-  ports. About 0.72 ns of insertion delay, set by the engines' branch and their own 277 ps, carries 5% derates on
-  each side that the port budget pays in full; the top needs a shallower, hand-built engines' branch, or hold
-  delay moved from the shared segments onto the short paths (runs/top_eco.rst);
-- the station and engine port registers lie 74 to 143 ps apart in flat timing against the plan's 30 ps, since the
-  tree balances the stations to the engine's latest register (its Liberty's largest insertion delay), not to its
-  port registers; flat timing also counts the port budgets from another mean than sign-off and shows -31.0 ps (SS)
-  and -39.6 ps (FF) of hold on the LLR input and -53.3 ps of setup on `dec_pwr_req` that sign-off does not;
-- out of the engines, flat timing shows hold at FF missing by up to 4.1 ps (`u_engine_1`, `_6`, `_7` into station
-  result registers), before the ECO rounds as well (-4.0 ps); sign-off passes them on the engine's Liberty view;
-  the cause was not traced;
-- the port register `u_pwr_seq.request` sits 43.7 ps from the mean against 44.4 ps, and its output keeps +4.4 ps,
-  after the ECO round's clock repeater;
-- the engine grid change also gave the core grid's M2 to M5 stacks 0.072 um M4 landings, which was not intended
-  (runs/engine_grid_vias.rst); the engine's LVS and sampled DRC pass;
-- the engine outline grew from the planned 105 x 168 um to 122 x 195.2 um, and the clock pin moved to the west
-  edge; neither change has had the review that the plan had (doc/design_review.rst);
-- the `make signoff` run was resumed twice in its folder (runs/release.rst); no single uninterrupted call has run
-  all of it.
+Open (signoff/pending has each miss with its figure and cause):
+- setup at SS inside the top: `llr_in`'s head registers into `llr_pack` miss by up to 156 ps, because the north port
+  branch clocks them about 90 ps after `llr_pack`'s registers; the LLR input misses at SS and by 15.5 ps at TT
+  under 5% derates on about 0.75 ns of insertion. Two ECO rounds, the LLR registers pinned under their pins and a
+  station branch for each engine were tried (runs/top_closure.rst) and did not close it;
+- `s_axis_tready` misses its output budget by 48.4 ps, from the north reset synchronizer placed away from the pin;
+- hold at FF on one `u_gather` register (-2.3 ps) after the second ECO round;
+- flat timing: station and engine port registers lie up to 119.8 ps apart against 30 ps, and one path into
+  `u_engine_5` misses by 2.7 ps at SS;
+- the project's clock tree check reads the top's port registers up to 70.1 ps from their mean, where sign-off reads
+  43.2 ps; the difference was not traced;
+- the top lost ground against the run of commit 67ecd0c (engine at 122 x 195.2 um, top setup -59.4 ps on the LLR
+  input alone); which of the floorplan change and the keep-out of repair cells from the engine outputs moved
+  these paths was not measured;
+- in shift the ECO rounds' sessions leave 4,167 registers behind clock gates untimed, which sign-off times
+  (runs/top_hold_correlation.rst);
+- the hand-off views and the integration note's figures are from the build of commit 67ecd0c;
+- DRC samples 46 of 228 windows of the engine and 503 of 2,511 of the top.
+
+## Flow changes after the run
+
+Commits after f99e1eb change no RTL, no stage of the engine and no stage of the top before its ECO rounds. The
+ECO rounds' timing sessions now read sign-off's parasitics before the constraints (runs/top_hold_correlation.rst),
+so a rebuild redoes both rounds; the records, this file and the pending list were renewed from the run.
 
 ## Building and testing
 
@@ -104,8 +104,11 @@ global placement with its floorplan, supply and SLVT checks, the top's synthesis
 `signoff run --early` on both levels, and the clamp, four-state reset and four-state power-cycle checks on the top's
 netlist. It takes about 15 minutes with `make -j 2 THREADS=6 ci`.
 
-Other targets: `make signoff` (both levels from synthesis to GDS and views, both full `signoff run`s, then the
-project's flat timing, clock tree, utilization, floorplan and scan shift checks on sign-off's outputs; several hours),
+Other targets: `make signoff` (both levels from synthesis to GDS and views, the engine's full `signoff run` beside
+the top's build, the top's, then the project's exit checks on the final netlists and its flat timing, clock tree,
+utilization, floorplan and scan shift checks on sign-off's outputs; about three and a half hours at 8 threads),
+`make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and UPF of both levels from the
+databases that sign-off judged, under build/handoff), `make formal` (the sequencer proofs, outside CI),
 `make all` (both levels to GDS, the top through two ECO rounds, each of which reads the parasitics of a
 `signoff run --only parasitics` of the layout before it), `make place` (both levels to global placement), `make vectors` (regenerates
 tests/cases from the model), `make pictures`, `make project-checks` (the netlist checks, on the latest databases).
