@@ -545,6 +545,15 @@ whose defaults are the flow's latest netlists and databases.
        (``RAILS_TOP_DB``) every engine instance has its power pins on VDD_DEC and every other instance on VDD, and on
        the engine database (``RAILS_ENGINE_DB``) every instance is on VDD_DEC, with every ground pin on VSS. The
        global connections stored in each database are printed.
+   * - ``check-final-clamps``, ``check-final-rails``, ``check-final-xsim``, ``check-final-xreset``
+     - the scripts above, scripts/engine_proof.py, tests/xsim/xsim_tb.sv
+     - The exit checks, on the final data that sign-off read (each level's ``layout/final.v`` and
+       ``layout/final.odb`` of its sign-off run), run first by ``make signoff``. On the final netlist a buffer or
+       inverter between an engine output and its clamp gate is itself a fault. The rail check also requires the
+       database and the netlist to hold the same cells with the same masters. The power cycle runs the top's final
+       netlist with the engines' RTL, and passes only when the engine's sign-off run proved its layout equal to that
+       RTL (its ``rtl`` and ``equiv`` checks, on the same layout and sources by SHA-256). Inputs, results and the
+       bad inputs each was seen to fail on are in runs/exit_checks.rst.
    * - ``check-kit-cells``
      - tests/xsim/kit_cells_tb.sv
      - The kit's Verilog of DFFASRHQNx1, DFFHQNx1, SDFHx1 and ICGx1 behaves in Icarus Verilog as its Liberty
