@@ -82,12 +82,13 @@ n       beats, ceil(5n / 128)
 1944    76
 ======  ========================
 
-``s_axis_tready`` comes from a register behind a skid buffer of two beats. Beats of a codeword whose dispatch has
+``s_axis_tready`` comes from a register; the beats go into capture registers and then a queue of three beats. Beats of a codeword whose dispatch has
 started are taken as the load proceeds, at up to one beat a cycle. A codeword's dispatch starts only when the conditions
 of the specification (Codeword flow) hold. The first beat of a codeword is taken only while an engine is free, because
 the registered TREADY cannot see whether that beat belongs to an error codeword, so error codewords also wait for an
-idle engine. Up to two beats of a codeword can enter the skid buffer before its dispatch starts, and the codeword then
-waits at the input. A codeword that has not started is matched against the slots only when its dispatch starts. The
+idle engine. Up to four beats of a codeword can enter the block before its dispatch starts, and the codeword then
+waits at the input. A codeword that has not started is matched against the slots only in the cycle before its dispatch
+starts, and its first beat waits at least one cycle at the head of the queue. The
 handling of an early or late TLAST and of error codewords is given in the specification (Error handling).
 
 Result output
@@ -188,8 +189,8 @@ STATUS          15:8   ENGINE_IDLE  bit 8 + e is the idle output of engine e aft
                                     the south end of the spine, so 0 while clamped
 POWER           0      POWER_REQ    1 requests the engines on. Cleared by a loss of supply.
 OFFSET          3:0    OFFSET       offset of the min-sum update, sampled when a codeword's dispatch starts
-ITER_LIMIT      3:0    ITER_LIMIT   iteration limit for a TUSER limit of 0, sampled when a codeword's dispatch
-                                    starts. With both at 0 the codeword is an error codeword.
+ITER_LIMIT      3:0    ITER_LIMIT   iteration limit for a TUSER limit of 0, sampled in the cycle before a
+                                    codeword's dispatch starts. With both at 0 the codeword is an error codeword.
 SLOT0, SLOT1    0      VALID        the slot holds a code. Cleared by a power-down and by a loss of
                                     supply.
 SLOT0, SLOT1    2:1    LENGTH       the slot's length code, as in TUSER

@@ -273,8 +273,8 @@ Top
 ====================  ===============================================================================================
 unit                  function
 ====================  ===============================================================================================
-``llr_in``            Input skid buffer of two beats with a registered TREADY, placed at the north pins. It offers
-                      the first beat of a codeword only while an engine is free.
+``llr_in``            Capture registers at the north pins, a queue of three beats and a registered TREADY. It
+                      offers the first beat of a codeword only while an engine is free.
 ``llr_pack``          Decodes TUSER on the first beat, matches the code slots and repacks the dense LLRs into load
                       beats of 27 LLRs.
 ``dispatch``          Sends the job header and the load beats to an idle, powered engine, chosen round-robin, and
@@ -308,12 +308,16 @@ Codeword flow
 A codeword's dispatch starts only when the decoder is enabled (ENABLE in CTRL), the engines are on (PWR_ON in STATUS),
 an engine is idle and the order queue has room. ``llr_in`` takes the first beat of a codeword only while ``dispatch``
 reports that an engine is free and the queue has room, because its TREADY is registered and cannot see whether the beat
-at the pins is an error codeword. Up to two beats of the codeword can enter the skid buffer before its dispatch starts.
-At the start ``llr_pack`` matches the codeword's length and rate against the slot descriptors, slot 0 first and then
-slot 1. A slot matches when it is valid and its length and rate equal those of TUSER. The header values (slot, Z, rate,
-iteration limit, offset and early-termination enable) are taken at the same moment at the north end of the spine, and
-the matched descriptor is held until the codeword's load ends. A register write therefore applies only to codewords
-whose dispatch starts after it, and the interface specification gives the exact boundary.
+at the pins is an error codeword. Up to four beats of the codeword, three in the queue and one in the capture
+registers, can enter ``llr_in`` before its dispatch starts.
+``llr_pack`` matches the length and rate of the beat at the head of the queue against the slot descriptors, slot 0
+first and then slot 1, and registers the match, the effective iteration limit and the error decision. A slot matches
+when it is valid and its length and rate equal those of TUSER. A first beat is offered for a start only in a cycle
+after one in which it stood at the head without being taken, so it waits at least one cycle there, and the slot, the
+iteration limit and the error decision of a start are those of the cycle before it. Z, rate, offset and
+early-termination enable are taken at the start, at the north end of the spine, and the matched descriptor is held
+until the codeword's load ends. A register write therefore applies only to codewords whose dispatch starts after it
+(SLOT0, SLOT1 and ITER_LIMIT: at least one cycle after it), and the interface specification gives the exact boundary.
 
 ``dispatch`` picks the next idle engine in round-robin order and sends one header and then the 24 x Z / 27 LLR beats
 of the codeword, column 0 sub-block 0 first. It counts an engine as busy from the cycle it sends the header, because
@@ -448,15 +452,16 @@ The demapper drives the LLR inputs and samples TREADY unregistered, to meet its 
 port has the largest outside share.
 
 The LLR input leaves 888.8 - 578 = 311 ps inside the top, 286 ps after the 25 ps of setup uncertainty and about
-204 ps after the derates and the 10 ps lead of the north port registers, for the input buffer, the wire, any hold delay and the setup of the first flop. The head
-and skid registers of ``llr_in`` therefore stand in a band at the north end of the spine, each under its own pin, and
-the pins are ordered by the placement of the logic behind them. At FF the derates on about 0.43 ns of insertion ask
-for about 43 ps of data delay from the pin to the register, and 53 ps with the hold uncertainty, of which the input
-buffer and the head register's multiplexer give about half, so hold repair adds a few tens of picoseconds on these
-paths, which the 204 ps at SS can carry. The ``tready`` register and the north reset synchronizer that gates it
-stand in the same band under the ``tready`` pin. Its TREADY
-comes straight from a flop, gated only by the reset (see Resets), and its skid buffer absorbs the beat that arrives
-in the cycle after TREADY is computed to fall.
+204 ps after the derates and the 10 ps lead of the north port registers, for the input buffer, the wire, any hold
+delay and the setup of the first flop. The data pins of ``llr_in`` therefore go straight into capture registers that
+load in every cycle, with no multiplexer or enable ahead of them, and the queue takes the captured beat one cycle
+later; TVALID and TLAST only select, in one gate or two, between values that registers give for the TREADY and
+TLAST-tracking registers. At FF the derates on about 0.43 ns of insertion ask for about 43 ps of data delay from the
+pin to the register, and 53 ps with the hold uncertainty, of which the input buffer gives part, so hold repair adds a
+few tens of picoseconds on these paths, which the 204 ps at SS can carry. The ``tready`` register and the north reset
+synchronizer that gates it are placed under the ``tready`` pin by the flow. Its TREADY comes straight from a flop,
+gated only by the reset (see Resets), and the queue has room for the beat in the capture registers and for the beat
+that arrives in the cycle after TREADY is computed to fall.
 
 The AXI4-Lite budgets are half of the ``cfg_clk`` period of 1,777.6 ps. They hold only for a master that launches and
 samples on the ``clk`` edges that are ``cfg_clk`` rising edges, which ``cfg_phase`` marks. A master that used the

@@ -57,6 +57,11 @@ module llr_pack
   logic [3:0] limit;
   logic match_0;
   logic match_1;
+  logic error;
+  logic checked;
+  logic checked_error;
+  logic checked_slot;
+  logic [3:0] checked_limit;
   logic grant;
   logic take;
   logic emit;
@@ -66,18 +71,38 @@ module llr_pack
   logic [HOLD_BITS-1:0] shifted;
 
   // first beat of a codeword
+  // The slot match and the effective limit are decoded from the head beat and registered, and the beat is offered
+  // for a start only in a cycle after one in which it stood at the head unpopped, so that the decision reaches
+  // dispatch, the hold register's load enable and llr_in's head from registers. A first beat therefore waits at
+  // least one cycle at the head, and SLOT0, SLOT1 and ITER_LIMIT are taken one cycle before the start.
   assign length = head_user[TUSER_LENGTH_LSB +: 2];
   assign rate = head_user[TUSER_RATE_LSB +: 2];
   assign limit = (head_user[TUSER_LIMIT_LSB +: 4] != 4'd0) ? head_user[TUSER_LIMIT_LSB +: 4] : iter_limit;
   assign match_0 = slot_0[0] && (slot_0[2:1] == length) && (slot_0[4:3] == rate);
   assign match_1 = slot_1[0] && (slot_1[2:1] == length) && (slot_1[4:3] == rate);
+  assign error = (length == LENGTH_RESERVED) || !(match_0 || match_1) || (limit == 4'd0);
 
-  assign start_valid = head_valid && (in_state == IN_IDLE) && !out_active;
-  assign start_error = (length == LENGTH_RESERVED) || !(match_0 || match_1) || (limit == 4'd0);
-  assign start_slot = !match_0;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checked <= 1'b0;
+      checked_error <= 1'b0;
+      checked_slot <= 1'b0;
+      checked_limit <= 4'd0;
+    end else begin
+      // the head keeps its beat into the next cycle
+      checked <= head_valid && !head_pop;
+      checked_error <= error;
+      checked_slot <= !match_0;
+      checked_limit <= limit;
+    end
+  end
+
+  assign start_valid = head_valid && checked && (in_state == IN_IDLE) && !out_active;
+  assign start_error = checked_error;
+  assign start_slot = checked_slot;
   assign start_zsel = length;
   assign start_rate = rate;
-  assign start_limit = limit;
+  assign start_limit = checked_limit;
   assign start_tag = head_user[TUSER_TAG_LSB +: 8];
 
   assign grant = start_valid && start_ready;
