@@ -198,14 +198,17 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
-# engine insertion delay from the slow view, the largest clock tree path of its clock pin
+# engine insertion delay to its port registers, from the slow view
+# The station registers are clocked with the engine's port registers, whose mean arrival from the engine's clock pin
+# the view carries in a comment (the engine's timing model stage writes it), not with its latest register.
 set view [open $::env(TOP_ENGINE_LIB)]
 set text [read $view]
 close $view
-if {![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([0-9.]+)"\);} $text -> rise fall]} {
-    error "cts: no max_clock_tree_path on the engine's clk pin in $::env(TOP_ENGINE_LIB)"
+if {![regexp {/\* port_register_arrival_ps count ([0-9]+) mean ([0-9.]+) } $text -> count mean]} {
+    error "cts: no port_register_arrival_ps comment in $::env(TOP_ENGINE_LIB)"
 }
-set insertion [expr {max($rise, $fall) * 1e-12}]
+set insertion [expr {$mean * 1e-12}]
+puts [format "cts: engine port registers %.1f ps after the engine's clock pin (%d registers)" $mean $count]
 
 # mean arrival at the slow corner of a list of clock pins, in seconds
 proc mean_arrival {pins {clock clk}} {
@@ -517,7 +520,7 @@ proc arrival_row {channel name pins} {
 for {set index 0} {$index < 8} {incr index} {
     set pins [get_pins u_engine_$index/clk]
     set value [expr {[mean_arrival $pins] * 1e12}]
-    puts $arrivals [format "engine %d registers\t1\t%.1f\t%.1f\t%.1f" $index [expr {$value + $insertion * 1e12}] \
+    puts $arrivals [format "engine %d port registers\t1\t%.1f\t%.1f\t%.1f" $index [expr {$value + $insertion * 1e12}] \
         [expr {$value + $insertion * 1e12}] [expr {$value + $insertion * 1e12}]]
 }
 for {set index 0} {$index < 4} {incr index} {
