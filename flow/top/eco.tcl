@@ -348,9 +348,15 @@ foreach {file step} {hold.slow.tsv 14.0 hold.fast.tsv 8.0 hold.fast_shift.tsv 8.
 }
 dict for {pin count} $short {
     set room [expr {[dict exists $setup $pin] ? [dict get $setup $pin] : 0.0}]
+    # where the setup slack has no room for the whole margin, as many buffers as it has room for
     if {$room - 24.0 * $count < 0.0} {
-        puts $output "hold\t$pin\t\tno setup room for $count buffers ([format %.1f $room] ps)\t"
-        continue
+        set fits [expr {int(floor($room / 24.0))}]
+        if {$fits < 1} {
+            puts $output "hold\t$pin\t\tno setup room for $count buffers ([format %.1f $room] ps)\t"
+            continue
+        }
+        puts $output "hold\t$pin\t\tsetup room for $fits of $count buffers ([format %.1f $room] ps)\t"
+        set count $fits
     }
     set iterm [sta::sta_to_db_pin [get_pins $pin]]
     lassign [[$iterm getInst] getLocation] x y
