@@ -667,10 +667,10 @@ when any of them does. The timing checks run OpenSTA (``sta``), one session for 
    * - ``check-clock-tree``
      - scripts/clock_tree.py, scripts/clock_tree.tcl, scripts/sta_session.py
      - For each level, mode and corner: insertion delay at the register clock pins (least, greatest, mean) and its
-       spread, the same at the memories' clock pins, and the worst slew over every pin of the clock network. At the
-       top, the registers at the ports against their mean arrival. Fails on a port register further than 5% of its
-       clock's period from that mean, and on any clock-network pin over a ``set_max_transition -clock_path`` limit
-       that the SDC sets.
+       spread, the same at the memories' clock pins, and the worst slew over every pin of the clock network. Fails on
+       any clock-network pin over a ``set_max_transition -clock_path`` limit that the SDC sets. The distance of the
+       port registers from their mean arrival is sign-off's own item (clocks, port skew) and is not judged here; the
+       script's ``--port-rule-pct`` option, which judged it, is no longer given by ``make``.
    * - ``check-utilization``
      - scripts/utilization.tcl, scripts/vt_share.tcl
      - Cells, taps and macros over the core of each level's final database, filler and decap cells aside, and the

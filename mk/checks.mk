@@ -160,7 +160,8 @@ check-flat-timing:
 	    --top-parasitics "$(FLAT_TOP_PARASITICS)" --sdc sdc/ldpc_top.sdc --modes $(FLAT_MODES) \
 	    --corners $(FLAT_CORNERS) --jobs $(CHECK_THREADS) --out $(check_build)/flat
 
-# insertion delay, skew and clock-network slew of each level, port registers of the top
+# insertion delay, skew and clock-network slew of each level; the port registers' distance from their mean arrival
+# is sign-off's own item (clocks) and is not judged here
 check-clock-tree:
 	@status=0; \
 	$(MAKE) --no-print-directory check-clock-tree-engine || status=1; \
@@ -177,7 +178,7 @@ check-clock-tree-top:
 	@mkdir -p $(check_build)/clock_tree/ldpc_top
 	$(check_python) scripts/clock_tree.py --level ldpc_top --netlist $(TREE_TOP_NETLIST) --top ldpc_top \
 	    --parasitics "$(TREE_TOP_PARASITICS)" --block-liberty $(TREE_ENGINE_VIEW) --sdc $(TREE_TOP_SDC) \
-	    --modes func sleep shift --port-rule-pct 5 --jobs $(CHECK_THREADS) --out $(check_build)/clock_tree/ldpc_top
+	    --modes func sleep shift --jobs $(CHECK_THREADS) --out $(check_build)/clock_tree/ldpc_top
 
 # utilization and SLVT share of each level's final database
 check-utilization:
