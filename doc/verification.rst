@@ -120,7 +120,7 @@ The vectors are written by the reference model (model/gen_vectors.py) into tests
 Runs
 ----
 
-All runs together take 18 to 23 s of Verilator simulation on the design with eight 81-lane engines, depending on
+All runs together take 19 to 24 s of Verilator simulation on the design with eight 81-lane engines, depending on
 the load of the machine.
 
 .. list-table::
@@ -212,12 +212,17 @@ the load of the machine.
      - Output order, result credits, Control words and code slots
      - 0.9 s
    * - ``+test=marginal``
-     - The 24 codewords of the marginal set back to back at offset 0, four of each of codes 8, 9, 10 and 11 (Z = 81)
-       and 0 and 4, near and below the decoding threshold, at limits 3 to 8 from TUSER or ITER_LIMIT. 21 of them reach
-       their limit without converging, so their delivered bits, parity results and iteration counts rest on every
-       step of the arithmetic in every lane.
-     - Arithmetic, Early termination and parity result
-     - 0.5 s
+     - The 56 codewords of the marginal set back to back at offset 0. The first 24, four of each of codes 8, 9, 10 and
+       11 (Z = 81) and 0 and 4, lie near and below the decoding threshold at limits 3 to 8 from TUSER or ITER_LIMIT.
+       21 of them reach their limit without converging, so their delivered bits, parity results and iteration counts
+       rest on every step of the arithmetic in every lane. The last 32, of the rate-1/2 codes 0, 4 and 8 at
+       -4 to -2 dB and limits 8 to 15, are noise to the decoder, so an LLR bit held at 0 or 1 on the input path, in
+       any beat, changes the answer of nearly half of them. They come in groups of eight, as pairs whose first
+       codeword ends with TLAST one beat early. The second then waits at the head of the input queue while the first
+       is padded, so that its first three beats fill the queue and the third passes through both of its shifts.
+     - Arithmetic, Early termination and parity result, Codeword flow (every LLR bit of the input path), Error
+       handling (TLAST early)
+     - 1.5 s
    * - ``+test=codes +order=shuffle +seed=13``
      - The codes run with the blocks of every layer of every code in a random order (``+order=shuffle``), which
        raises the stalls from 0 to 8 cycles an iteration to 10 to 50. The vectors stay valid, because the order of the
@@ -399,9 +404,9 @@ survivors, which are answered as follows.
    * - lane 62: the carry-in of a negative V2C lost in the offset-reduced magnitude
      - caught by the marginal run. The reduced magnitude of a negative V2C in lane 62 is one too small, which changes
        the minimum state whenever the magnitude lies between the offset and the offset plus 15. Lane 62 exists only at
-       Z = 81, and every codeword at Z = 81 in the other sets converges, so its delivered bits do not change. The
-       marginal set has 24 codewords near and below the decoding threshold at offset 0, 16 of them at Z = 81, and
-       most reach their limit without converging, so every delivered bit depends on exact arithmetic.
+       Z = 81, and every codeword at Z = 81 in the other sets converges, so its delivered bits do not change. The first
+       24 codewords of the marginal set lie near and below the decoding threshold at offset 0, 16 of them at Z = 81,
+       and most reach their limit without converging, so every delivered bit depends on exact arithmetic.
    * - lane 1: the position match for the next block always taken from the stored minimum position
      - caught by the marginal run. When the last block of a minimum pass is the new strict minimum and the old one was
        block 0, the first update block, which follows at once, is matched against the old position and gets its own

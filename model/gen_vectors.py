@@ -185,7 +185,7 @@ def backpressure(orders):
 
 
 def marginal(orders):
-    """codewords near and below the decoding threshold, so that every delivered bit rests on exact arithmetic"""
+    """codewords near and far below the decoding threshold, so that every delivered bit rests on exact arithmetic"""
     vectors = VectorSet("marginal", 17, True, 0, 8, 0xC0)
     groups = [
         ((8, 9), [(1.0, 8), (1.5, 6), (1.0, 0), (2.0, 5)]),
@@ -198,6 +198,24 @@ def marginal(orders):
         vectors.use_slots(*codes)
         for code in codes:
             for ebn0_db, limit in plan:
+                results.append(vectors.codeword(code, orders[code.index][0], ebn0_db, limit))
+
+    # Far below the threshold the decoder never settles, so one wrong bit of any LLR changes most of these answers.
+    # The first of each pair ends a beat early, so the second fills the input queue while the first is padded, and
+    # with eight codewords a group always has a free engine for the second.
+    groups = [
+        ((8, 4), [(-3.0, 15), (-2.0, 12)]),
+        ((0, 8), [(-4.0, 15), (-3.0, 0)]),
+        ((4, 0), [(-2.5, 10), (-3.5, 15)]),
+        ((8, 0), [(-2.0, 15), (-3.0, 9)]),
+    ]
+    for pair, plan in groups:
+        codes = [ldpc_codes.code_by_index(index) for index in pair]
+        vectors.use_slots(*codes)
+        for code in codes:
+            short = streams.BEATS_PER_LENGTH[code.n] - 1
+            for ebn0_db, limit in plan:
+                results.append(vectors.codeword(code, orders[code.index][0], ebn0_db, limit, sent_beats=short))
                 results.append(vectors.codeword(code, orders[code.index][0], ebn0_db, limit))
     return vectors, results
 

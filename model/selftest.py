@@ -168,7 +168,7 @@ def hex_lines(path):
 
 
 def check_vector_files(directory):
-    for name in ("workload", "throughput", "codes", "et", "errors", "backpressure"):
+    for name in ("workload", "throughput", "codes", "et", "errors", "backpressure", "marginal"):
         config = hex_lines(directory / f"{name}.cfg.hex")
         words = hex_lines(directory / f"{name}.cw.hex")
         results = hex_lines(directory / f"{name}.res.hex")
