@@ -321,9 +321,9 @@ until the codeword's load ends. A register write therefore applies only to codew
 
 ``dispatch`` picks the next idle engine in round-robin order and sends one header and then the 24 x Z / 27 LLR beats
 of the codeword, column 0 sub-block 0 first. It counts an engine as busy from the cycle it sends the header, because
-the engine's idle output falls only up to 2 cycles later and reaches ``dispatch`` through the station registers. The
-order queue has eight entries, each with the engine, the tag, the number of information bits and the error flags of
-one codeword.
+the engine's idle output falls only up to 2 cycles later and reaches ``dispatch`` through the station registers and
+a register of its own. The order queue has eight entries, each with the engine, the tag, the number of information
+bits and the error flags of one codeword.
 
 The engine starts decoding after its last LLR beat. When it is done, ``gather`` takes its result only when its entry
 is at the head of the order queue, so answers leave in input order whatever order the engines finish in. An engine

@@ -56,6 +56,7 @@ module dispatch
   } load_state_t;
 
   logic [7:0] reserved;
+  logic [7:0] idle;
   logic [7:0] available;
   logic [2:0] pointer;
   logic [2:0] choice;
@@ -69,7 +70,7 @@ module dispatch
   logic grant_engine;
   logic [HEADER_WIDTH-1:0] header;
 
-  assign available = engine_idle & ~reserved;
+  assign available = idle & ~reserved;
   assign any_available = available != 8'd0;
   assign room = queue_count < 4'(QUEUE_DEPTH);
 
@@ -91,12 +92,16 @@ module dispatch
   assign header = {et_enable, offset, start_limit, start_rate, start_zsel, start_slot};
 
   // engines in use, from the start until the engine reports busy
+  // The idle flags from the spine are registered here first, so that the start decision runs from registers at the
+  // north end and not from station 0's.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      idle <= 8'd0;
       reserved <= 8'd0;
       pointer <= 3'd0;
     end else begin
-      reserved <= reserved & engine_idle;
+      idle <= engine_idle;
+      reserved <= reserved & idle;
       if (grant_engine) begin
         reserved[choice] <= 1'b1;
         pointer <= choice + 3'd1;
