@@ -63,10 +63,28 @@ foreach side {-from -to} {
         }
     }
 }
+# every register of the units at the ends of the spine too
+# Their control paths (the input queue's count into TREADY and the queue's enables, the start decision, the result
+# buffer) run within a few tens of microns, and on the register branch, whose leaves span the die, their two ends
+# were clocked up to 160 ps apart. The spine's registers meet them only in short register-to-register hops.
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[$iterm getIoType] ne "INPUT" || [string match ICG* $master] || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach unit {u_llr_in u_llr_pack u_dispatch u_reset_sync_north u_gather} {
+        if {[string match $unit.* $name]} {
+            dict set port_pins $name/[[$iterm getMTerm] getName] $iterm
+        }
+    }
+}
+
 set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set north_pins {}
 set south_pins {}
-foreach iterm [dict values $port_pins] {
+foreach iterm [lsort -unique [dict values $port_pins]] {
     lassign [[$iterm getInst] getLocation] x y
     if {$y > $middle_y} {
         lappend north_pins $iterm
@@ -74,7 +92,7 @@ foreach iterm [dict values $port_pins] {
         lappend south_pins $iterm
     }
 }
-puts "cts: [llength $north_pins] north and [llength $south_pins] south registers on port paths"
+puts "cts: [llength $north_pins] north and [llength $south_pins] south registers on port paths and in the units at the ends"
 
 # registers behind the clock gates other than the engines'
 set gated_registers {}
@@ -370,12 +388,14 @@ puts "cts: $delays delay buffers, engine registers less station registers and co
 
 # lead of the port registers
 # Routing delays the registers at the ends of the spine more than these estimates show, so the port registers and
-# the registers behind the other clock gates are brought to 10 ps before the mean rather than onto it.
+# the registers behind the other clock gates are brought to 10 ps before the mean rather than onto it. The branches
+# at the ends are held against the station registers, which the engines fix, since they meet them in the relay.
 set lead 10e-12
+set all_station_registers [concat {*}$station_registers]
 proc port_gap {registers} {
-    global core_registers
+    global all_station_registers
     estimate_parasitics -placement
-    return [expr {[mean_arrival $registers] - [mean_arrival $core_registers]}]
+    return [expr {[mean_arrival $registers] - [mean_arrival $all_station_registers]}]
 }
 foreach end {north south} {
     set registers [lmap iterm [set ${end}_pins] {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
@@ -391,7 +411,7 @@ foreach end {north south} {
         incr count
         set gap [port_gap $registers]
     }
-    puts [format "cts: %d delay buffers at the %s port registers, which lead the core registers by %.1f ps, then %.1f ps" \
+    puts [format "cts: %d delay buffers at the %s port registers, which lead the station registers by %.1f ps, then %.1f ps" \
         $count $end [expr {-$before * 1e12}] [expr {-$gap * 1e12}]]
 }
 
