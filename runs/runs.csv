@@ -34,3 +34,7 @@ release_top,ldpc_top,make signoff from a clean checkout,-0.059,-1.307,0.003,0,0,
 engine_53,ldpc_engine,sign-off of the engine built by the stages of df108cf,0.031,0.000,0.008,0,0,7015,engine_53.rst,outline 118.8 x 189.54 um; routed utilization 52.6%; 5872 hold buffers; all checks pass but record (old outline in the record)
 release_2_engine,ldpc_engine,make signoff from a clean checkout of f99e1eb,0.031,0.000,0.008,0,0,7015,release.rst,SIGNOFF PASS with 29 checks and again with --release; final database byte-identical to engine_53
 release_2_top,ldpc_top,make signoff from a clean checkout of f99e1eb,-0.156,-49.697,-0.002,0,0,4141,release.rst,SIGNOFF FAIL: slack (setup SS 756 endpoints in llr_pack and the LLR input; tready output -48.4 ps; hold FF one endpoint) and record; DRC on 503 of 2511 windows LVS IR clocks electrical pass; exit checks scan utilization floorplan pass; flat timing and top clock tree check fail
+top_queue_1,ldpc_top,global route (judging run of the input queue),-0.067,-13.137,0.024,0,,,top_closure.rst,first form of the queue; TREADY register and north synchronizer under the pin; worst on LLR capture registers and tvalid into TREADY
+top_queue_2,ldpc_top,tree stage (judging run),-0.133,-60.712,0.020,,,,top_closure.rst,kept room net and dispatch idle register; u_llr_in.valid[0] on a far leaf of the register branch into TREADY
+top_end_mean,ldpc_top,tree stage (judging run),-0.132,-86.378,0.001,,,,top_closure.rst,end units on their end branches held to the mean of all registers; north 100 ps before the stations
+top_end_station,ldpc_top,global route (judging run of c999a0a's tree),-0.064,-36.588,0.013,0,,,top_closure.rst,end branches held to the station registers; open: LLR capture registers; tvalid into TREADY; station 0 relay into the queue

@@ -45,6 +45,65 @@ from ``llr_pack`` missed setup by 69.7 ps. At global route the head registers' o
 The band was taken out of the placement stage (f99e1eb). Moving the LLR registers to the pins needs ``llr_pack``'s
 first stage placed with them, or a planned route of the 145 head outputs, and is open.
 
+Codeword start and LLR input in the RTL
+---------------------------------------
+
+The release run of f99e1eb missed setup at SS by 156.1 ps on 756 endpoints, all of them starting at the LLR input
+or at ``llr_in``'s head registers. The worst path ran from ``u_llr_in.head_user[1]`` through the slot compare
+(XOR, OR5, AO222) into ``start_error``, then into ``take`` and the 262 load enables of ``llr_pack``'s hold register,
+0.92 ns of logic and buffers with the head register clocked 90 ps after ``llr_pack``'s. The same decision reached
+``dispatch`` (153 endpoints) and ``llr_in``'s own head enables through ``head_pop`` (135). The LLR input itself
+missed by up to 111.6 ps, through the skid multiplexer, the head enable and a 145 ps wire to the head register::
+
+   u_llr_in.head_user[1] (CLK 0.793 ns) -> ... -> u_llr_pack.hold[181] (CLK 0.703 ns)   -0.1561   slack (VIOLATED)
+   s_axis_tuser[3] -> hold, input, hold buffers -> OA21 -> BUFx12f -> AO21 (145.6 ps) -> u_llr_in.head_user[3]   -111.60
+
+Three changes went into the RTL (454f214, 513d6b6). ``llr_pack`` registers the slot match, the effective limit and
+the error decision from the head beat and offers a first beat for a start only after it has stood a cycle at the
+head, so the start decision leaves registers. ``llr_in`` takes the pins into capture registers that load in every
+cycle, with no multiplexer or enable in front, and a queue of three beats behind them; its TREADY register counts
+room as if the current TREADY took a beat, so that tvalid and tlast only select at its input. ``dispatch`` registers
+the idle flags from the spine. The bench passes, with one cycle more a codeword (1,400 against 1,398 codeword
+cycles in the workload run). The mutants check passed with one new survivor on the queue's second shift, which the
+extended marginal set now catches (c979e6c).
+
+The judging runs below all read the engine views of the f99e1eb release build and went to global route.
+
+==============================  ==========  ==============================  ==============================
+build                           threads     tree stage (setup, TNS at SS)   global route (setup, TNS)
+==============================  ==========  ==============================  ==============================
+f99e1eb (release build)         6           -108.9 ps, 19,466 ps            -142.1 ps, 25,049 ps
+queue, first form, TREADY and   8           -66.0 ps, 79 ps                 -67.3 ps, 13,137 ps, no overflow
+synchronizer under the pin
+queue with the kept room net    6           -133.4 ps, 60,712 ps            not run
+and dispatch's idle register
+the same, end units on the      8 and 6     -132.2 ps, 86,378 ps            not run
+end branches against the mean
+end branches against the        6           -58.8 ps, 13,114 ps             -64.3 ps, 36,588 ps, no overflow
+station registers (c999a0a)
+==============================  ==========  ==============================  ==============================
+
+The second build traded the tvalid path for one from ``u_llr_in.valid[0]``, which the tree clocked at 0.88 ns on a
+far leaf of the register branch, into the TREADY register on the north port branch at 0.72 ns (163 ps apart with
+the derates). The register branch spans the die, and its leaves spread over 100 ps at the tree stage, so the
+control paths inside ``llr_in``, ``llr_pack``, ``dispatch`` and ``gather``, whose two ends lie a few tens of microns
+apart, drew their skew from it. The third build put every register of those units on the branch of its end of the
+spine, but held the branches to the mean of all registers, which the moved registers themselves pulled down: the
+north registers came 100 ps before the stations, and the relay from station 0 into the queue missed by 132 ps.
+Held to the station registers instead, the end branches came within 10 ps of the stations (north port registers
+at 921.6 ps, stations 912.6 to 925.3 ps on mean), and the build reached -58.8 ps at the tree stage.
+
+The insertion delay grew with it, from about 0.80 ns to 0.92 ns at the stations, since the register branch, now
+without the end units, needed 139 delay buffers where it had needed 53 to 79. The LLR input pays the derates on it:
+at global route the capture registers miss by up to 63.9 ps with five hold-line buffers and two hold buffers on
+each input, which the fast corner's hold asks for (+21.4 ps at FF with them at the tree stage). That miss, TREADY's
+tvalid path (-64.3 ps) and the relay from station 0 into the queue's enables (-63.8 ps) are the open classes.
+
+The TREADY register first stood under its pin with the north reset synchronizer beside it. The synchronizer takes
+rst_n from the south end within one period, and that bound then fell from +65.4 ps to -97.6 ps between two builds
+of the same floorplan, as the placer's buffers on rst_n changed; 150 um south of the pin it keeps 109.4 ps at
+placement (c999a0a).
+
 Kept
 ----
 
