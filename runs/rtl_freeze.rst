@@ -38,3 +38,26 @@ What the freeze leaves open
 The misses of the top's sign-off run are in the clock tree, hold repair, buffering and grid of the flow, not in the
 RTL (signoff/pending). The engine outline and the top's die grew after the first synthesis, and that floorplan change
 has not had the review that the plan had (doc/design_review.rst).
+
+Changes after the freeze
+------------------------
+
+The top's sign-off report of the f99e1eb release run (runs/release.rst) placed every setup miss on the codeword
+start and the LLR input: from ``llr_in``'s head registers through the slot compare into ``llr_pack``, ``dispatch``
+and the head enables, and from the LLR pins through the skid multiplexer and the head enable. Flow changes could not
+shorten those paths (runs/top_closure.rst), so three RTL changes of the top followed, each named in its commit.
+
+=======  =======================  ======================================================================
+commit   unit                     change
+=======  =======================  ======================================================================
+454f214  ``llr_pack``             slot match, effective limit and error decision registered a cycle before
+                                  the start; a first beat waits at least one cycle at the head
+454f214  ``llr_in``               capture registers at the pins, a queue of three beats behind them, and a
+                                  TREADY register whose room count does not wait for tvalid
+513d6b6  ``dispatch``             the engines' idle flags registered before the start decision
+=======  =======================  ======================================================================
+
+After them the top bench passes every run (one cycle more a codeword), coverage passes, and the mutants check
+passes; its one new survivor, on the queue's second shift, is caught by the marginal set's new codewords (c979e6c).
+The engine's RTL is unchanged. The equivalence, gate-level and four-state checks of the changed top run in the
+``make signoff`` of runs/release.rst.
