@@ -7,14 +7,13 @@ engines is built into the block, so the chip adds no isolation and no level shif
 describes both rails and is loaded into the chip's UPF at the instance's scope, following IEEE Std 1801-2013 (UPF
 2.1).
 
-The block is not signed off. Its latest sign-off run, on the build of commit f99e1eb with the engine at its 53%
-outline of 118.8 x 189.54 um, misses setup at the slow corner inside the top (``llr_in`` into ``llr_pack``) and on
-the LLR input, the output budget of ``s_axis_tready`` and hold at one ``u_gather`` register (signoff/pending).
+The block is not signed off. Its latest sign-off run, in ``make signoff`` of commit 1fba2ed with the engine at its
+53% outline of 118.8 x 189.54 um, misses setup at the slow corner by up to 106.5 ps on the LLR input and the control
+of the input queue, the output budget of ``s_axis_tready`` by 30.2 ps and hold at the fast corner by 6.9 ps at one
+``u_dispatch`` register (signoff/pending).
 
-The other figures in this note come from two runs on the earlier build of commit 67ecd0c, whose engine was
-122 x 195.2 um and whose top was 309.096 x 824.58 um: ``make signoff`` of that commit (the run record "Make signoff
-from a clean checkout", as it stood then) and ``make handoff`` on its build. They are renewed together when
-``make handoff`` runs on a newer build. Each table names its run.
+The other figures in this note come from that run (the run record "Make signoff from a clean checkout") and from
+``make handoff`` on its build. Each table names its run.
 
 Hand-off views
 --------------
@@ -123,18 +122,18 @@ nearest that mean. The drivers are taken as ``BUFx2_ASAP7_75t_R`` and the loads 
      - none, since they are asynchronous. The block bounds their wires inside to one period.
    * - clock
      - ``clk``
-     - west, M4, 415.9 um from the south edge
+     - west, M4, 406.9 um from the south edge
      -
    * - all ports in scan shift
      -
      -
      - 3 ns at 100 MHz
 
-The signal pins of the north and south edges lie over the spine, between 136 and 173 um from the west edge. The
+The signal pins of the north and south edges lie over the spine, between 134 and 169 um from the west edge. The
 block's routing uses up to M7, and its abstract blocks all layers from M1 to M9 over the whole outline.
 
-.. list-table:: Mean clock arrival at the top's registers, ``make handoff`` on the build of ``make signoff`` of
-   commit 67ecd0c
+.. list-table:: Mean clock arrival at the top's registers in ``func``, sign-off run of the top in ``make signoff`` of
+   commit 1fba2ed
    :header-rows: 1
 
    * - clock
@@ -142,13 +141,13 @@ block's routing uses up to M7, and its abstract blocks all layers from M1 to M9 
      - TT
      - FF
    * - ``clk``
-     - 723.0 ps
-     - 538.5 ps
-     - 432.9 ps
+     - 787.7 ps
+     - 586.8 ps
+     - 471.7 ps
    * - ``cfg_clk``
-     - 650.6 ps
-     - 467.1 ps
-     - 364.6 ps
+     - 607.3 ps
+     - 441.0 ps
+     - 348.6 ps
 
 Clocks and resets
 -----------------
@@ -199,7 +198,7 @@ budgets).
 Supplies and the regulator
 --------------------------
 
-.. list-table:: Loads at the workload, ``make signoff`` of commit 67ecd0c
+.. list-table:: Loads at the workload, ``make signoff`` of commit 1fba2ed
    :header-rows: 1
    :widths: 12 14 30 22 22
 
@@ -211,24 +210,24 @@ Supplies and the regulator
    * - VDD
      - 0.7 V
      - the top's logic, the clamps, ``pwr_seq`` and the clock root
-     - 12.3 mW, 17.6 mA
-     - 0.91%
+     - 14.2 mW, 20.3 mA
+     - 1.05%
    * - VDD_DEC
      - 0.7 V, cut in power save
      - the eight engines
-     - 8 x 155.4 mW = 1,243 mW, 1.78 A (estimate)
-     - 1.95% in the top (estimate), with 0.235% inside each engine (estimate, limit 0.40%)
+     - 8 x 155.2 mW = 1,242 mW, 1.77 A (estimate)
+     - 1.98% in the top (estimate), with 0.240% inside each engine (estimate, limit 0.40%)
    * - VSS
      - 0 V
      - both domains
      - the sum of both
-     - 1.96% (estimate)
+     - 1.99% (estimate)
 
 The loads are from sign-off's power check of each level on the workload of the specification (eight engines
 decoding rate-1/2, 1944-bit codewords back to back with early termination off), at the typical corner, with the
 activity of a simulation without cell delays, which leaves glitch power out. The VDD load rests on the top's
 cells alone. The VDD_DEC load and the drops on VDD_DEC and VSS rest on the SRAM power estimates, 129.2 mW of each
-engine's 155.4 mW (see Estimates and open risks). The static IR limit of 3% at 1.25 times the workload's power is
+engine's 155.2 mW (see Estimates and open risks). The static IR limit of 3% at 1.25 times the workload's power is
 shared out between the levels, and the chip's drop down to the bumps is not part of it.
 
 The board's regulator for VDD_DEC must behave as follows with ``dec_pwr_req`` and ``dec_pgood``.
@@ -325,7 +324,8 @@ The block has eight chains. Chain *k* enters at ``scan_in[k]``, passes chain *k*
 flops, and leaves at ``scan_out[k]``. Every flop is a scan flop except the reset and ``dec_pgood`` synchronizers.
 ``test_mode`` is set while ``rst_n`` is asserted.
 
-.. list-table:: Chains, ``make signoff`` of commit 67ecd0c (scan shift check of both levels)
+.. list-table:: Chains, scan shift check of both levels: the engine in ``make signoff`` of commit 1fba2ed, the top in
+   ``make signoff`` of commit 67ecd0c, since the check could not trace the top's final netlist of 1fba2ed
    :header-rows: 1
 
    * - level
@@ -382,15 +382,15 @@ power, and the static IR drop of the engine and of the top on VDD_DEC and VSS. T
 timing view, derated by 10% at each corner, so each setup and hold figure on a path through a macro inside the
 engine is an estimate as well. No arc of the engine's Liberty view passes through a macro.
 
-The following risks are open, with the figures of ``make signoff`` of commit 67ecd0c.
+The following risks are open, with the figures of ``make signoff`` of commit 1fba2ed.
 
-* The top misses setup at the slow corner on the LLR input by up to 59.4 ps (146 endpoints in ``u_llr_in``), and the
-  Liberty view carries that miss in its setup arcs on those pins. Until it is closed, the LLR inputs must arrive
-  within 518.6 ps of the clock at the slow corner, not 578 ps.
-* Timed flat across both levels, the station and engine port registers lie 74 to 143 ps apart against the plan's
-  30 ps, hold out of three engines misses by up to 4.1 ps at the fast corner, hold on the LLR input misses by
-  31.0 ps at the slow corner and 39.6 ps at the fast one, and ``dec_pwr_req`` misses setup by 53.3 ps. The block's
-  timing, and the views with it, show none of these, because they time the top as its sign-off run does.
+* The top misses setup at the slow corner on the LLR input by up to 106.5 ps (``s_axis_tvalid`` into the TREADY
+  register, and the capture registers behind the data pins), and the Liberty view carries that miss in its setup
+  arcs on those pins. Until it is closed, the LLR inputs must arrive within 471.5 ps of the clock at the slow corner,
+  not 578 ps, and ``s_axis_tready`` leaves the block 30.2 ps later than its budget allows.
+* Timed flat across both levels, the station and engine port registers lie up to 79.5 ps apart against the plan's
+  30 ps. Every path into and out of the engines passes flat.
+* The top's scan chains were not traced on the final netlist of 1fba2ed (see Scan and test mode).
 * The base matrix of the 1296-bit, rate-2/3 code at block row 3, column 10 (shift 22) rests on public
   transcriptions of the standard's table, as given in the specification (Codes). No test can find it wrong. The
   engines hold no matrix, so a correction changes only the reference model's table and the control words that

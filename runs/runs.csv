@@ -38,3 +38,5 @@ top_queue_1,ldpc_top,global route (judging run of the input queue),-0.067,-13.13
 top_queue_2,ldpc_top,tree stage (judging run),-0.133,-60.712,0.020,,,,top_closure.rst,kept room net and dispatch idle register; u_llr_in.valid[0] on a far leaf of the register branch into TREADY
 top_end_mean,ldpc_top,tree stage (judging run),-0.132,-86.378,0.001,,,,top_closure.rst,end units on their end branches held to the mean of all registers; north 100 ps before the stations
 top_end_station,ldpc_top,global route (judging run of c999a0a's tree),-0.064,-36.588,0.013,0,,,top_closure.rst,end branches held to the station registers; open: LLR capture registers; tvalid into TREADY; station 0 relay into the queue
+release_3_engine,ldpc_engine,make signoff from a clean checkout of 1fba2ed,0.031,0.000,0.008,0,0,7015,release.rst,SIGNOFF PASS with 29 checks; final database byte-identical to release_2_engine
+release_3_top,ldpc_top,make signoff from a clean checkout of 1fba2ed,-0.106,-34.410,-0.007,0,0,4455,release.rst,SIGNOFF OPEN (28 passed; slack and record open): setup SS 818 endpoints on the LLR input and the input queue's control; tready output -30.2 ps; hold FF one endpoint -6.9 ps; port skew 20.5 ps; DRC on 503 of 2511 windows LVS IR clocks electrical pass

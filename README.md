@@ -11,47 +11,52 @@ shared bus, gathers the answers in input order, and holds the AXI4-Lite register
 <img src="doc/images/ldpc_engine.png" height="420" alt="routed engine: APP banks north, C2V banks south">
 
 The pictures show M2 to M4 of the routed top (left, 302.6 x 805.1 um) and of the routed engine (right, 118.8 x
-189.54 um), both from the GDS that `make signoff` built from a clean checkout of commit f99e1eb (runs/release.rst).
+189.54 um), both from the GDS that `make signoff` built from a clean checkout of commit 1fba2ed (runs/release.rst).
 The memories have no layout in the kit and show as gaps. The clock enters on the west edge, in the channel between
 the middle rows of engines.
 
 **The engine is signed off; the top is not.** `make signoff` ran once, uninterrupted, from a clean checkout of
-commit f99e1eb at 8 threads (runs/release.rst). The engine's full `signoff run` gives SIGNOFF PASS (29 checks), and
-so does `signoff run --release` on it. The top's gives SIGNOFF FAIL: 28 checks pass, among them DRC, LVS, IR, clocks and electrical, and `slack` misses setup at SS (756 endpoints, worst -156.1 ps inside the top), the output budget of `s_axis_tready` and hold at FF on one register; `record` failed on the new outline and was renewed. Its misses are listed with their
-figures and causes in signoff/pending, so the release bars are not met and no release is declared. The RTL is frozen
-at commit 013999d (runs/rtl_freeze.rst).
+commit 1fba2ed at pinned thread counts (runs/release.rst). The engine's full `signoff run` gives SIGNOFF PASS
+(29 checks); its final database is byte for byte that of the run before. The top's gives SIGNOFF OPEN with 28 checks passed: every check
+passes but `slack`, which misses setup at SS by up to 106.5 ps on 818 endpoints (the LLR input and the control of
+the new input queue), the output budget of `s_axis_tready` by 30.2 ps and hold at FF by 6.9 ps on one register,
+and `record`, whose figures were those of the build before (renewed from this run); both stood in signoff/pending
+with their causes, so the release bars are not met and no release is declared. Of the project's checks, flat timing
+fails and the top's scan shift check cannot run (both in signoff/pending); the exit checks on the final netlists,
+the clock tree, utilization and floorplan checks pass. The top's RTL changed after the freeze, in `llr_in`,
+`llr_pack` and `dispatch`, for the paths that the last run's report named (runs/rtl_freeze.rst).
 
 ## Targets and results
 
-Figures are from the `make signoff` run of commit f99e1eb (runs/release.rst) unless a row names another run. Sign-off
+Figures are from the `make signoff` run of commit 1fba2ed (runs/release.rst) unless a row names another run. Sign-off
 times setup and hold at SS, TT and FF, with extracted parasitics, 25 ps setup and 10 ps hold uncertainty and 5% OCV.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock, engine | 0.8888 ns at SS | setup +30.7 ps at SS, hold +7.5 ps at FF, TNS 0, func and shift | engine sign-off |
-| core clock, top | 0.8888 ns at SS | setup -156.1 ps at SS on 756 endpoints (TNS -49.65 ns), worst `u_llr_in.head_user[1]` into `u_llr_pack.hold[181]`; at TT -15.5 ps on the LLR input; hold -2.3 ps at FF on one `u_gather` register | top sign-off |
-| LLR input | 578 ps in, 578 ps out on ready | input paths miss at SS and by 15.5 ps at TT (`s_axis_tuser[3]`); `s_axis_tready` misses by 48.4 ps at SS, from the north reset synchronizer | top sign-off |
-| flat timing across the levels | every mode and corner | the top's own paths as sign-off (setup -156.1 ps at SS, hold -2.3 ps at FF); into `u_engine_5` -2.7 ps at SS; out of the engines hold passes (worst +8.9 ps at FF); fails | check-flat-timing |
-| station and engine port registers | within 30 ps | up to 119.8 ps apart at SS, 77.7 ps at FF; fails | check-flat-timing |
-| one engine, 1944 bits, rate 5/6, 8 iterations | at most 2,000 cycles with load and unload | 1,398 cycles (`FIGURE codeword_cycles`) | bench run `throughput` |
+| core clock, top | 0.8888 ns at SS | setup -106.5 ps at SS on 818 endpoints (TNS -34.41 ns), worst `s_axis_tvalid` into the TREADY register, then the queue's valid bits and the station 0 relay into the queue's entries; no miss at TT; hold -6.9 ps at FF on one `u_dispatch` register | top sign-off |
+| LLR input | 578 ps in, 578 ps out on ready | the capture registers and the TREADY register miss at SS under the derates on about 0.9 ns of insertion; `s_axis_tready` misses by 30.2 ps at SS | top sign-off |
+| flat timing across the levels | every mode and corner | the top's own paths as sign-off (setup -106.5 ps at SS, hold -6.9 ps at FF); every path into and out of the engines passes (worst +8.2 ps setup into `u_engine_6` at SS); fails | check-flat-timing |
+| station and engine port registers | within 30 ps | up to 79.5 ps apart at SS, 46.2 ps at FF (119.8 and 77.7 ps in the run before); fails | check-flat-timing |
+| one engine, 1944 bits, rate 5/6, 8 iterations | at most 2,000 cycles with load and unload | 1,400 cycles (`FIGURE codeword_cycles`) | bench run `throughput` |
 | throughput, eight engines | at least 7.29 Gbit/s | 10.4 Gbit/s at 0.8888 ns | top sign-off figure |
-| port registers | within 5% of the period of their mean arrival | 43.2 ps at SS against 44.4 ps over 389 port registers (sign-off); the project's check reads up to 70.1 ps and fails | top sign-off |
-| clock pin slew | 60 ps at TT | engine 34.6 ps; top 52.2 ps | sign-off runs |
+| port registers | within 5% of the period of their mean arrival | 20.5 ps at SS against 44.4 ps over 243 port registers (43.2 ps in the run before) | top sign-off |
+| clock pin slew | 60 ps at TT | engine 34.6 ps; top 50.8 ps | sign-off runs |
 | SLVT share | at most 35% of cells per level | 0% at both levels (LVT and RVT only) | check-utilization |
 | engine outline | near 1:1.6 at 53%, at most 22,525 um2 | 118.8 x 189.54 um (1:1.60, 22,517 um2), 52.6% after routing | engine sign-off, check-utilization |
 | top outline | at most 248,000 um2 | 302.6 x 805.1 um (243,648 um2), channels 11.34 um, engine rows on the M4 pitch | top sign-off, check-top-floorplan |
 | engine cells | estimate 26,000, limit 52,000 | 49,450 synthesized; 57,344 routed with tree, hold and tap cells | engine sign-off, check-utilization |
-| scan | every flop a scan flop but the synchronizers; lockup latches | 8 top chains of 6,345 to 6,353 stages through every engine; every chain shifts | check-scan-levels |
+| scan | every flop a scan flop but the synchronizers; lockup latches | engine: 8 chains pass; top: the check cannot run on the final netlist (a chain net feeds two buffers that both lead on to a scan stage) and fails | check-scan-levels |
 | static IR, engine | 0.40% at the workload's power | VDD_DEC 0.240%, VSS 0.232% (estimate) | engine sign-off |
-| static IR, top | 2.00% at the workload's power | VDD 0.80%, VDD_DEC 1.98%, VSS 1.99% (estimate) | top sign-off |
-| power, workload | 47 mW an engine planned | 155.3 mW an engine, most of it the memories' estimates | engine sign-off |
+| static IR, top | 2.00% at the workload's power | VDD 1.05%, VDD_DEC 1.98%, VSS 1.99% (estimate) | top sign-off |
+| power, workload | 47 mW an engine planned | 155.2 mW an engine, most of it the memories' estimates | engine sign-off |
 | DRC and LVS, engine | no error beyond a stock block's | pass (DRC on 46 of 228 windows) | engine sign-off |
-| DRC and LVS, top | no error beyond a stock block's | DRC passes on 503 of 2,511 windows (1.53 million markers in 19 rules that stock blocks break too, not judged); LVS passes | top sign-off |
-| isolation and rails on the final netlists | every engine output through a clamp, every cell on its rail | pass: 97 outputs of each engine clamped at the pin, no buffer between; every cell of both final netlists on its rail | check-final-clamps, check-final-rails |
-| four-state checks on the final netlist | no unknown at top outputs or always-on flops; decode after power-up; no unknown control output after reset | pass: 2,397 cycles of power cycle with 8 codewords compared (engines by their RTL, backed by the engine's proof of its layout); reset run passes | check-final-xsim, check-final-xreset |
+| DRC and LVS, top | no error beyond a stock block's | DRC passes on 503 of 2,511 windows (1,519,567 markers in 19 rules that stock blocks break too, not judged); LVS passes | top sign-off |
+| isolation and rails on the final netlists | every engine output through a clamp, every cell on its rail | pass: 97 outputs of each engine clamped at the pin, no buffer between; the 33,778 top cells and 55,511 engine cells of the final netlists in the databases, every one on its rail | check-final-clamps, check-final-rails |
+| four-state checks on the final netlist | no unknown at top outputs or always-on flops; decode after power-up; no unknown control output after reset | pass: 2,399 cycles of power cycle with 8 codewords compared (engines by their RTL, backed by the engine's proof of its layout); reset run of 328 cycles passes | check-final-xsim, check-final-xreset |
 | bench | every run passes | every run passes on the RTL and on both netlists | sign-off runs, checks bench and gatesim |
-| coverage | 90% of lines and branches | top lines 99.8%, branches 99.4%; engine lines 100%, branches 99.0% | sign-off runs |
-| mutants | 26 of 30 and 14 of 20 in control logic | every survivor answered by a test, a proof or written reasoning (doc/verification.rst) | sign-off runs |
+| coverage | 90% of lines and branches | top lines 99.8%, branches 99.2%; engine lines 100%, branches 99.0% | sign-off runs |
+| mutants | 26 of 30 and 14 of 20 in control logic | pass at both levels; every survivor answered by a test, a proof or written reasoning (doc/verification.rst) | sign-off runs |
 
 The power and IR figures rest on the specification's SRAM power estimates (1.6, 1.9 and 0.9 mW a macro); they are
 estimates. The engine's measured 155 mW is over three times the planned 47 mW; the top's grid was widened for it.
@@ -59,39 +64,35 @@ estimates. The engine's measured 155 mW is over three times the planned 47 mW; t
 ## Closed and open
 
 Closed: the specification and interface documents, the review table (with the review of the 53% outline and the
-clock plan, rows 23 to 30), the reference model and its vectors, the RTL of both levels at full size, frozen; the
+clock plan, rows 23 to 30), the reference model and its vectors, the RTL of both levels at full size; the
 self-checking bench with coverage, mutants and the four-state checks in CI; proofs behind the mutants that no bench
 can tell apart (`make formal`); constraints for every mode; the engine at the specification's 53% outline, from
-synthesis to GDS and views by its own stages, signed off, also under the release bars; the top from synthesis to
-GDS by its own stages with two scripted ECO rounds; `make signoff` from a clean checkout in one call; exit checks on
-the final netlists run by `make signoff`; `make handoff` (views of both levels from the databases that sign-off
-judged, with their own load and timing checks; built on the earlier build of commit 67ecd0c, not yet on this one);
-the integration notes (doc/integration.rst, whose figures are still those of commit 67ecd0c).
+synthesis to GDS and views by its own stages, signed off; the top from synthesis to GDS by its own stages with two
+scripted ECO rounds; `make signoff` from a clean checkout in one call; exit checks on the final netlists run by
+`make signoff`; `make handoff` (views of both levels from the databases that sign-off judged, with their own load
+and timing checks) , built on this build and its checks passing; the integration notes (doc/integration.rst).
 
 Open (signoff/pending has each miss with its figure and cause):
-- setup at SS inside the top: `llr_in`'s head registers into `llr_pack` miss by up to 156 ps, because the north port
-  branch clocks them about 90 ps after `llr_pack`'s registers; the LLR input misses at SS and by 15.5 ps at TT
-  under 5% derates on about 0.75 ns of insertion. Two ECO rounds, the LLR registers pinned under their pins and a
-  station branch for each engine were tried (runs/top_closure.rst) and did not close it;
-- `s_axis_tready` misses its output budget by 48.4 ps, from the north reset synchronizer placed away from the pin;
-- hold at FF on one `u_gather` register (-2.3 ps) after the second ECO round;
-- flat timing: station and engine port registers lie up to 119.8 ps apart against 30 ps, and one path into
-  `u_engine_5` misses by 2.7 ps at SS;
-- the project's clock tree check reads the top's port registers up to 70.1 ps from their mean, where sign-off reads
-  43.2 ps; the difference was not traced;
-- the top lost ground against the run of commit 67ecd0c (engine at 122 x 195.2 um, top setup -59.4 ps on the LLR
-  input alone); which of the floorplan change and the keep-out of repair cells from the engine outputs moved
-  these paths was not measured;
-- in shift the ECO rounds' sessions leave 4,167 registers behind clock gates untimed, which sign-off times
+- setup at SS inside the top and on the LLR input: the capture registers and the TREADY register pay the 5% derates
+  on both sides of about 0.9 ns of insertion, and the hold delay that the same derates ask for at FF, which the
+  flow's hold stages overshoot (13 buffers on one input before the ECO rounds, with 57 ps of hold slack left at FF);
+  the queue's valid bits and the station 0 relay reach the queue's 435 entry enables through three to four gates;
+- `s_axis_tready` misses its output budget by 30.2 ps, from the north reset synchronizer 150 um south of the pin;
+- hold at FF on one `u_dispatch` register (-6.9 ps) after the second ECO round;
+- flat timing: station and engine port registers spread over more than 30 ps, since each station's registers spread
+  over 60 to 110 ps on the register branch;
+- the tree's insertion delay grew from about 0.80 to 0.92 ns at the stations when the units at the ends of the spine
+  got branches of their own (runs/top_closure.rst); a tree with less insertion is not built;
+- in shift the ECO rounds' sessions leave the registers behind clock gates untimed, which sign-off times
   (runs/top_hold_correlation.rst);
-- the hand-off views and the integration note's figures are from the build of commit 67ecd0c;
+- the project's scan shift check cannot run on the top's final netlist, where one chain net feeds two buffers that
+  both lead on to a scan stage; the engine's chains pass;
 - DRC samples 46 of 228 windows of the engine and 503 of 2,511 of the top.
 
-## Flow changes after the run
+## Commits after the run
 
-Commits after f99e1eb change no RTL, no stage of the engine and no stage of the top before its ECO rounds. The
-ECO rounds' timing sessions now read sign-off's parasitics before the constraints (runs/top_hold_correlation.rst),
-so a rebuild redoes both rounds; the records, this file and the pending list were renewed from the run.
+Commits after 1fba2ed change records and documents only: the run records, this file, the pending list's reasons and
+the recorded figures (runs/signoff.csv, renewed from the run), and the integration note.
 
 ## Building and testing
 
