@@ -596,14 +596,22 @@ whose defaults are the flow's latest netlists and databases.
        (``SCAN_SEGMENTS``). The simulation takes the block as a module of the same name and the ports of its
        Liberty view (written to scan_blocks.v), whose chains are shift registers of the summary's lengths and
        inversions, clocked by its ``clk`` while its ``scan_en`` is 1, with every other output at 0. The check also
-       fails when a chain of a block instance lies on no chain of the level, or on more than one.
+       fails when a chain of a block instance lies on no chain of the level, or on more than one. Where a chain's
+       net feeds several cells, the chain goes on through the one whose cells, passed in shift, reach a scan input,
+       a lockup latch, a block's chain or the chain's port, however many buffers stand between (hold repair strings
+       over eight on some chains); the check fails when none or more than one does.
        ``check-scan-levels`` (part of ``signoff-scripts``) runs it on the engine's final netlist of sign-off and then
        on the top's, with the summary just written for the engine (ldpc_engine_SS.lib of the routed engine's views
        for the ports). On the signed-off engine the chains hold 726 flops (chain 0) and 727 (chains 1 to 7), all
        5,815 scan flops. On the routed top the chains pass chain k of the eight engines and then the top's own
-       flops: 6,345 flops on chain 0, 6,353 on chains 1 to 6 and 6,349 on chain 7, with all 4,292 scan flops of the
-       top and all 64 engine chains; the 8 flops without scan are the reset and power-good synchronizers. The engine
-       takes about 60 s and the top about 55 s. A copy of the top netlist in which the lockup latch after chain 2 of
+       flops: on sign-off's final netlist of the 1fba2ed release run, 6,383 flops on chain 0, 6,391 on chains 1 to 6
+       and 6,390 on chain 7, with all 4,599 scan flops of the top and all 64 engine chains (SCAN PASS); the 8 flops
+       without scan are the reset and power-good synchronizers. Both levels took 2 min 20 s together.
+       On that netlist the script of 1fba2ed stopped: the net after a flop of chain 2 fed a placement buffer into a
+       functional register and a string of more than eight hold buffers to the next scan input, and its search of
+       eight cells found neither. Two copies of that netlist fail the present script: one with that hold string
+       cut ("none of which reaches a scan stage"), and one with an added buffer from the same net to the SI pin of
+       an added scan flop ("not exactly one stage"). A copy of the top netlist in which the lockup latch after chain 2 of
        ``u_engine_2`` took its D from the chain before that engine failed: chain 2 traced at 5,626 flops and
        "u_engine_2 chain 2 is on 0 chains". A copy in which that latch's clock was tied to 1 failed in simulation
        with ``scan_out[2]`` unknown (``SCAN FAIL (64 errors)``). A summary with a wrong length is not found by the

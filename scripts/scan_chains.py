@@ -78,26 +78,35 @@ def assignments(inputs):
         yield values
 
 
-def leads_on(netlist, cells, shift, segments, name, scan_out, depth):
-    instance = netlist.instances[name]
-    cell = cells[instance.cell]
-    outputs = [pin for pin, direction in cell.directions.items() if direction == "output"]
-    net = instance.bits[outputs[0]]
-    for load, pin in netlist.loads.get(net, []):
-        if load == "port":
-            if pin == scan_out:
-                return True
-            continue
-        load_cell = cells[netlist.instances[load].cell]
-        if netlist.instances[load].cell in segments and pin.startswith("scan_in["):
-            return True
-        if load_cell.sequential and pin == "SI":
-            return True
-        if load_cell.sequential and pin == "D" and load_cell.name.startswith(("DLL", "DHL")):
-            return True
-        if depth > 0 and shift.passes(load, pin) is not None:
-            if leads_on(netlist, cells, shift, segments, load, scan_out, depth - 1):
-                return True
+def leads_on(netlist, cells, shift, segments, name, scan_out):
+    # whether a cell's output reaches a scan stage through cells that pass it in shift: a scan input, a lockup
+    # latch, a block's chain or the chain's port. The search has no depth limit, since hold repair strings dozens of
+    # buffers on a chain, and stops at the cells it has seen.
+    seen = {name}
+    frontier = [name]
+    while frontier:
+        following = []
+        for current in frontier:
+            instance = netlist.instances[current]
+            cell = cells[instance.cell]
+            outputs = [pin for pin, direction in cell.directions.items() if direction == "output"]
+            net = instance.bits[outputs[0]]
+            for load, pin in netlist.loads.get(net, []):
+                if load == "port":
+                    if pin == scan_out:
+                        return True
+                    continue
+                load_cell = cells[netlist.instances[load].cell]
+                if netlist.instances[load].cell in segments and pin.startswith("scan_in["):
+                    return True
+                if load_cell.sequential and pin == "SI":
+                    return True
+                if load_cell.sequential and pin == "D" and load_cell.name.startswith(("DLL", "DHL")):
+                    return True
+                if load not in seen and shift.passes(load, pin) is not None:
+                    seen.add(load)
+                    following.append(load)
+        frontier = following
     return False
 
 
@@ -200,15 +209,20 @@ def trace_chain(netlist, cells, shift, scan_in, scan_out, segments):
                 steps.append(("buffer", load, outputs))
         # a flop output feeds its own logic too, so the chain takes the strongest step: the port, a scan input,
         # a lockup latch, and only then a buffer, inverter or gate held open in shift that leads on to one of those
+        candidates = steps
+        steps = []
         for kind in ("end", "segment", "flop", "latch", "buffer"):
-            chosen = [step for step in steps if step[0] == kind]
+            chosen = [step for step in candidates if step[0] == kind]
             if kind == "buffer":
-                chosen = [step for step in chosen if leads_on(netlist, cells, shift, segments, step[1], scan_out, 8)]
+                chosen = [step for step in chosen if leads_on(netlist, cells, shift, segments, step[1], scan_out)]
             if chosen:
                 steps = chosen
                 break
+        if not steps:
+            kinds = ", ".join(f"{kind} {name}" for kind, name, _ in candidates) or "nothing"
+            raise NetlistError(f"chain from {scan_in}: net {net} leads to {kinds}, none of which reaches a scan stage")
         if len(steps) != 1:
-            kinds = ", ".join(f"{kind} {name}" for kind, name, _ in steps) or "nothing"
+            kinds = ", ".join(f"{kind} {name}" for kind, name, _ in steps)
             raise NetlistError(f"chain from {scan_in}: net {net} leads to {kinds}, not exactly one stage")
         kind, name, outputs = steps[0]
         if kind == "end":
