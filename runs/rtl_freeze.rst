@@ -61,3 +61,23 @@ After them the top bench passes every run (one cycle more a codeword), coverage 
 passes; its one new survivor, on the queue's second shift, is caught by the marginal set's new codewords (c979e6c).
 The engine's RTL is unchanged. The equivalence, gate-level and four-state checks of the changed top run in the
 ``make signoff`` of runs/release.rst.
+
+The top's sign-off report of the 1fba2ed release run placed its worst setup paths on ``s_axis_tvalid`` and
+``s_axis_tlast`` into the TREADY and boundary registers of ``llr_in`` (-106.5 ps and -96.5 ps at SS), through four
+gates and a buffer after the input's hold delay. One more change of the top followed.
+
+=======  =======================  ======================================================================
+commit   unit                     change
+=======  =======================  ======================================================================
+c6a0e6d  ``llr_in``               the next TREADY written as a choice of TVALID and TLAST between three
+                                  kept terms of the registers, with the reset folded into them, and the
+                                  boundary and capture-valid registers likewise; same function
+=======  =======================  ======================================================================
+
+Its next-state functions are those of the RTL before it: a Yosys equivalence run (``equiv_make`` of the module
+before and after, with the registers as cut points, then ``equiv_simple -seq 2``, ``equiv_induct -seq 2`` and
+``equiv_status -assert``) proves all 737 equivalence points, and fails on one point (``ready_q``) for a copy in
+which the last-beat term lacks ``start_allowed``. The top's bench passes every run (1,400 cycles a codeword, as
+before), coverage passes, and the mutants check passes with the survivors of the run before (7, 25, 28 and 103),
+all from the top's sign-off configuration with the check groups lock, design, bench, coverage and mutants. In the
+synthesized netlist TVALID reaches the TREADY register through three gates and the boundary register through two.

@@ -30,23 +30,35 @@ module llr_in (
   logic [BEAT-1:0] capture;
   logic [DEPTH-1:0] valid;
   logic [BEAT-1:0] entry [DEPTH];
-  logic in_fire;
   logic pop;
   logic [1:0] kept;
   (* keep *) logic room;
-  logic boundary_clear;
+  // register-side terms of the TREADY and TLAST-tracking registers, kept so that TVALID and TLAST select between them
+  // in the last gates ahead of the registers (the reset is folded into them)
+  (* keep *) logic taking;
+  (* keep *) logic ready_stay;
+  (* keep *) logic ready_more;
+  (* keep *) logic ready_last;
+  (* keep *) logic boundary_stay;
 
   assign s_axis_tready = ready_q && handshake_n;
-  assign in_fire = s_axis_tvalid && s_axis_tready;
   assign pop = valid[0] && head_pop;
 
   // entries left after a pop; the queue fills from entry 0
   assign kept = 2'(valid[0]) + 2'(valid[1]) + 2'(valid[2]) - 2'(pop);
   // Room is counted as if TREADY in this cycle took a beat, so that tvalid stays out of it, and the kept net
-  // stops synthesis from folding the count in behind the pins. Only tlast and tvalid then reach TREADY's register,
-  // through the boundary decision.
+  // stops synthesis from folding the count in behind the pins.
   assign room = 3'(kept) + 3'(capture_valid) + 3'(s_axis_tready) < 3'(DEPTH);
-  assign boundary_clear = in_fire ? !s_axis_tlast : !at_boundary;
+
+  // Next TREADY: with room, it stays 1 while dispatch can start a codeword; otherwise it is 1 inside a codeword,
+  // that is after a beat that is not the last or, with no beat taken, away from a boundary. Written as a choice of
+  // TVALID and TLAST between three terms of the registers, TREADY in this cycle (taking) among them, so that the
+  // pins meet those terms in the last gates (synthesis may still restructure the gates between kept nets).
+  assign taking = s_axis_tready && reset_n;
+  assign ready_stay = reset_n && room && (start_allowed || !at_boundary);
+  assign ready_more = taking ? reset_n && room : ready_stay;
+  assign ready_last = taking ? reset_n && room && start_allowed : ready_stay;
+  assign boundary_stay = at_boundary || !reset_n;
 
   // the data capture registers load without looking at tvalid, which keeps the pins' fanout at one register each
   always_ff @(posedge clk) begin
@@ -54,17 +66,18 @@ module llr_in (
   end
 
   // The first beat of a codeword is offered only while dispatch can start one. The gate is one cycle old, so
-  // llr_pack makes the final decision when the beat reaches the head.
+  // llr_pack makes the final decision when the beat reaches the head. The reset is in the register terms (TREADY 0,
+  // boundary 1), so no reset gate follows the pins' selection.
+  always_ff @(posedge clk) begin
+    ready_q <= s_axis_tvalid ? (s_axis_tlast ? ready_last : ready_more) : ready_stay;
+    at_boundary <= (s_axis_tvalid && taking) ? s_axis_tlast : boundary_stay;
+    capture_valid <= s_axis_tvalid && taking;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      ready_q <= 1'b0;
-      at_boundary <= 1'b1;
-      capture_valid <= 1'b0;
       valid <= '0;
     end else begin
-      ready_q <= room && (start_allowed || boundary_clear);
-      at_boundary <= in_fire ? s_axis_tlast : at_boundary;
-      capture_valid <= in_fire;
       for (int index = 0; index < DEPTH; index++) begin
         valid[index] <= (2'(index) < kept) || ((2'(index) == kept) && capture_valid);
       end
