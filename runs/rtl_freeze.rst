@@ -69,7 +69,7 @@ gates and a buffer after the input's hold delay. One more change of the top foll
 =======  =======================  ======================================================================
 commit   unit                     change
 =======  =======================  ======================================================================
-c6a0e6d  ``llr_in``               the next TREADY written as a choice of TVALID and TLAST between three
+6552f79  ``llr_in``               the next TREADY written as a choice of TVALID and TLAST between three
                                   kept terms of the registers, with the reset folded into them, and the
                                   boundary and capture-valid registers likewise; same function
 =======  =======================  ======================================================================
