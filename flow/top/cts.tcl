@@ -212,6 +212,9 @@ clock_tree_synthesis \
 detailed_placement
 
 # constraints again with the tree, which gives the port budgets their reference registers
+# The reference is the register nearest the mean arrival when they are read, so the wires are estimated first:
+# read on the tree without them, they took a register that the wires then put 150 ps after the mean.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement

@@ -3,10 +3,12 @@ set corners fast
 source [file join [file dirname [info script]] setup.tcl]
 read_db $build/4_1_cts.odb
 source [file join [file dirname [info script]] rc.tcl]
+set_wire_rc -clock -layer M5
+# parasitics ahead of the constraints, since the port budgets' reference register is chosen when they are read
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_dont_use $::env(TOP_DONT_USE)
-set_wire_rc -clock -layer M5
 source [file join [file dirname [info script]] timing_summary.tcl]
 set reports $build/reports
 

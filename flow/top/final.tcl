@@ -48,6 +48,11 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stem.spef
 read_spef -corner slow $stem.spef
 read_spef -corner fast $stem.spef
+# the constraints again on the extracted wires, since the port budgets' reference register is chosen when they
+# are read, and the parasitics again for the loads that they set
+read_sdc $::env(TOP_SDC)
+read_spef -corner slow $stem.spef
+read_spef -corner fast $stem.spef
 
 timing_summary $reports/6_final_summary.rpt
 report_clock_skew -setup > $reports/6_final_skew.rpt

@@ -3,10 +3,12 @@ set corners slow
 source [file join [file dirname [info script]] setup.tcl]
 read_db $build/4_cts.odb
 source [file join [file dirname [info script]] rc.tcl]
+set_wire_rc -clock -layer M5
+# parasitics ahead of the constraints, since the port budgets' reference register is chosen when they are read
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_dont_use $::env(TOP_DONT_USE)
-set_wire_rc -clock -layer M5
 source [file join [file dirname [info script]] timing_summary.tcl]
 set reports $build/reports
 
@@ -49,6 +51,8 @@ puts "global_route: $ties ties beside their loads"
 # Repair leaves alone the nets of the test ports, which the constraints hold constant, so their case analysis is
 # lifted while it runs.
 unset_case_analysis [get_ports {scan_en test_mode}]
+# the estimate again, for the ties just added
+estimate_parasitics -placement
 repair_design
 read_sdc $::env(TOP_SDC)
 
@@ -85,6 +89,9 @@ global_connect
 # first route
 pin_access
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+# the reference register again, on the routes' wires
+read_sdc $::env(TOP_SDC)
 estimate_parasitics -global_routing
 timing_summary $reports/5_1_grt_before_repair.rpt
 

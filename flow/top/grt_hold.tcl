@@ -22,6 +22,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $reports/${output}_congestion.rpt
 estimate_parasitics -global_routing
+# the constraints again on the routes' wires, since the port budgets' reference register is chosen when they are read
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -global_routing
 timing_summary $reports/[file rootname $output]_before_repair.rpt
 port_offsets $reports/[file rootname $output]_ports_before_repair.tsv
 puts [exec cat $reports/[file rootname $output]_ports_before_repair.tsv]
