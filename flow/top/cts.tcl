@@ -332,13 +332,18 @@ proc loads_of {net} {
 
 # delay line at the register root
 # The register branch is delayed until no engine is clocked after its station's registers, and then each engine
-# that is clocked before them gets buffers of its own ahead of its clock gate.
+# that is clocked before them gets buffers of its own ahead of its clock gate. The configuration clock does not
+# count here: a configuration clock later than the core registers is left as it is, since its paths to and from
+# the core clock have most of a period of setup slack and take hold buffers, while delaying the register branch for
+# it delays every register of the die: the divider sits on the engine branch at the south end, and in the build of
+# 1fba2ed the configuration registers' gap of 190 ps called for ten buffers at the register root where the engines'
+# gaps of up to 103 ps called for four, and the engine branches then took lines of their own to follow.
 set gaps [gaps]
 puts "cts: engine registers less station registers and configuration registers less core registers before the delay lines: [lmap gap $gaps {format %.1f [expr {$gap * 1e12}]}] ps"
 set delays 0
 set root [$block findNet clock_register]
 set location [list [expr {$middle_x / double($micron)}] [expr {($middle_y + 2 * $row_height) / double($micron)}]]
-while {[tcl::mathfunc::max {*}$gaps] > 5e-12 && $delays < 20} {
+while {[tcl::mathfunc::max {*}[lrange $gaps 0 7]] > 5e-12 && $delays < 20} {
     delay $root [loads_of $root] BUFx4_ASAP7_75t_L $location clock_delay_$delays
     incr delays
     set gaps [gaps]
