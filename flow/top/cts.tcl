@@ -5,7 +5,8 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build/3_1_scan_chains.odb
 source [file join [file dirname [info script]] rc.tcl]
 read_sdc $::env(TOP_SDC)
-set_dont_use $::env(TOP_DONT_USE)
+# scan flops may be sized here, as in placement
+set_dont_use [lsearch -all -inline -not $::env(TOP_DONT_USE) SDF*]
 set reports $build/reports
 file mkdir $reports
 

@@ -8,7 +8,8 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
-set_dont_use $::env(TOP_DONT_USE)
+# scan flops may be sized here, as in placement
+set_dont_use [lsearch -all -inline -not $::env(TOP_DONT_USE) SDF*]
 source [file join [file dirname [info script]] timing_summary.tcl]
 set reports $build/reports
 

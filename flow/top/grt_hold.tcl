@@ -12,7 +12,8 @@ source [file join [file dirname [info script]] rc.tcl]
 set ::clock_tree_built 1
 set ::sdc_mode $hold_mode
 read_sdc $::env(TOP_SDC)
-set_dont_use $::env(TOP_DONT_USE)
+# scan flops may be sized here, as in placement
+set_dont_use [lsearch -all -inline -not $::env(TOP_DONT_USE) SDF*]
 set_wire_rc -clock -layer M5
 source [file join [file dirname [info script]] timing_summary.tcl]
 set reports $build/reports

@@ -2,7 +2,9 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build/2_5_bumps.odb
 source [file join [file dirname [info script]] rc.tcl]
 read_sdc $::env(TOP_SDC)
-set_dont_use $::env(TOP_DONT_USE)
+# The list keeps synthesis off the scan flops until the scan swap; in the layout stages the scan flops may be
+# sized, since SDFHx1 drives the pointer and clamp registers' nets of 10 fF and more with up to 130 ps of slew.
+set_dont_use [lsearch -all -inline -not $::env(TOP_DONT_USE) SDF*]
 
 # first pass ahead of the pins
 # The spine holds about a tenth of its area in cells, so a low target density lets each station spread along its
@@ -62,6 +64,66 @@ foreach {inst row_index} [list [lindex $tready_registers 0] 0 \
     lappend placed $inst
 }
 puts "place: [join [lmap inst $placed {$inst getName}] {, }] under and south of the s_axis_tready pin"
+
+# dispatch's idle flags beside the start decision
+# The registered idle flags feed the start decision, and through it llr_pack's grant, the input queue's pop and the
+# enables of its 435 entry registers, all at the north end. The first pass put them by their sources, the station
+# relays 250 um south, so that path crossed the spine after a clock leaf of its own. They stand in one row at the
+# middle of llr_pack's cells instead, and the one-cycle hop from the relays takes the wire.
+set pack_x 0.0
+set pack_y 0.0
+set pack_count 0
+foreach inst [$block getInsts] {
+    if {[string match u_llr_pack.* [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        set pack_x [expr {$pack_x + $x}]
+        set pack_y [expr {$pack_y + $y}]
+        incr pack_count
+    }
+}
+if {$pack_count == 0} {
+    error "place: no cells of u_llr_pack"
+}
+set pack_x [expr {$pack_x / $pack_count}]
+set pack_y [expr {$pack_y / $pack_count}]
+set idle_registers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_dispatch\.idle\\?\[[0-9]+\\?\]} [$inst getName]]} {
+        lappend idle_registers $inst
+    }
+}
+if {[llength $idle_registers] != 8} {
+    error "place: [llength $idle_registers] idle registers in u_dispatch, 8 expected"
+}
+set idle_registers [lmap pair [lsort -dictionary -index 0 [lmap inst $idle_registers {list [$inst getName] $inst}]] {lindex $pair 1}]
+# the row nearest llr_pack's middle, other than the rows of the TREADY register and the synchronizer
+set idle_row -1
+set index 0
+foreach entry $rows {
+    if {$index != 0 && $index != $synchronizer_row && $index != $synchronizer_row + 1} {
+        set distance [expr {abs([lindex $entry 0] - $pack_y)}]
+        if {$idle_row < 0 || $distance < $nearest} {
+            set nearest $distance
+            set idle_row $index
+        }
+    }
+    incr index
+}
+set row [lindex $rows $idle_row 1]
+set step [expr {[[[lindex $idle_registers 0] getMaster] getWidth] + 2 * [[$row getSite] getWidth]}]
+set x [expr {int($pack_x - 4 * $step)}]
+set x [expr {max($x, [[$row getBBox] xMin])}]
+set x [expr {min($x, [[$row getBBox] xMax] - 8 * $step)}]
+set x [expr {[[$row getBBox] xMin] + (($x - [[$row getBBox] xMin]) / [[$row getSite] getWidth]) * [[$row getSite] getWidth]}]
+foreach inst $idle_registers {
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    lappend placed $inst
+    incr x $step
+}
+puts [format "place: the 8 idle registers of u_dispatch in the row at y %.2f um, at x %.2f um and east" \
+    [expr {[[$row getBBox] yMin] / double($micron)}] [expr {$x / double($micron) - 8 * $step / double($micron)}]]
 
 global_placement -timing_driven -routability_driven -density $density
 foreach inst $placed {
