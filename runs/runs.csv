@@ -40,3 +40,6 @@ top_end_mean,ldpc_top,tree stage (judging run),-0.132,-86.378,0.001,,,,top_closu
 top_end_station,ldpc_top,global route (judging run of c999a0a's tree),-0.064,-36.588,0.013,0,,,top_closure.rst,end branches held to the station registers; open: LLR capture registers; tvalid into TREADY; station 0 relay into the queue
 release_3_engine,ldpc_engine,make signoff from a clean checkout of 1fba2ed,0.031,0.000,0.008,0,0,7015,release.rst,SIGNOFF PASS with 29 checks; final database byte-identical to release_2_engine
 release_3_top,ldpc_top,make signoff from a clean checkout of 1fba2ed,-0.106,-34.410,-0.007,0,0,4455,release.rst,SIGNOFF OPEN (28 passed; slack and record open): setup SS 818 endpoints on the LLR input and the input queue's control; tready output -30.2 ps; hold FF one endpoint -6.9 ps; port skew 20.5 ps; DRC on 503 of 2511 windows LVS IR clocks electrical pass
+top_terms_root,ldpc_top,tree stage (judging run),-0.056,-21.452,0.020,,,,top_closure.rst,llr_in's TREADY terms; register root waits for the engines alone; constraints read before the wires (reference register 150 ps after the mean)
+top_terms_sdc,ldpc_top,global route (judging run),-0.066,-26.464,0.024,0,,,top_closure.rst,the same with the constraints read on the estimated wires; open: queue entry enables; result buffer pointer; station clamp nets
+top_size_idle,ldpc_top,global route (judging run),-0.039,-0.660,0.034,0,,,top_closure.rst,scan flops sized in the layout stages; dispatch idle registers by llr_pack; open: LLR data inputs; power-good synchronizer 48.6 ps after the mean

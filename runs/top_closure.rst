@@ -114,3 +114,49 @@ Kept
   and its clamp gate (the build of 67ecd0c had 720 hold buffers there, found by the exit check on the final
   netlist, runs/exit_checks.rst).
 - Each ECO round keeps its logs in its own folder.
+
+Trials after the release run of 1fba2ed
+---------------------------------------
+
+The release run of 1fba2ed (runs/release.rst) missed setup at SS by 106.5 ps, worst on ``s_axis_tvalid`` into the
+TREADY register. Its report gave the reference register of the port budgets, the register nearest the mean
+arrival, at 0.84 ns, and the stations at about 0.90 ns of insertion, against the 0.43 ns that the specification's
+budget of the LLR input assumed. Four causes were found, in this order, each from a path or a log of the runs
+below, which all read the engine views of the 1fba2ed release build and ran from the same floorplan.
+
+- The register root's delay line waited for the configuration clock as well as for the engines. The divider hangs
+  on the engine branch at the south end, and its registers' gap of 190 ps asked for ten buffers there where the
+  engines asked for four; the engines' lines then followed. Without it the stations came to 688 ps at the tree
+  stage (a0db604).
+- Every stage read the constraints before it estimated the wires, so the port budgets took as reference the
+  register nearest the mean on a tree without wires: in the first trial a station register that the wires then put
+  at 844 ps, 150 ps after the mean, so the flow's repairs saw every input path 150 ps short in setup and long in
+  hold (1e01089).
+- The scan flops were never sized: the dont-use list of synthesis, which keeps it off them until the scan swap, also
+  held in the layout stages, so the result buffer's read pointer and the stations' clamp registers drove their nets
+  of 10 fF and more from SDFHx1 with up to 130 ps of slew.
+- Dispatch's idle registers, the start of the paths into the input queue's 435 entry enables, stood by the station
+  relays 250 um south of the queue, behind a clock leaf of their own 185 ps after the queue's (6810a6b, with the
+  sizing).
+
+==============================  ==========  ==============================  ==============================
+build                           threads     tree stage (setup, TNS at SS)   global route (setup, TNS)
+==============================  ==========  ==============================  ==============================
+1fba2ed (release build)         6           -58.8 ps, 13,114 ps             -63.7 ps, 20,707 ps, no overflow
+llr_in's TREADY terms and the   6           -55.9 ps, 21,452 ps             stopped once its constraints
+register root without the                                                   were found read without wires
+configuration clock
+the same, constraints read on   6           -55.9 ps, 21,499 ps             -66.4 ps, 26,464 ps, no overflow
+the estimated wires
+the same, scan flops sized and  6           -8.3 ps, 10 ps                  -38.6 ps, 660 ps, no overflow
+idle registers by llr_pack
+==============================  ==========  ==============================  ==============================
+
+In the second build the reference register of the tree stage was ``u_station_1.res_out_data[5]``, read on the tree
+without wires, and the worst paths came from the ports: ``m_axis_tready`` into the output registers at -129.3 ps and
+``s_axis_tdata`` into the capture registers at -80.8 ps. Read on the wires, the input paths left the list; the
+queue's entry enables from the idle registers (413 endpoints, -55.9 ps), the result buffer's read pointer into its
+accumulator (95, -50.5 ps) and the stations' clamp registers into the engines' load inputs (38, -34.8 ps) stayed,
+and the fourth build took them out. At its global route the worst paths are the LLR data inputs into the capture
+registers; the power-good synchronizer, which the tree hung on a leaf 33 um north of it, came 48.6 ps after the mean
+of all registers, over the port registers' 44.4 ps.
