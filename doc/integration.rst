@@ -7,10 +7,11 @@ engines is built into the block, so the chip adds no isolation and no level shif
 describes both rails and is loaded into the chip's UPF at the instance's scope, following IEEE Std 1801-2013 (UPF
 2.1).
 
-The block is not signed off. Its latest sign-off run, in ``make signoff`` of commit 1fba2ed with the engine at its
-53% outline of 118.8 x 189.54 um, misses setup at the slow corner by up to 106.5 ps on the LLR input and the control
-of the input queue, the output budget of ``s_axis_tready`` by 30.2 ps and hold at the fast corner by 6.9 ps at one
-``u_dispatch`` register (signoff/pending).
+The block is not signed off. Its latest sign-off run, in ``make signoff`` of commit 9df6fbf with the engine at its
+53% outline of 118.8 x 189.54 um, meets setup and hold in every mode at every corner and every port budget, but
+fails the port-register skew on the register behind ``cfg_phase`` (71.1 ps after the mean at the slow corner against
+44.4 ps) and the slew at two clamp gates of ``u_engine_6``'s scan outputs (353.5 ps against 320 ps at the slow
+corner); both stand in signoff/pending. The output budget of ``cfg_phase`` is met in that run all the same.
 
 The other figures in this note come from that run (the run record "Make signoff from a clean checkout") and from
 ``make handoff`` on its build. Each table names its run.
@@ -133,7 +134,7 @@ The signal pins of the north and south edges lie over the spine, between 134 and
 block's routing uses up to M7, and its abstract blocks all layers from M1 to M9 over the whole outline.
 
 .. list-table:: Mean clock arrival at the top's registers in ``func``, sign-off run of the top in ``make signoff`` of
-   commit 1fba2ed
+   commit 9df6fbf
    :header-rows: 1
 
    * - clock
@@ -141,13 +142,13 @@ block's routing uses up to M7, and its abstract blocks all layers from M1 to M9 
      - TT
      - FF
    * - ``clk``
-     - 787.7 ps
-     - 586.8 ps
-     - 471.7 ps
+     - 576.6 ps
+     - 430.9 ps
+     - 348.9 ps
    * - ``cfg_clk``
-     - 607.3 ps
-     - 441.0 ps
-     - 348.6 ps
+     - 618.5 ps
+     - 450.9 ps
+     - 357.8 ps
 
 Clocks and resets
 -----------------
@@ -198,7 +199,7 @@ budgets).
 Supplies and the regulator
 --------------------------
 
-.. list-table:: Loads at the workload, ``make signoff`` of commit 1fba2ed
+.. list-table:: Loads at the workload, ``make signoff`` of commit 9df6fbf
    :header-rows: 1
    :widths: 12 14 30 22 22
 
@@ -210,8 +211,8 @@ Supplies and the regulator
    * - VDD
      - 0.7 V
      - the top's logic, the clamps, ``pwr_seq`` and the clock root
-     - 14.2 mW, 20.3 mA
-     - 1.05%
+     - 13.9 mW, 19.9 mA
+     - 0.89%
    * - VDD_DEC
      - 0.7 V, cut in power save
      - the eight engines
@@ -324,8 +325,7 @@ The block has eight chains. Chain *k* enters at ``scan_in[k]``, passes chain *k*
 flops, and leaves at ``scan_out[k]``. Every flop is a scan flop except the reset and ``dec_pgood`` synchronizers.
 ``test_mode`` is set while ``rst_n`` is asserted.
 
-.. list-table:: Chains, scan shift check of both levels: the engine in ``make signoff`` of commit 1fba2ed, the top in
-   ``make signoff`` of commit 67ecd0c, since the check could not trace the top's final netlist of 1fba2ed
+.. list-table:: Chains, scan shift check of both levels on the final netlists of ``make signoff`` of commit 9df6fbf
    :header-rows: 1
 
    * - level
@@ -334,14 +334,14 @@ flops, and leaves at ``scan_out[k]``. Every flop is a scan flop except the reset
      - from ``scan_in`` to ``scan_out``
    * - ``ldpc_top``
      - 8
-     - 6,345 to 6,353, of which 726 or 727 in each engine
-     - inverted on all chains
+     - 6,383 to 6,391, of which 726 or 727 in each engine
+     - inverted on chains 0 to 6, chain 7 as shifted in
    * - ``ldpc_engine``
      - 8
      - 726 to 727
      - chain 0 as shifted in, chains 1 to 7 inverted
 
-A load of the chains takes 6,353 shift cycles, 63.5 us at 100 MHz.
+A load of the chains takes 6,391 shift cycles, 63.9 us at 100 MHz.
 
 Limits of the views
 -------------------
@@ -382,15 +382,14 @@ power, and the static IR drop of the engine and of the top on VDD_DEC and VSS. T
 timing view, derated by 10% at each corner, so each setup and hold figure on a path through a macro inside the
 engine is an estimate as well. No arc of the engine's Liberty view passes through a macro.
 
-The following risks are open, with the figures of ``make signoff`` of commit 1fba2ed.
+The following risks are open, with the figures of ``make signoff`` of commit 9df6fbf.
 
-* The top misses setup at the slow corner on the LLR input by up to 106.5 ps (``s_axis_tvalid`` into the TREADY
-  register, and the capture registers behind the data pins), and the Liberty view carries that miss in its setup
-  arcs on those pins. Until it is closed, the LLR inputs must arrive within 471.5 ps of the clock at the slow corner,
-  not 578 ps, and ``s_axis_tready`` leaves the block 30.2 ps later than its budget allows.
-* Timed flat across both levels, the station and engine port registers lie up to 79.5 ps apart against the plan's
-  30 ps. Every path into and out of the engines passes flat.
-* The top's scan chains were not traced on the final netlist of 1fba2ed (see Scan and test mode).
+* The register behind ``cfg_phase`` is clocked 71.1 ps after the mean of the block's registers at the slow corner,
+  over the 44.4 ps that sign-off allows port registers; the output's budget is met in that run.
+* Two clamp gates of ``u_engine_6``'s scan outputs see 353.5 and 332.2 ps of slew at the slow corner, over the
+  Liberty's 320 ps; they lie on scan paths only.
+* Timed flat across both levels, the station and engine port registers lie up to 96.2 ps apart against the plan's
+  30 ps. Every path into and out of the engines passes flat, and setup and hold of the whole pass flat too.
 * The base matrix of the 1296-bit, rate-2/3 code at block row 3, column 10 (shift 22) rests on public
   transcriptions of the standard's table, as given in the specification (Codes). No test can find it wrong. The
   engines hold no matrix, so a correction changes only the reference model's table and the control words that

@@ -159,4 +159,14 @@ queue's entry enables from the idle registers (413 endpoints, -55.9 ps), the res
 accumulator (95, -50.5 ps) and the stations' clamp registers into the engines' load inputs (38, -34.8 ps) stayed,
 and the fourth build took them out. At its global route the worst paths are the LLR data inputs into the capture
 registers; the power-good synchronizer, which the tree hung on a leaf 33 um north of it, came 48.6 ps after the mean
-of all registers, over the port registers' 44.4 ps.
+of all registers, over the port registers' 44.4 ps. The flow counts it as a port register; sign-off does not, since
+it takes ``dec_pgood`` as timed by ``set_max_delay`` alone, with no port budget.
+
+A trial that gave each end-branch register over 20 um from its leaf a leaf buffer of its own, beside it on the leaf's
+input net (53 registers), made the south port registers later at the tree stage (latest 753.0 ps against 730.3 ps,
+mean 703.9 against 697.5 ps), since the wire then stands ahead of the new buffer; it was stopped there and not kept.
+
+The release run of 9df6fbf (runs/release.rst) took the fourth build to a routed layout through the two ECO rounds:
+sign-off meets setup and hold in every mode at every corner (setup 0.0 ps at SS on a borrowing lockup latch, hold
++2.4 ps at FF), and misses the port-register skew on the ``cfg_phase`` register (71.1 ps at SS), a late leaf of the
+south branch, and the slew at two clamp gates of ``u_engine_6``'s scan outputs (353.5 ps at SS).

@@ -11,48 +11,53 @@ shared bus, gathers the answers in input order, and holds the AXI4-Lite register
 <img src="doc/images/ldpc_engine.png" height="420" alt="routed engine: APP banks north, C2V banks south">
 
 The pictures show M2 to M4 of the routed top (left, 302.6 x 805.1 um) and of the routed engine (right, 118.8 x
-189.54 um), both from the GDS that `make signoff` built from a clean checkout of commit 1fba2ed (runs/release.rst).
+189.54 um), both from the GDS that `make signoff` built from a clean checkout of commit 9df6fbf (runs/release.rst).
 The memories have no layout in the kit and show as gaps. The clock enters on the west edge, in the channel between
 the middle rows of engines.
 
 **The engine is signed off; the top is not.** `make signoff` ran once, uninterrupted, from a clean checkout of
-commit 1fba2ed at pinned thread counts (runs/release.rst). The engine's full `signoff run` gives SIGNOFF PASS
-(29 checks); its final database is byte for byte that of the run before. The top's gives SIGNOFF OPEN with 28 checks passed: every check
-passes but `slack`, which misses setup at SS by up to 106.5 ps on 818 endpoints (the LLR input and the control of
-the new input queue), the output budget of `s_axis_tready` by 30.2 ps and hold at FF by 6.9 ps on one register,
-and `record`, whose figures were those of the build before (renewed from this run); both stood in signoff/pending
-with their causes, so the release bars are not met and no release is declared. Of the project's checks, flat timing
-fails and the top's scan shift check cannot run (both in signoff/pending); the exit checks on the final netlists,
-the clock tree, utilization and floorplan checks pass. The top's RTL changed after the freeze, in `llr_in`,
-`llr_pack` and `dispatch`, for the paths that the last run's report named (runs/rtl_freeze.rst).
+commit 9df6fbf at pinned thread counts (runs/release.rst). The engine's full `signoff run` gives SIGNOFF PASS
+(29 checks); its final database is byte for byte that of the runs before. The top's gives SIGNOFF FAIL with 26 checks
+passed. Its timing is met in every mode at every corner for the first time (setup 0.0 ps at SS on a lockup latch that
+borrows, +73.2 ps at TT; hold +2.4 ps at FF; every output budget met), and its `slack` check failed only on the
+pending row that had nothing left under it, now removed. Two checks fail on one or two pins each: `clocks`, where the
+register behind `cfg_phase` comes 71.1 ps after the mean of the port registers at SS against 44.4 ps, and
+`electrical`, where two scan outputs of `u_engine_6` reach their clamp gates with 353.5 and 332.2 ps of slew against
+320 ps; `record` failed on the figures of the run before and was renewed from this run. Both misses stand in
+signoff/pending with their causes, so the release bars are not met and no release is declared. Of the project's
+checks, flat timing fails on its 30 ps rule for station and engine port registers (96.2 ps at SS), while flat setup
+and hold pass; the exit checks on the final netlists, the clock tree, utilization, scan shift and floorplan checks
+pass. The top's RTL changed once more after the freeze, in `llr_in`, with the same next-state functions
+(runs/rtl_freeze.rst).
 
 ## Targets and results
 
-Figures are from the `make signoff` run of commit 1fba2ed (runs/release.rst) unless a row names another run. Sign-off
+Figures are from the `make signoff` run of commit 9df6fbf (runs/release.rst) unless a row names another run. Sign-off
 times setup and hold at SS, TT and FF, with extracted parasitics, 25 ps setup and 10 ps hold uncertainty and 5% OCV.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock, engine | 0.8888 ns at SS | setup +30.7 ps at SS, hold +7.5 ps at FF, TNS 0, func and shift | engine sign-off |
-| core clock, top | 0.8888 ns at SS | setup -106.5 ps at SS on 818 endpoints (TNS -34.41 ns), worst `s_axis_tvalid` into the TREADY register, then the queue's valid bits and the station 0 relay into the queue's entries; no miss at TT; hold -6.9 ps at FF on one `u_dispatch` register | top sign-off |
-| LLR input | 578 ps in, 578 ps out on ready | the capture registers and the TREADY register miss at SS under the derates on about 0.9 ns of insertion; `s_axis_tready` misses by 30.2 ps at SS | top sign-off |
-| flat timing across the levels | every mode and corner | the top's own paths as sign-off (setup -106.5 ps at SS, hold -6.9 ps at FF); every path into and out of the engines passes (worst +8.2 ps setup into `u_engine_6` at SS); fails | check-flat-timing |
-| station and engine port registers | within 30 ps | up to 79.5 ps apart at SS, 46.2 ps at FF (119.8 and 77.7 ps in the run before); fails | check-flat-timing |
+| core clock, top | 0.8888 ns at SS | met: setup 0.0 ps at SS (a lockup latch that borrows; -106.5 ps on 818 endpoints in the run of 1fba2ed), +73.2 ps at TT, +120.5 ps at FF; hold +18.1 ps at SS, +2.4 ps at FF; func, sleep and shift; mean clock arrival 576.6 ps at SS (787.7 ps before) | top sign-off |
+| LLR input | 578 ps in, 578 ps out on ready | met at every corner; `s_axis_tready` +86.8 ps at TT (-30.2 ps at SS before) | top sign-off |
+| flat timing across the levels | every mode and corner | setup and hold met in func, sleep and shift at SS and FF (setup 0.0 ps, hold +2.4 ps at FF); every path into and out of the engines passes (worst +24.5 ps, hold out of `u_engine_4` at FF) | check-flat-timing |
+| station and engine port registers | within 30 ps | up to 96.2 ps apart at SS, 62.0 ps at FF (79.5 and 46.2 ps in the run before); fails | check-flat-timing |
 | one engine, 1944 bits, rate 5/6, 8 iterations | at most 2,000 cycles with load and unload | 1,400 cycles (`FIGURE codeword_cycles`) | bench run `throughput` |
 | throughput, eight engines | at least 7.29 Gbit/s | 10.4 Gbit/s at 0.8888 ns | top sign-off figure |
-| port registers | within 5% of the period of their mean arrival | 20.5 ps at SS against 44.4 ps over 243 port registers (43.2 ps in the run before) | top sign-off |
-| clock pin slew | 60 ps at TT | engine 34.6 ps; top 50.8 ps | sign-off runs |
+| port registers | within 5% of the period of their mean arrival | 71.1 ps at SS against 44.4 ps on the `cfg_phase` register, 2 of 243 over (20.5 ps in the run before); fails | top sign-off |
+| clock pin slew | 60 ps at TT | engine 34.6 ps; top 53.7 ps | sign-off runs |
+| data slew | 320 ps (the Liberty's limit) | engine passes; top: two engine scan outputs reach their clamp gates with 353.5 and 332.2 ps at SS, 321.5 ps at TT; fails | sign-off runs |
 | SLVT share | at most 35% of cells per level | 0% at both levels (LVT and RVT only) | check-utilization |
 | engine outline | near 1:1.6 at 53%, at most 22,525 um2 | 118.8 x 189.54 um (1:1.60, 22,517 um2), 52.6% after routing | engine sign-off, check-utilization |
 | top outline | at most 248,000 um2 | 302.6 x 805.1 um (243,648 um2), channels 11.34 um, engine rows on the M4 pitch | top sign-off, check-top-floorplan |
 | engine cells | estimate 26,000, limit 52,000 | 49,450 synthesized; 57,344 routed with tree, hold and tap cells | engine sign-off, check-utilization |
-| scan | every flop a scan flop but the synchronizers; lockup latches | engine: 8 chains pass; top: the check cannot run on the final netlist (a chain net feeds two buffers that both lead on to a scan stage) and fails | check-scan-levels |
+| scan | every flop a scan flop but the synchronizers; lockup latches | engine: 8 chains of 726 and 727 flops pass; top: 8 chains of 6,383 to 6,391 stages through the engines' chains shift (SCAN PASS) | check-scan-levels |
 | static IR, engine | 0.40% at the workload's power | VDD_DEC 0.240%, VSS 0.232% (estimate) | engine sign-off |
-| static IR, top | 2.00% at the workload's power | VDD 1.05%, VDD_DEC 1.98%, VSS 1.99% (estimate) | top sign-off |
+| static IR, top | 2.00% at the workload's power | VDD 0.89%, VDD_DEC 1.98%, VSS 1.99% (estimate) | top sign-off |
 | power, workload | 47 mW an engine planned | 155.2 mW an engine, most of it the memories' estimates | engine sign-off |
 | DRC and LVS, engine | no error beyond a stock block's | pass (DRC on 46 of 228 windows) | engine sign-off |
-| DRC and LVS, top | no error beyond a stock block's | DRC passes on 503 of 2,511 windows (1,519,567 markers in 19 rules that stock blocks break too, not judged); LVS passes | top sign-off |
-| isolation and rails on the final netlists | every engine output through a clamp, every cell on its rail | pass: 97 outputs of each engine clamped at the pin, no buffer between; the 33,778 top cells and 55,511 engine cells of the final netlists in the databases, every one on its rail | check-final-clamps, check-final-rails |
+| DRC and LVS, top | no error beyond a stock block's | DRC passes on 503 of 2,511 windows (1,478,434 markers in 19 rules that stock blocks break too, not judged); LVS passes | top sign-off |
+| isolation and rails on the final netlists | every engine output through a clamp, every cell on its rail | pass: 97 outputs of each engine clamped at the pin, no buffer between; the 32,186 top cells and 55,511 engine cells of the final netlists in the databases, every one on its rail | check-final-clamps, check-final-rails |
 | four-state checks on the final netlist | no unknown at top outputs or always-on flops; decode after power-up; no unknown control output after reset | pass: 2,399 cycles of power cycle with 8 codewords compared (engines by their RTL, backed by the engine's proof of its layout); reset run of 328 cycles passes | check-final-xsim, check-final-xreset |
 | bench | every run passes | every run passes on the RTL and on both netlists | sign-off runs, checks bench and gatesim |
 | coverage | 90% of lines and branches | top lines 99.8%, branches 99.2%; engine lines 100%, branches 99.0% | sign-off runs |
@@ -68,31 +73,33 @@ clock plan, rows 23 to 30), the reference model and its vectors, the RTL of both
 self-checking bench with coverage, mutants and the four-state checks in CI; proofs behind the mutants that no bench
 can tell apart (`make formal`); constraints for every mode; the engine at the specification's 53% outline, from
 synthesis to GDS and views by its own stages, signed off; the top from synthesis to GDS by its own stages with two
-scripted ECO rounds; `make signoff` from a clean checkout in one call; exit checks on the final netlists run by
-`make signoff`; `make handoff` (views of both levels from the databases that sign-off judged, with their own load
-and timing checks) , built on this build and its checks passing; the integration notes (doc/integration.rst).
+scripted ECO rounds, its timing met at sign-off in every mode at every corner and flat across the levels; scan shift
+through both levels on the final netlists; `make signoff` from a clean checkout in one call; exit checks on the final
+netlists run by `make signoff`; `make handoff` (views of both levels from the databases that sign-off judged, with
+their own load and timing checks); the integration notes (doc/integration.rst).
 
 Open (signoff/pending has each miss with its figure and cause):
-- setup at SS inside the top and on the LLR input: the capture registers and the TREADY register pay the 5% derates
-  on both sides of about 0.9 ns of insertion, and the hold delay that the same derates ask for at FF, which the
-  flow's hold stages overshoot (13 buffers on one input before the ECO rounds, with 57 ps of hold slack left at FF);
-  the queue's valid bits and the station 0 relay reach the queue's 435 entry enables through three to four gates;
-- `s_axis_tready` misses its output budget by 30.2 ps, from the north reset synchronizer 150 um south of the pin;
-- hold at FF on one `u_dispatch` register (-6.9 ps) after the second ECO round;
-- flat timing: station and engine port registers spread over more than 30 ps, since each station's registers spread
-  over 60 to 110 ps on the register branch;
-- the tree's insertion delay grew from about 0.80 to 0.92 ns at the stations when the units at the ends of the spine
-  got branches of their own (runs/top_closure.rst); a tree with less insertion is not built;
+- port register skew: the register behind `cfg_phase` sits on a late leaf of the south branch, 71.1 ps after the
+  mean at SS; the branch's delay line sets the branch's mean, and only early port leaves get lines at global route;
+- data slew at two clamp gates of `u_engine_6`'s scan outputs (353.5 ps at SS against 320 ps): an engine output
+  takes no buffer before its clamp, the clamp gates stand away from the pins, and the ECO rounds leave them;
+- flat timing's 30 ps rule: with the lower insertion the engines' port registers come 38 to 59 ps after their
+  stations' registers on mean at SS for six engines, and each station's registers spread over 60 to 85 ps; the
+  tree stage balances them on placement estimates only;
+- the tree's insertion is about 0.58 ns at the registers of the core clock at SS, against the 0.43 ns that the
+  specification's LLR input budget assumed; a tree with less insertion (a trunk on the upper layers) is not built,
+  and the register branch and the end branches scale differently between SS and FF (the LLR capture registers
+  come about 36 ps after the mean at FF where they sit on it at SS), which the hold delay on the LLR inputs pays;
 - in shift the ECO rounds' sessions leave the registers behind clock gates untimed, which sign-off times
   (runs/top_hold_correlation.rst);
-- the project's scan shift check cannot run on the top's final netlist, where one chain net feeds two buffers that
-  both lead on to a scan stage; the engine's chains pass;
+- the engine's own stages read their constraints before their parasitics, as the top's did until 1e01089; the
+  engine is signed off and its stages were left as they are;
 - DRC samples 46 of 228 windows of the engine and 503 of 2,511 of the top.
 
 ## Commits after the run
 
-Commits after 1fba2ed change records and documents only: the run records, this file, the pending list's reasons and
-the recorded figures (runs/signoff.csv, renewed from the run), and the integration note.
+Commits after 9df6fbf change records and documents only: the run records, this file, the pending list, the recorded
+figures (runs/signoff.csv, renewed from the run), the top's layout picture and the integration note's status.
 
 ## Building and testing
 
