@@ -96,7 +96,9 @@ estimates), and each station's registers spread over 60 to 85 ps.
 Hand-off and record
 -------------------
 
-``make handoff`` ran on this build after ``make signoff`` (below). ``signoff run --only
+``make handoff HANDOFF_THREADS=2`` ran on this build after ``make signoff``, in 888 s: every view of both levels was
+written, and the load and timing checks of both levels at SS, TT and FF in each mode and the UPF checks passed.
+``signoff run --only
 size,placement,goals,parasitics,slack,power,routing --record`` on the top's final layout renewed runs/signoff.csv;
 that partial run reads ``goals`` as failed for want of the figures of the checks it leaves out.
 
