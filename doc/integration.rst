@@ -25,7 +25,7 @@ each level, and then checks that they load together. It reads the sign-off runs 
 ``build/signoff/ldpc_top``), the final layouts that those runs judged (``HANDOFF_ENGINE_FINAL``, the engine's
 ``final`` folder, and ``HANDOFF_TOP_FINAL``, the top's layout after the second ECO round) and the engine views that
 the top was built with (``HANDOFF_ENGINE_VIEWS``). It stops when a layout's checksum is not among the inputs of its
-sign-off run's report, as it did when given the top's GDS for the engine's. It takes about 13 minutes with
+sign-off run's report, as it did when given the top's GDS for the engine's. It takes about 15 minutes with
 ``THREADS=2`` and runs after ``make signoff``.
 
 .. list-table::

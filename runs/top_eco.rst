@@ -100,3 +100,26 @@ the wider hold margin the rounds took fewer buffers out than the trial (130 agai
 Flat timing (a project check) shows hold at FF out of three engines missing by up to 4.1 ps after the rounds,
 and -4.0 ps on the worst of those paths before them; sign-off on the engine's Liberty view passes them, and the
 rounds judge hold on that view alone.
+
+Clamp gates of engine outputs over the slew limit
+-------------------------------------------------
+
+The release run of 9df6fbf failed sign-off's ``electrical`` check on two pins: the clamp gates of ``u_engine_6``'s
+``scan_out[1]`` and ``scan_out[5]`` stood 167 um from the engine's pins, beside the lockup latches of the next
+engine's chain, with 353.5 and 332.2 ps of slew at SS against 320 ps. An engine output takes no buffer before its
+clamp, and the ECO rounds left such a pin with a note. The rounds now move the clamp gate of such a pin halfway
+from where it stands to the engine's pin, destroy the wires of its two nets and route them again; the clamp's own
+output, which may be buffered, takes the other half of the wire.
+
+The rule was judged by a third round on the release run's final layout (eco2 of that build), outside ``make
+signoff``, with the tables of the flow's timing sessions on sign-off's extraction of that layout: it moved three
+clamp gates (the third at 313.5 ps, over the flow's mark), took out two hold buffers and put in one. ``signoff run
+--only lock,parasitics,electrical,slack,clocks`` on the result:
+
+- electrical passes in every mode and corner, worst slew 298.7 ps at SS on an input clamp gate
+  (``u_station_2.g_engine[1].u_iso.g_input[18].u_and/A``);
+- timing stays met: setup +1.4 ps at SS (``s_axis_tdata[57]`` into its capture register), +82.5 ps at TT; hold
+  +5.6 ps at FF (shift), +6.1 ps in func;
+- clocks fails as in the release run (the ``cfg_phase`` register, 71.1 ps), which the rule does not touch.
+
+DRC, LVS and the other checks were not run on that layout, and no ``make signoff`` has run with the rule yet.

@@ -190,7 +190,7 @@ dict for {name data} $changes {
 
 remove_fillers
 global_route -start_incremental
-set counts {remove 0 swap 0 clock 0 slew 0 hold 0}
+set counts {remove 0 swap 0 clock 0 slew 0 hold 0 moved 0}
 
 # hold buffers out
 dict for {name data} $changes {
@@ -308,6 +308,7 @@ dict for {net iterms} $groups {
 }
 
 # a buffer halfway along each net with a pin over the slew mark
+set moved_gates {}
 foreach row [read_table $eco_folder/slew.slow.tsv] {
     lassign $row pin slew net_name
     set iterm [sta::sta_to_db_pin [get_pins $pin]]
@@ -316,9 +317,24 @@ foreach row [read_table $eco_folder/slew.slow.tsv] {
     if {$driver eq "NULL"} {
         error "eco: $pin over the slew mark has no driver"
     }
-    # an engine output reaches its clamp gate with no cell between
+    # An engine output reaches its clamp gate with no cell between, so the clamp gate moves instead, halfway from
+    # where it stands (by its load) to the engine's pin; the clamp's own output, which may be buffered, takes the
+    # other half of the wire. (In the release build of 9df6fbf two clamp gates of scan outputs stood 167 um from
+    # their pins, beside the lockup latches of the next engine's chain, with 353.5 and 332.2 ps of slew.)
     if {[[[$driver getInst] getMaster] isBlock]} {
-        puts $output "slew\t$pin\t\t[format %.1f $slew] ps at slow on an engine output, left\t"
+        set gate [$iterm getInst]
+        lassign [$driver getAvgXY] found pin_x pin_y
+        lassign [$gate getLocation] gate_x gate_y
+        $gate setLocation [expr {int(($pin_x + $gate_x) / 2)}] [expr {int(($pin_y + $gate_y) / 2)}]
+        lappend moved_gates $gate
+        foreach gate_iterm [$gate getITerms] {
+            set gate_net [$gate_iterm getNet]
+            if {$gate_net ne "NULL" && ![$gate_net isSpecial] && [$gate_net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$gate_net getWire]
+            }
+        }
+        puts $output "slew\t$pin\t[$gate getName]\t[format %.1f $slew] ps at slow on an engine output, clamp gate moved\t"
+        dict incr counts moved
         continue
     }
     lassign [[$driver getInst] getLocation] driver_x driver_y
@@ -374,10 +390,11 @@ dict for {pin count} $short {
 close $output
 
 # new buffers into legal sites; every other cell stays where it is
-if {[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] eco_*]]} {
+if {[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] eco_*]] || [llength $moved_gates]} {
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]]} {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]]
+                && [lsearch -exact $moved_gates $inst] < 0} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -387,7 +404,7 @@ if {[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] e
         $inst setPlacementStatus PLACED
     }
     foreach inst [$block getInsts] {
-        if {[string match eco_* [$inst getName]]} {
+        if {[string match eco_* [$inst getName]] || [lsearch -exact $moved_gates $inst] >= 0} {
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -399,6 +416,7 @@ if {[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] e
 }
 puts "eco: [dict get $counts remove] hold buffers out, [dict get $counts swap] cells to the low threshold,\
       [dict get $counts clock] clock pins moved or buffers put in, [dict get $counts slew] slew buffers,\
+      [dict get $counts moved] clamp gates moved towards their engine pins,\
       [dict get $counts hold] hold buffers put in;\
       [dict size $kept] endpoints short of the setup target by the plan, $refused changes refused for hold"
 global_route -end_incremental -congestion_report_file $eco_folder/congestion.rpt
