@@ -82,7 +82,9 @@ Open (signoff/pending has each miss with its figure and cause):
 - port register skew: the register behind `cfg_phase` sits on a late leaf of the south branch, 71.1 ps after the
   mean at SS; the branch's delay line sets the branch's mean, and only early port leaves get lines at global route;
 - data slew at two clamp gates of `u_engine_6`'s scan outputs (353.5 ps at SS against 320 ps): an engine output
-  takes no buffer before its clamp, the clamp gates stand away from the pins, and the ECO rounds leave them;
+  takes no buffer before its clamp, and the clamp gates stood 167 um from the pins; the ECO rounds now move such a
+  gate halfway to its pin (28ee97f), and a third round with that rule on the release layout passed sign-off's
+  electrical check (298.7 ps) with timing met, but no `make signoff` has run with it (runs/top_eco.rst);
 - flat timing's 30 ps rule: with the lower insertion the engines' port registers come 38 to 59 ps after their
   stations' registers on mean at SS for six engines, and each station's registers spread over 60 to 85 ps; the
   tree stage balances them on placement estimates only;
@@ -98,8 +100,10 @@ Open (signoff/pending has each miss with its figure and cause):
 
 ## Commits after the run
 
-Commits after 9df6fbf change records and documents only: the run records, this file, the pending list, the recorded
-figures (runs/signoff.csv, renewed from the run), the top's layout picture and the integration note's status.
+Commits after 9df6fbf change records and documents, except 28ee97f, which changes the ECO rounds' handling of a
+clamp gate over the slew limit (judged by a third round on the release layout, not run in `make signoff`). The
+records are the run records, this file, the pending list, the recorded figures (runs/signoff.csv, renewed from the
+run), the top's layout picture and the integration note.
 
 ## Building and testing
 
