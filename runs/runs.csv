@@ -46,4 +46,4 @@ top_size_idle,ldpc_top,global route (judging run),-0.039,-0.660,0.034,0,,,top_cl
 release_4_engine,ldpc_engine,make signoff from a clean checkout of 9df6fbf,0.031,0.000,0.008,0,0,7015,release.rst,SIGNOFF PASS with 29 checks; final database byte-identical to release_3_engine
 release_4_top,ldpc_top,make signoff from a clean checkout of 9df6fbf,0.000,0.000,0.002,0,0,4315,release.rst,SIGNOFF FAIL (26 passed; slack by its empty pending row; clocks: cfg_phase register 71.1 ps after the mean; electrical: two engine scan outputs 353.5 and 332.2 ps slew; record renewed): timing met in every mode and corner; mean clock arrival 576.6 ps at SS; flat setup and hold met, flat 30 ps rule fails (96.2 ps); scan check passes
 top_own_leaves,ldpc_top,tree stage (judging run),,,,,,,top_closure.rst,end-branch registers over 20 um from their leaf on leaves of their own (53): south port registers later (latest 753.0 against 730.3 ps); stopped and not kept
-top_eco3_clamps,ldpc_top,third ECO round on the release layout of 9df6fbf (judging run),0.001,0.000,0.006,,,4315,top_eco.rst,clamp gates of engine outputs over the slew mark moved halfway to their pins (3): electrical passes (298.7 ps); clocks still fails on the cfg_phase register; DRC and LVS not run
+top_eco3_clamps,ldpc_top,third ECO round on the release layout of 9df6fbf (judging run),0.001,0.000,0.006,,,,top_eco.rst,clamp gates of engine outputs over the slew mark moved halfway to their pins (3): electrical passes (298.7 ps); clocks still fails on the cfg_phase register; DRC and LVS not run
