@@ -21,7 +21,7 @@ commit 9df6fbf at pinned thread counts (runs/release.rst). The engine's full `si
 passed. Its timing is met in every mode at every corner for the first time (setup 0.0 ps at SS on a lockup latch that
 borrows, +73.2 ps at TT; hold +2.4 ps at FF; every output budget met), and its `slack` check failed only on the
 pending row that had nothing left under it, now removed. Two checks fail on one or two pins each: `clocks`, where the
-register behind `cfg_phase` comes 71.1 ps after the mean of the port registers at SS against 44.4 ps, and
+register behind `cfg_phase` comes 71.1 ps after the mean clock arrival at SS against 44.4 ps, and
 `electrical`, where two scan outputs of `u_engine_6` reach their clamp gates with 353.5 and 332.2 ps of slew against
 320 ps; `record` failed on the figures of the run before and was renewed from this run. Both misses stand in
 signoff/pending with their causes, so the release bars are not met and no release is declared. Of the project's
