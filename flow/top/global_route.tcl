@@ -87,6 +87,103 @@ puts "global_route: [dict size $heavy] clock nets split for slew"
 detailed_placement
 global_connect
 
+# late port registers onto a nearby leaf near the mean
+# The tree builder clusters a few port registers with leaves that lie far from them: the phase register stood
+# 44 ps after the mean here, on a leaf of the south branch some 30 um away, and 71 ps after it once routed, past
+# the port skew limit of 44.4 ps. Delay lines cannot make a leaf earlier, so each port register more than 20 ps
+# after the mean moves its clock pin to the nearest leaf within 60 um whose registers lie within 10 ps of the mean.
+proc late_port_registers {} {
+    global block micron
+    sta::worst_slack_cmd max
+    set inputs [lsearch -all -inline -not -exact [get_ports -quiet *] [get_ports clk]]
+    set ports {}
+    foreach side {-from -to} {
+        set ends [expr {$side eq "-from" ? $inputs : [all_outputs]}]
+        foreach path [find_timing_paths $side $ends -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+            foreach end {startpoint endpoint} {
+                set pin [get_property $path $end]
+                if {![llength [get_ports -quiet [get_full_name $pin]]]} {
+                    foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"] {
+                        dict set ports [get_full_name $clock_pin] 1
+                    }
+                }
+            }
+        }
+    }
+    set arrivals {}
+    set leaf_arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict exists $arrival clk slow]} {
+            continue
+        }
+        dict set arrivals [get_full_name $pin] [dict get $arrival clk slow]
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+            dict lappend leaf_arrivals [[$driver getInst] getName] [dict get $arrival clk slow]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set near_mean {}
+    dict for {leaf values} $leaf_arrivals {
+        set leaf_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        if {abs($leaf_mean - $mean) <= 10e-12} {
+            dict set near_mean $leaf [$block findInst $leaf]
+        }
+    }
+    set moves {}
+    set taken {}
+    dict for {name flag} $ports {
+        if {![dict exists $arrivals $name] || [dict get $arrivals $name] - $mean <= 30e-12} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        lassign [[$iterm getInst] getLocation] x y
+        set best ""
+        set best_distance [expr {60 * $micron + 1}]
+        dict for {leaf inst} $near_mean {
+            if {[dict exists $taken $leaf] && [dict get $taken $leaf] >= 4} {
+                continue
+            }
+            lassign [$inst getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+            }
+        }
+        if {$best ne ""} {
+            dict incr taken [$best getName]
+        }
+        lappend moves [list $iterm $best [expr {([dict get $arrivals $name] - $mean) * 1e12}] \
+            [expr {$best_distance / double($micron)}]]
+    }
+    return $moves
+}
+
+estimate_parasitics -placement
+set moved 0
+foreach move [late_port_registers] {
+    lassign $move iterm leaf lag distance
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {$leaf eq ""} {
+        puts [format "global_route: port register %s %.1f ps after the mean, no leaf near the mean within 60 um" $name $lag]
+        continue
+    }
+    puts [format "global_route: port register %s %.1f ps after the mean, clock pin moved to %s %.1f um away" \
+        $name $lag [$leaf getName] $distance]
+    $iterm disconnect
+    $iterm connect [[$leaf findITerm Y] getNet]
+    incr moved
+}
+# the moved pins' nets estimated again, or the estimator keeps them stale into the routes' estimates (EST-0104)
+estimate_parasitics -placement
+puts "global_route: $moved late port registers moved to leaves near the mean"
+
 # first route
 pin_access
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
