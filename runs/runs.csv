@@ -47,3 +47,6 @@ release_4_engine,ldpc_engine,make signoff from a clean checkout of 9df6fbf,0.031
 release_4_top,ldpc_top,make signoff from a clean checkout of 9df6fbf,0.000,0.000,0.002,0,0,4315,release.rst,SIGNOFF FAIL (26 passed; slack by its empty pending row; clocks: cfg_phase register 71.1 ps after the mean; electrical: two engine scan outputs 353.5 and 332.2 ps slew; record renewed): timing met in every mode and corner; mean clock arrival 576.6 ps at SS; flat setup and hold met, flat 30 ps rule fails (96.2 ps); scan check passes
 top_own_leaves,ldpc_top,tree stage (judging run),,,,,,,top_closure.rst,end-branch registers over 20 um from their leaf on leaves of their own (53): south port registers later (latest 753.0 against 730.3 ps); stopped and not kept
 top_eco3_clamps,ldpc_top,third ECO round on the release layout of 9df6fbf (judging run),0.001,0.000,0.006,,,,top_eco.rst,clamp gates of engine outputs over the slew mark moved halfway to their pins (3): electrical passes (298.7 ps); clocks still fails on the cfg_phase register; DRC and LVS not run
+top_late_ports,ldpc_top,global route (judging run),-0.033,-0.631,,,,,top_closure.rst,port registers over 30 ps after the mean moved to a leaf near the mean (phase register and power-good synchronizer): latest port register 28.5 ps after the mean (was 48.6 ps)
+top_station_bands,ldpc_top,placement (judging run),-0.362,-5.980,,,,,top_closure.rst,station cells moved into the spine band beside their engines' pins: relay paths to the spine's ends long; setup repair stopped on ODB-0373; stopped and not kept
+top_station_roots,ldpc_top,tree stage (judging run),,,,,,,top_closure.rst,station registers on roots of their own: station means within 4.9 ps of their engines but stations spread 34.6 to 71.8 ps on estimates; register root short by 173.9 ps at 40 buffers; stopped and not kept

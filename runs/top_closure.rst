@@ -170,3 +170,62 @@ The release run of 9df6fbf (runs/release.rst) took the fourth build to a routed 
 sign-off meets setup and hold in every mode at every corner (setup 0.0 ps at SS on a borrowing lockup latch, hold
 +2.4 ps at FF), and misses the port-register skew on the ``cfg_phase`` register (71.1 ps at SS), a late leaf of the
 south branch, and the slew at two clamp gates of ``u_engine_6``'s scan outputs (353.5 ps at SS).
+
+Late port registers onto a leaf near the mean
+---------------------------------------------
+
+The global route stage now moves, before its first route, the clock pin of each port register that lies more than
+30 ps after the mean of all registers on placement estimates to the nearest leaf within 60 um whose registers lie
+within 10 ps of the mean, at most four to a leaf (04d806b). Run from the tree stage of the 9df6fbf release build on
+its own build, it moved two::
+
+   global_route: port register u_pgood_sync.first_q$_DFF_P_/CLK 45.7 ps after the mean, clock pin moved to clkbuf_leaf_25_clock_south 21.5 um away
+   global_route: port register u_clock_div.phase$_SDFF_PN0_/CLK 44.4 ps after the mean, clock pin moved to clkbuf_leaf_25_clock_south 11.1 um away
+
+At the end of that stage the latest port register lay 28.5 ps after the mean (``u_pwr_seq.request``), against
+48.6 ps in the release build, and the worst setup slack was -32.9 ps (TNS 631 ps) against -38.6 ps (660 ps). A first
+version with a 20 ps threshold moved 61 registers, 57 of them LLR capture registers onto one leaf, and was narrowed
+before it ran further: those registers lay 20 to 25 ps after the mean there and within the limit once routed, and
+moving them earlier takes setup slack from the LLR inputs. Moving the pins inside the incremental route of the
+port-leaf step stopped the stage with EST-0104 (stale parasitics of the moved nets); before the first route, with
+the moved nets estimated again, it runs.
+
+Stations beside their engines, and station branches again
+--------------------------------------------------------
+
+The flat check's 30 ps rule (runs/flat_timing.rst) failed on the release layout of 9df6fbf with each station's
+registers over 60 to 85 ps of arrival, since they lay on some 60 leaves each, and with the engines' port registers
+38 to 59 ps after six of the stations. Two causes were read on that build:
+
+- Placement: a station's registers lay over 450 um of the spine (station 3's from 2 to 360 um, where its engines'
+  data pins span 97 to 131 um), pulled towards the units they relay to.
+- Estimates against extraction: on the routed layout the leaves of the north half arrive 148 to 165 ps earlier in
+  sign-off's extraction than in the flow's global-route estimate, those of the south half 110 to 127 ps, and the
+  engines' clock pins 95 to 120 ps (midway arrivals at SS). The clock port's own net, estimated at 25.3 fF of wire,
+  has 9.75 fF in the extraction. A tree balanced on the estimates is therefore off by tens of picoseconds once
+  routed, and not by one offset.
+
+Two trials on their own build, from the placement of that release build's top:
+
+- Each station's cells held in the band of the spine between its engines that spans their data, reset and clock
+  pins and 10 um beyond. As a region of the global placer the whole engine height left no room for the rest
+  (GPL-0301, 173% utilization of the top-level region), and the 54 um band made the top-level placement diverge
+  (GPL-0305, overflow held at 0.45). Moved into the band after timing-driven placement, in their order along the
+  spine, the stations left their relay paths to the ends of the spine long: setup with ideal clocks at placement
+  read -361.7 ps (TNS 5,980 ps, 1,285 endpoints, worst ``u_station_0.res_out_data[73]``) against -113.3 ps in the
+  release build, and setup repair stopped on ODB-0373, connecting to an engine output net that may not be touched
+  (``u_station_0.g_engine[0].u_iso.engine_res_data[17]``).
+- Each station's registers on a root of their own, delayed to the mean of its two engines' port registers, the
+  engines lined up on the latest with lines ahead of their clock gates, the register branch to the engines' mean.
+  On placement estimates at the tree stage the stations' means came within 0.8 to 4.9 ps of their engines, but each
+  station's registers spread over 71.6, 50.6, 71.8 and 34.6 ps (670.4 to 747.8 ps), against 64.8, 66.1, 47.9 and
+  45.7 ps on the register branch of the release build, so the rule could not be met by the branches' means; the
+  register root's line reached its 40 buffers 173.9 ps short of the engines, and the registers behind the other
+  clock gates came 22 to 127 ps after the core mean. This is the trial of the section above, on the 53% engine,
+  with the same outcome.
+
+Both were stopped at the stage named and not kept. With the earlier trials (the stations on the engines' latest
+register, then on their port registers, then station branches on the 53% engine), this is the fourth attempt at the
+rule; each station's own spread, 35 to 85 ps on estimates and after routing, is above the 30 ps on its own, and the
+rule stays pending. It needs a station placed beside its engines with its relay to the spine's ends pipelined, and a
+tree whose station leaves are balanced on the extracted layout.
