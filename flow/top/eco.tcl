@@ -26,10 +26,13 @@ proc sta_pin {iterm} {
 
 # An ECO round on the routed layout, from the figures that eco_timing.tcl wrote on sign-off's parasitics:
 #  - setup: on each path under the target, hold buffers are taken out and regular-threshold cells swapped to the
-#    low threshold (same outline and pins, so no wire changes), worst path first, until the path's need is met;
+#    low threshold (same outline and pins, so no wire changes), worst path first, until the path's need is met; a
+#    regular-threshold hold buffer that hold keeps in is swapped instead where hold allows;
 #  - hold: a change costs hold on every path through the cell; it is made only if every path through it keeps the
 #    margin, at the slow corner and at the fast one in func and in shift, as bounded below from the worst hold slack
 #    through each changed cell in its combinational fan-in and fan-out;
+#  - port skew: a port register more than 34.4 ps after the mean clock arrival moves to the nearest leaf net within
+#    40 um whose registers lie within 10 ps of the mean;
 #  - clock slew: a register clock pin over the mark moves to the nearest leaf net fed through the same gate at an
 #    arrival within 8 ps;
 #  - data slew: a buffer goes halfway between the driver and a pin over the mark;
@@ -118,12 +121,23 @@ for {set index 0} {$index < [llength $paths]} {incr index} {
     foreach cell $cells {
         lassign $cell name delay kind
         if {[dict exists $changes $name]} {
-            set need [expr {$need - [dict get $gain_factor $kind] * $delay}]
+            set need [expr {$need - [dict get $gain_factor [dict get $changes $name kind]] * $delay}]
         }
     }
-    # buffers first, the largest delay first; then threshold swaps, the largest delay first
+    # buffers first, the largest delay first; then threshold swaps, the largest delay first; then, for a buffer of
+    # the regular threshold that hold keeps in, its swap to the low threshold, which costs less hold (on the LLR
+    # input of the 04d806b release build, taking out any hold buffer left 5 ps of hold at FF against the 6 ps margin,
+    # and the swap of its 40 ps buffer gives 6 ps of setup for 4.8 ps of hold)
+    set fallbacks {}
+    foreach cell [lsearch -all -inline -index 2 $cells remove] {
+        lassign $cell name delay kind
+        if {[string match *_R [[[db_inst $name] getMaster] getName]]} {
+            lappend fallbacks [list $name $delay swap]
+        }
+    }
     set order [concat [lsort -real -decreasing -index 1 [lsearch -all -inline -index 2 $cells remove]] \
-                      [lsort -real -decreasing -index 1 [lsearch -all -inline -index 2 $cells swap]]]
+                      [lsort -real -decreasing -index 1 [lsearch -all -inline -index 2 $cells swap]] \
+                      [lsort -real -decreasing -index 1 $fallbacks]]
     foreach cell $order {
         if {$need <= 0.0} {
             break
@@ -190,7 +204,7 @@ dict for {name data} $changes {
 
 remove_fillers
 global_route -start_incremental
-set counts {remove 0 swap 0 clock 0 slew 0 hold 0 moved 0}
+set counts {remove 0 swap 0 clock 0 port 0 slew 0 hold 0 moved 0}
 
 # hold buffers out
 dict for {name data} $changes {
@@ -249,6 +263,26 @@ foreach row [read_table $eco_folder/clock.slow.tsv] {
     }
     puts $output "clock\t$pin\t$target\t[format %.1f $slew] ps at slow\t"
     dict incr counts clock
+}
+# port registers over the port skew mark onto a leaf net near the mean clock arrival, where one is near
+foreach row [read_table $eco_folder/ports.slow.tsv] {
+    lassign $row pin lag net target
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    if {$target eq "" || [[$iterm getNet] getName] ne $net} {
+        puts $output "port\t$pin\t\t$lag ps after the mean, left: [expr {$target eq "" ? "no leaf near the mean" : "moved already"}]\t"
+        continue
+    }
+    set old_net [$iterm getNet]
+    set new_net [$block findNet $target]
+    $iterm disconnect
+    $iterm connect $new_net
+    foreach net [list $old_net $new_net] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts $output "port\t$pin\t$target\t$lag ps after the mean\t"
+    dict incr counts port
 }
 proc centre {iterms} {
     set x 0.0
@@ -415,7 +449,8 @@ if {[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] e
     }
 }
 puts "eco: [dict get $counts remove] hold buffers out, [dict get $counts swap] cells to the low threshold,\
-      [dict get $counts clock] clock pins moved or buffers put in, [dict get $counts slew] slew buffers,\
+      [dict get $counts clock] clock pins moved or buffers put in, [dict get $counts port] port registers moved nearer\
+      the mean clock arrival, [dict get $counts slew] slew buffers,\
       [dict get $counts moved] clamp gates moved towards their engine pins,\
       [dict get $counts hold] hold buffers put in;\
       [dict size $kept] endpoints short of the setup target by the plan, $refused changes refused for hold"

@@ -4,6 +4,7 @@
 #                                   and regular-threshold cells on it and their delays there
 #                cells.slow.tsv     those cells: the worst hold slack through each and its delay on that path
 #                clock.slow.tsv     register clock pins over the clock slew mark, each with a nearer leaf net
+#                ports.slow.tsv     port registers over the port skew mark, each with a leaf net near the mean
 #                slew.slow.tsv      data pins over the slew mark
 #                setup.slow.tsv     setup slack of every register input
 #                hold.slow.tsv      register inputs under the hold margin
@@ -216,6 +217,73 @@ if {$corners eq "slow"} {
             }
         }
         puts $output [join [list [get_full_name $clock_pin] $slew [$net getName] $best] \t]
+    }
+    close $output
+
+    # port registers over the port skew mark, each with the nearest leaf net within 40 um, fed from the same root,
+    # whose registers lie within 10 ps of the mean clock arrival on average
+    # Sign-off holds each port register within 5% of the period (44.4 ps) of the mean clock arrival of all registers;
+    # a register that the tree put on a far leaf comes up to 27 ps later once routed than the global route stage
+    # reads, so the round moves those past 34.4 ps.
+    set port_skew_mark 34.4
+    set inputs [lsearch -all -inline -not -exact [get_ports -quiet *] [get_ports clk]]
+    set port_registers {}
+    foreach side {-from -to} {
+        set ends [expr {$side eq "-from" ? $inputs : [all_outputs]}]
+        foreach path [find_timing_paths $side $ends -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+            foreach end {startpoint endpoint} {
+                set pin [get_property $path $end]
+                if {![llength [get_ports -quiet [get_full_name $pin]]]} {
+                    foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"] {
+                        dict set port_registers [get_full_name $clock_pin] $clock_pin
+                    }
+                }
+            }
+        }
+    }
+    set arrivals {}
+    set leaf_arrivals {}
+    foreach clock_pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $clock_pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        set arrival [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
+        if {![dict exists $arrival clk slow]} {
+            continue
+        }
+        dict set arrivals [get_full_name $clock_pin] [expr {[dict get $arrival clk slow] * 1e12}]
+        dict lappend leaf_arrivals [[$iterm getNet] getName] [expr {[dict get $arrival clk slow] * 1e12}]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set output [open $eco_folder/ports.slow.tsv w]
+    dict for {name clock_pin} $port_registers {
+        if {![dict exists $arrivals $name] || [dict get $arrivals $name] - $mean <= $port_skew_mark} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $clock_pin]
+        set net [$iterm getNet]
+        set root [expr {[dict exists $leaves [$net getName]] ? [lindex [dict get $leaves [$net getName]] 3] : ""}]
+        lassign [[$iterm getInst] getLocation] x y
+        set best {}
+        set best_distance 40001
+        dict for {leaf data} $leaves {
+            lassign $data leaf_x leaf_y leaf_arrival leaf_root sinks
+            if {$leaf eq [$net getName] || [dict exists $crowded $leaf] || $leaf_root ne $root || $sinks >= 24
+                    || ![dict exists $leaf_arrivals $leaf]} {
+                continue
+            }
+            set values [dict get $leaf_arrivals $leaf]
+            if {abs([tcl::mathop::+ {*}$values] / [llength $values] - $mean) > 10.0} {
+                continue
+            }
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        puts $output [join [list $name [format %.1f [expr {[dict get $arrivals $name] - $mean}]] [$net getName] $best] \t]
     }
     close $output
 
