@@ -7,14 +7,17 @@ engines is built into the block, so the chip adds no isolation and no level shif
 describes both rails and is loaded into the chip's UPF at the instance's scope, following IEEE Std 1801-2013 (UPF
 2.1).
 
-The block is not signed off. Its latest sign-off run, in ``make signoff`` of commit 9df6fbf with the engine at its
-53% outline of 118.8 x 189.54 um, meets setup and hold in every mode at every corner and every port budget, but
-fails the port-register skew on the register behind ``cfg_phase`` (71.1 ps after the mean at the slow corner against
-44.4 ps) and the slew at two clamp gates of ``u_engine_6``'s scan outputs (353.5 ps against 320 ps at the slow
-corner); both stand in signoff/pending. The output budget of ``cfg_phase`` is met in that run all the same.
+The block is not signed off. Its latest sign-off run, in ``make signoff`` of commit d4bcb22 with the engine at its
+53% outline of 118.8 x 189.54 um, meets hold in every mode at every corner, setup at TT and FF and every output
+budget, but misses setup at the slow corner on one LLR input (``s_axis_tdata[110]``, by 0.65 ps) and the
+port-register skew on the register behind ``dec_pwr_req`` (49.8 ps after the mean at the slow corner against
+44.4 ps); both stand in signoff/pending. The output budget of ``dec_pwr_req`` is met in that run all the same
+(+9.1 ps at the slow corner).
 
-The other figures in this note come from that run (the run record "Make signoff from a clean checkout") and from
-``make handoff`` on its build. Each table names its run.
+The tables of this note come from the run of commit 9df6fbf before it (the run record "Make signoff from a clean
+checkout") and from ``make handoff`` on its build, which was not run on the build of d4bcb22; the layouts of the two
+runs differ only in the ECO rounds' and the global route stage's changes to a few cells and clock pins. Each table
+names its run.
 
 Hand-off views
 --------------
@@ -382,14 +385,14 @@ power, and the static IR drop of the engine and of the top on VDD_DEC and VSS. T
 timing view, derated by 10% at each corner, so each setup and hold figure on a path through a macro inside the
 engine is an estimate as well. No arc of the engine's Liberty view passes through a macro.
 
-The following risks are open, with the figures of ``make signoff`` of commit 9df6fbf.
+The following risks are open, with the figures of ``make signoff`` of commit d4bcb22.
 
-* The register behind ``cfg_phase`` is clocked 71.1 ps after the mean of the block's registers at the slow corner,
-  over the 44.4 ps that sign-off allows port registers; the output's budget is met in that run.
-* Two clamp gates of ``u_engine_6``'s scan outputs see 353.5 and 332.2 ps of slew at the slow corner, over the
-  Liberty's 320 ps; they lie on scan paths only.
-* Timed flat across both levels, the station and engine port registers lie up to 96.2 ps apart against the plan's
-  30 ps. Every path into and out of the engines passes flat, and setup and hold of the whole pass flat too.
+* One LLR data input misses setup at the slow corner by 0.65 ps, through the hold delay that its hold at the fast
+  corner needs; every other LLR input meets its budget.
+* The register behind ``dec_pwr_req`` is clocked 49.8 ps after the mean of the block's registers at the slow
+  corner, over the 44.4 ps that sign-off allows port registers; the output's budget is met in that run.
+* Timed flat across both levels, the station and engine port registers lie up to 96.3 ps apart against the plan's
+  30 ps. Every path into and out of the engines passes flat, and hold of the whole passes flat too.
 * The base matrix of the 1296-bit, rate-2/3 code at block row 3, column 10 (shift 22) rests on public
   transcriptions of the standard's table, as given in the specification (Codes). No test can find it wrong. The
   engines hold no matrix, so a correction changes only the reference model's table and the control words that

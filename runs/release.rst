@@ -1,64 +1,65 @@
 Make signoff from a clean checkout
 ==================================
 
-``make THREADS=8 ENGINE_THREADS=8 TOP_THREADS=6 CHECK_THREADS=3 signoff`` in a fresh clone of commit 9df6fbf with an
+``make THREADS=8 ENGINE_THREADS=8 TOP_THREADS=6 CHECK_THREADS=3 signoff`` in a fresh clone of commit d4bcb22 with an
 empty build folder, in one call that was not stopped or resumed: both levels from synthesis to GDS, the engine's
 views, the engine's full sign-off run beside the top's build, the top's two ECO rounds, the top's full sign-off
-run, and the project's checks. It started at 14:38 and ended after 9,764 s (2 h 43 min) with exit status 2, since
-the project's checks failed (below). Two CI runs of ``.ci/run`` in other clones ran beside its first half hour. The
-build was not kept in the repository.
+run, and the project's checks. It started at 19:35 and ended after 9,608 s (2 h 40 min) with exit status 2, since
+the top's sign-off and the project's checks failed (below). A CI run of ``.ci/run`` in another clone ran beside it
+from its 17th minute for 13 minutes; in its last 40 minutes a third ECO round with its partial sign-off run, a second
+CI run and the first stages of the next ``make signoff`` ran beside it. The build was not kept in the repository. A first call of the same target on 04d806b was stopped after 35 minutes, in the top's floorplan, once
+its pending list was seen to hold two rows that the run would leave empty; d4bcb22 takes them out.
 
 Engine
 ------
 
 SIGNOFF PASS with 29 checks. The engine's RTL and stages did not change, and its final database is byte for byte
-that of the runs of f99e1eb and 1fba2ed: outline 118.8 x 189.54 um (22,517 um2), setup +30.7 ps at SS, hold +7.5 ps
+that of the runs of 9df6fbf and before: outline 118.8 x 189.54 um (22,517 um2), setup +30.7 ps at SS, hold +7.5 ps
 at FF, static drop VDD_DEC 0.240% and VSS 0.232% (of 0.40%), clock pin slew 34.6 ps at TT, DRC on 46 of 228 windows
 and LVS pass. ``signoff run --release`` was not run.
 
 Top
 ---
 
-SIGNOFF FAIL with 26 checks passed; ``slack``, ``clocks``, ``electrical`` and ``record`` failed.
-
-Timing is met in every mode at every corner: setup at SS 0.0 ps (a lockup latch that borrows; +1.4 ps in sleep),
-+73.2 ps at TT and +120.5 ps at FF; hold +18.1 ps at SS, +9.5 ps at TT and +2.4 ps at FF; recovery +240.1 ps on
-``rst_n`` at SS; every output budget met (worst ``dec_pwr_req`` +7.5 ps at SS; ``s_axis_tready`` +86.8 ps at TT). The
-``slack`` check fails only because its pending row (``ldpc_top:slack``) had nothing left under it, which it asks to
-remove; the row is gone. The mean clock arrival of the core clock's registers is 576.6 ps at SS (about 790 ps in the
-run of 1fba2ed).
+SIGNOFF FAIL with 27 checks passed; ``slack``, ``clocks`` and ``record`` failed, each on one item or figure.
 
 .. code-block:: text
 
-   fail port_skew/func/SS/clk: 0.071084 ns (at most 0.04444), u_clock_div.phase$_SDFF_PN0_/CLK at 0.6477,
-        mean 0.5766; 2 of 243 port registers over
-   fail port_skew/func/FF/clk: 0.053862 ns (at most 0.04444), u_clock_div.phase$_SDFF_PN0_/CLK at 0.4027,
-        mean 0.3489; 1 of 243 port registers over
-   fail slew/func/SS: 2 pins over; worst u_station_3.g_engine[0].u_iso.g_output[90].u_and/A 0.3535 ns
-        (at most 0.32), u_station_3.g_engine[0].u_iso.g_output[94].u_and/A 0.3322 ns (at most 0.32)
-   fail slew/func/TT: 1 pins over; worst u_station_3.g_engine[0].u_iso.g_output[90].u_and/A 0.3215 ns
+   fail setup/func/SS: -0.000654 ns (at least 0), s_axis_tdata[110] to u_llr_in.capture[110]$_DFF_P_/D;
+        1 of 10492 endpoints miss, by 0.000654 ns in all
+   fail port_skew/func/SS/clk: 0.049811 ns (at most 0.04444), u_pwr_seq.request$_SDFFE_PP0P_/CLK at 0.6271,
+        mean 0.5772; 1 of 243 port registers over
+   fail timed_endpoints: 30553, recorded as 28711 (within 574)
 
-The same items fail in sleep, and the port skew fails at TT too (61.0 ps); in shift only the slew items fail.
+The same setup and port skew items fail in sleep; TT and FF pass.
 
-- ``clocks``: the register that drives ``cfg_phase`` sits on a leaf of the south branch 71.1 ps after the mean of
-  all registers at SS. The branch's delay line brings the branch's mean to the stations', and the global route
-  stage adds lines only ahead of early port leaves, so a late leaf stays late. In the run of 1fba2ed the register
-  root waited for the configuration clock and every register came about 200 ps later, which this leaf followed.
-- ``electrical``: two scan outputs of ``u_engine_6`` reach their clamp gates with 353.5 and 332.2 ps of slew at SS
-  (limit 320 ps). An engine output takes no buffer before its clamp, and the ECO rounds leave such a pin as it is.
-- ``record``: the recorded figures were those of the run of 1fba2ed (setup -106.5 ps, cell area 4,455.2 um2,
-  20,662 synthesized cells, 28,711 timed endpoints); renewed from this run afterwards.
+- ``slack``: one LLR input misses setup at SS by 0.65 ps. Its path holds a 40 ps hold buffer and eight hold-line
+  buffers of 18 ps, with +15.5 ps of hold at FF through them, so the ECO rounds could take none out within their
+  6 ps hold margin and kept the endpoint short of their target. Elsewhere setup is met: +88.2 ps at TT and
+  +129.1 ps at FF; hold +17.9 ps at SS, +8.6 ps at TT, +5.3 ps at FF; recovery +240.0 ps on ``rst_n`` at SS; every
+  output budget (worst ``dec_pwr_req`` +9.1 ps at SS, ``s_axis_tready`` +86.3 ps at TT).
+- ``clocks``: ``u_pwr_seq.request`` comes 49.8 ps after the mean clock arrival at SS (40.2 ps at TT, 33.6 ps at FF)
+  against 44.4 ps. The global route stage read it 28.5 ps after the mean, under its 30 ps mark for moving a late
+  port register; the ``cfg_phase`` register, which that stage now moves, passes. Clock pin slew 53.8 ps at TT.
+- ``record``: runs/signoff.csv still held the 28,711 timed endpoints of the run of 1fba2ed, since the renewal after
+  the run of 9df6fbf ran only some checks and left that figure (that run had 30,553 too); renewed from this run
+  afterwards with every check that gives a recorded figure.
 
-Every other check passes: clock pin slew 53.7 ps at TT, ``cfg_clk`` port registers within 11.2 ps, IR (VDD 0.89%,
-VDD_DEC 1.98%, VSS 1.99% of 2.00% at the workload's power, estimates), LVS, DRC on 503 of 2,511 windows (1,478,434
-markers in 19 rules that stock blocks break too are not judged), equivalence, crossings, bench, gate-level
-simulation, coverage (lines 99.8%, branches 99.2%) and mutants (the four survivors answered before).
+Every other check passes, ``electrical`` among them (worst data slew 294.6 ps at SS, on an input clamp gate; the
+first ECO round moved three clamp gates towards their engine pins): IR (VDD 0.89%, VDD_DEC 1.98%, VSS 1.99% of 2.00%
+at the workload's power, estimates), LVS, DRC on 503 of 2,511 windows (1,478,350 markers in 19 rules that stock
+blocks break too are not judged), equivalence, crossings, bench, gate-level simulation, coverage (lines 99.8%, branches 99.2%) and
+mutants (27 of 30 and 19 of 20 in control logic caught).
 
-The ECO rounds: the first took out 91 hold buffers, swapped 14 cells to the low threshold, moved or buffered 11
-clock pins, put in 8 slew buffers and 130 hold buffers, with 13 endpoints short of the setup target by its plan and
-133 changes refused for hold; the second took out 12, swapped 3, moved one clock pin and put in one slew buffer and 9
-hold buffers. The flow's reading of sign-off's extraction gave setup at SS -45.8 ps on 86 endpoints (the LLR
-capture registers) before the rounds and -1.3 ps on 4 after the first, with hold at FF -0.5 ps on 2.
+The ECO rounds: the first took out 100 hold buffers, swapped 17 cells to the low threshold, moved or buffered 11
+clock pins, put in 7 slew buffers and 126 hold buffers and moved 3 clamp gates, with 7 endpoints short of the setup
+target by its plan and 58 changes refused for hold; the second took out 13, swapped 4, moved one clock pin and put
+in one slew buffer and 14 hold buffers, with 2 endpoints short and 20 changes refused.
+
+The two misses were then met by a third round, outside this run, on its final layout (runs/top_eco.rst): with the
+rules of 1c4d51a it moved ``u_pwr_seq.request`` to a leaf near the mean and swapped the 40 ps hold buffer to the low
+threshold, and sign-off's ``slack``, ``clocks`` and ``electrical`` passed on the result (setup 0.0 ps at SS on a
+borrowing latch, hold +4.9 ps at FF, port registers within 31.2 ps). No ``make signoff`` has run with those rules.
 
 Project checks
 --------------
@@ -70,42 +71,50 @@ check                                          result  figures
 =============================================  ======  ==========================================================
 check-final-clamps                             pass    97 outputs of each engine clamped at the pin, 0 behind
                                                        buffers, 156 data inputs gated
-check-final-rails                              pass    32,186 top cells and 55,511 engine cells of the final
+check-final-rails                              pass    32,174 top cells and 55,511 engine cells of the final
                                                        netlists in the databases, every cell on its rail
 check-final-xsim                               pass    2,399 cycles, 8 codewords compared after power-up, the
                                                        engine's proof of its layout against the RTL passed
 check-final-xreset                             pass    328 cycles, both resets and each alone
-check-flat-timing                              fail    setup and hold met in every mode at SS and FF (setup
-                                                       0.0 ps, hold +2.4 ps at FF); every path into and out of
-                                                       the engines passes (worst +24.5 ps, hold out of
-                                                       ``u_engine_4`` at FF); station and engine port registers
-                                                       up to 96.2 ps apart at SS and 62.0 ps at FF (30 ps)
-check-clock-tree                               pass    top clock-network slew at most 153.1 ps at SS, engine
-                                                       128.4 ps; no clock-path limit in the SDC
+check-flat-timing                              fail    setup -0.7 ps at SS (the LLR input of sign-off), hold
+                                                       +5.3 ps at FF; every path into and out of the engines
+                                                       passes (worst +22.3 ps, hold out of ``u_engine_4`` at
+                                                       FF); station and engine port registers up to 96.3 ps
+                                                       apart at SS and 64.4 ps at FF (30 ps)
+check-clock-tree                               pass    top clock-network slew at most 150.9 ps at SS
 check-utilization                              pass    engine 52.59%, SLVT 0% at both levels
 check-scan-levels                              pass    engine: 8 chains of 726 and 727 flops; top: 8 chains of
-                                                       6,383 to 6,391 stages, all 4,599 top scan flops and all
-                                                       64 engine chains (SCAN PASS)
+                                                       6,383 to 6,391 stages through the engines' chains
+                                                       (SCAN PASS)
 check-top-floorplan                            pass    302.62 x 805.14 um, channels 11.34 um, rows on the M4 pitch
 =============================================  ======  ==========================================================
 
-The flat check's 30 ps rule: with less insertion the engines' port registers now come 38 to 59 ps after their
-stations' on mean at SS for six of the eight engines (the tree stage balanced them within 10 ps on placement
-estimates), and each station's registers spread over 60 to 85 ps.
+The flat check's 30 ps rule: the stations and engines stand as in the run of 9df6fbf (each station's registers over
+60 to 85 ps of arrival, six engines' port registers 38 to 59 ps after their stations'). The trials at it are in
+runs/top_closure.rst.
 
 Hand-off and record
 -------------------
 
-``make handoff HANDOFF_THREADS=2`` ran on this build after ``make signoff``, in 888 s: every view of both levels was
-written, and the load and timing checks of both levels at SS, TT and FF in each mode and the UPF checks passed.
-``signoff run --only
-size,placement,goals,parasitics,slack,power,routing --record`` on the top's final layout renewed runs/signoff.csv;
-that partial run reads ``goals`` as failed for want of the figures of the checks it leaves out.
+``signoff run --only lock,design,bench,size,placement,routing,power,parasitics,slack,corners,constrained,exceptions,sdc,goals --record``
+on the top's final layout of this build renewed runs/signoff.csv. ``make handoff`` was not run on this build; the
+hand-off of the run of 9df6fbf stands (888 s, every view written and checked).
 
 Not run
 -------
 
 ``signoff run --release`` was not run on either level, since the top does not pass and the engine is unchanged.
+
+The run before: 9df6fbf
+-----------------------
+
+The same call on commit 9df6fbf (2 h 43 min) gave the engine SIGNOFF PASS with the same database and the top SIGNOFF
+FAIL with 26 checks passed: timing met in every mode at every corner (setup 0.0 ps at SS on a lockup latch that
+borrows, hold +2.4 ps at FF); ``clocks`` failed on the ``cfg_phase`` register (71.1 ps after the mean at SS, a late
+leaf of the south branch), ``electrical`` on two clamp gates of ``u_engine_6``'s scan outputs (353.5 and 332.2 ps of
+slew at SS) and ``slack`` only on a pending row with nothing left under it. The global route stage's move of late
+port registers (04d806b) and the ECO rounds' clamp-gate rule (28ee97f) answer the first two, and this run passes
+both. ``make handoff`` on that build passed in 888 s.
 
 The run before: 1fba2ed
 -----------------------

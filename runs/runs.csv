@@ -50,3 +50,7 @@ top_eco3_clamps,ldpc_top,third ECO round on the release layout of 9df6fbf (judgi
 top_late_ports,ldpc_top,global route (judging run),-0.033,-0.631,,,,,top_closure.rst,port registers over 30 ps after the mean moved to a leaf near the mean (phase register and power-good synchronizer): latest port register 28.5 ps after the mean (was 48.6 ps)
 top_station_bands,ldpc_top,placement (judging run),-0.362,-5.980,,,,,top_closure.rst,station cells moved into the spine band beside their engines' pins: relay paths to the spine's ends long; setup repair stopped on ODB-0373; stopped and not kept
 top_station_roots,ldpc_top,tree stage (judging run),,,,,,,top_closure.rst,station registers on roots of their own: station means within 4.9 ps of their engines but stations spread 34.6 to 71.8 ps on estimates; register root short by 173.9 ps at 40 buffers; stopped and not kept
+release_5_stopped,both,make signoff from a clean checkout of 04d806b,,,,,,,release.rst,stopped after 35 minutes in the top's floorplan: its pending list held the clocks and electrical rows that the run would leave empty (taken out in d4bcb22)
+release_5_engine,ldpc_engine,make signoff from a clean checkout of d4bcb22,0.031,0.000,0.008,0,0,7015,release.rst,SIGNOFF PASS with 29 checks; final database byte-identical to release_4_engine
+release_5_top,ldpc_top,make signoff from a clean checkout of d4bcb22,-0.001,-0.001,0.005,0,0,4316,release.rst,SIGNOFF FAIL (27 passed; slack: s_axis_tdata[110] -0.65 ps at SS; clocks: u_pwr_seq.request 49.8 ps after the mean; record: timed endpoints of an older run): electrical and the cfg_phase register now pass; flat 30 ps rule fails (96.3 ps); scan check passes
+top_eco4_ports,ldpc_top,third ECO round on the release layout of d4bcb22 (judging run),0.000,0.000,0.005,,,,top_eco.rst,rules of 1c4d51a: u_pwr_seq.request moved to a leaf near the mean and a kept hold buffer swapped to the low threshold: slack clocks and electrical pass (port registers within 31.2 ps); DRC and LVS not run

@@ -123,3 +123,46 @@ clamp gates (the third at 313.5 ps, over the flow's mark), took out two hold buf
 - clocks fails as in the release run (the ``cfg_phase`` register, 71.1 ps), which the rule does not touch.
 
 DRC, LVS and the other checks were not run on that layout, and no ``make signoff`` has run with the rule yet.
+
+In the release run of d4bcb22 the first round moved three clamp gates towards their pins and sign-off's
+``electrical`` check passed (worst 294.6 ps at SS, on an input clamp gate).
+
+Late port registers and kept hold buffers
+-----------------------------------------
+
+The release run of d4bcb22 (runs/release.rst) failed sign-off on two items, each one register or one endpoint:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.000654 ns (at least 0), s_axis_tdata[110] to u_llr_in.capture[110]$_DFF_P_/D;
+        1 of 10492 endpoints miss, by 0.000654 ns in all
+   fail port_skew/func/SS/clk: 0.049811 ns (at most 0.04444), u_pwr_seq.request$_SDFFE_PP0P_/CLK at 0.6271,
+        mean 0.5772; 1 of 243 port registers over
+
+- ``u_pwr_seq.request`` stood 28.5 ps after the mean at the global route stage, under that stage's 30 ps mark for
+  moving a late port register, and 49.8 ps after it once routed (the phase register went from 44.4 to 71.1 ps in
+  the run before). The rounds now move each port register more than 34.4 ps after the mean, read on sign-off's
+  extraction, to the nearest leaf net within 40 um whose registers lie within 10 ps of the mean, fed from the same
+  root, with fewer than 24 sinks and no clock pin over the slew mark (the table ``ports.slow.tsv`` of the timing
+  session, the moves in the round).
+- The LLR input's path runs through a 40 ps hold buffer (``hold15311``, BUFx2 of the regular threshold) and eight
+  hold-line buffers of 18 ps; hold at FF through them is +15.5 ps in func, so taking out any of them left under the
+  6 ps margin, and the second round kept the endpoint short of its target. The plan now tries, after the removals
+  and swaps of a path, the low-threshold swap of each regular-threshold hold buffer that it kept: here 6.0 ps of
+  setup for 4.8 ps of hold at FF. The gain of a cell already changed for an earlier path now counts by the change
+  made, not by the kind that the later path lists.
+
+Judged by a third round on that run's final layout (eco2 of its build), outside ``make signoff``, with the tables
+of the flow's timing sessions on sign-off's extraction of that layout: the round moved ``u_pwr_seq.request`` to
+``clknet_leaf_105_clock_register_regs`` (50.4 ps after the mean by the round's reading), swapped ``hold15311``, took
+out two hold buffers and put in one. ``signoff run --only lock,parasitics,electrical,slack,clocks`` on the result
+passes all five:
+
+- slack: setup 0.0 ps at SS (``u_engine_2/scan_out[6]`` into a lockup latch that borrows), +86.1 ps at TT,
+  +129.1 ps at FF; hold +17.9 ps at SS, +8.6 ps at TT, +4.9 ps at FF; ``s_axis_tready`` +12.3 ps at SS;
+- clocks: port registers within 31.2 ps of the mean at SS (``u_reset_sync_core.u_second``), 25.3 ps at TT, 21.8 ps
+  at FF;
+- electrical: worst data slew 294.6 ps at SS.
+
+DRC, LVS and the other checks were not run on that layout. A ``make signoff`` of 1c4d51a, which carries both rules,
+was started after it; its result is not in this record.

@@ -11,42 +11,42 @@ shared bus, gathers the answers in input order, and holds the AXI4-Lite register
 <img src="doc/images/ldpc_engine.png" height="420" alt="routed engine: APP banks north, C2V banks south">
 
 The pictures show M2 to M4 of the routed top (left, 302.6 x 805.1 um) and of the routed engine (right, 118.8 x
-189.54 um), both from the GDS that `make signoff` built from a clean checkout of commit 9df6fbf (runs/release.rst).
+189.54 um), both from the GDS that `make signoff` built from a clean checkout of commit d4bcb22 (runs/release.rst).
 The memories have no layout in the kit and show as gaps. The clock enters on the west edge, in the channel between
 the middle rows of engines.
 
 **The engine is signed off; the top is not.** `make signoff` ran once, uninterrupted, from a clean checkout of
-commit 9df6fbf at pinned thread counts (runs/release.rst). The engine's full `signoff run` gives SIGNOFF PASS
-(29 checks); its final database is byte for byte that of the runs before. The top's gives SIGNOFF FAIL with 26 checks
-passed. Its timing is met in every mode at every corner for the first time (setup 0.0 ps at SS on a lockup latch that
-borrows, +73.2 ps at TT; hold +2.4 ps at FF; every output budget met), and its `slack` check failed only on the
-pending row that had nothing left under it, now removed. Two checks fail on one or two pins each: `clocks`, where the
-register behind `cfg_phase` comes 71.1 ps after the mean clock arrival at SS against 44.4 ps, and
-`electrical`, where two scan outputs of `u_engine_6` reach their clamp gates with 353.5 and 332.2 ps of slew against
-320 ps; `record` failed on the figures of the run before and was renewed from this run. Both misses stand in
-signoff/pending with their causes, so the release bars are not met and no release is declared. Of the project's
-checks, flat timing fails on its 30 ps rule for station and engine port registers (96.2 ps at SS), while flat setup
-and hold pass; the exit checks on the final netlists, the clock tree, utilization, scan shift and floorplan checks
-pass. The top's RTL changed once more after the freeze, in `llr_in`, with the same next-state functions
-(runs/rtl_freeze.rst).
+commit d4bcb22 at pinned thread counts (runs/release.rst). The engine's full `signoff run` gives SIGNOFF PASS
+(29 checks); its final database is byte for byte that of the runs before. The top's gives SIGNOFF FAIL with 27 checks
+passed; three fail on one item each: `slack`, where one LLR input (`s_axis_tdata[110]`) misses setup at SS by
+0.65 ps through the hold buffers it needs at FF; `clocks`, where the register behind `dec_pwr_req` comes 49.8 ps
+after the mean clock arrival at SS against 44.4 ps; and `record`, whose recorded figures missed one figure of the
+run before (renewed from this run). The two checks that failed in the run of 9df6fbf now pass: `electrical` (the
+ECO rounds move a clamp gate over the slew mark towards its engine pin) and the `cfg_phase` register's skew (the
+global route stage moves a late port register to a leaf near the mean). Rules for the two new misses (1c4d51a)
+were judged by a third ECO round on this run's layout, on which sign-off's `slack`, `clocks` and `electrical`
+pass, but no `make signoff` has run with them, so the level is not signed off and no release is declared. Of the
+project's checks, flat timing fails on its 30 ps rule for station and engine port registers (96.3 ps at SS) and on
+the same 0.7 ps of setup; the exit checks on the final netlists, the clock tree, utilization, scan shift and
+floorplan checks pass.
 
 ## Targets and results
 
-Figures are from the `make signoff` run of commit 9df6fbf (runs/release.rst) unless a row names another run. Sign-off
+Figures are from the `make signoff` run of commit d4bcb22 (runs/release.rst) unless a row names another run. Sign-off
 times setup and hold at SS, TT and FF, with extracted parasitics, 25 ps setup and 10 ps hold uncertainty and 5% OCV.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock, engine | 0.8888 ns at SS | setup +30.7 ps at SS, hold +7.5 ps at FF, TNS 0, func and shift | engine sign-off |
-| core clock, top | 0.8888 ns at SS | met: setup 0.0 ps at SS (a lockup latch that borrows; -106.5 ps on 818 endpoints in the run of 1fba2ed), +73.2 ps at TT, +120.5 ps at FF; hold +18.1 ps at SS, +2.4 ps at FF; func, sleep and shift; mean clock arrival 576.6 ps at SS (787.7 ps before) | top sign-off |
-| LLR input | 578 ps in, 578 ps out on ready | met at every corner; `s_axis_tready` +86.8 ps at TT (-30.2 ps at SS before) | top sign-off |
-| flat timing across the levels | every mode and corner | setup and hold met in func, sleep and shift at SS and FF (setup 0.0 ps, hold +2.4 ps at FF); every path into and out of the engines passes (worst +24.5 ps, hold out of `u_engine_4` at FF) | check-flat-timing |
-| station and engine port registers | within 30 ps | up to 96.2 ps apart at SS, 62.0 ps at FF (79.5 and 46.2 ps in the run before); fails | check-flat-timing |
+| core clock, top | 0.8888 ns at SS | setup -0.65 ps at SS on one LLR input (1 of 10,492 endpoints; 0.0 ps in the run of 9df6fbf, 0.0 ps after the judged third ECO round), +88.2 ps at TT, +129.1 ps at FF; hold +17.9 ps at SS, +5.3 ps at FF; func, sleep and shift; mean clock arrival 577.2 ps at SS; fails | top sign-off |
+| LLR input | 578 ps in, 578 ps out on ready | `s_axis_tdata[110]` -0.65 ps at SS, met at TT and FF; `s_axis_tready` +86.3 ps at TT | top sign-off |
+| flat timing across the levels | every mode and corner | setup -0.7 ps at SS in func and sleep (the LLR input of sign-off), hold +5.3 ps at FF; every path into and out of the engines passes (worst +22.3 ps, hold out of `u_engine_4` at FF) | check-flat-timing |
+| station and engine port registers | within 30 ps | up to 96.3 ps apart at SS, 64.4 ps at FF; fails (four attempts, runs/top_closure.rst) | check-flat-timing |
 | one engine, 1944 bits, rate 5/6, 8 iterations | at most 2,000 cycles with load and unload | 1,400 cycles (`FIGURE codeword_cycles`) | bench run `throughput` |
 | throughput, eight engines | at least 7.29 Gbit/s | 10.4 Gbit/s at 0.8888 ns | top sign-off figure |
-| port registers | within 5% of the period of their mean arrival | 71.1 ps at SS against 44.4 ps on the `cfg_phase` register, 2 of 243 over (20.5 ps in the run before); fails | top sign-off |
-| clock pin slew | 60 ps at TT | engine 34.6 ps; top 53.7 ps | sign-off runs |
-| data slew | 320 ps (the Liberty's limit) | engine passes; top: two engine scan outputs reach their clamp gates with 353.5 and 332.2 ps at SS, 321.5 ps at TT; fails | sign-off runs |
+| port registers | within 5% of the period of their mean arrival | 49.8 ps at SS against 44.4 ps on the `dec_pwr_req` register, 1 of 243 over (71.1 ps on the `cfg_phase` register in the run of 9df6fbf; 31.2 ps after the judged third ECO round); fails | top sign-off |
+| clock pin slew | 60 ps at TT | engine 34.6 ps; top 53.8 ps | sign-off runs |
+| data slew | 320 ps (the Liberty's limit) | engine passes; top 294.6 ps at SS (353.5 ps in the run of 9df6fbf) | sign-off runs |
 | SLVT share | at most 35% of cells per level | 0% at both levels (LVT and RVT only) | check-utilization |
 | engine outline | near 1:1.6 at 53%, at most 22,525 um2 | 118.8 x 189.54 um (1:1.60, 22,517 um2), 52.6% after routing | engine sign-off, check-utilization |
 | top outline | at most 248,000 um2 | 302.6 x 805.1 um (243,648 um2), channels 11.34 um, engine rows on the M4 pitch | top sign-off, check-top-floorplan |
@@ -56,12 +56,12 @@ times setup and hold at SS, TT and FF, with extracted parasitics, 25 ps setup an
 | static IR, top | 2.00% at the workload's power | VDD 0.89%, VDD_DEC 1.98%, VSS 1.99% (estimate) | top sign-off |
 | power, workload | 47 mW an engine planned | 155.2 mW an engine, most of it the memories' estimates | engine sign-off |
 | DRC and LVS, engine | no error beyond a stock block's | pass (DRC on 46 of 228 windows) | engine sign-off |
-| DRC and LVS, top | no error beyond a stock block's | DRC passes on 503 of 2,511 windows (1,478,434 markers in 19 rules that stock blocks break too, not judged); LVS passes | top sign-off |
-| isolation and rails on the final netlists | every engine output through a clamp, every cell on its rail | pass: 97 outputs of each engine clamped at the pin, no buffer between; the 32,186 top cells and 55,511 engine cells of the final netlists in the databases, every one on its rail | check-final-clamps, check-final-rails |
+| DRC and LVS, top | no error beyond a stock block's | DRC passes on 503 of 2,511 windows (1,478,350 markers in 19 rules that stock blocks break too, not judged); LVS passes | top sign-off |
+| isolation and rails on the final netlists | every engine output through a clamp, every cell on its rail | pass: 97 outputs of each engine clamped at the pin, no buffer between; the 32,174 top cells and 55,511 engine cells of the final netlists in the databases, every one on its rail | check-final-clamps, check-final-rails |
 | four-state checks on the final netlist | no unknown at top outputs or always-on flops; decode after power-up; no unknown control output after reset | pass: 2,399 cycles of power cycle with 8 codewords compared (engines by their RTL, backed by the engine's proof of its layout); reset run of 328 cycles passes | check-final-xsim, check-final-xreset |
 | bench | every run passes | every run passes on the RTL and on both netlists | sign-off runs, checks bench and gatesim |
 | coverage | 90% of lines and branches | top lines 99.8%, branches 99.2%; engine lines 100%, branches 99.0% | sign-off runs |
-| mutants | 26 of 30 and 14 of 20 in control logic | pass at both levels; every survivor answered by a test, a proof or written reasoning (doc/verification.rst) | sign-off runs |
+| mutants | 26 of 30 and 14 of 20 in control logic | pass at both levels (top 27 of 30 and 19 of 20); every survivor answered by a test, a proof or written reasoning (doc/verification.rst) | sign-off runs |
 
 The power and IR figures rest on the specification's SRAM power estimates (1.6, 1.9 and 0.9 mW a macro); they are
 estimates. The engine's measured 155 mW is over three times the planned 47 mW; the top's grid was widened for it.
@@ -79,15 +79,18 @@ netlists run by `make signoff`; `make handoff` (views of both levels from the da
 their own load and timing checks); the integration notes (doc/integration.rst).
 
 Open (signoff/pending has each miss with its figure and cause):
-- port register skew: the register behind `cfg_phase` sits on a late leaf of the south branch, 71.1 ps after the
-  mean at SS; the branch's delay line sets the branch's mean, and only early port leaves get lines at global route;
-- data slew at two clamp gates of `u_engine_6`'s scan outputs (353.5 ps at SS against 320 ps): an engine output
-  takes no buffer before its clamp, and the clamp gates stood 167 um from the pins; the ECO rounds now move such a
-  gate halfway to its pin (28ee97f), and a third round with that rule on the release layout passed sign-off's
-  electrical check (298.7 ps) with timing met, but no `make signoff` has run with it (runs/top_eco.rst);
-- flat timing's 30 ps rule: with the lower insertion the engines' port registers come 38 to 59 ps after their
-  stations' registers on mean at SS for six engines, and each station's registers spread over 60 to 85 ps; the
-  tree stage balances them on placement estimates only;
+- setup at SS on one LLR input, -0.65 ps: its path holds a 40 ps hold buffer and eight hold-line buffers that hold
+  at FF (+15.5 ps through them) keeps in; the ECO rounds now swap such a kept buffer to the low threshold (1c4d51a);
+- port register skew: `u_pwr_seq.request`, 28.5 ps after the mean at global route (under that stage's 30 ps mark),
+  49.8 ps after it once routed; the ECO rounds now move a port register over 34.4 ps on sign-off's extraction to a
+  leaf near the mean (1c4d51a). A third round with both rules on this run's layout passed sign-off's `slack`,
+  `clocks` and `electrical` (runs/top_eco.rst); DRC, LVS and the rest were not run on it, and no `make signoff` has
+  run with them;
+- flat timing's 30 ps rule: each station's registers spread over 60 to 85 ps of arrival (they lie over some 450 um
+  of the spine, towards the units they relay to) and six engines' port registers come 38 to 59 ps after their
+  stations' on mean at SS; the flow's estimates put the tree's north and south halves tens of picoseconds apart
+  from sign-off's extraction. Stations held beside their engines left the relay paths 361.7 ps short at placement,
+  and station branches of their own spread as widely (runs/top_closure.rst);
 - the tree's insertion is about 0.58 ns at the registers of the core clock at SS, against the 0.43 ns that the
   specification's LLR input budget assumed; a tree with less insertion (a trunk on the upper layers) is not built,
   and the register branch and the end branches scale differently between SS and FF (the LLR capture registers
@@ -100,10 +103,10 @@ Open (signoff/pending has each miss with its figure and cause):
 
 ## Commits after the run
 
-Commits after 9df6fbf change records and documents, except 28ee97f, which changes the ECO rounds' handling of a
-clamp gate over the slew limit (judged by a third round on the release layout, not run in `make signoff`). The
-records are the run records, this file, the pending list, the recorded figures (runs/signoff.csv, renewed from the
-run), the top's layout picture and the integration note.
+Commits after d4bcb22 change records and documents, except 1c4d51a, which adds the ECO rounds' two rules above
+(judged by a third round on the release layout, not run in `make signoff`). The records are the run records, this
+file, the pending list, the recorded figures (runs/signoff.csv, renewed from the run), the top's layout picture and
+the trials at the 30 ps rule.
 
 ## Building and testing
 
