@@ -8,7 +8,10 @@ run, and the project's checks. It started at 19:35 and ended after 9,608 s (2 h 
 the top's sign-off and the project's checks failed (below). A CI run of ``.ci/run`` in another clone ran beside it
 from its 17th minute for 13 minutes; in its last 40 minutes a third ECO round with its partial sign-off run, a second
 CI run and the first stages of the next ``make signoff`` ran beside it. The build was not kept in the repository. A first call of the same target on 04d806b was stopped after 35 minutes, in the top's floorplan, once
-its pending list was seen to hold two rows that the run would leave empty; d4bcb22 takes them out.
+its pending list was seen to hold two rows that the run would leave empty; d4bcb22 takes them out. A call on
+1c4d51a, with the rules of the third round below, was stopped after 25 minutes, in the engine's detail route, since
+its recorded figures still held the older endpoint count (see ``record``) and it could not end before this record
+was written.
 
 Engine
 ------
@@ -97,8 +100,10 @@ Hand-off and record
 -------------------
 
 ``signoff run --only lock,design,bench,size,placement,routing,power,parasitics,slack,corners,constrained,exceptions,sdc,goals --record``
-on the top's final layout of this build renewed runs/signoff.csv. ``make handoff`` was not run on this build; the
-hand-off of the run of 9df6fbf stands (888 s, every view written and checked).
+with ``-D top=build/ldpc_top/eco2`` on the top's final layout of this build renewed runs/signoff.csv (the timed
+endpoints from 28,711 to 30,553; the partial run fails ``slack`` on the same endpoint as the full run). A first try
+without that setting read the flow's layout before the ECO rounds (setup -47.4 ps at SS on 97 endpoints) and was
+stopped before it wrote the file.
 
 Not run
 -------
