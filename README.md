@@ -20,8 +20,8 @@ commit d4bcb22 at pinned thread counts (runs/release.rst). The engine's full `si
 (29 checks); its final database is byte for byte that of the runs before. The top's gives SIGNOFF FAIL with 27 checks
 passed; three fail on one item each: `slack`, where one LLR input (`s_axis_tdata[110]`) misses setup at SS by
 0.65 ps through the hold buffers it needs at FF; `clocks`, where the register behind `dec_pwr_req` comes 49.8 ps
-after the mean clock arrival at SS against 44.4 ps; and `record`, whose recorded figures missed one figure of the
-run before (renewed from this run). The two checks that failed in the run of 9df6fbf now pass: `electrical` (the
+after the mean clock arrival at SS against 44.4 ps; and `record`, whose recorded figures still held an older run's
+count of timed endpoints (renewed from this run). The two checks that failed in the run of 9df6fbf now pass: `electrical` (the
 ECO rounds move a clamp gate over the slew mark towards its engine pin) and the `cfg_phase` register's skew (the
 global route stage moves a late port register to a leaf near the mean). Rules for the two new misses (1c4d51a)
 were judged by a third ECO round on this run's layout, on which sign-off's `slack`, `clocks` and `electrical`
@@ -121,7 +121,7 @@ netlist. It takes about 15 minutes with `make -j 2 THREADS=6 ci`.
 
 Other targets: `make signoff` (both levels from synthesis to GDS and views, the engine's full `signoff run` beside
 the top's build, the top's, then the project's exit checks on the final netlists and its flat timing, clock tree,
-utilization, floorplan and scan shift checks on sign-off's outputs; about three and a half hours at 8 threads),
+utilization, floorplan and scan shift checks on sign-off's outputs; 2 h 40 min at 8 threads in the run of d4bcb22),
 `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and UPF of both levels from the
 databases that sign-off judged, under build/handoff), `make formal` (the sequencer proofs, outside CI),
 `make all` (both levels to GDS, the top through two ECO rounds, each of which reads the parasitics of a
