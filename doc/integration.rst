@@ -15,9 +15,9 @@ port-register skew on the register behind ``dec_pwr_req`` (49.8 ps after the mea
 (+9.1 ps at the slow corner).
 
 The tables of this note come from the run of commit 9df6fbf before it (the run record "Make signoff from a clean
-checkout") and from ``make handoff`` on its build, which was not run on the build of d4bcb22; the layouts of the two
-runs differ only in the ECO rounds' and the global route stage's changes to a few cells and clock pins. Each table
-names its run.
+checkout") and from ``make handoff`` on its build; the layouts of the two runs differ only in the ECO rounds' and
+the global route stage's changes to a few cells and clock pins. ``make handoff`` on the build of d4bcb22 wrote and
+checked every view as well (825 s). Each table names its run.
 
 Hand-off views
 --------------

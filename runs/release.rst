@@ -105,6 +105,9 @@ endpoints from 28,711 to 30,553; the partial run fails ``slack`` on the same end
 without that setting read the flow's layout before the ECO rounds (setup -47.4 ps at SS on 97 endpoints) and was
 stopped before it wrote the file.
 
+``make handoff HANDOFF_THREADS=2`` ran on this build after ``make signoff``, in 825 s: every view of both levels was
+written, and the load and timing checks of both levels at SS, TT and FF in each mode and the UPF checks passed.
+
 Not run
 -------
 
