@@ -242,6 +242,18 @@ dict for {name data} $changes {
     dict incr counts swap
 }
 
+# a clock pin onto another leaf net, with the wires of both nets routed again
+proc move_clock_pin {iterm new_net} {
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $new_net
+    foreach net [list $old_net $new_net] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
 # clock pins onto a nearer leaf net; where there is none, the pins over the mark on one leaf net get a buffer of
 # their own halfway from the leaf driver to their centre (one a pin where they lie over 40 um apart)
 set groups {}
@@ -252,15 +264,7 @@ foreach row [read_table $eco_folder/clock.slow.tsv] {
         dict lappend groups $net $iterm
         continue
     }
-    set old_net [$iterm getNet]
-    set new_net [$block findNet $target]
-    $iterm disconnect
-    $iterm connect $new_net
-    foreach net [list $old_net $new_net] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
+    move_clock_pin $iterm [$block findNet $target]
     puts $output "clock\t$pin\t$target\t[format %.1f $slew] ps at slow\t"
     dict incr counts clock
 }
@@ -272,15 +276,7 @@ foreach row [read_table $eco_folder/ports.slow.tsv] {
         puts $output "port\t$pin\t\t$lag ps after the mean, left: [expr {$target eq "" ? "no leaf near the mean" : "moved already"}]\t"
         continue
     }
-    set old_net [$iterm getNet]
-    set new_net [$block findNet $target]
-    $iterm disconnect
-    $iterm connect $new_net
-    foreach net [list $old_net $new_net] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
+    move_clock_pin $iterm [$block findNet $target]
     puts $output "port\t$pin\t$target\t$lag ps after the mean\t"
     dict incr counts port
 }

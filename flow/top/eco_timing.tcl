@@ -18,6 +18,7 @@ if {![info exists eco_mode]} {
     set eco_mode func
 }
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] timing_summary.tcl]
 set eco_base [expr {[info exists ::env(TOP_ECO_BASE)] ? $::env(TOP_ECO_BASE) : $build}]
 set eco_folder [expr {[info exists ::env(TOP_ECO)] ? $::env(TOP_ECO) : "$build/eco"}]
 read_db $eco_base/final/6_final.odb
@@ -226,21 +227,7 @@ if {$corners eq "slow"} {
     # a register that the tree put on a far leaf comes up to 27 ps later once routed than the global route stage
     # reads, so the round moves those past 34.4 ps.
     set port_skew_mark 34.4
-    set inputs [lsearch -all -inline -not -exact [get_ports -quiet *] [get_ports clk]]
-    set port_registers {}
-    foreach side {-from -to} {
-        set ends [expr {$side eq "-from" ? $inputs : [all_outputs]}]
-        foreach path [find_timing_paths $side $ends -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
-            foreach end {startpoint endpoint} {
-                set pin [get_property $path $end]
-                if {![llength [get_ports -quiet [get_full_name $pin]]]} {
-                    foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"] {
-                        dict set port_registers [get_full_name $clock_pin] $clock_pin
-                    }
-                }
-            }
-        }
-    }
+    set port_registers [port_clock_pins]
     set arrivals {}
     set leaf_arrivals {}
     foreach clock_pin [all_registers -clock_pins] {

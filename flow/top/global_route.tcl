@@ -95,21 +95,7 @@ global_connect
 proc late_port_registers {} {
     global block micron
     sta::worst_slack_cmd max
-    set inputs [lsearch -all -inline -not -exact [get_ports -quiet *] [get_ports clk]]
-    set ports {}
-    foreach side {-from -to} {
-        set ends [expr {$side eq "-from" ? $inputs : [all_outputs]}]
-        foreach path [find_timing_paths $side $ends -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
-            foreach end {startpoint endpoint} {
-                set pin [get_property $path $end]
-                if {![llength [get_ports -quiet [get_full_name $pin]]]} {
-                    foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"] {
-                        dict set ports [get_full_name $clock_pin] 1
-                    }
-                }
-            }
-        }
-    }
+    set ports [port_clock_pins]
     set arrivals {}
     set leaf_arrivals {}
     foreach pin [all_registers -clock_pins] {
@@ -199,21 +185,7 @@ timing_summary $reports/5_1_grt_before_repair.rpt
 # the slow corner.
 proc port_leaves {} {
     sta::worst_slack_cmd max
-    set inputs [lsearch -all -inline -not -exact [get_ports -quiet *] [get_ports clk]]
-    set ports {}
-    foreach side {-from -to} {
-        set ends [expr {$side eq "-from" ? $inputs : [all_outputs]}]
-        foreach path [find_timing_paths $side $ends -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
-            foreach end {startpoint endpoint} {
-                set pin [get_property $path $end]
-                if {![llength [get_ports -quiet [get_full_name $pin]]]} {
-                    foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"] {
-                        dict set ports [get_full_name $clock_pin] $clock_pin
-                    }
-                }
-            }
-        }
-    }
+    set ports [port_clock_pins]
     set arrivals {}
     foreach pin [all_registers -clock_pins] {
         if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {

@@ -15,9 +15,8 @@ proc timing_summary {file} {
     report_design_area >> $file
 }
 
-# arrivals at the registers on port paths against the mean of all registers of the core clock, at each corner
-proc port_offsets {file} {
-    global corners
+# clock pins of the registers on the paths from the input ports (but the clock) and to the output ports, by name
+proc port_clock_pins {} {
     sta::worst_slack_cmd max
     set inputs [lsearch -all -inline -not -exact [get_ports -quiet *] [get_ports clk]]
     set ports {}
@@ -28,12 +27,20 @@ proc port_offsets {file} {
                 set pin [get_property $path $end]
                 if {![llength [get_ports -quiet [get_full_name $pin]]]} {
                     foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"] {
-                        dict set ports [get_full_name $clock_pin] 1
+                        dict set ports [get_full_name $clock_pin] $clock_pin
                     }
                 }
             }
         }
     }
+    return $ports
+}
+
+# arrivals at the registers on port paths against the mean of all registers of the core clock, at each corner
+proc port_offsets {file} {
+    global corners
+    sta::worst_slack_cmd max
+    set ports [port_clock_pins]
     set report [open $file w]
     puts $report "corner\tmean_ps\tport_registers\tearliest_ps\tlatest_ps\tlatest_register"
     foreach corner $corners {
