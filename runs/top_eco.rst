@@ -166,3 +166,17 @@ passes all five:
 
 DRC, LVS and the other checks were not run on that layout. A ``make signoff`` of 1c4d51a, which carries both rules,
 was started after it; its result is not in this record.
+
+The rules in the flow's own rounds
+----------------------------------
+
+Both ECO rounds of the flow, with the rules of 1c4d51a, were then run by ``make top-eco-gds`` on a copy of the top's
+build of the d4bcb22 release run (every stage up to the final layout unchanged by its digests, so the same layout),
+at the release's thread count (6), outside ``make signoff``. The first round moved ``u_pwr_seq.request`` (47.6 ps
+after the mean by its reading) to ``clknet_leaf_105_clock_register_regs`` and swapped ``hold15311``, with 100 hold
+buffers out, 18 swaps, 11 clock pins moved or buffered, 7 slew buffers, 3 clamp gates moved and 126 hold buffers
+put in. The full ``signoff run`` of the top on the result, with the engine of that build, passed every check but
+two, which failed only on the pending rows ``ldpc_top:slack`` and ``ldpc_top:clocks`` that then had nothing under
+them: setup 0.0 ps at SS (func, on a lockup latch that borrows; +3.2 ps in sleep), +86.1 ps at TT and +129.1 ps at
+FF; hold +17.9 ps at SS, +8.6 ps at TT, +6.1 ps at FF; the other checks as in the release run. Those two rows are
+taken out; the next ``make signoff`` is the measure.

@@ -23,9 +23,11 @@ passed; three fail on one item each: `slack`, where one LLR input (`s_axis_tdata
 after the mean clock arrival at SS against 44.4 ps; and `record`, whose recorded figures still held an older run's
 count of timed endpoints (renewed from this run). The two checks that failed in the run of 9df6fbf now pass: `electrical` (the
 ECO rounds move a clamp gate over the slew mark towards its engine pin) and the `cfg_phase` register's skew (the
-global route stage moves a late port register to a leaf near the mean). Rules for the two new misses (1c4d51a)
-were judged by a third ECO round on this run's layout, on which sign-off's `slack`, `clocks` and `electrical`
-pass, but no `make signoff` has run with them, so the level is not signed off and no release is declared. Of the
+global route stage moves a late port register to a leaf near the mean). ECO rules for the two new misses
+(1c4d51a) were then judged on this run's build: the flow's two ECO rounds with them, run on its routed layout, gave
+a layout on which the top's full `signoff run` fails nothing but the two pending rows that then had nothing under
+them (runs/top_eco.rst), so those rows are taken out. No `make signoff` has run with them, so the level is not
+signed off and no release is declared. Of the
 project's checks, flat timing fails on its 30 ps rule for station and engine port registers (96.3 ps at SS) and on
 the same 0.7 ps of setup; the exit checks on the final netlists, the clock tree, utilization, scan shift and
 floorplan checks pass.
@@ -38,13 +40,13 @@ times setup and hold at SS, TT and FF, with extracted parasitics, 25 ps setup an
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock, engine | 0.8888 ns at SS | setup +30.7 ps at SS, hold +7.5 ps at FF, TNS 0, func and shift | engine sign-off |
-| core clock, top | 0.8888 ns at SS | setup -0.65 ps at SS on one LLR input (1 of 10,492 endpoints; 0.0 ps in the run of 9df6fbf, 0.0 ps after the judged third ECO round), +88.2 ps at TT, +129.1 ps at FF; hold +17.9 ps at SS, +5.3 ps at FF; func, sleep and shift; mean clock arrival 577.2 ps at SS; fails | top sign-off |
+| core clock, top | 0.8888 ns at SS | setup -0.65 ps at SS on one LLR input (1 of 10,492 endpoints; 0.0 ps in the run of 9df6fbf, 0.0 ps after the flow's rounds with the rules of 1c4d51a in a judging run), +88.2 ps at TT, +129.1 ps at FF; hold +17.9 ps at SS, +5.3 ps at FF; func, sleep and shift; mean clock arrival 577.2 ps at SS; fails | top sign-off |
 | LLR input | 578 ps in, 578 ps out on ready | `s_axis_tdata[110]` -0.65 ps at SS, met at TT and FF; `s_axis_tready` +86.3 ps at TT | top sign-off |
 | flat timing across the levels | every mode and corner | setup -0.7 ps at SS in func and sleep (the LLR input of sign-off), hold +5.3 ps at FF; every path into and out of the engines passes (worst +22.3 ps, hold out of `u_engine_4` at FF) | check-flat-timing |
 | station and engine port registers | within 30 ps | up to 96.3 ps apart at SS, 64.4 ps at FF; fails (four attempts, runs/top_closure.rst) | check-flat-timing |
 | one engine, 1944 bits, rate 5/6, 8 iterations | at most 2,000 cycles with load and unload | 1,400 cycles (`FIGURE codeword_cycles`) | bench run `throughput` |
 | throughput, eight engines | at least 7.29 Gbit/s | 10.4 Gbit/s at 0.8888 ns | top sign-off figure |
-| port registers | within 5% of the period of their mean arrival | 49.8 ps at SS against 44.4 ps on the `dec_pwr_req` register, 1 of 243 over (71.1 ps on the `cfg_phase` register in the run of 9df6fbf; 31.2 ps after the judged third ECO round); fails | top sign-off |
+| port registers | within 5% of the period of their mean arrival | 49.8 ps at SS against 44.4 ps on the `dec_pwr_req` register, 1 of 243 over (71.1 ps on the `cfg_phase` register in the run of 9df6fbf; within the limit after the flow's rounds with the rules of 1c4d51a in a judging run); fails | top sign-off |
 | clock pin slew | 60 ps at TT | engine 34.6 ps; top 53.8 ps | sign-off runs |
 | data slew | 320 ps (the Liberty's limit) | engine passes; top 294.6 ps at SS (353.5 ps in the run of 9df6fbf) | sign-off runs |
 | SLVT share | at most 35% of cells per level | 0% at both levels (LVT and RVT only) | check-utilization |
@@ -79,13 +81,12 @@ netlists run by `make signoff`; `make handoff` (views of both levels from the da
 their own load and timing checks); the integration notes (doc/integration.rst).
 
 Open (signoff/pending has each miss with its figure and cause):
-- setup at SS on one LLR input, -0.65 ps: its path holds a 40 ps hold buffer and eight hold-line buffers that hold
-  at FF (+15.5 ps through them) keeps in; the ECO rounds now swap such a kept buffer to the low threshold (1c4d51a);
-- port register skew: `u_pwr_seq.request`, 28.5 ps after the mean at global route (under that stage's 30 ps mark),
-  49.8 ps after it once routed; the ECO rounds now move a port register over 34.4 ps on sign-off's extraction to a
-  leaf near the mean (1c4d51a). A third round with both rules on this run's layout passed sign-off's `slack`,
-  `clocks` and `electrical` (runs/top_eco.rst); DRC, LVS and the rest were not run on it, and no `make signoff` has
-  run with them;
+- the top's sign-off: the run of d4bcb22 failed setup at SS on one LLR input (-0.65 ps, through hold buffers that
+  hold at FF keeps in) and the skew of `u_pwr_seq.request` (49.8 ps after the mean, 28.5 ps at global route, under
+  that stage's 30 ps mark); the ECO rounds now swap such a kept buffer to the low threshold and move a port register
+  over 34.4 ps on sign-off's extraction to a leaf near the mean (1c4d51a). Both rounds with these rules on that
+  run's routed layout gave a layout whose full sign-off run passes every check but the two rows then left empty,
+  now taken out (runs/top_eco.rst); a `make signoff` with them has not run;
 - flat timing's 30 ps rule: each station's registers spread over 60 to 85 ps of arrival (they lie over some 450 um
   of the spine, towards the units they relay to) and six engines' port registers come 38 to 59 ps after their
   stations' on mean at SS; the flow's estimates put the tree's north and south halves tens of picoseconds apart
@@ -104,7 +105,8 @@ Open (signoff/pending has each miss with its figure and cause):
 ## Commits after the run
 
 Commits after d4bcb22 change records and documents, except 1c4d51a, which adds the ECO rounds' two rules above
-(judged by a third round on the release layout, not run in `make signoff`). The records are the run records, this
+(judged on the release build, not run in `make signoff`), and 0a5cb64, which puts the port registers' search and
+the ECO clock pin move into one procedure each (the ECO tables and database came out byte-identical). The records are the run records, this
 file, the pending list, the recorded figures (runs/signoff.csv, renewed from the run), the top's layout picture and
 the trials at the 30 ps rule.
 
