@@ -178,5 +178,6 @@ buffers out, 18 swaps, 11 clock pins moved or buffered, 7 slew buffers, 3 clamp 
 put in. The full ``signoff run`` of the top on the result, with the engine of that build, passed every check but
 two, which failed only on the pending rows ``ldpc_top:slack`` and ``ldpc_top:clocks`` that then had nothing under
 them: setup 0.0 ps at SS (func, on a lockup latch that borrows; +3.2 ps in sleep), +86.1 ps at TT and +129.1 ps at
-FF; hold +17.9 ps at SS, +8.6 ps at TT, +6.1 ps at FF; the other checks as in the release run. Those two rows are
-taken out; the next ``make signoff`` is the measure.
+FF; hold +17.9 ps at SS, +8.6 ps at TT, +6.1 ps at FF; port registers within 31.2 ps of the mean at SS; DRC (on
+503 of 2,511 windows), LVS, IR, mutants and ``record`` (against the renewed figures) pass: 28 checks passed in
+3,179 s. Those two rows are taken out; the next ``make signoff`` is the measure.
