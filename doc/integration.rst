@@ -7,17 +7,14 @@ engines is built into the block, so the chip adds no isolation and no level shif
 describes both rails and is loaded into the chip's UPF at the instance's scope, following IEEE Std 1801-2013 (UPF
 2.1).
 
-The block is not signed off. Its latest sign-off run, in ``make signoff`` of commit d4bcb22 with the engine at its
-53% outline of 118.8 x 189.54 um, meets hold in every mode at every corner, setup at TT and FF and every output
-budget, but misses setup at the slow corner on one LLR input (``s_axis_tdata[110]``, by 0.65 ps) and the
-port-register skew on the register behind ``dec_pwr_req`` (49.8 ps after the mean at the slow corner against
-44.4 ps); both stand in signoff/pending. The output budget of ``dec_pwr_req`` is met in that run all the same
-(+9.1 ps at the slow corner).
+The block's sign-off run in ``make signoff`` of commit 478ff42, release 1.0 (the run record "Make signoff from a
+clean checkout"), gives SIGNOFF PASS, with the engine at its 53% outline of 118.8 x 189.54 um: setup and hold are met
+in every mode at every corner, every output budget is met and the port registers lie within 31.2 ps of their mean
+(44.4 ps allowed). The plan's 30 ps between the stations' and the engines' port registers is not met (see Estimates
+and open risks), so the block is not signed off in full.
 
-The tables of this note come from the run of commit 9df6fbf before it (the run record "Make signoff from a clean
-checkout") and from ``make handoff`` on its build; the layouts of the two runs differ only in the ECO rounds' and
-the global route stage's changes to a few cells and clock pins. ``make handoff`` on the build of d4bcb22 wrote and
-checked every view as well (825 s). Each table names its run.
+The tables of this note come from that run and from ``make handoff`` on its build, which wrote and checked every
+view. Each table names its run.
 
 Hand-off views
 --------------
@@ -137,7 +134,7 @@ The signal pins of the north and south edges lie over the spine, between 134 and
 block's routing uses up to M7, and its abstract blocks all layers from M1 to M9 over the whole outline.
 
 .. list-table:: Mean clock arrival at the top's registers in ``func``, sign-off run of the top in ``make signoff`` of
-   commit 9df6fbf
+   commit 478ff42
    :header-rows: 1
 
    * - clock
@@ -145,13 +142,13 @@ block's routing uses up to M7, and its abstract blocks all layers from M1 to M9 
      - TT
      - FF
    * - ``clk``
-     - 576.6 ps
-     - 430.9 ps
-     - 348.9 ps
+     - 577.3 ps
+     - 431.4 ps
+     - 349.4 ps
    * - ``cfg_clk``
-     - 618.5 ps
-     - 450.9 ps
-     - 357.8 ps
+     - 616.0 ps
+     - 449.5 ps
+     - 357.1 ps
 
 Clocks and resets
 -----------------
@@ -202,7 +199,7 @@ budgets).
 Supplies and the regulator
 --------------------------
 
-.. list-table:: Loads at the workload, ``make signoff`` of commit 9df6fbf
+.. list-table:: Loads at the workload, ``make signoff`` of commit 478ff42
    :header-rows: 1
    :widths: 12 14 30 22 22
 
@@ -328,7 +325,7 @@ The block has eight chains. Chain *k* enters at ``scan_in[k]``, passes chain *k*
 flops, and leaves at ``scan_out[k]``. Every flop is a scan flop except the reset and ``dec_pgood`` synchronizers.
 ``test_mode`` is set while ``rst_n`` is asserted.
 
-.. list-table:: Chains, scan shift check of both levels on the final netlists of ``make signoff`` of commit 9df6fbf
+.. list-table:: Chains, scan shift check of both levels on the final netlists of ``make signoff`` of commit 478ff42
    :header-rows: 1
 
    * - level
@@ -385,14 +382,15 @@ power, and the static IR drop of the engine and of the top on VDD_DEC and VSS. T
 timing view, derated by 10% at each corner, so each setup and hold figure on a path through a macro inside the
 engine is an estimate as well. No arc of the engine's Liberty view passes through a macro.
 
-The following risks are open, with the figures of ``make signoff`` of commit d4bcb22.
+The following risks are open, with the figures of ``make signoff`` of commit 478ff42.
 
-* One LLR data input misses setup at the slow corner by 0.65 ps, through the hold delay that its hold at the fast
-  corner needs; every other LLR input meets its budget.
-* The register behind ``dec_pwr_req`` is clocked 49.8 ps after the mean of the block's registers at the slow
-  corner, over the 44.4 ps that sign-off allows port registers; the output's budget is met in that run.
-* Timed flat across both levels, the station and engine port registers lie up to 96.3 ps apart against the plan's
-  30 ps. Every path into and out of the engines passes flat, and hold of the whole passes flat too.
+* Timed flat across both levels, the station and engine port registers lie up to 96.3 ps apart at the slow corner
+  and 64.4 ps at the fast one, against the plan's 30 ps. Setup and hold of the whole pass flat (setup 0.0 ps at the
+  slow corner, hold +6.1 ps at the fast one), and so does every path into and out of the engines (worst +22.3 ps
+  out of ``u_engine_4`` at the fast corner, hold).
+* Several margins are small: setup 0.0 ps at the slow corner on a lockup latch that borrows, hold +6.1 ps at the fast
+  corner, static drop 1.98% on VDD_DEC and 1.99% on VSS of 2.00% (estimates), data slew 294.6 ps of 320 ps on a clamp
+  gate input.
 * The base matrix of the 1296-bit, rate-2/3 code at block row 3, column 10 (shift 22) rests on public
   transcriptions of the standard's table, as given in the specification (Codes). No test can find it wrong. The
   engines hold no matrix, so a correction changes only the reference model's table and the control words that

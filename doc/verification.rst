@@ -325,7 +325,8 @@ Design review
 Mutants
 -------
 
-Both sign-off configurations were run with ``--only lock,design,bench,coverage,mutants`` on the present RTL and bench.
+The table gives the full sign-off runs of the ``make signoff`` call of the release (runs/release.rst); the mutant draw
+and its numbers were the same in the runs of d4bcb22 and 478ff42.
 
 .. list-table::
    :header-rows: 1
@@ -341,14 +342,15 @@ Both sign-off configurations were run with ``--only lock,design,bench,coverage,m
      - 100% (488 of 488)
      - 98.98% (194 of 196)
      - 30 of 30
-     - 17 of 20
-     - 102, 106, 108
+     - 18 of 20 (17 by the design's own bench alone; the engine's unit bench, an extra bench of this
+       configuration, catches 106)
+     - 102, 108
    * - ``ldpc_top``
-     - 99.83% (1,146 of 1,148)
-     - 99.38% (477 of 480)
+     - 99.83% (1,157 of 1,159)
+     - 99.17% (479 of 483)
      - 27 of 30, 1 set aside
      - 19 of 20, 1 proved equivalent
-     - 8, 25, 28, 102
+     - 7, 25, 28, 103
 
 Some mutants are caught by one check of one run only, and some cannot be caught from the ports. Each of the following
 was read against the RTL and the specification. The formal checks named in the tables are described below them.
@@ -370,23 +372,23 @@ was read against the RTL and the specification. The formal checks named in the t
        writes come exactly one cycle after each cycle in which the gate is enabled, so every write takes the value
        loaded in the cycle before, as without the mutant. With ``scan_en`` at 1 the gate follows its enable, which
        gives the same outputs, and the lane registers reach no port through a chain in the RTL. This is reasoning.
-   * - bit 3 of the position register after the issue stage inverted (top survivor 8)
+   * - bit 3 of the position register after the issue stage inverted (top survivor 7)
      - equivalent. ``position.sby`` proves that the mutant's ``pipeline_control`` gives the outputs of the design's,
        except that bit 3 of ``lane_position`` and ``lane_next_position`` is inverted in every bank. The lanes only
        store these positions (``smallest_position``) and compare them for equality (``position_match``), in the
        minimum and update passes alike, so the inversion changes no comparison.
-   * - ``res_data`` of an engine loaded while ``res_valid`` is 0 (top survivor 102)
+   * - ``res_data`` of an engine loaded while ``res_valid`` is 0 (top survivor 103)
      - observable at the engine pins only. The station masks each engine's ``res_data`` with its ``res_valid``
        before the spine, so neither ``gather`` nor another engine's beats see it, and the bench reads no engine pin.
-       The engine's unit bench fails on this mutant (``error: res_data ... without res_valid``), but the sign-off
-       configurations do not run it.
+       The engine's unit bench fails on this mutant (``error: res_data ... without res_valid``); the engine's
+       configuration runs that bench, but this mutant is drawn only by the top's, which does not.
    * - ``res_iters`` of an engine kept from the codeword before until the end of decoding (``seq``, the header arm
-       of ``result_iterations``, engine survivor 106)
+       of ``result_iterations``, engine mutant 106)
      - observable at the engine pins only, for the same reason: the station masks ``res_iters`` and
        ``res_parity_ok`` with ``res_valid`` as well, and every result beat carries the new value. The unit bench
        checks that both read 0 from the third cycle after a header and fails on this mutant (``error: parity 0
-       iterations 1 three cycles after a header``). A trial run of the engine's configuration with the unit bench
-       added as an extra bench caught it, which gave 18 of 20 in control logic.
+       iterations 1 three cycles after a header``). The engine's configuration runs the unit bench as an extra bench,
+       which catches it and gives 18 of 20 in control logic.
    * - input of a scan lockup latch after an engine's chain stuck at 0 (top survivor 28)
      - not observable in the RTL. The engine's ``scan_out`` is 0 in its RTL, so every bit that a chain carries out of
        an engine is 0 before the clamp and the latch. The chains through the engines exist only after stitching, and
@@ -508,7 +510,7 @@ PASS``. ``tests/unit/run_engine.sh`` runs it inside ``engine_stalls`` (tests/uni
 compares the interlock stalls of each job with early termination off against the model's count by reading the
 sequencer, and ``run_engine.sh icarus`` runs the same in Icarus Verilog. It passes in 0.2 s of Verilator simulation
 and 40 s in Icarus. With the expected stall count of the last job raised by one it fails (``error: 12 stalls,
-expected 13``), and it fails on engine survivor 106 and top survivor 102 as the tables above give.
+expected 13``), and it fails on engine mutant 106 and top survivor 103 as the tables above give.
 
 Not covered
 -----------
@@ -518,8 +520,8 @@ The testbench does not check the clamps themselves, scan shift or the four-state
 only for the codes listed under Iteration cycles and for the shuffled orders. While ``test_mode`` is 1 the bench
 requires ``dec_pwr_req`` at 1 and ``cfg_phase`` alternating once ``rst_n`` has been released for 8 cycles, and the
 power run uses the registers at every ``clk`` edge with ``scan_en`` at 0. The values of the engine's result pins while
-``res_valid`` is 0 are checked by the engine's unit bench (see Mutants), which the sign-off configurations do not
-run. The formal checks under Mutants are not run by ``make`` or CI.
+``res_valid`` is 0 are checked by the engine's unit bench (see Mutants), which the engine's sign-off configuration runs
+as an extra bench and the top's does not. The formal checks under Mutants are not run by ``make`` or CI.
 
 Project checks
 --------------

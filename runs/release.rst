@@ -1,68 +1,58 @@
 Make signoff from a clean checkout
 ==================================
 
-``make THREADS=8 ENGINE_THREADS=8 TOP_THREADS=6 CHECK_THREADS=3 signoff`` in a fresh clone of commit d4bcb22 with an
-empty build folder, in one call that was not stopped or resumed: both levels from synthesis to GDS, the engine's
-views, the engine's full sign-off run beside the top's build, the top's two ECO rounds, the top's full sign-off
-run, and the project's checks. It started at 19:35 and ended after 9,608 s (2 h 40 min) with exit status 2, since
-the top's sign-off and the project's checks failed (below). A CI run of ``.ci/run`` in another clone ran beside it
-from its 17th minute for 13 minutes; in its last 40 minutes a third ECO round with its partial sign-off run, a second
-CI run and the first stages of the next ``make signoff`` ran beside it. The build was not kept in the repository. A first call of the same target on 04d806b was stopped after 35 minutes, in the top's floorplan, once
-its pending list was seen to hold two rows that the run would leave empty; d4bcb22 takes them out. A call on
-1c4d51a, with the rules of the third round below, was stopped after 25 minutes, in the engine's detail route, since
-its recorded figures still held the older endpoint count (see ``record``) and it could not end before this record
-was written.
+Release 1.0 is commit 478ff42. ``make THREADS=8 ENGINE_THREADS=8 TOP_THREADS=6 CHECK_THREADS=3 signoff`` ran in a
+fresh clone of that commit with an empty build folder, in one call that was not stopped or resumed: both levels from
+synthesis to GDS, the engine's views, the engine's full sign-off run beside the top's build, the top's two ECO rounds,
+the top's full sign-off run, and the project's checks. It started at 00:25 and ended after 12,149 s (3 h 22 min)
+with exit status 2, since the project's flat timing check failed on its 30 ps rule (below); both sign-off runs gave
+SIGNOFF PASS. A CI run of ``.ci/run`` in another clone ran beside it in its first 12 minutes, and the two
+``signoff run --release`` calls (below) in its last 17 minutes, while the project's checks ran.
+The engine's views were written 41 minutes in, the top's routed layout 92 minutes in, its final layout after the ECO
+rounds at 2 h 05 min; the top's sign-off run took 59 minutes, with DRC the last check to end (57 minutes), and
+the project's checks 19 minutes.
 
 Engine
 ------
 
-SIGNOFF PASS with 29 checks. The engine's RTL and stages did not change, and its final database is byte for byte
-that of the runs of 9df6fbf and before: outline 118.8 x 189.54 um (22,517 um2), setup +30.7 ps at SS, hold +7.5 ps
-at FF, static drop VDD_DEC 0.240% and VSS 0.232% (of 0.40%), clock pin slew 34.6 ps at TT, DRC on 46 of 228 windows
-and LVS pass. ``signoff run --release`` was not run.
+SIGNOFF PASS with 29 checks. The engine's final database is byte for byte that of the runs of d4bcb22 and before:
+outline 118.8 x 189.54 um (22,517 um2), setup +30.7 ps at SS, hold +7.5 ps at FF, port registers within 13.3 ps of
+their mean, static drop VDD_DEC 0.240% and VSS 0.232% (of 0.40%), clock pin slew 34.6 ps at TT, coverage lines 100%
+and branches 98.98%, mutants 30 of 30 and 18 of 20 in control logic, DRC on 46 of 228 windows and LVS pass.
 
 Top
 ---
 
-SIGNOFF FAIL with 27 checks passed; ``slack``, ``clocks`` and ``record`` failed, each on one item or figure.
+SIGNOFF PASS with 30 checks; frozen, antenna, rebuilt and faults not applicable. Every stage up to the top's routed
+and filled layout came out byte for byte as in the run of d4bcb22, and the final layout after both ECO rounds byte
+for byte as in the judging run of the rounds' rules of 1c4d51a on that build (runs/top_eco.rst), so the rounds made
+the same changes: the first moved ``u_pwr_seq.request`` to a leaf near the mean and swapped the LLR input's 40 ps
+hold buffer to the low threshold.
 
 .. code-block:: text
 
-   fail setup/func/SS: -0.000654 ns (at least 0), s_axis_tdata[110] to u_llr_in.capture[110]$_DFF_P_/D;
-        1 of 10492 endpoints miss, by 0.000654 ns in all
-   fail port_skew/func/SS/clk: 0.049811 ns (at most 0.04444), u_pwr_seq.request$_SDFFE_PP0P_/CLK at 0.6271,
-        mean 0.5772; 1 of 243 port registers over
-   fail timed_endpoints: 30553, recorded as 28711 (within 574)
+   slack | setup/func/SS | 0 ns (at least 0), u_station_0.clamp_out$_SDFF_PN1_/QN to
+           u_station_0.g_engine[1].g_lockup[1].u_lockup.u_cell/D
+   slack | hold/func/FF | 0.00612 ns (at least 0), u_reset_release.release_n$_SDFF_PN0_/QN to
+           u_gather.columns_left[2]$_SDFFE_PN0P_/D
+   clocks | port_skew/func/SS/clk | 0.031236 ns (at most 0.04444), u_reset_sync_core.u_second/CLK at 0.6085,
+            mean 0.5773; 0 of 243 port registers over
+   ir | drop/VDD_DEC | 1.9763 % (at most 2), 13.8 mV at u_engine_6 (71.392, 100.257)
+   ir | drop/VSS | 1.9894 % (at most 2), 13.9 mV at u_engine_3 (231.228, 501.633)
 
-The same setup and port skew items fail in sleep; TT and FF pass.
-
-- ``slack``: one LLR input misses setup at SS by 0.65 ps. Its path holds a 40 ps hold buffer and eight hold-line
-  buffers of 18 ps, with +15.5 ps of hold at FF through them, so the ECO rounds could take none out within their
-  6 ps hold margin and kept the endpoint short of their target. Elsewhere setup is met: +88.2 ps at TT and
-  +129.1 ps at FF; hold +17.9 ps at SS, +8.6 ps at TT, +5.3 ps at FF; recovery +240.0 ps on ``rst_n`` at SS; every
-  output budget (worst ``dec_pwr_req`` +9.1 ps at SS, ``s_axis_tready`` +86.3 ps at TT).
-- ``clocks``: ``u_pwr_seq.request`` comes 49.8 ps after the mean clock arrival at SS (40.2 ps at TT, 33.6 ps at FF)
-  against 44.4 ps. The global route stage read it 28.5 ps after the mean, under its 30 ps mark for moving a late
-  port register; the ``cfg_phase`` register, which that stage now moves, passes. Clock pin slew 53.8 ps at TT.
-- ``record``: runs/signoff.csv still held the 28,711 timed endpoints of the run of 1fba2ed, since the renewal after
-  the run of 9df6fbf ran only some checks and left that figure (that run had 30,553 too); renewed from this run
-  afterwards with every check that gives a recorded figure.
-
-Every other check passes, ``electrical`` among them (worst data slew 294.6 ps at SS, on an input clamp gate; the
-first ECO round moved three clamp gates towards their engine pins): IR (VDD 0.89%, VDD_DEC 1.98%, VSS 1.99% of 2.00%
-at the workload's power, estimates), LVS, DRC on 503 of 2,511 windows (1,478,350 markers in 19 rules that stock
-blocks break too are not judged), equivalence, crossings, bench, gate-level simulation, coverage (lines 99.8%, branches 99.2%) and
-mutants (27 of 30 and 19 of 20 in control logic caught).
-
-The ECO rounds: the first took out 100 hold buffers, swapped 17 cells to the low threshold, moved or buffered 11
-clock pins, put in 7 slew buffers and 126 hold buffers and moved 3 clamp gates, with 7 endpoints short of the setup
-target by its plan and 58 changes refused for hold; the second took out 13, swapped 4, moved one clock pin and put
-in one slew buffer and 14 hold buffers, with 2 endpoints short and 20 changes refused.
-
-The two misses were then met by a third round, outside this run, on its final layout (runs/top_eco.rst): with the
-rules of 1c4d51a it moved ``u_pwr_seq.request`` to a leaf near the mean and swapped the 40 ps hold buffer to the low
-threshold, and sign-off's ``slack``, ``clocks`` and ``electrical`` passed on the result (setup 0.0 ps at SS on a
-borrowing latch, hold +4.9 ps at FF, port registers within 31.2 ps). No ``make signoff`` has run with those rules.
+- Setup: 0.0 ps at SS in func (a lockup latch that borrows), +3.2 ps in sleep, +86.1 ps at TT, +129.1 ps at FF;
+  the LLR input ``s_axis_tdata[110]``, 0.65 ps short in the run of d4bcb22, passes; ``s_axis_tready`` +12.3 ps at
+  SS; recovery +239.9 ps on ``rst_n`` at SS.
+- Hold: +17.9 ps at SS, +8.6 ps at TT, +6.1 ps at FF, in every mode.
+- Clocks: port registers within 31.2 ps of the mean at SS (25.3 ps at TT, 21.7 ps at FF; 44.4 ps allowed),
+  ``cfg_clk``'s within 10.5 ps; clock pin slew 53.8 ps at TT.
+- Electrical: worst data slew 294.6 ps at SS (of 320 ps) on a clamp gate's input; no capacitance miss.
+- IR at the workload's power (estimates): VDD 0.89%, VDD_DEC 1.98%, VSS 1.99% of 2.00%.
+- DRC on 503 of 2,511 windows (1,478,345 markers in 19 rules that stock blocks break too are not judged), LVS,
+  equivalence, crossings, bench, gate-level simulation, coverage (lines 99.83%, 1,157 of 1,159; branches 99.17%,
+  479 of 483), mutants (27 of 30, one set aside, and 19 of 20 in control logic, one proved equivalent), power
+  (1,256 mW on the workload at TT, estimates), goals (1,400 cycles a codeword, 10.4 Gbit/s, 243,648 um2) and
+  ``record`` pass.
 
 Project checks
 --------------
@@ -74,17 +64,19 @@ check                                          result  figures
 =============================================  ======  ==========================================================
 check-final-clamps                             pass    97 outputs of each engine clamped at the pin, 0 behind
                                                        buffers, 156 data inputs gated
-check-final-rails                              pass    32,174 top cells and 55,511 engine cells of the final
+check-final-rails                              pass    32,176 top cells and 55,511 engine cells of the final
                                                        netlists in the databases, every cell on its rail
 check-final-xsim                               pass    2,399 cycles, 8 codewords compared after power-up, the
                                                        engine's proof of its layout against the RTL passed
 check-final-xreset                             pass    328 cycles, both resets and each alone
-check-flat-timing                              fail    setup -0.7 ps at SS (the LLR input of sign-off), hold
-                                                       +5.3 ps at FF; every path into and out of the engines
-                                                       passes (worst +22.3 ps, hold out of ``u_engine_4`` at
-                                                       FF); station and engine port registers up to 96.3 ps
-                                                       apart at SS and 64.4 ps at FF (30 ps)
-check-clock-tree                               pass    top clock-network slew at most 150.9 ps at SS
+check-flat-timing                              fail    setup 0.0 ps at SS (+3.2 ps in sleep), hold +6.1 ps at
+                                                       FF, in every mode; every path into and out of the
+                                                       engines passes (worst +22.3 ps, hold out of
+                                                       ``u_engine_4`` at FF); station and engine port
+                                                       registers up to 96.3 ps apart at SS and 64.4 ps at FF
+                                                       (30 ps)
+check-clock-tree                               pass    top clock-network slew at most 153.1 ps at SS, engine
+                                                       128.4 ps
 check-utilization                              pass    engine 52.59%, SLVT 0% at both levels
 check-scan-levels                              pass    engine: 8 chains of 726 and 727 flops; top: 8 chains of
                                                        6,383 to 6,391 stages through the engines' chains
@@ -92,26 +84,57 @@ check-scan-levels                              pass    engine: 8 chains of 726 a
 check-top-floorplan                            pass    302.62 x 805.14 um, channels 11.34 um, rows on the M4 pitch
 =============================================  ======  ==========================================================
 
-The flat check's 30 ps rule: the stations and engines stand as in the run of 9df6fbf (each station's registers over
-60 to 85 ps of arrival, six engines' port registers 38 to 59 ps after their stations'). The trials at it are in
-runs/top_closure.rst.
+Flat timing reads the top's SPEF and one engine SPEF a copy, one corner a session, with 579 drivers without
+parasitics in each session (the same count in the run of d4bcb22). Its 30 ps rule: the stations and engines stand as
+in the runs of 9df6fbf and d4bcb22 (each station's registers over 60 to 85 ps of arrival, six engines' port
+registers 38 to 59 ps after their stations'); the four attempts at it are in runs/top_closure.rst, and the row
+stands in signoff/pending.
+
+Release bars
+------------
+
+``signoff run signoff/ldpc_engine.toml --release -j 4`` on this build (its own output folder) gave SIGNOFF PASS with
+29 checks in 1,986 s. Under the release bars the mutant score counts the design's own bench alone, so the engine's
+unit bench (an extra bench) does not count: 17 of 20 in control logic (85%, at least 70%), survivors 102, 106 and
+108, each answered in the verification record.
+
+The top's ``signoff run --release -j 4`` was started beside the engine's at the same time, while the project's flat
+timing check ran, and was killed by the kernel's out-of-memory handler after 538 s (its main process held 13.4 GB);
+every check that had ended by then had passed. It was started again once ``make signoff`` had ended; its result had
+not come when this record was first written.
 
 Hand-off and record
 -------------------
 
-``signoff run --only lock,design,bench,size,placement,routing,power,parasitics,slack,corners,constrained,exceptions,sdc,goals --record``
-with ``-D top=build/ldpc_top/eco2`` on the top's final layout of this build renewed runs/signoff.csv (the timed
-endpoints from 28,711 to 30,553; the partial run fails ``slack`` on the same endpoint as the full run). A first try
-without that setting read the flow's layout before the ECO rounds (setup -47.4 ps at SS on 97 endpoints) and was
-stopped before it wrote the file.
+``make handoff HANDOFF_THREADS=2`` ran on this build after ``make signoff``, in 1,249 s (beside the top's
+``--release`` run): every view of both levels was written (GDS, LEF, Liberty at SS, TT and FF one corner a
+session, netlists, SPEF by corner, SDC by mode and corner, UPF), the load and timing checks of both levels passed
+in each mode at SS, TT and FF, and both UPF checks passed (the top's: 9 domains, 19 supply ports, 776 clamps).
 
-``make handoff HANDOFF_THREADS=2`` ran on this build after ``make signoff``, in 825 s: every view of both levels was
-written, and the load and timing checks of both levels at SS, TT and FF in each mode and the UPF checks passed.
+The recorded figures (runs/signoff.csv) were renewed from the top's final layout of the d4bcb22 build after that
+run, and the ``record`` check of both levels passes against them in this run; they were not renewed again.
 
 Not run
 -------
 
-``signoff run --release`` was not run on either level, since the top does not pass and the engine is unchanged.
+DRC ran on the windows that sign-off draws (46 of 228 of the engine, 503 of 2,511 of the top); no other seed was
+drawn. The formal proofs behind the mutants (``make formal``) are not part of ``make signoff``.
+
+The run before: d4bcb22
+-----------------------
+
+The same call on commit d4bcb22 (2 h 40 min, exit status 2) gave the engine SIGNOFF PASS with the same database and
+the top SIGNOFF FAIL with 27 checks passed: ``slack`` failed on one LLR input (``s_axis_tdata[110]``, -0.65 ps at SS
+through a 40 ps hold buffer and eight hold-line buffers, +15.5 ps of hold at FF through them), ``clocks`` on
+``u_pwr_seq.request`` (49.8 ps after the mean at SS against 44.4 ps; 28.5 ps at the global route stage, under its
+30 ps mark), and ``record`` on the timed-endpoint count of an older run (renewed from that run's layout). Electrical
+and the ``cfg_phase`` register, the misses of the run of 9df6fbf, passed. The ECO rounds' rules of 1c4d51a (move a
+port register over 34.4 ps on sign-off's extraction to a leaf near the mean; swap a kept regular-threshold hold
+buffer to the low threshold) answer both misses, and were judged on that build before this run (runs/top_eco.rst).
+Flat timing failed on the same LLR input (-0.7 ps) and the 30 ps rule (96.3 ps). ``make handoff`` on that build
+passed in 825 s. A first call on 04d806b was stopped after 35 minutes, once its pending list was seen to hold two
+rows that the run would leave empty, and a call on 1c4d51a after 25 minutes, since its recorded figures still held
+an older endpoint count.
 
 The run before: 9df6fbf
 -----------------------

@@ -56,3 +56,5 @@ release_5_top,ldpc_top,make signoff from a clean checkout of d4bcb22,-0.001,-0.0
 top_eco4_ports,ldpc_top,third ECO round on the release layout of d4bcb22 (judging run),0.000,0.000,0.005,,,,top_eco.rst,rules of 1c4d51a: u_pwr_seq.request moved to a leaf near the mean and a kept hold buffer swapped to the low threshold: slack clocks and electrical pass (port registers within 31.2 ps); DRC and LVS not run
 release_6_stopped,both,make signoff from a clean checkout of 1c4d51a,,,,,,,release.rst,stopped after 25 minutes in the engine's detail route: its recorded figures still held an older run's endpoint count (renewed after it), and it could not end before these records were written
 top_eco_rules_flow,ldpc_top,both ECO rounds of 1c4d51a on the build of d4bcb22 and a full top sign-off run (judging run),0.000,0.000,0.006,,,,top_eco.rst,u_pwr_seq.request moved and the LLR hold buffer swapped in the first round: every check passes but slack and clocks which fail only on their pending rows (then taken out); not a make signoff
+release_7_engine,ldpc_engine,make signoff from a clean checkout of 478ff42 (release 1.0),0.031,0.000,0.008,0,0,7015,release.rst,SIGNOFF PASS with 29 checks; final database byte-identical to release_5_engine
+release_7_top,ldpc_top,make signoff from a clean checkout of 478ff42 (release 1.0),0.000,0.000,0.006,0,0,4316,release.rst,SIGNOFF PASS with 30 checks; final layout byte-identical to the judging run top_eco_rules_flow; port registers within 31.2 ps; flat timing passes setup and hold but fails its 30 ps rule (96.3 ps); every other project check passes

@@ -11,44 +11,40 @@ shared bus, gathers the answers in input order, and holds the AXI4-Lite register
 <img src="doc/images/ldpc_engine.png" height="420" alt="routed engine: APP banks north, C2V banks south">
 
 The pictures show M2 to M4 of the routed top (left, 302.6 x 805.1 um) and of the routed engine (right, 118.8 x
-189.54 um), both from the GDS that `make signoff` built from a clean checkout of commit d4bcb22 (runs/release.rst).
+189.54 um), both from the GDS that `make signoff` built from a clean checkout of commit 478ff42 (runs/release.rst).
 The memories have no layout in the kit and show as gaps. The clock enters on the west edge, in the channel between
 the middle rows of engines.
 
-**The engine is signed off; the top is not.** `make signoff` ran once, uninterrupted, from a clean checkout of
-commit d4bcb22 at pinned thread counts (runs/release.rst). The engine's full `signoff run` gives SIGNOFF PASS
-(29 checks); its final database is byte for byte that of the runs before. The top's gives SIGNOFF FAIL with 27 checks
-passed; three fail on one item each: `slack`, where one LLR input (`s_axis_tdata[110]`) misses setup at SS by
-0.65 ps through the hold buffers it needs at FF; `clocks`, where the register behind `dec_pwr_req` comes 49.8 ps
-after the mean clock arrival at SS against 44.4 ps; and `record`, whose recorded figures still held an older run's
-count of timed endpoints (renewed from this run). The two checks that failed in the run of 9df6fbf now pass: `electrical` (the
-ECO rounds move a clamp gate over the slew mark towards its engine pin) and the `cfg_phase` register's skew (the
-global route stage moves a late port register to a leaf near the mean). ECO rules for the two new misses
-(1c4d51a) were then judged on this run's build: the flow's two ECO rounds with them, run on its routed layout, gave
-a layout on which the top's full `signoff run` fails nothing but the two pending rows that then had nothing under
-them (runs/top_eco.rst), so those rows are taken out. No `make signoff` has run with them, so the level is not
-signed off and no release is declared. Of the
-project's checks, flat timing fails on its 30 ps rule for station and engine port registers (96.3 ps at SS) and on
-the same 0.7 ps of setup; the exit checks on the final netlists, the clock tree, utilization, scan shift and
-floorplan checks pass.
+**Release 1.0 is commit 478ff42.** `make signoff` ran once, uninterrupted, from a clean checkout of that commit at
+pinned thread counts (3 h 22 min; runs/release.rst). Both levels' full `signoff run` give **SIGNOFF PASS**: the
+engine with 29 checks, the top with 30 (setup and hold met in every mode at every corner, port registers within
+31.2 ps, DRC, LVS, IR, equivalence, mutants and the recorded figures among them). `signoff run --release` on the engine gives SIGNOFF PASS; the top's release run had not ended at this commit.
+
+**The top is not signed off in full**: one project check fails. Flat timing across both levels meets setup and hold
+in every mode, but its rule that station and engine port registers lie within 30 ps of each other (the architecture's
+budget for the engine boundary) fails: up to 96.3 ps apart at SS and 64.4 ps at FF. Four attempts did not close it
+(runs/top_closure.rst); it stands in signoff/pending with its cause. Every path across the engine boundary passes
+flat all the same (worst +22.3 ps). All other project checks pass: the exit checks on the final netlists (clamps,
+rails, four-state power cycle and reset), the clock trees, utilization and SLVT share, scan shift through both levels
+and the floorplans. `make handoff` on the release build wrote every view of both levels and its load, timing and UPF checks passed.
 
 ## Targets and results
 
-Figures are from the `make signoff` run of commit d4bcb22 (runs/release.rst) unless a row names another run. Sign-off
+Figures are from the `make signoff` run of commit 478ff42 (runs/release.rst) unless a row names another run. Sign-off
 times setup and hold at SS, TT and FF, with extracted parasitics, 25 ps setup and 10 ps hold uncertainty and 5% OCV.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock, engine | 0.8888 ns at SS | setup +30.7 ps at SS, hold +7.5 ps at FF, TNS 0, func and shift | engine sign-off |
-| core clock, top | 0.8888 ns at SS | setup -0.65 ps at SS on one LLR input (1 of 10,492 endpoints; 0.0 ps in the run of 9df6fbf, 0.0 ps after the flow's rounds with the rules of 1c4d51a in a judging run), +88.2 ps at TT, +129.1 ps at FF; hold +17.9 ps at SS, +5.3 ps at FF; func, sleep and shift; mean clock arrival 577.2 ps at SS; fails | top sign-off |
-| LLR input | 578 ps in, 578 ps out on ready | `s_axis_tdata[110]` -0.65 ps at SS, met at TT and FF; `s_axis_tready` +86.3 ps at TT | top sign-off |
-| flat timing across the levels | every mode and corner | setup -0.7 ps at SS in func and sleep (the LLR input of sign-off), hold +5.3 ps at FF; every path into and out of the engines passes (worst +22.3 ps, hold out of `u_engine_4` at FF) | check-flat-timing |
+| core clock, top | 0.8888 ns at SS | setup 0.0 ps at SS (a lockup latch that borrows; +3.2 ps in sleep), +86.1 ps at TT, +129.1 ps at FF; hold +17.9 ps at SS, +6.1 ps at FF; func, sleep and shift; mean clock arrival 577.3 ps at SS | top sign-off |
+| LLR input | 578 ps in, 578 ps out on ready | inputs met at every corner (`s_axis_tdata[110]`, 0.65 ps short in the run of d4bcb22, passes); `s_axis_tready` +12.3 ps at SS | top sign-off |
+| flat timing across the levels | every mode and corner | setup 0.0 ps at SS (+3.2 ps in sleep), hold +6.1 ps at FF; every path into and out of the engines passes (worst +22.3 ps, hold out of `u_engine_4` at FF) | check-flat-timing |
 | station and engine port registers | within 30 ps | up to 96.3 ps apart at SS, 64.4 ps at FF; fails (four attempts, runs/top_closure.rst) | check-flat-timing |
 | one engine, 1944 bits, rate 5/6, 8 iterations | at most 2,000 cycles with load and unload | 1,400 cycles (`FIGURE codeword_cycles`) | bench run `throughput` |
 | throughput, eight engines | at least 7.29 Gbit/s | 10.4 Gbit/s at 0.8888 ns | top sign-off figure |
-| port registers | within 5% of the period of their mean arrival | 49.8 ps at SS against 44.4 ps on the `dec_pwr_req` register, 1 of 243 over (71.1 ps on the `cfg_phase` register in the run of 9df6fbf; within the limit after the flow's rounds with the rules of 1c4d51a in a judging run); fails | top sign-off |
+| port registers | within 5% of the period of their mean arrival | top 31.2 ps at SS against 44.4 ps, 0 of 243 over (`u_pwr_seq.request`, 49.8 ps in the run of d4bcb22, moved to a leaf near the mean by the first ECO round); engine 13.3 ps | sign-off runs |
 | clock pin slew | 60 ps at TT | engine 34.6 ps; top 53.8 ps | sign-off runs |
-| data slew | 320 ps (the Liberty's limit) | engine passes; top 294.6 ps at SS (353.5 ps in the run of 9df6fbf) | sign-off runs |
+| data slew | 320 ps (the Liberty's limit) | engine 251.9 ps; top 294.6 ps at SS | sign-off runs |
 | SLVT share | at most 35% of cells per level | 0% at both levels (LVT and RVT only) | check-utilization |
 | engine outline | near 1:1.6 at 53%, at most 22,525 um2 | 118.8 x 189.54 um (1:1.60, 22,517 um2), 52.6% after routing | engine sign-off, check-utilization |
 | top outline | at most 248,000 um2 | 302.6 x 805.1 um (243,648 um2), channels 11.34 um, engine rows on the M4 pitch | top sign-off, check-top-floorplan |
@@ -58,12 +54,12 @@ times setup and hold at SS, TT and FF, with extracted parasitics, 25 ps setup an
 | static IR, top | 2.00% at the workload's power | VDD 0.89%, VDD_DEC 1.98%, VSS 1.99% (estimate) | top sign-off |
 | power, workload | 47 mW an engine planned | 155.2 mW an engine, most of it the memories' estimates | engine sign-off |
 | DRC and LVS, engine | no error beyond a stock block's | pass (DRC on 46 of 228 windows) | engine sign-off |
-| DRC and LVS, top | no error beyond a stock block's | DRC passes on 503 of 2,511 windows (1,478,350 markers in 19 rules that stock blocks break too, not judged); LVS passes | top sign-off |
-| isolation and rails on the final netlists | every engine output through a clamp, every cell on its rail | pass: 97 outputs of each engine clamped at the pin, no buffer between; the 32,174 top cells and 55,511 engine cells of the final netlists in the databases, every one on its rail | check-final-clamps, check-final-rails |
+| DRC and LVS, top | no error beyond a stock block's | DRC passes on 503 of 2,511 windows (1,478,345 markers in 19 rules that stock blocks break too, not judged); LVS passes | top sign-off |
+| isolation and rails on the final netlists | every engine output through a clamp, every cell on its rail | pass: 97 outputs of each engine clamped at the pin, no buffer between; the 32,176 top cells and 55,511 engine cells of the final netlists in the databases, every one on its rail | check-final-clamps, check-final-rails |
 | four-state checks on the final netlist | no unknown at top outputs or always-on flops; decode after power-up; no unknown control output after reset | pass: 2,399 cycles of power cycle with 8 codewords compared (engines by their RTL, backed by the engine's proof of its layout); reset run of 328 cycles passes | check-final-xsim, check-final-xreset |
 | bench | every run passes | every run passes on the RTL and on both netlists | sign-off runs, checks bench and gatesim |
 | coverage | 90% of lines and branches | top lines 99.8%, branches 99.2%; engine lines 100%, branches 99.0% | sign-off runs |
-| mutants | 26 of 30 and 14 of 20 in control logic | pass at both levels (top 27 of 30 and 19 of 20); every survivor answered by a test, a proof or written reasoning (doc/verification.rst) | sign-off runs |
+| mutants | 26 of 30 and 14 of 20 in control logic | pass at both levels (top 27 of 30 and 19 of 20; engine 30 of 30 and 18 of 20); every survivor answered by a test, a proof or written reasoning (doc/verification.rst) | sign-off runs |
 
 The power and IR figures rest on the specification's SRAM power estimates (1.6, 1.9 and 0.9 mW a macro); they are
 estimates. The engine's measured 155 mW is over three times the planned 47 mW; the top's grid was widened for it.
@@ -74,24 +70,21 @@ Closed: the specification and interface documents, the review table (with the re
 clock plan, rows 23 to 30), the reference model and its vectors, the RTL of both levels at full size; the
 self-checking bench with coverage, mutants and the four-state checks in CI; proofs behind the mutants that no bench
 can tell apart (`make formal`); constraints for every mode; the engine at the specification's 53% outline, from
-synthesis to GDS and views by its own stages, signed off; the top from synthesis to GDS by its own stages with two
-scripted ECO rounds, its timing met at sign-off in every mode at every corner and flat across the levels; scan shift
-through both levels on the final netlists; `make signoff` from a clean checkout in one call; exit checks on the final
-netlists run by `make signoff`; `make handoff` (views of both levels from the databases that sign-off judged, with
-their own load and timing checks); the integration notes (doc/integration.rst).
+synthesis to GDS and views by its own stages, SIGNOFF PASS; the top from synthesis to GDS by its own stages with two
+scripted ECO rounds, SIGNOFF PASS, its timing met at sign-off in every mode at every corner and flat across the
+levels; scan shift through both levels on the final netlists; `make signoff` from a clean checkout in one call; exit
+checks on the final netlists run by `make signoff`; `make handoff` (views of both levels from the databases that
+sign-off judged, with their own load and timing checks); the integration notes (doc/integration.rst).
 
-Open (signoff/pending has each miss with its figure and cause):
-- the top's sign-off: the run of d4bcb22 failed setup at SS on one LLR input (-0.65 ps, through hold buffers that
-  hold at FF keeps in) and the skew of `u_pwr_seq.request` (49.8 ps after the mean, 28.5 ps at global route, under
-  that stage's 30 ps mark); the ECO rounds now swap such a kept buffer to the low threshold and move a port register
-  over 34.4 ps on sign-off's extraction to a leaf near the mean (1c4d51a). Both rounds with these rules on that
-  run's routed layout gave a layout whose full sign-off run passes every check but the two rows then left empty,
-  now taken out (runs/top_eco.rst); a `make signoff` with them has not run;
+Open (signoff/pending has the miss with its figure and cause):
 - flat timing's 30 ps rule: each station's registers spread over 60 to 85 ps of arrival (they lie over some 450 um
   of the spine, towards the units they relay to) and six engines' port registers come 38 to 59 ps after their
   stations' on mean at SS; the flow's estimates put the tree's north and south halves tens of picoseconds apart
   from sign-off's extraction. Stations held beside their engines left the relay paths 361.7 ps short at placement,
-  and station branches of their own spread as widely (runs/top_closure.rst);
+  and station branches of their own spread as widely (runs/top_closure.rst). Closing it needs the stations beside
+  their engines with pipelined relays to the spine's ends, an RTL and floorplan change;
+- small margins that one layout change can break: top setup 0.0 ps at SS (a lockup latch that borrows), hold
+  +6.1 ps at FF, VDD_DEC and VSS drop 1.98% and 1.99% of 2.00% (estimates), data slew 294.6 of 320 ps;
 - the tree's insertion is about 0.58 ns at the registers of the core clock at SS, against the 0.43 ns that the
   specification's LLR input budget assumed; a tree with less insertion (a trunk on the upper layers) is not built,
   and the register branch and the end branches scale differently between SS and FF (the LLR capture registers
@@ -102,13 +95,11 @@ Open (signoff/pending has each miss with its figure and cause):
   engine is signed off and its stages were left as they are;
 - DRC samples 46 of 228 windows of the engine and 503 of 2,511 of the top.
 
-## Commits after the run
+## Commits after the release
 
-Commits after d4bcb22 change records and documents, except 1c4d51a, which adds the ECO rounds' two rules above
-(judged on the release build, not run in `make signoff`), and 0a5cb64, which puts the port registers' search and
-the ECO clock pin move into one procedure each (the ECO tables and database came out byte-identical). The records are the run records, this
-file, the pending list, the recorded figures (runs/signoff.csv, renewed from the run), the top's layout picture and
-the trials at the 30 ps rule.
+Commits after 478ff42 change records and documents only: the release record, the run table, the README, the
+integration notes, the verification record's mutant table (numbers of the release run), the pending row's figures
+and the top's layout picture.
 
 ## Building and testing
 
@@ -123,7 +114,7 @@ netlist. It takes about 15 minutes with `make -j 2 THREADS=6 ci`.
 
 Other targets: `make signoff` (both levels from synthesis to GDS and views, the engine's full `signoff run` beside
 the top's build, the top's, then the project's exit checks on the final netlists and its flat timing, clock tree,
-utilization, floorplan and scan shift checks on sign-off's outputs; 2 h 40 min at 8 threads in the run of d4bcb22),
+utilization, floorplan and scan shift checks on sign-off's outputs; 2 h 40 min in the run of d4bcb22 and 3 h 22 min in that of 478ff42, with other runs beside it, at 8 threads),
 `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and UPF of both levels from the
 databases that sign-off judged, under build/handoff), `make formal` (the sequencer proofs, outside CI),
 `make all` (both levels to GDS, the top through two ECO rounds, each of which reads the parasitics of a
