@@ -85,7 +85,11 @@ check-top-floorplan                            pass    302.62 x 805.14 um, chann
 =============================================  ======  ==========================================================
 
 Flat timing reads the top's SPEF and one engine SPEF a copy, one corner a session, with 579 drivers without
-parasitics in each session (the same count in the run of d4bcb22). Its 30 ps rule: the stations and engines stand as
+parasitics in each session (the same count in the run of d4bcb22). A session of ``report_parasitic_annotation
+-report_unannotated`` on the same netlists and SPEF at SS, run after the release, lists them: 560 data outputs of
+the engines' memory macros, two placement buffers in each engine (``place2960``, ``place3013``) and three gates of
+the top (``u_llr_in.ready_stay``, ``ready_more``, ``ready_last``). The netlists give the three top nets and the
+two buffers' nets no load; the macro outputs were not traced one by one. Its 30 ps rule: the stations and engines stand as
 in the runs of 9df6fbf and d4bcb22 (each station's registers over 60 to 85 ps of arrival, six engines' port
 registers 38 to 59 ps after their stations'); the four attempts at it are in runs/top_closure.rst, and the row
 stands in signoff/pending.
@@ -93,15 +97,21 @@ stands in signoff/pending.
 Release bars
 ------------
 
-``signoff run signoff/ldpc_engine.toml --release -j 4`` on this build (its own output folder) gave SIGNOFF PASS with
+Both levels' release runs read this build, each with its own output folder.
+``signoff run signoff/ldpc_engine.toml --release -j 4`` gave SIGNOFF PASS with
 29 checks in 1,986 s. Under the release bars the mutant score counts the design's own bench alone, so the engine's
 unit bench (an extra bench) does not count: 17 of 20 in control logic (85%, at least 70%), survivors 102, 106 and
 108, each answered in the verification record.
 
 The top's ``signoff run --release -j 4`` was started beside the engine's at the same time, while the project's flat
 timing check ran, and was killed by the kernel's out-of-memory handler after 538 s (its main process held 13.4 GB);
-every check that had ended by then had passed. It was started again once ``make signoff`` had ended; its result had
-not come when this record was first written.
+every check that had ended by then had passed. A second call at ``-j 4``, started once ``make signoff`` had ended,
+was stopped after 61 minutes with every check passed but ``mutants`` and ``drc``, since its DRC had run 141 of 503
+windows and would have ended too late to be recorded. A third call, ``-j 10``, alone on the machine but for the last seconds of a
+CI run and a short annotation session, gave SIGNOFF PASS with 30 checks in 3,097 s (frozen, antenna,
+rebuilt and faults not applicable): every figure of its report as in the top's run in ``make signoff`` but the RTL
+simulation's run time, the same mutant survivors
+(7, 25, 28 and 103; 27 of 30 and 19 of 20 by the design's own bench), DRC on the same 503 windows.
 
 Hand-off and record
 -------------------

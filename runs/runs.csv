@@ -58,3 +58,5 @@ release_6_stopped,both,make signoff from a clean checkout of 1c4d51a,,,,,,,relea
 top_eco_rules_flow,ldpc_top,both ECO rounds of 1c4d51a on the build of d4bcb22 and a full top sign-off run (judging run),0.000,0.000,0.006,,,,top_eco.rst,u_pwr_seq.request moved and the LLR hold buffer swapped in the first round: every check passes but slack and clocks which fail only on their pending rows (then taken out); not a make signoff
 release_7_engine,ldpc_engine,make signoff from a clean checkout of 478ff42 (release 1.0),0.031,0.000,0.008,0,0,7015,release.rst,SIGNOFF PASS with 29 checks; final database byte-identical to release_5_engine
 release_7_top,ldpc_top,make signoff from a clean checkout of 478ff42 (release 1.0),0.000,0.000,0.006,0,0,4316,release.rst,SIGNOFF PASS with 30 checks; final layout byte-identical to the judging run top_eco_rules_flow; port registers within 31.2 ps; flat timing passes setup and hold but fails its 30 ps rule (96.3 ps); every other project check passes
+release_7_engine_release,ldpc_engine,signoff run --release on the build of the make signoff of 478ff42,0.031,0.000,0.008,0,0,7015,release.rst,SIGNOFF PASS with 29 checks in 1986 s; control mutants 17 of 20 by the design's own bench
+release_7_top_release,ldpc_top,signoff run --release -j 10 on the build of the make signoff of 478ff42,0.000,0.000,0.006,0,0,4316,release.rst,SIGNOFF PASS with 30 checks in 3097 s; a first call was killed out of memory beside other runs and a second at -j 4 stopped in DRC for time

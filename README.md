@@ -18,7 +18,7 @@ the middle rows of engines.
 **Release 1.0 is commit 478ff42.** `make signoff` ran once, uninterrupted, from a clean checkout of that commit at
 pinned thread counts (3 h 22 min; runs/release.rst). Both levels' full `signoff run` give **SIGNOFF PASS**: the
 engine with 29 checks, the top with 30 (setup and hold met in every mode at every corner, port registers within
-31.2 ps, DRC, LVS, IR, equivalence, mutants and the recorded figures among them). `signoff run --release` on the engine gives SIGNOFF PASS; the top's release run had not ended at this commit.
+31.2 ps, DRC, LVS, IR, equivalence, mutants and the recorded figures among them). `signoff run --release` on the same build gives SIGNOFF PASS at both levels too.
 
 **The top is not signed off in full**: one project check fails. Flat timing across both levels meets setup and hold
 in every mode, but its rule that station and engine port registers lie within 30 ps of each other (the architecture's
