@@ -203,8 +203,8 @@ margin and the comment above it in ``eco.tcl`` change with them.
 Not done
 --------
 
-- Neither change was applied to the repository's stages. The two timing stages ran with them on copies, but the
-  ``eco`` stage and the rest of a round did not.
+- Both changes are now in the repository's stages, but the ``eco`` stage and the rest of a round have not run with
+  them (see the next section).
 - TT and ``sleep`` were not compared. At SS, ``func`` hold was compared at all endpoints, but setup only on the
   five endpoints above.
 - The earlier top stages (``place``, ``cts_hold``, ``grt_hold``, ``grt_hold_shift``) also read the SDC before their
@@ -212,3 +212,53 @@ Not done
 - The session scripts were scratch files in the build cache and are not kept in the repository. 61 sessions took
   14 to 38 s each (24 minutes in all) on one thread, with two running at a time. The two changed stages took 138 s
   and 144 s on one thread.
+
+Clock gates in shift, applied
+-----------------------------
+
+``flow/top/setup.tcl`` now reads the SEQ views through ``clock_gate_view`` in the form shown above, so every top
+stage times the registers behind the clock gates in ``shift``. The copies are written into the build folder
+(``liberty/``). Each of the four has 10 arcs changed and is byte for byte the view that sign-off reads. A view
+without the conditional arc stops the stage. This was seen once, on a copy of the platform whose SS RVT view had
+already been changed::
+
+    Error: views.tcl, 2 setup: no conditional clock gate arc in .../lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+The three ECO timing stages were run on the release build's layout after both rounds (``eco2/final``) with
+sign-off's extraction of that layout, once from the scripts before this change (which already read the extraction
+before the constraints) and once after it. Each session then listed every timed endpoint. Sign-off's figures come from its own timing reports of the same run. Endpoint
+counts include the output ports (113 in ``func``, 112 in ``shift``).
+
+=======================================  ================  ================  ================
+figure                                   before            after             sign-off
+=======================================  ================  ================  ================
+``func`` SS, hold endpoints              10,604            10,604            10,604
+``func`` SS, worst hold                  +17.870 ps        +17.870 ps        +17.870 ps
+``func`` SS, worst setup                 0.000 ps          0.000 ps          0.000 ps
+``func`` FF, hold endpoints              10,604            10,604            10,604
+``func`` FF, worst hold                  +6.120 ps         +6.120 ps         +6.120 ps
+``shift`` FF, hold endpoints             6,500             10,667            10,667
+``shift`` FF, worst hold                 +6.120 ps         +6.120 ps         +6.120 ps
+``shift``, clock pins without latency    1,391 of 4,696    0 of 4,696        0 of 4,696
+=======================================  ================  ================  ================
+
+After the change, every endpoint in all three sessions has sign-off's slack to within 1 fs and the same
+startpoint. Before it, ``shift`` left 4,167 endpoints untimed, with sign-off's least slack among them at +13.42 ps.
+The pins without latency were 1,376 in ``u_gather``, the eight engines' clock pins and seven lockup latches. The
+missing registers also moved the mean clock arrival, so 185 paths from input ports read up to 2.29 ps better than
+sign-off (178 of them by exactly that) and the 104 output ports read 2.29 ps worse. At another 194 endpoints
+sign-off's worst path starts at a gated register, so the session read a path from another register, 3.7 to
+203.7 ps better. The worst hold did not change because it lies on
+``u_gather.columns_left[2]``, which has no clock gate in its path. Of the round's own outputs only
+``cells.fast_shift.tsv`` changed. Seven of its nine cells had no ``shift`` path and now read +32.7 to +161.6 ps.
+
+On this layout no register input is under +6 ps at FF, and 100 are under +10 ps (82 of them in ``func`` as well).
+The ``shift`` session before the change put 78 there. Of the 100, 18 have less than 24 ps of setup at SS, which is
+what the round charges for one delay buffer. Each session ran on two threads, two at a time, and its stage took
+34 to 45 s.
+
+The ``eco`` and ``eco_final`` stages were not run with the change, and neither was ``make``. Since ``setup.tcl``
+is in the digest of every top stage, the next build runs the whole top again, and ``grt_hold_shift`` then repairs
+hold at the gated registers as well. That layout has not been built or signed off. The 6 ps hold margin in
+``eco.tcl`` and its comment, which still cites the gap closed here, are unchanged. So is the 6 ps threshold below
+which ``eco_timing.tcl`` lists register inputs for the round.

@@ -14,6 +14,28 @@ if {![info exists corners]} {
     set corners slow
 }
 source $platform/liberty_suppressions.tcl
+
+# clock gates in scan shift
+# The SEQ views are read from a copy in which the ICG's conditional CLK to GCLK falling arc has no condition. With
+# SE held at 1, OpenSTA takes that arc as active and disables the plain one, so no clock reaches the registers
+# behind a clock gate.
+proc clock_gate_view {file folder} {
+    set input [open $file]
+    set text [read $input]
+    close $input
+    set condition {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+    if {![regsub -all $condition $text {\1} text]} {
+        error "setup: no conditional clock gate arc in $file"
+    }
+    file mkdir $folder
+    set copy $folder/[file tail $file]
+    set output [open $copy.[pid] w]
+    puts -nonewline $output $text
+    close $output
+    file rename -force $copy.[pid] $copy
+    return $copy
+}
+
 define_corners {*}$corners
 foreach corner $corners {
     set process [dict get {slow SS fast FF} $corner]
@@ -21,7 +43,11 @@ foreach corner $corners {
         foreach part {AO_${vt}_${process}_nldm_211120.lib.gz INVBUF_${vt}_${process}_nldm_220122.lib.gz
             OA_${vt}_${process}_nldm_211120.lib.gz SEQ_${vt}_${process}_nldm_220123.lib
             SIMPLE_${vt}_${process}_nldm_211120.lib.gz} {
-            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[subst $part]
+            set file $platform/lib/NLDM/asap7sc7p5t_[subst $part]
+            if {[string match SEQ_* $part]} {
+                set file [clock_gate_view $file $build/liberty]
+            }
+            read_liberty -corner $corner $file
         }
     }
     read_liberty -corner $corner [dict get [list slow $::env(TOP_ENGINE_LIB) fast $::env(TOP_ENGINE_FAST_LIB)] $corner]
