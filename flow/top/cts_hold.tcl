@@ -3,7 +3,6 @@ set corners fast
 source [file join [file dirname [info script]] setup.tcl]
 read_db $build/4_1_cts.odb
 source [file join [file dirname [info script]] rc.tcl]
-set_wire_rc -clock -layer M5
 # parasitics ahead of the constraints, since the port budgets' reference register is chosen when they are read
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -16,6 +15,7 @@ set reports $build/reports
 # hold, with a margin for the flat timing across the engines
 estimate_parasitics -placement
 timing_summary $reports/4_2_cts_hold_before_repair.rpt
+station_table $reports/4_2_cts_stations.fast.tsv fast
 repair_timing -hold -hold_margin 20 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

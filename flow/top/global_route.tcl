@@ -3,7 +3,6 @@ set corners slow
 source [file join [file dirname [info script]] setup.tcl]
 read_db $build/4_cts.odb
 source [file join [file dirname [info script]] rc.tcl]
-set_wire_rc -clock -layer M5
 # parasitics ahead of the constraints, since the port budgets' reference register is chosen when they are read
 estimate_parasitics -placement
 set ::clock_tree_built 1

@@ -14,7 +14,6 @@ set ::sdc_mode $hold_mode
 read_sdc $::env(TOP_SDC)
 # scan flops may be sized here, as in placement
 set_dont_use [lsearch -all -inline -not $::env(TOP_DONT_USE) SDF*]
-set_wire_rc -clock -layer M5
 source [file join [file dirname [info script]] timing_summary.tcl]
 set reports $build/reports
 
