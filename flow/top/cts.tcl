@@ -10,9 +10,6 @@ set_dont_use [lsearch -all -inline -not $::env(TOP_DONT_USE) SDF*]
 set reports $build/reports
 file mkdir $reports
 
-# the platform's clock wire is 51 ohm/um, and the tree runs on M5 with 19
-set_wire_rc -clock -layer M5
-
 set db [ord::get_db]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -109,31 +106,98 @@ foreach inst [$block getInsts] {
     }
 }
 
-# three roots at the middle of the spine
+# roots at the middle of the spine
 # The engines' clock gates and the configuration clock's divider and bypass hang on an early branch of their
-# own. The register branch is delayed by the engine's insertion delay, so that the station registers are clocked
-# with the engines' port registers, and the configuration clock, which starts at the divider, with the rest.
+# own. Each station's band registers have a root of their own, delayed by the engine's insertion delay, so that
+# they are clocked with their engines' port registers; the register branch follows the stations, and the
+# configuration clock, which starts at the divider, the rest.
 set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set middle_y [expr {($middle_y / $row_height) * $row_height}]
-foreach {name offset} {engine 0 register 1 north -1 south -2} {
+
+# cell on the row at a point, or the nearest free sites east of it, fixed there
+proc place_fixed {inst x y} {
+    global block
+    set width [[$inst getMaster] getWidth]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$y < [$box yMin] || $y >= [$box yMax]} {
+            continue
+        }
+        set site [[$row getSite] getWidth]
+        set x [expr {[$box xMin] + (max($x - [$box xMin], 0) / $site) * $site}]
+        set moved 1
+        while {$moved} {
+            set moved 0
+            foreach other [$block getInsts] {
+                set other_box [$other getBBox]
+                if {$other ne $inst && [$other getPlacementStatus] in {FIRM LOCKED FIXED}
+                        && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]
+                        && [$other_box xMin] < $x + $width && [$other_box xMax] > $x} {
+                    set x [expr {[$box xMin] + (([$other_box xMax] - [$box xMin] + $site - 1) / $site) * $site}]
+                    set moved 1
+                }
+            }
+        }
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [$box yMin]
+        $inst setPlacementStatus FIRM
+        return
+    }
+    error "cts: no row at [expr {$y / 1000.0}] um for [$inst getName]"
+}
+
+# clock trunk
+# The pin's net crosses the margin and the channel beside it to the spine's west edge, where one buffer drives the
+# roots at the middle of the spine. The tree builder moves a root towards its registers, and its clock net repair
+# then buffers the wire behind it along the spine, so the roots are fixed and repair may not touch the trunk.
+set trunk [odb::dbInst_create $block $buffer_master clock_trunk]
+set trunk_net [odb::dbNet_create $block clock_trunk]
+$trunk_net setSigType CLOCK
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+place_fixed $trunk 0 [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+foreach iterm [$clock_net getITerms] {
+    $iterm disconnect
+    $iterm connect $trunk_net
+}
+[$trunk findITerm A] connect $clock_net
+[$trunk findITerm Y] connect $trunk_net
+# band registers of each station, those on the paths to and from its engines' pins
+source [file join [file dirname [info script]] timing_summary.tcl]
+set band_pins {}
+set band_names {}
+for {set station 0} {$station < 4} {incr station} {
+    foreach index [list [expr {2 * $station}] [expr {2 * $station + 1}]] {
+        dict for {name pin} [station_clock_pins $index] {
+            if {[string match u_station_$station.* $name] && ![dict exists $band_pins [sta::sta_to_db_pin $pin]]} {
+                dict set band_pins [sta::sta_to_db_pin $pin] $station
+                dict lappend band_names $station $pin
+            }
+        }
+    }
+}
+puts "cts: [dict size $band_pins] band registers of the stations on roots of their own"
+
+foreach {name offset} {engine 0 register 1 north -1 south -2 station_0 2 station_1 3 station_2 4 station_3 5} {
     set root [odb::dbInst_create $block $buffer_master clock_root_$name]
     set net [odb::dbNet_create $block clock_$name]
     $net setSigType CLOCK
-    [$root findITerm A] connect $clock_net
+    [$root findITerm A] connect $trunk_net
     [$root findITerm Y] connect $net
-    $root setLocation [expr {$middle_x - [$buffer_master getWidth] / 2}] [expr {$middle_y + $offset * $row_height}]
-    $root setPlacementStatus PLACED
+    place_fixed $root [expr {$middle_x - [$buffer_master getWidth] / 2}] [expr {$middle_y + $offset * $row_height}]
     set roots($name) $net
 }
-foreach iterm [$clock_net getITerms] {
+set register_names {}
+foreach iterm [$trunk_net getITerms] {
     set inst [$iterm getInst]
-    if {[string match clock_root_* [$inst getName]]} {
+    if {[string match clock_root_* [$inst getName]] || [$iterm getIoType] ne "INPUT"} {
         continue
     }
     $iterm disconnect
-    if {[lsearch -exact $early_pins $iterm] >= 0} {
+    if {[dict exists $band_pins $iterm]} {
+        $iterm connect $roots(station_[dict get $band_pins $iterm])
+    } elseif {[lsearch -exact $early_pins $iterm] >= 0} {
         $iterm connect $roots(engine)
     } elseif {[lsearch -exact $north_pins $iterm] >= 0} {
         $iterm connect $roots(north)
@@ -141,6 +205,7 @@ foreach iterm [$clock_net getITerms] {
         $iterm connect $roots(south)
     } else {
         $iterm connect $roots(register)
+        lappend register_names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }
 }
 
@@ -190,7 +255,8 @@ for {set index 0} {$index < 8} {incr index} {
 }
 
 # nets behind the other clock gates and the configuration clock mux get trees of their own
-set tree_nets [list clock_engine clock_register clock_north clock_south]
+set tree_nets [list clock_engine clock_register clock_north clock_south \
+    clock_station_0 clock_station_1 clock_station_2 clock_station_3]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master] && [lsearch -exact $engine_gates $inst] < 0} {
@@ -200,6 +266,12 @@ foreach inst [$block getInsts] {
     }
 }
 puts "cts: trees on [llength $tree_nets] nets, [llength $engine_gates] engine clock gates"
+
+# supplies of the trunk's cells first, since global connection skips a cell that may not be touched
+global_connect
+set_dont_touch [get_nets [list [$clock_net getName] clock_trunk]]
+set_dont_touch [get_cells {clock_trunk clock_root_engine clock_root_register clock_root_north clock_root_south
+    clock_root_station_*}]
 
 # tree of BUFx12, with no dummy loads, because the tree builder's dummy cell has no layout in the library
 clock_tree_synthesis \
@@ -253,17 +325,12 @@ proc engine_arrival {index} {
     return [expr {[mean_arrival [get_pins u_engine_$index/clk]] + $insertion}]
 }
 
-# station registers of each engine, two engines to a station
+# band registers of each station, two engines to a station, and the register branch's own
 set station_registers {}
 for {set index 0} {$index < 4} {incr index} {
-    set pins {}
-    foreach pin [all_registers -clock_pins] {
-        if {[string match u_station_$index.* [get_full_name $pin]]} {
-            lappend pins $pin
-        }
-    }
-    lappend station_registers $pins
+    lappend station_registers [dict get $band_names $index]
 }
+set register_registers [get_pins $register_names]
 
 # configuration registers and the registers of the core clock
 set configuration_registers {}
@@ -331,24 +398,68 @@ proc loads_of {net} {
     return $loads
 }
 
-# delay line at the register root
-# The register branch is delayed until no engine is clocked after its station's registers, and then each engine
-# that is clocked before them gets buffers of its own ahead of its clock gate. The configuration clock does not
-# count here: a configuration clock later than the core registers is left as it is, since its paths to and from
-# the core clock have most of a period of setup slack and take hold buffers, while delaying the register branch for
-# it delays every register of the die: the divider sits on the engine branch at the south end, and in the build of
-# 1fba2ed the configuration registers' gap of 190 ps called for ten buffers at the register root where the engines'
-# gaps of up to 103 ps called for four, and the engine branches then took lines of their own to follow.
+# delay lines at the station roots and the register root
+# Each station root is delayed until its band registers come with the mean of its two engines' port registers,
+# and the register branch then until its registers come with the band registers. An engine that is still clocked
+# before its station gets buffers of its own ahead of its clock gate below. The configuration clock does not count
+# here: a configuration clock later than the core registers is left as it is, since its paths to and from the core
+# clock have most of a period of setup slack and take hold buffers, while delaying the register branch for it
+# delays every register of the die (in the build of 1fba2ed its gap of 190 ps called for ten buffers at the
+# register root).
 set gaps [gaps]
 puts "cts: engine registers less station registers and configuration registers less core registers before the delay lines: [lmap gap $gaps {format %.1f [expr {$gap * 1e12}]}] ps"
 set delays 0
-set root [$block findNet clock_register]
 set location [list [expr {$middle_x / double($micron)}] [expr {($middle_y + 2 * $row_height) / double($micron)}]]
-while {[tcl::mathfunc::max {*}[lrange $gaps 0 7]] > 5e-12 && $delays < 20} {
-    delay $root [loads_of $root] BUFx4_ASAP7_75t_L $location clock_delay_$delays
-    incr delays
-    set gaps [gaps]
+proc station_gap {station} {
+    global station_registers
+    estimate_parasitics -placement
+    set engines [expr {([engine_arrival [expr {2 * $station}]] + [engine_arrival [expr {2 * $station + 1}]]) / 2}]
+    return [expr {$engines - [mean_arrival [lindex $station_registers $station]]}]
 }
+# a line of delay buffers at a root until the gap that the command measures is within half a buffer: the first
+# buffer gives the step, the line follows at once, and the last buffers one at a time
+proc delay_line {root location name command} {
+    set gap [{*}$command]
+    set count 0
+    set step 0.0
+    while {$gap > 5e-12 && $count < 40} {
+        set add 1
+        if {$count > 0 && $step > 0} {
+            set add [expr {max(1, int(floor($gap / $step)))}]
+        }
+        for {set index 0} {$index < $add} {incr index} {
+            delay $root [loads_of $root] BUFx4_ASAP7_75t_L $location ${name}_$count
+            incr count
+        }
+        set before $gap
+        set gap [{*}$command]
+        if {$count == 1} {
+            set step [expr {$before - $gap}]
+        }
+        if {$step <= 0 || $gap < $step / 2} {
+            break
+        }
+    }
+    list $count $gap
+}
+
+for {set station 0} {$station < 4} {incr station} {
+    lassign [delay_line [$block findNet clock_station_$station] $location station_${station}_clock_delay \
+        [list station_gap $station]] count gap
+    puts [format "cts: %d delay buffers at station %d, engines less band registers then %.1f ps" \
+        $count $station [expr {$gap * 1e12}]]
+    incr delays $count
+}
+proc register_gap {} {
+    global station_registers register_registers
+    estimate_parasitics -placement
+    return [expr {[mean_arrival [concat {*}$station_registers]] - [mean_arrival $register_registers]}]
+}
+lassign [delay_line [$block findNet clock_register] $location clock_delay register_gap] count gap
+puts [format "cts: %d delay buffers at the register root, band registers less the branch's registers then %.1f ps" \
+    $count [expr {$gap * 1e12}]]
+incr delays $count
+set gaps [gaps]
 
 # delay lines of the engines and of the configuration clock
 # The first buffer of each line measures the delay of one, the rest of the line follows at once, and a last
@@ -575,6 +686,7 @@ report_clock_skew -setup > $reports/4_cts_skew.rpt
 report_clock_skew -hold >> $reports/4_cts_skew.rpt
 source [file join [file dirname [info script]] timing_summary.tcl]
 timing_summary $reports/4_cts_before_repair.rpt
+station_table $reports/4_cts_stations.slow.tsv slow
 
 # the tree before repair, for a look at the clocks alone
 write_db $build/4_0_tree.odb

@@ -33,6 +33,8 @@ proc sta_pin {iterm} {
 #    through each changed cell in its combinational fan-in and fan-out;
 #  - port skew: a port register more than 34.4 ps after the mean clock arrival moves to the nearest leaf net within
 #    40 um whose registers lie within 10 ps of the mean;
+#  - station skew: a station register more than 12 ps from its engines' port registers moves to the nearest leaf net
+#    within 40 um whose registers lie within 6 ps of them;
 #  - clock slew: a register clock pin over the mark moves to the nearest leaf net fed through the same gate at an
 #    arrival within 8 ps;
 #  - data slew: a buffer goes halfway between the driver and a pin over the mark;
@@ -40,9 +42,9 @@ proc sta_pin {iterm} {
 # The figures of each change's gain and cost are estimates, written beside the plan in eco/plan.tsv; sign-off's
 # run on the result is the measure.
 
-# The flow's sessions read hold on the input ports up to 4 ps better than sign-off's (a layout after the first round
-# with a 3 ps margin missed by 1.3 ps in shift at FF where the flow read +2.4 ps), so the margin is 6 ps.
-set hold_margin 6.0
+# The round's sessions read sign-off's slack at every endpoint, so the margin covers only the error of the round's
+# own cost estimates (a hold buffer taken out at 11.5 ps cost 8.7 ps at sign-off) on top of the 10 ps aimed for at FF.
+set hold_margin 12.0
 # setup gained and hold spent, as parts of the cell's measured delay: taking out a buffer gives back most of its
 # delay and costs all of it and a little wire; the low threshold is taken as 15% faster, and charged 30% at hold
 set gain_factor {remove 0.85 swap 0.15}
@@ -204,7 +206,7 @@ dict for {name data} $changes {
 
 remove_fillers
 global_route -start_incremental
-set counts {remove 0 swap 0 clock 0 port 0 slew 0 hold 0 moved 0}
+set counts {remove 0 swap 0 clock 0 port 0 station 0 slew 0 hold 0 moved 0}
 
 # hold buffers out
 dict for {name data} $changes {
@@ -279,6 +281,18 @@ foreach row [read_table $eco_folder/ports.slow.tsv] {
     move_clock_pin $iterm [$block findNet $target]
     puts $output "port\t$pin\t$target\t$lag ps after the mean\t"
     dict incr counts port
+}
+# station registers far from their engines' port registers onto a leaf net near those, where one is near
+foreach row [read_table $eco_folder/stations.slow.tsv] {
+    lassign $row pin offset net target
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    if {$target eq "" || [[$iterm getNet] getName] ne $net} {
+        puts $output "station\t$pin\t\t$offset ps from its engines, left: [expr {$target eq "" ? "no leaf near them" : "moved already"}]\t"
+        continue
+    }
+    move_clock_pin $iterm [$block findNet $target]
+    puts $output "station\t$pin\t$target\t$offset ps from its engines\t"
+    dict incr counts station
 }
 proc centre {iterms} {
     set x 0.0
@@ -446,7 +460,8 @@ if {[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] e
 }
 puts "eco: [dict get $counts remove] hold buffers out, [dict get $counts swap] cells to the low threshold,\
       [dict get $counts clock] clock pins moved or buffers put in, [dict get $counts port] port registers moved nearer\
-      the mean clock arrival, [dict get $counts slew] slew buffers,\
+      the mean clock arrival, [dict get $counts station] station registers moved nearer their engines,\
+      [dict get $counts slew] slew buffers,\
       [dict get $counts moved] clamp gates moved towards their engine pins,\
       [dict get $counts hold] hold buffers put in;\
       [dict size $kept] endpoints short of the setup target by the plan, $refused changes refused for hold"

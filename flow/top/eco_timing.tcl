@@ -5,6 +5,8 @@
 #                cells.slow.tsv     those cells: the worst hold slack through each and its delay on that path
 #                clock.slow.tsv     register clock pins over the clock slew mark, each with a nearer leaf net
 #                ports.slow.tsv     port registers over the port skew mark, each with a leaf net near the mean
+#                stations.slow.tsv  station registers over the mark from their engines' port registers, each with
+#                                   a leaf net near those
 #                slew.slow.tsv      data pins over the slew mark
 #                setup.slow.tsv     setup slack of every register input
 #                hold.slow.tsv      register inputs under the hold margin
@@ -33,11 +35,12 @@ read_spef $spef
 file mkdir $eco_folder
 set block [ord::get_db_block]
 
-# setup target of the round at the slow corner (ps); paths under it are listed
-set setup_target 3.0
-# marks over which a pin is repaired: data slew at the slow corner (the limit is 320 ps), clock slew at the slow
-# corner (the limit, 60 ps, holds at the typical corner, where slews are lower)
-set data_slew_mark 300.0
+# setup target of the round at the slow corner (ps), 10 ps aimed for and 2 ps for the round's estimates; paths
+# under it are listed
+set setup_target 12.0
+# marks over which a pin is repaired: data slew at the slow corner (the limit is 320 ps, 300 ps aimed for), clock
+# slew at the slow corner (the limit, 60 ps, holds at the typical corner, where slews are lower)
+set data_slew_mark 285.0
 set clock_slew_mark 60.0
 
 proc output_pin {name} {
@@ -78,8 +81,8 @@ proc sequential {master} {
     regexp {^(S?DFF|SDF|DHL|DLL|ICG)} [$master getName]
 }
 
-# register inputs under the ECO round's hold margin (ps)
-set hold_margin 6.0
+# register inputs under the ECO round's hold margin (ps), as in eco.tcl
+set hold_margin 12.0
 proc write_hold {file} {
     set output [open $file w]
     foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
@@ -274,6 +277,53 @@ if {$corners eq "slow"} {
     }
     close $output
 
+    # station registers more than the mark from their engines' port registers, each with the nearest leaf net within
+    # 40 um, fed from the same root, whose registers lie within 6 ps of those port registers on average
+    # The flat timing check holds a station's registers and its engines' port registers within 30 ps, and an engine's
+    # own port registers spread over some 11 ps at SS.
+    set station_mark 12.0
+    set output [open $eco_folder/stations.slow.tsv w]
+    set targets {}
+    foreach row [station_arrivals slow] {
+        lassign $row index times engine
+        dict for {name time} $times {
+            dict lappend targets $name $engine
+            dict set station_times $name $time
+        }
+    }
+    dict for {name engines} $targets {
+        set target [expr {[tcl::mathop::+ {*}$engines] / [llength $engines]}]
+        set offset [expr {[dict get $station_times $name] - $target}]
+        if {abs($offset) <= $station_mark} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        set net [$iterm getNet]
+        set root [expr {[dict exists $leaves [$net getName]] ? [lindex [dict get $leaves [$net getName]] 3] : ""}]
+        lassign [[$iterm getInst] getLocation] x y
+        set best {}
+        set best_distance 40001
+        dict for {leaf data} $leaves {
+            lassign $data leaf_x leaf_y leaf_arrival leaf_root sinks
+            if {$leaf eq [$net getName] || [dict exists $crowded $leaf] || $leaf_root ne $root || $sinks >= 24
+                    || ![dict exists $leaf_arrivals $leaf]} {
+                continue
+            }
+            set values [dict get $leaf_arrivals $leaf]
+            if {abs([tcl::mathop::+ {*}$values] / [llength $values] - $target) > 6.0} {
+                continue
+            }
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        puts $output [join [list $name [format %.1f $offset] [$net getName] $best] \t]
+    }
+    close $output
+    station_table $eco_folder/stations_before.slow.tsv slow
+
     # data pins over the slew mark
     set output [open $eco_folder/slew.slow.tsv w]
     set clock_pins {}
@@ -297,6 +347,9 @@ if {$corners eq "slow"} {
     }
     close $output
 } else {
+    if {$eco_mode eq "func"} {
+        station_table $eco_folder/stations_before.fast.tsv fast
+    }
     set input [open $eco_folder/cells.slow.tsv]
     set output [open $eco_folder/cells.$corners$suffix.tsv w]
     foreach line [split [string trim [read $input]] \n] {

@@ -55,6 +55,22 @@ read_spef -corner slow $stem.spef
 read_spef -corner fast $stem.spef
 
 timing_summary $reports/6_final_summary.rpt
+foreach corner {slow fast} {
+    station_table $reports/6_final_stations.$corner.tsv $corner
+}
+
+# the worst setup path into a lockup latch, with the time it borrows, and the worst one into any other register
+set latch_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical * -filter "ref_name =~ DLL* || ref_name =~ DHL*"] \
+    -filter "direction == input && !is_clock"]
+report_checks -path_delay max -to $latch_pins -scenes slow -format full_clock_expanded > $reports/6_final_latch.rpt
+foreach path [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 200 -endpoint_path_count 1] {
+    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {![llength $cell] || ![string match D?L* [get_property $cell ref_name]]} {
+        report_checks -path_delay max -to [get_property $path endpoint] -scenes slow -format full_clock_expanded \
+            >> $reports/6_final_latch.rpt
+        break
+    }
+}
 report_clock_skew -setup > $reports/6_final_skew.rpt
 report_clock_skew -hold >> $reports/6_final_skew.rpt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -scenes slow \

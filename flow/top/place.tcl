@@ -125,6 +125,155 @@ foreach inst $idle_registers {
 puts [format "place: the 8 idle registers of u_dispatch in the row at y %.2f um, at x %.2f um and east" \
     [expr {[[$row getBBox] yMin] / double($micron)}] [expr {$x / double($micron) - 8 * $step / double($micron)}]]
 
+# stations in their bands
+# The station registers on the paths to and from an engine's pins are clocked with the engine's port registers,
+# within 30 ps, so they stand together in the band of the spine beside the two engines' pins, from 10 um below
+# their lowest pin to 10 um above their highest. The first pass spread them over some 450 um, pulled towards the
+# units they relay to. Each keeps its place across the spine and the order of the first pass along it, squeezed
+# into the band, and stays fixed while the rest is placed around it. The band spans the pins other than the scan
+# pins, which lie lower. The registers that only relay stay free.
+proc band_of {row_index} {
+    global block micron
+    set low ""
+    set high ""
+    foreach index [list [expr {2 * $row_index}] [expr {2 * $row_index + 1}]] {
+        foreach iterm [[$block findInst u_engine_$index] getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"
+                    || [string match scan_* [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                continue
+            }
+            set low [expr {$low eq "" ? $y : min($low, $y)}]
+            set high [expr {$high eq "" ? $y : max($high, $y)}]
+        }
+    }
+    list [expr {$low - 10 * $micron}] [expr {$high + 10 * $micron}]
+}
+
+proc station_cells {row_index} {
+    set found {}
+    foreach index [list [expr {2 * $row_index}] [expr {2 * $row_index + 1}]] {
+        foreach pin [get_pins u_engine_$index/*] {
+            # the supply pins have no timing vertex, and the fan-in search stops the session on them; the clock and
+            # scan pins are left out, as the flat timing check leaves them out
+            if {![llength [$pin vertices]] || [regexp {/(clk|scan_en|scan_in|scan_out)} [get_full_name $pin]]} {
+                continue
+            }
+            if {[get_property $pin direction] eq "input"} {
+                set ends [get_fanin -to $pin -startpoints_only -flat]
+            } else {
+                set ends [get_fanout -from $pin -endpoints_only -flat]
+            }
+            foreach end $ends {
+                if {[get_property $end is_port]} {
+                    continue
+                }
+                set inst [[sta::sta_to_db_pin $end] getInst]
+                if {[string match u_station_$row_index.* [$inst getName]]} {
+                    dict set found [$inst getName] $inst
+                }
+            }
+        }
+    }
+    dict values $found
+}
+
+# free sites of the rows in a band, as lists of occupied spans by row
+proc band_rows {low high} {
+    global block
+    set band {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $low && [$box yMax] <= $high} {
+            dict set band [$box yMin] [list $row {}]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+            continue
+        }
+        set box [$inst getBBox]
+        dict for {y entry} $band {
+            lassign $entry row spans
+            if {[$box yMin] < $y + [[$row getSite] getHeight] && [$box yMax] > $y} {
+                lappend spans [list [$box xMin] [$box xMax]]
+                dict set band $y [list $row $spans]
+            }
+        }
+    }
+    return $band
+}
+
+proc place_in_band {inst target_x target_y bandvar} {
+    upvar $bandvar band
+    set width [[$inst getMaster] getWidth]
+    set order [lsort -real -index 1 [lmap y [dict keys $band] {list $y [expr {abs($y - $target_y)}]}]]
+    foreach entry $order {
+        set y [lindex $entry 0]
+        lassign [dict get $band $y] row spans
+        set box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set x [expr {[$box xMin] + (max(0, min($target_x, [$box xMax] - $width) - [$box xMin]) / $site) * $site}]
+        # nearest free spot in the row, stepping out from the target a site at a time
+        for {set step 0} {$step * $site < [$box xMax] - [$box xMin]} {incr step} {
+            foreach candidate [list [expr {$x + $step * $site}] [expr {$x - $step * $site}]] {
+                if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} {
+                    continue
+                }
+                set free 1
+                foreach span $spans {
+                    if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
+                    $inst setOrient [$row getOrient]
+                    $inst setLocation $candidate $y
+                    $inst setPlacementStatus FIRM
+                    lappend spans [list $candidate [expr {$candidate + $width}]]
+                    dict set band $y [list $row $spans]
+                    return
+                }
+            }
+            if {$step > 40} {
+                break
+            }
+        }
+    }
+    error "place: no room in the band for [$inst getName]"
+}
+
+for {set station 0} {$station < 4} {incr station} {
+    lassign [band_of $station] low high
+    set cells [station_cells $station]
+    if {![llength $cells]} {
+        error "place: no registers of u_station_$station at its engines' pins"
+    }
+    set first ""
+    set last ""
+    foreach inst $cells {
+        lassign [$inst getLocation] x y
+        set first [expr {$first eq "" ? $y : min($first, $y)}]
+        set last [expr {$last eq "" ? $y : max($last, $y)}]
+    }
+    set band [band_rows $low $high]
+    set spread [expr {max($last - $first, 1)}]
+    set height [expr {$high - $low - 2 * $micron}]
+    foreach pair [lsort -integer -index 1 [lmap inst $cells {list $inst [lindex [$inst getLocation] 1]}]] {
+        lassign $pair inst y
+        lassign [$inst getLocation] x
+        place_in_band $inst $x [expr {$low + $micron + ($y - $first) * $height / $spread}] band
+        lappend placed $inst
+    }
+    puts [format "place: %d registers of u_station_%d from %.1f to %.1f um into its band, %.1f to %.1f um" \
+        [llength $cells] $station [expr {$first / double($micron)}] [expr {$last / double($micron)}] \
+        [expr {$low / double($micron)}] [expr {$high / double($micron)}]]
+}
+
 global_placement -timing_driven -routability_driven -density $density
 foreach inst $placed {
     $inst setPlacementStatus PLACED

@@ -71,3 +71,83 @@ proc port_offsets {file} {
     }
     close $report
 }
+
+# arrival of an engine's port registers after its clock pin, from the comment that the engine's view carries
+proc engine_port_insertion {corner} {
+    set file [dict get [list slow $::env(TOP_ENGINE_LIB) fast $::env(TOP_ENGINE_FAST_LIB)] $corner]
+    set view [open $file]
+    set text [read $view]
+    close $view
+    if {![regexp {port_register_arrival_ps count [0-9]+ mean ([0-9.]+) min ([0-9.]+) max ([0-9.]+)} $text -> \
+            mean low high]} {
+        error "no port_register_arrival_ps comment in $file"
+    }
+    return [list $mean $low $high]
+}
+
+# clock pins of the top's registers on the paths to and from an engine's pins, as the flat timing check finds them
+proc station_clock_pins {index} {
+    set found {}
+    foreach pin [get_pins u_engine_$index/*] {
+        # the supply pins have no timing vertex, and the fan-in search stops the session on them; the clock and
+        # scan pins are left out, as the flat timing check leaves them out
+        if {![llength [$pin vertices]] || [regexp {/(clk|scan_en|scan_in|scan_out)} [get_full_name $pin]]} {
+            continue
+        }
+        if {[get_property $pin direction] eq "input"} {
+            set ends [get_fanin -to $pin -startpoints_only -flat]
+        } else {
+            set ends [get_fanout -from $pin -endpoints_only -flat]
+        }
+        foreach end $ends {
+            if {[get_property $end is_port]} {
+                continue
+            }
+            set cell [get_cells -of_objects $end]
+            if {[[[[sta::sta_to_db_pin $end] getInst] getMaster] isBlock]} {
+                continue
+            }
+            foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
+                dict set found [get_full_name $clock_pin] $clock_pin
+            }
+        }
+    }
+    return $found
+}
+
+# station registers against their engines' port registers at one corner (ps, midway between early and late):
+# for each engine, its station registers, the port registers' window from the view, and the spread of both
+proc station_arrivals {corner} {
+    sta::worst_slack_cmd max
+    lassign [engine_port_insertion $corner] insertion low high
+    set rows {}
+    for {set index 0} {$index < 8} {incr index} {
+        set clock [::clock_arrival::at_vertex [lindex [[get_pins u_engine_$index/clk] vertices] 0] rise]
+        set engine [expr {[dict get $clock clk $corner] * 1e12}]
+        set times {}
+        dict for {name pin} [station_clock_pins $index] {
+            set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+            if {[dict exists $arrival clk $corner]} {
+                dict set times $name [expr {[dict get $arrival clk $corner] * 1e12}]
+            }
+        }
+        set values [dict values $times]
+        set first [tcl::mathfunc::min {*}$values [expr {$engine + $low}]]
+        set last [tcl::mathfunc::max {*}$values [expr {$engine + $high}]]
+        lappend rows [list $index $times [expr {$engine + $insertion}] [expr {$last - $first}]]
+    }
+    return $rows
+}
+
+proc station_table {file corner} {
+    set report [open $file w]
+    puts $report "engine\tregisters\tstation_min_ps\tstation_max_ps\tstation_mean_ps\tengine_ports_ps\tspread_ps"
+    foreach row [station_arrivals $corner] {
+        lassign $row index times engine spread
+        set values [dict values $times]
+        puts $report [format "%d\t%d\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f" $index [llength $values] \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+            [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $engine $spread]
+    }
+    close $report
+}
