@@ -6,8 +6,9 @@ gives a fault with the case that shows it, the fix in the specification and the 
 were found when the fixed plan was read a second time. Rows 23 and 24 are changes of the floorplan and the clock
 pin after first synthesis. Rows 25 to 29 were found when the engine outline at 53% and the top's clock tree with a
 branch for each engine's station registers were reviewed, with only the requirements and the revised floorplan,
-timing budget, clocking and IR sections in hand, and that review also covered rows 23 and 24. Testbench runs are
-named by their run name.
+timing budget, clocking and IR sections in hand, and that review also covered rows 23 and 24. Rows 31 to 33 were found
+in review of the specification when it placed the stations in bands beside their engines. Testbench runs are named by
+their run name.
 
 .. list-table::
    :header-rows: 1
@@ -224,3 +225,33 @@ named by their run name.
      - Not built. The tree stays as before, with the stations on the engines' latest register, and the 30 ps
        between station and engine port registers stays open.
      - top tree stage report, flat-timing script (arrival)
+   * - 31
+     - No point was given after which a first beat of a codeword is refused following ``s_axil_aresetn``, a loss of
+       supply or a write that clears ENABLE, while the testbench forbids one from 8 cycles after the event. Counted on
+       the RTL, a first beat can still be taken at the 8th or 9th ``clk`` edge after ``s_axil_aresetn`` falls and at
+       the 9th after ``dec_pgood`` falls.
+     - serious
+     - Fixed in the interface specification (Where requests meet), which gives for each event the ``clk`` edge from
+       which a first beat is refused, counted through the registers between the event and ``s_axis_tready``.
+     - directed test of the first-beat window, see verification
+   * - 32
+     - The specification said that ``s_axis_tready`` can first rise about 15 cycles after ``rst_n`` rises. After
+       ``rst_n`` the engines are off and ENABLE is 0, so TREADY cannot rise until software has powered up and enabled
+       the decoder.
+     - minor
+     - Fixed. Resets now gives that ``llr_in``, ``llr_pack`` and ``dispatch`` leave reset 14 ``clk`` cycles after
+       ``rst_n`` rises and that ``s_axis_tready`` then follows the rule for first beats.
+     - resets, with the testbench's check that no first beat is taken while the decoder is disabled or the engines
+       are off
+   * - 33
+     - The skew allowance of 65 ps between the ends of a hop was derived wrongly. A station lies within 30 ps of its
+       engines, their port registers within 34 ps of another row's, and that row's station within 30 ps of its own,
+       up to 94 ps. The result valid and the credit hops also left out their reset gate, and came to 632 ps and
+       637 ps against the 622 ps (70% of the cycle) that the specification then allowed.
+     - serious
+     - Fixed. The estimate counts 94 ps of skew, 50 ps of clock derates and every gate of the path, and a stage must
+       fit the cycle less the 25 ps of setup uncertainty and the estimate's error of 70 ps. Only the registers on the
+       paths to and from the engine pins stand in the bands, the relay registers stay with the placer, and every hop
+       fits (the tightest 46 ps inside the limit), so no register stage is added.
+     - the estimate in the specification (Load bus and relays), then flat timing and setup at SS in the top's
+       sign-off on the first layout with the bands

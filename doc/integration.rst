@@ -177,8 +177,8 @@ Clocks and resets
      - Asynchronous and free of glitches. Each level lasts at least 3 ``clk`` cycles.
 
 The two resets may be released in either order. The configuration port takes no transfer until both are released
-and 10 ``clk`` cycles have passed after ``rst_n`` rises, and ``s_axis_tready`` first rises about 15 ``clk`` cycles
-after ``rst_n`` rises. The engines have a separate reset from ``pwr_seq``, 4 ``clk`` cycles long and held 16 at
+and 10 ``clk`` cycles have passed after ``rst_n`` rises. The input's units leave reset 14 ``clk`` cycles after
+``rst_n`` rises, and ``s_axis_tready`` then stays 0 until the engines are powered up and ENABLE is set. The engines have a separate reset from ``pwr_seq``, 4 ``clk`` cycles long and held 16 at
 power-up, which the chip does not drive.
 
 After ``rst_n`` the engines are off. Software powers them up, loads the control words and the slots, and enables the

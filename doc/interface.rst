@@ -333,6 +333,22 @@ Where requests meet
        value, and one that starts six or more ``clk`` cycles after that edge uses the new value, because the values
        reach the north end of the spine through four stations. Between the two the order is free. A codeword
        already dispatched keeps its values to the end.
+   * - first beat of a codeword against a write that clears ENABLE (CTRL, or POWER with bit 0 at 0 while POWER_REQ is
+       1)
+     - The beat can be taken up to the 7th ``clk`` edge after the ``cfg_clk`` edge that performs the write, and it is
+       refused from the 8th on. ENABLE passes seven registers to ``s_axis_tready``: its ``clk`` copy in the registers,
+       the four stations, the start condition in ``dispatch`` and the TREADY register of ``llr_in``.
+   * - first beat of a codeword against ``s_axil_aresetn``
+     - ENABLE reads 0 from the first ``cfg_clk`` edge that takes ``s_axil_aresetn`` low. The reset synchronizer
+       asserts at once, so this is the 1st or 2nd ``clk`` edge after the fall. The seven registers of the row above
+       follow, and the beat can be taken up to the 7th ``clk`` edge after that ``cfg_clk`` edge and is refused from
+       the 8th on, which is the 9th or 10th ``clk`` edge after the fall.
+   * - first beat of a codeword against a loss of ``dec_pgood`` while PWR_ON is 1
+     - Counted from the ``clk`` edge at which the first synchronizer stage takes ``dec_pgood`` low, the beat can be
+       taken up to the 8th edge and is refused from the 9th on. The loss then passes eight registers to
+       ``s_axis_tready``: the second synchronizer stage, the state register of ``pwr_seq``, the four stations, the
+       start condition in ``dispatch`` and the TREADY register. When the first edge after the fall takes it, the beat
+       is refused from the 10th ``clk`` edge after the fall.
    * - a codeword waiting at the input while a code is changed
      - matched against the slots in force when its dispatch starts, after ENABLE is set again
    * - two engines finishing in the same cycle, or a later codeword finishing first

@@ -279,8 +279,10 @@ unit                  function
                       beats of 27 LLRs.
 ``dispatch``          Sends the job header and the load beats to an idle, powered engine, chosen round-robin, and
                       records each codeword in the order queue.
-``ld_station``        The load bus, result, idle and credit registers, the clamp, engine reset and clock enable
-                      registers and the clock gates of one row of two engines, beside their pins.
+``ld_station``        The load bus, result, idle, credit and relay registers, the clamp, engine reset and clock
+                      enable registers, the reset release and the clock gates of one row of two engines. The
+                      registers on the paths to and from the engines' pins stand in the band of the spine beside
+                      those pins.
 ``gather``            Grants the result credits in the order of the queue, buffers up to 16 result beats and packs
                       the 81-bit columns into 64-bit beats.
 ``regs``              The AXI4-Lite slave and the registers, on ``cfg_clk``.
@@ -295,12 +297,226 @@ unit                  function
 ``bit_sync``          The two-stage ``dec_pgood`` synchronizer.
 ====================  ===============================================================================================
 
-The load bus carries 135 data bits, an 8-bit address, a 2-bit kind and one select line for each engine. It runs south
-along the spine and is registered again at the station of each engine row. Control words are written to all engines at
-once. Results run south to ``gather`` through the same stations. The register values, the credits, the clamp, the engine
-reset and the clock enable travel north one station a cycle, and the order-queue entries travel south the same way. The
-idle flags travel both ways, north to ``dispatch`` and south to the registers. The credit round trip of row 0, from
-``gather`` to an engine and back with its result beat, is 15 cycles.
+Load bus and relays
+~~~~~~~~~~~~~~~~~~~
+
+The buses of the top run along the spine through the four stations, and each station is one register stage of every bus
+that passes it. The load bus carries 135 data bits, an 8-bit address, a 2-bit kind and one select line for each engine
+from ``dispatch`` south to station 3. Control words are written to all engines at once. Results run south to ``gather``,
+and each station merges the beats of its two engines into the bus by OR, because ``gather`` grants credits to one engine
+at a time. The register values, the control-word pulses, ``run``, ``engines_on`` and ``queue_pop`` (``relay_up``,
+63 bits), the credits, the clamp, the engine reset, the clock enable and the reset release travel north one station a
+cycle. The order-queue entries, the error mark and ``drained`` (``relay_down``, 19 bits) travel south the same way. The
+idle flags travel both ways, north to a register of ``dispatch`` and south to a register of ``regs``.
+
+The registers of a station fall into two groups. The band registers lie on the paths to and from its engines' pins
+other than the clock and scan pins, which the flat-timing check counts, and they stand in the station's band beside
+those pins (see Floorplan). The relay registers pass a value on to the next station or to an end unit, and the placer
+puts them between the bands and the ends, as on the release layout. ``clock_enable_q`` feeds only the engines' clock
+gates and goes with the relay registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 46
+
+   * - register
+     - bits
+     - group
+     - reset
+   * - ``ld_out_sel``
+     - 8
+     - band
+     - 0
+   * - ``ld_out_kind``, ``ld_out_addr``, ``ld_out_data``
+     - 145
+     - band
+     - none
+   * - ``res_out_valid``
+     - 1
+     - band
+     - 0
+   * - ``res_out_data``, ``res_out_last``, ``res_out_parity_ok``, ``res_out_iters``
+     - 87
+     - band
+     - none
+   * - ``idle_up_out``, ``idle_down_out``
+     - 16
+     - band
+     - 0
+   * - ``credit_q``, the credit of each of the two engines
+     - 2
+     - band
+     - 0
+   * - ``clamp_q``
+     - 1
+     - band
+     - 1, clamped
+   * - ``engine_reset_q_n``
+     - 1
+     - band
+     - 0, engine reset asserted
+   * - ``clock_enable_q``
+     - 1
+     - relay
+     - 0
+   * - ``reset_n``, the reset release
+     - 1
+     - relay
+     - none, it is the reset of the station
+   * - ``credit_out_valid``
+     - 1
+     - relay
+     - 0
+   * - ``credit_out_engine``
+     - 3
+     - relay
+     - none
+   * - ``relay_up_out``
+     - 63
+     - relay
+     - 0
+   * - ``relay_down_out``
+     - 19
+     - relay
+     - 0
+
+Two paths cross from the relay registers into the band. ``reset_n`` is the synchronous reset of every register of its
+station, and ``credit_q`` is decoded from the credit relay registers of the station to the south, or from the credit
+registers of ``gather`` in station 3. The credit relay registers of station 0 drive nothing and are removed in
+synthesis.
+
+With the band registers in their bands and the end units beyond the outer bands, a hop between bands is at most 292 um
+(255 um along the spine and 37 um across it), a hop between band 0 and a north unit at most 151 um, and one between
+band 3 and a south unit at most 177 um. A stage is estimated at SS from these parts.
+
+* 80 ps of clock to output and 45 ps of setup of the scan flop, or 82 ps for the enable of a clock gate, as the
+  release layout gives them with their loads.
+* Every gate of the path. A register with a synchronous reset has a reset gate (60 ps), the result lines pass the merge
+  (90 ps) and the engine credits the decode of their station (95 ps), so the result valid and the engine credits pass
+  two gates.
+* 90 ps for each 100 um of placed length, as the flow buffers the relays for slew and load on the release layout.
+* 94 ps of skew between the two ends of a hop. A station lies within 30 ps of its engines' port registers, the mean
+  arrivals of the port registers of different engines lie up to 34 ps apart at SS on the release layout, and the other
+  row's station lies within 30 ps of its own engines. The tree clocks the registers of the end units and the relay
+  registers with the stations (see Clock tree), so the same 94 ps hold for a hop to an end unit. Two band registers of
+  one station lie within 30 ps of each other.
+* 50 ps of derates on the clock paths, 5% on the parts of the two paths that are not shared. On the release layout they
+  came to at most 50 ps between registers whose clocks part at the root of their branch.
+
+A stage must fit the cycle at SS with the 25 ps of setup uncertainty and the error of the estimate. On the release
+layout the estimate fell short of the timed path (clock to output, data and setup at SS with derates) by at most 70 ps
+on nine in ten of the 506 relay paths of 100 um or more. Every path that it missed by more had at least 277 ps of slack,
+and the largest miss, 173 ps, was on a load-bus line with 420 ps of slack that the flow had buffered for slew and load
+only. A stage therefore fits when its estimate is at most 888.8 - 25 - 70 = 793.8 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 26 20
+
+   * - hop
+     - longest
+     - estimate at SS
+     - left of 793.8 ps
+   * - load bus, ``dispatch`` to station 0
+     - 151 um
+     - 465 ps, select line
+     - 329 ps
+   * - load bus, station to station
+     - 292 um
+     - 592 ps, select line
+     - 202 ps
+   * - result bus, station to station
+     - 292 um
+     - 682 ps, valid through the merge and the reset gate
+     - 112 ps
+   * - result bus, station 3 into ``gather``'s write and credit pointers
+     - 177 um
+     - 714 ps, valid through 283 ps of ``gather``'s logic as on the release layout
+     - 80 ps
+   * - idle flags, station to station
+     - 292 um
+     - 592 ps
+     - 202 ps
+   * - idle flags, station 0 to ``dispatch``'s idle register, station 3 to that of ``regs``
+     - 151 um, 177 um
+     - 465 ps, 488 ps
+     - 306 ps
+   * - clamp, engine reset and clock enable, ``pwr_seq`` to station 3, then station to station
+     - 177 um, 292 um
+     - 488 ps, 592 ps
+     - 202 ps
+   * - engine credits, ``gather`` to station 3
+     - 177 um
+     - 583 ps, through the decode and the reset gate
+     - 211 ps
+   * - engine credits, credit relay register of the station to the south into ``credit_q``
+     - 360 um
+     - 748 ps, and 793.8 ps at 411 um
+     - 46 ps
+   * - clamp register through the clamp gates and the merge into the station's result registers, in the band
+     - 180 um
+     - 618 ps, with 30 ps of skew in one station
+     - 176 ps
+   * - reset release into every register of its station, up to 113 loads
+     - 330 um
+     - 726 ps, with 100 ps of buffering for the fanout
+     - 68 ps
+   * - scan chains, an engine's ``scan_out`` through its clamp and lockup latch to the next engine's ``scan_in``
+     - 260 um
+     - about 0.5 ns, in shift at 100 MHz
+     - about 9.5 ns of the 10 ns period
+
+The two paths from relay registers into the band are the tightest, because the placer sets their length. On the
+release layout the credit relay of station 1 stood 360 um from the far end of band 0, and that hop fits up to 411 um.
+The reset register of a station stands among its relay registers, and on the release layout the registers of each
+station lay within 316 um of it. Band 0 reaches up to 33 um beyond the stretch of spine that station 0 covered there,
+and the other bands lie inside the stretches of their stations. The flow buffered that reset tree for slew only, and it
+took up to 744 ps, with at least 107 ps of slack at the skew of that layout.
+
+The relay registers keep the placement of the release layout, where every path through them met at SS. ``relay_up``
+reached the north units through ``dispatch``'s start decision in up to 831 ps with at least 64 ps of slack, the reset
+release reached the north units in up to 727 ps with 97 ps, ``relay_down`` reached ``gather``'s queue entries in up to
+611 ps with 209 ps, and the relay hops between stations had at least 204 ps. Every hop fits, so no stage is added and no
+latency changes.
+
+Every register of a station takes its reset from ``reset_n``. The select lines, the result valid, the credit valid and
+the engine credits, ``relay_up``, ``relay_down`` and the idle flags reset to 0, the clamp to 1, the engine reset to
+asserted and the clock enable to 0. The load-bus kind, address and data, the credit engine and the result data, last,
+parity and iterations are not reset.
+
+The stations give the following latencies.
+
+========================================================================  ==========
+path                                                                      clk cycles
+========================================================================  ==========
+load beat, from ``dispatch``'s register to station r                      r + 1
+credit or power control, from its register at the south end to station r  4 - r
+result beat, from station r to ``gather``                                 4 - r
+idle flag of row r, to ``dispatch``'s idle register                       r + 1
+idle flag of row r, to the idle register of ``regs``                      4 - r
+``relay_down``, from ``dispatch`` to the south end                        4
+``relay_up``, from the south end to the north end                         4
+reset release, from ``reset_release`` to the north units                  4
+credit round trip of row 0                                                15
+========================================================================  ==========
+
+The result path has no back-pressure of its own. ``gather`` sends one credit for each beat, and it counts the beats in
+its buffer and its credits outstanding together, at most 16. A beat in a station belongs to an outstanding credit, so no
+station needs an enable and no beat can be lost. While ``m_axis_tready`` holds the output, the buffer fills, ``gather``
+stops sending credits and the engines keep their results. The 16 entries of the buffer cover the credit round trip of
+row 0, from ``gather`` to an engine and back with its result beat. After a loss of supply ``gather`` takes no beat
+while the engines are off, so beats still in the stations are dropped.
+
+``dispatch`` counts an engine as busy from the cycle it sends the header until the engine's own idle flag, back through
+the stations and its idle register, reads 0, and from then on by that flag alone. This holds for any depth of the load
+bus and of the idle path, because an engine that has taken a header stays busy for its whole decoding, which lasts far
+longer than the round trip of at most 12 cycles (row 3, from the header at ``dispatch`` to its idle flag back there).
+The report of idle engines in ``relay_down`` reaches the south end after ENGINE_IDLE does, so DRAINED reads 1 only after
+ENGINE_IDLE shows every engine idle.
+
+After ``run`` falls, the last codeword that ``dispatch`` can start reaches ``gather``'s order queue at most 9 cycles
+later, inside the 16 cycles for which DRAINED waits. The clamp, the engine reset and the clock enable pass the stations
+with one stage each, so the north row follows the south row 3 cycles later.
 
 Codeword flow
 ~~~~~~~~~~~~~
@@ -429,6 +645,40 @@ engines, so that its trunk runs 151 um to the middle of the spine, 133 um of it 
 beside the channel, where no cell can stand. Top signals use up to M7, and M8 and M9 carry both
 rails.
 
+The band registers of each station (see Load bus and relays) stand in a band of the spine beside its two engines, so
+that they lie together next to the engines' port registers, where the tree can clock them at the same time. The band
+spans the rows from 10 um below the lowest to 10 um above the highest of the two engines' data, reset and clock pins,
+which lie 90.49 to 124.67 um above an engine's south edge. Each band is therefore 54.18 um tall and as wide as the
+37.04 um of rows.
+
+===  =================================  ================  ================
+row  engines                            pins (um)         band (um)
+===  =================================  ================  ================
+0    ``u_engine_0`` and ``u_engine_1``  699.61 to 733.79  689.61 to 743.79
+1    ``u_engine_2`` and ``u_engine_3``  498.73 to 532.91  488.73 to 542.91
+2    ``u_engine_4`` and ``u_engine_5``  297.85 to 332.03  287.85 to 342.03
+3    ``u_engine_6`` and ``u_engine_7``  96.97 to 131.15   86.97 to 141.15
+===  =================================  ================  ================
+
+The flow places the band registers in the band, each at its place across the spine and in the order along the spine
+that the first placement pass gave it, and fixes them there while the rest is placed. The clamp and gating gates of
+the engines' pins, the gates that synthesis flattens into the top between them (the result merge, the reset gates and
+the credit decode) and the buffers on their nets follow them there. The clock gates with the BUFx12 at each engine's
+clock pin stand beside the clock pins. The scan pins lie 18 to 34 um south of the band, and their gates and the
+lockup latches are left to the placer. The relay
+registers of the stations are placed by the placer between the bands and the ends, as on the release layout. On the
+release layout a station's cells took 280 to 360 um2 with their buffers, relay registers included, and a band has
+2,007 um2 of rows.
+
+The units at the ends stay beyond the outer bands. ``llr_in``, ``llr_pack`` and ``dispatch`` stand in the 60 um of rows
+north of band 0 (2,222 um2) and in the rows of band 0 that station 0 leaves free. They took about 1,380 um2 on the
+release layout. ``gather``, ``regs``, ``pwr_seq``, the clock divider and the synchronizers at the south end stand in the
+86 um of rows south of band 3 (3,181 um2) and in the free rows of band 3, and took about 1,730 um2. These places set the
+lengths of the hops (see Load bus and relays). On the release layout each station's registers lay over some 450 um of
+the spine, pulled towards the units they relay to. A trial that moved the stations into their bands after placement
+left their relays to the ends of the spine long (setup -361.7 ps with ideal clocks), so the end units and the relay
+registers are placed with the band registers already in their bands.
+
 Timing budgets
 --------------
 
@@ -471,12 +721,13 @@ The engine's budget is 55% of the period outside its pins on each side, which is
 station register to an engine pin or back, and 400 ps inside the engine. Each engine port except ``scan_en`` is
 registered inside the engine next to its pin, and each top register on these paths stands at the station beside the
 engine. ``scan_en`` drives the test enables of the engine's clock gates directly, because a register at its pin would
-sit in the chains that it shifts; at the top it passes the station's input gating, like the engine's other inputs. The top's tree clocks the station registers at the engine's insertion
-delay, the largest clock tree path of its final slow view, so that no engine port register is clocked after its
-station's registers. The plan asks for station and engine port registers within 30 ps of each other, which the
-flat-timing script checks across the hierarchy. The engine's port registers are clocked about 40 ps before its
-latest register, and the view carries their arrival after its clock pin, but the tree does not yet balance the
-stations to it (see Clock tree).
+sit in the chains that it shifts; at the top it passes the station's input gating, like the engine's other inputs. The
+top's tree is to clock the band registers of the stations at the arrival of their engines' port registers, which the
+engine's final slow view carries after its clock pin, about 40 ps before its latest register (see Clock tree). The plan
+asks for station and engine port registers within 30 ps of each other, which the flat-timing script checks across the
+hierarchy. In its band (see Floorplan) a band register reaches its engines' pins, or is reached from them, through at
+most about 100 um of wire and one or two gates, about 260 ps at SS on the estimate of Load bus and relays, against the
+489 ps.
 
 Clocking
 --------
@@ -538,8 +789,25 @@ engine to the top, and the flow adds one wherever a chain of the top's flops pas
 Clock tree
 ~~~~~~~~~~
 
-The clock pin is on the west edge in the channel between the two middle rows of engines, and its trunk runs 151 um
-to the middle of the spine, where the roots of the branches stand.
+The clock pin is on the west edge in the channel between the two middle rows of engines. Its net crosses the margin
+and the channel, 133 um with no cell beside it, to the spine's west edge, where one BUFx12 (the trunk buffer) takes it
+and drives the roots of the branches at the middle of the spine, about 20 um away. The trunk buffer and the roots are
+fixed in place, and the two nets of the trunk may not be touched by repair, so that the tree builder neither moves a
+root towards its registers nor repeats the wire behind it.
+
+==========================  =======================================  ==================  ======================
+part                        wire and load                            driver              arrival at SS
+==========================  =======================================  ==================  ======================
+pin's net                   133 um of M4 alone in the channel,       the port's BUFx2    about 48 ps at the
+                            9.7 fF, and the trunk buffer's 1.2 fF                        trunk buffer
+trunk net                   about 20 um, and nine roots' 10.4 fF     trunk buffer        about 90 ps at the roots
+roots                       their branches' first nets               BUFx12 each         about 120 ps
+==========================  =======================================  ==================  ======================
+
+Both nets take the wire's minimum width. The pin's net has no neighbour in its channel, so a spacing rule would gain
+nothing, and its delay is the port's driving cell into the net's capacitance, which a wider wire would raise. The
+trunk net is too short to matter. The figures are the tree stage's estimate on the layout of the first build with this
+trunk, which takes these nets with sign-off's extracted capacitance of a wire with few neighbours (runs/).
 
 =====================  ==========================================  ==============================================
 branch                 sinks                                       arrival
@@ -547,30 +815,29 @@ branch                 sinks                                       arrival
 engine                 the eight engine clock gates, with a        no added delay, the earliest branch
                        BUFx12 at each engine's clock pin, and the
                        ``cfg_clk`` divider and bypass
-register               the station registers and every other       the engines' latest registers: delayed until
-                       register of the top                         no engine's latest register is clocked after
-                                                                   its station's registers
-north and south port   the registers on port paths at each end     10 ps before the mean of all registers
+station 0 to 3         the band registers of one station (see      the mean of its two engines' port registers
+                       Load bus and relays)
+register               every other register of the top             the mean of the band registers
+north and south port   the registers on port paths at each end     10 ps before the mean of the band registers
 =====================  ==========================================  ==============================================
 
 Each branch is built by the tree builder from its root, and delay lines of buffers at the roots then set the
-arrivals in the table, measured on the placed tree at SS. An engine whose latest register is clocked before its
-station's registers gets buffers of its own ahead of its clock gate, and the ``cfg_clk`` domain follows the mean of
-the ``clk`` registers through a line ahead of the divider.
+arrivals in the table, measured on the placed tree at SS. An engine whose port registers come before its station's
+band registers gets buffers of its own ahead of its clock gate. The ``cfg_clk`` domain follows the mean of the
+``clk`` registers through a line ahead of the divider. A station's band registers stand within its 54 by 37 um band,
+so its branch is small and its leaves lie within about 15 ps of each other on the placed tree, where the register
+branch, which spans the die, spreads its leaves over 100 ps.
 
-The least insertion is set by the engines. At SS the port and the trunk take about 0.15 ns, the spine run of up to
+The least insertion is set by the engines. At SS the trunk and the roots take about 0.12 ns, the spine run of up to
 300 um to the farthest engine's clock gate and pin buffer about 0.25 ns at the 60 ps per 100 um of repeated M5 wire
-that the tree builder gives, and the engine's own tree about 0.24 ns to its port registers and 0.28 ns to its latest
-register. With the stations on the latest register the mean insertion of the top is about 0.72 ns at SS and
-0.43 ns at FF. Balancing the stations to the engines' port registers instead would bring it to about 0.65 ns and put
-station and engine port registers within the planned 30 ps, but the one build of that tree, with a branch for the
-station registers facing each engine, left the shared register branch spread over 460 ps and global routing
-overflowed (runs/). It stays open.
+that the tree builder gives, and the engine's own tree about 0.24 ns to its port registers, so the stations and with
+them the mean of all registers come at about 0.65 to 0.70 ns at SS.
 
-A trunk on M7 with wide wire and a non-default rule, and taps along the spine, would take some of the 0.25 ns of the
-spine run, which every register pays equally. It is not built. A port path would gain only the derates on the time
-taken off, about 10 ps for each 0.1 ns, while the engine's own tree and the length of the spine set most of the
-mean.
+The routed layout moves the leaves against the tree stage's estimate by amounts that differ from net to net, since
+the extraction's capacitance depends on the neighbours of each wire. The ECO rounds on the routed layout therefore
+read sign-off's extraction and move the clock pin of each band register that lies more than 12 ps from its engines'
+port registers onto a leaf within 40 um whose registers lie within 6 ps of them. The tree stage, the end of each ECO
+round and the final layout report each station's registers against its engines' port registers at SS and FF.
 
 Resets
 ------
@@ -585,8 +852,10 @@ domain is asserted by either ``s_axil_aresetn`` or ``rst_n``, so the AXI4-Lite h
 
 After ``rst_n`` rises, the south synchronizer releases after 2 ``clk`` edges, and ``reset_release`` holds the
 ``clk`` domain of the top and the ``cfg_clk`` domain in reset for 8 more ``clk`` cycles, so both leave reset 10
-``clk`` cycles after ``rst_n`` rises. The release reaches the north end of the spine through the four stations, 4
-cycles later, and ``s_axis_tready`` can first rise about 15 cycles after ``rst_n`` rises.
+``clk`` cycles after ``rst_n`` rises. The release reaches the north end of the spine through the four stations 4 cycles
+later, so ``llr_in``, ``llr_pack`` and ``dispatch`` leave reset 14 ``clk`` cycles after ``rst_n`` rises. From then on
+``s_axis_tready`` follows the rule for first beats (see Codeword flow). After ``rst_n`` the engines are off and ENABLE
+is 0, so it stays 0 until software has powered the engines up and set ENABLE.
 
 .. list-table::
    :header-rows: 1
@@ -625,6 +894,11 @@ These lengths are long enough for the following reasons.
 * ``s_axil_aresetn`` gives the ``cfg_clk`` flops at least five ``cfg_clk`` edges of reset in the same way. The
   ``clk`` domain sees the registers' reset values from the first ``cfg_clk`` edge of the reset. A control-word write
   already on the load bus is one beat and completes, and its content is not used, because both slots are invalid.
+* The stations clear the result bus while the top is in reset, because ``gather``'s result buffer loads the bus in every
+  cycle of its reset and must hold no unknown value. Station 0 clears the bus 6 cycles after the ``clk`` domain of the
+  top enters reset, once its clamp register has taken the reset relayed from the south end, and the cleared bus reaches
+  the buffer 10 cycles after that domain enters reset. A 4-cycle ``rst_n`` holds the domain in reset for 13 cycles. The
+  north units enter and leave reset 4 cycles after the south end, so they are held for as long.
 * The engine registers its reset at the pin. Each engine flop resets at the next edge, or through at most two
   further register stages where the reset tree is pipelined, so 4 cycles reset all engine flops. At power-up
   ``pwr_seq`` holds the reset for 16 cycles, so that the first pulses of the restarted clock and the stations'

@@ -81,3 +81,23 @@ which the last-beat term lacks ``start_allowed``. The top's bench passes every r
 before), coverage passes, and the mutants check passes with the survivors of the run before (7, 25, 28 and 103),
 all from the top's sign-off configuration with the check groups lock, design, bench, coverage and mutants. In the
 synthesized netlist TVALID reaches the TREADY register through three gates and the boundary register through two.
+
+Stations beside their engines
+-----------------------------
+
+The flat-timing check of the release layout fails its rule that station registers and their engines' port registers
+lie within 30 ps of each other (Flat timing across the hierarchy, and the check of the release build)::
+
+   FAIL arrival func SS: station and engine port registers of 8 engines spread over more than 30 ps, worst u_engine_5 96.3 ps (pair 94.9 ps, u_station_2.ld_out_data[49]$_DFF_P_/CLK and u_engine_5/beat_data[49]$_DFF_P_/CLK)
+   FAIL arrival func FF: station and engine port registers of 8 engines spread over more than 30 ps, worst u_engine_5 64.4 ps (pair 42.4 ps, u_station_2.ld_out_data[49]$_DFF_P_/CLK and u_engine_5/beat_data[49]$_DFF_P_/CLK)
+   FLAT FAIL
+
+One cause is placement. Each station's registers lay over some 450 um of the spine, and their leaves alone spread over
+35 to 85 ps (Top closure trials at the 53% engine). The specification now places the registers that the check counts,
+those on the paths to and from the engine pins, in a band of the spine beside those pins, and leaves the registers that
+only relay (the reset release, the credit relay, ``relay_up`` and ``relay_down``) to the placer as before
+(specification, Floorplan and Load bus and relays). Every hop of the band registers fits a cycle at SS on the estimate
+there, with 94 ps of skew, 50 ps of clock derates and the estimate's error of 70 ps, and the tightest, the credit relay
+into band 0 where the release layout placed it, leaves 46 ps. The change needs no RTL change, and no latency at the
+ports changes. It is a change of the top's placement and clock tree stages. Flat timing and the top's sign-off on the
+first layout with the bands show whether the stations come within 30 ps (Top closure trials).
