@@ -76,7 +76,8 @@
       "+test=power +seed=11",
       "+test=backpressure +vectors=codes +seed=9",
       "+test=marginal",
-      "+test=codes +order=shuffle +seed=13"
+      "+test=codes +order=shuffle +seed=13",
+      "+test=window"
     ]
   },
   "spec": "doc/specification.rst",

@@ -233,7 +233,7 @@ their run name.
      - serious
      - Fixed in the interface specification (Where requests meet), which gives for each event the ``clk`` edge from
        which a first beat is refused, counted through the registers between the event and ``s_axis_tready``.
-     - directed test of the first-beat window, see verification
+     - bench run ``window``, which offers a first beat on each edge around the bound after each event
    * - 32
      - The specification said that ``s_axis_tready`` can first rise about 15 cycles after ``rst_n`` rises. After
        ``rst_n`` the engines are off and ENABLE is 0, so TREADY cannot rise until software has powered up and enabled

@@ -73,8 +73,9 @@ The following checks apply in every run.
 * ``s_axis_tready``, ``m_axis_tvalid``, ``s_axil_awready``, ``wready``, ``bvalid``, ``arready`` and ``rvalid`` are
   sampled every ``clk`` cycle and must be 0 while a reset behind them is asserted, and also 10 ps after the reset
   asserts.
-* No first beat of a codeword may be taken while the decoder is disabled or the engines are off. The check starts 8
-  cycles after the write or the reset that disables the decoder, to allow for the crossing from ``cfg_clk``.
+* No first beat of a codeword may be taken while the decoder is disabled or the engines are off. The event reaches
+  ``s_axis_tready`` through registers, so the check starts at the ``clk`` edge that the interface specification gives
+  for it (Where requests meet), as in the table below, and at once for ``rst_n``.
 * ``dec_pwr_req`` may rise only two or more cycles after ``dec_pgood`` was seen 0, counted from when ``dec_pwr_req``
   last fell.
 * ``cfg_phase`` alternates while ``rst_n`` is released, and no control output is unknown after the first reset.
@@ -83,8 +84,26 @@ The following checks apply in every run.
   cycles PWR_ON, DRAINED and ENGINE_IDLE are 0. Away from a power change DRAINED implies PWR_ON and all eight
   ENGINE_IDLE bits.
 * A window write after the decoder is enabled, and one while the engines are off, must get SLVERR. A window write
-  made while an accepted codeword has not yet left its first beat must get SLVERR as well.
+  made while an accepted codeword has not yet left its first beat must get SLVERR as well, unless at most four beats
+  of that codeword have been taken. It can then be waiting at the input, where the write is performed once DRAINED
+  is 1.
 * A watchdog stops a run that passes its cycle limit or sees no handshake on any port for 60,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - edge 0 of the count
+     - first edge that must refuse a first beat
+   * - write of CTRL with ENABLE at 0, or of POWER with POWER_REQ at 0
+     - the edge of the write response
+     - 6
+   * - ``s_axil_aresetn`` asserted
+     - the last edge before it falls
+     - 10
+   * - loss of ``dec_pgood``
+     - 1.5 cycles before ``dec_pgood`` falls
+     - 11
 
 A run passes when its last line is ``BENCH PASS``. It prints ``BENCH FAIL`` after an error, and stops after 20
 errors. Every run prints ``FIGURE cycles N`` with its length in ``clk`` cycles.
@@ -120,7 +139,7 @@ The vectors are written by the reference model (model/gen_vectors.py) into tests
 Runs
 ----
 
-All runs together take 19 to 24 s of Verilator simulation on the design with eight 81-lane engines, depending on
+All runs together take 24 to 36 s of Verilator simulation on the design with eight 81-lane engines, depending on
 the load of the machine.
 
 .. list-table::
@@ -230,6 +249,18 @@ the load of the machine.
        for the iteration-cycle check.
      - Control words and code slots (order free), Interlock
      - 2.8 s
+   * - ``+test=window``
+     - The decoded codewords of the first group of the et set, with no input gaps, output stalls or AXI4-Lite delays.
+       For each event of the table under Checks, with every engine idle and ``s_axis_tready`` at 1, the first beat of
+       a codeword is offered from edge k on and held until it is taken, for k from three edges before the event's
+       bound to two edges after it. Each trial prints the edge at which the beat was taken. The check of the first
+       beat fails a beat taken at or after the bound, and one taken earlier is allowed. A write is performed only at
+       a ``cfg_clk`` edge, so the writes have one phase, while ``s_axil_aresetn`` and the loss of ``dec_pgood`` come
+       after each value of ``cfg_phase``, in 36 trials. After each event the decoder is powered up, programmed and
+       enabled again as the event requires, and the codeword taken in the window, which waits at the input, or the
+       one refused must then be answered.
+     - Codeword flow, Resets, Power sequence, interface section Where requests meet (first beats)
+     - 5 to 7.5 s
 
 Iteration cycles
 ~~~~~~~~~~~~~~~~
@@ -255,12 +286,12 @@ iteration counts.
 Answers after a loss of supply-good
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every codeword in flight when ``dec_pgood`` is dropped, or taken up to 8 cycles later, may be answered in one of
-three forms, in order: complete and equal to the vectors; cut, with the first beats equal to the vectors and the rest
-with TDATA 0, the tag, error 1 and TLAST on the expected last beat; or one error beat (TDATA 0, TLAST, the tag,
-error 1, parity_ok 0, iterations 0). After the first answer that is not complete, every later one must be cut or a
-single beat, and at least one answer must be. Parity_ok and iterations on the cut beats are not checked, because the
-specification gives only the error bit.
+Every codeword in flight when ``dec_pgood`` is dropped, or taken before the first beat is refused (see Checks), may
+be answered in one of three forms, in order: complete and equal to the vectors; cut, with the first beats equal to
+the vectors and the rest with TDATA 0, the tag, error 1 and TLAST on the expected last beat; or one error beat (TDATA
+0, TLAST, the tag, error 1, parity_ok 0, iterations 0). After the first answer that is not complete, every later one
+must be cut or a single beat, and in the power run at least one answer must be. Parity_ok and iterations on the cut
+beats are not checked, because the specification gives only the error bit.
 
 Design review
 -------------
@@ -321,6 +352,9 @@ Design review
    * - 22
      - result handshake across the engine boundary
      - backpressure
+   * - 31
+     - no edge given after which a first beat is refused following a disabling event
+     - window (a first beat offered at every edge from three before each event's bound to two after it)
 
 Mutants
 -------

@@ -1053,6 +1053,13 @@ module ldpc_tb;
     end
   endtask
 
+  // first clk edge that must refuse a first beat, as the interface specification gives it (Where requests meet)
+  // Edge 0 is the write response or the last edge before s_axil_aresetn falls, and a loss of supply-good is counted
+  // so that dec_pgood falls between edges 1 and 2.
+  localparam int FORBID_AFTER_WRITE = 6;
+  localparam int FORBID_AFTER_CFG_RESET = 10;
+  localparam int FORBID_AFTER_PGOOD_LOSS = 11;
+
   // decoder programming
   task automatic forbid_accept(input int margin);
     accept_forbidden = 1'b1;
@@ -1091,17 +1098,21 @@ module ldpc_tb;
     logic [1:0] response;
     bit completed;
     int pending;
+    bit waiting;
     logic [31:0] control;
 
     control = {30'b0, et_enable, 1'b0};
     write_register(ADDR_CTRL, control, RESP_OKAY);
-    forbid_accept(8);
+    forbid_accept(FORBID_AFTER_WRITE);
 
     // while an answer is still in the decoder the window refuses writes
     if (answer_head < accept_tail) begin
       pending = accept_tail - 1;
       axil_write(ADDR_WINDOW, 32'h0000_301F, 4'hF, response, completed);
-      if (completed && answer_first_cycle[pending] < 0 && response !== RESP_SLVERR) begin
+
+      // a codeword with at most four beats taken may instead wait at the input, where the write can be performed
+      waiting = source_active && source_accept_index == pending && source_beat <= 4;
+      if (completed && answer_first_cycle[pending] < 0 && !waiting && response !== RESP_SLVERR) begin
         fail($sformatf("window write answered %02b while codeword %0d was still in the decoder", response,
                        accept_word[pending]));
       end
@@ -1306,7 +1317,7 @@ module ldpc_tb;
     s_axil_aresetn = 1'b0;
     cfg_reset_asserted = 1'b1;
     master_reset();
-    forbid_accept(8);
+    forbid_accept(FORBID_AFTER_CFG_RESET);
     slot_loaded[0] = 16'h0;
     slot_loaded[1] = 16'h0;
     check_handshakes_low(1'b0);
@@ -1598,7 +1609,7 @@ module ldpc_tb;
       fail("pending answer test: the last beat of the answer is not held at the output");
     end
     write_register(ADDR_CTRL, {30'b0, et_enable, 1'b0}, RESP_OKAY);
-    forbid_accept(8);
+    forbid_accept(FORBID_AFTER_WRITE);
     repeat (20) @(posedge clk);
     expect_register(ADDR_STATUS, 32'h1 << STATUS_DRAINED, 32'h0, "DRAINED with the last beats of an answer held");
     axil_write(ADDR_WINDOW, 32'h0000_301F, 4'hF, response, completed);
@@ -1793,7 +1804,7 @@ module ldpc_tb;
     // a reset in each cycle of a window write and of a status read
     for (int kind = 0; kind < 4; kind++) begin
       write_register(ADDR_CTRL, {30'b0, et_enable, 1'b0}, RESP_OKAY);
-      forbid_accept(8);
+      forbid_accept(FORBID_AFTER_WRITE);
       wait_status(32'h1 << STATUS_DRAINED, 32'h1 << STATUS_DRAINED, 60000, "drain before the sweep");
       write_accept_cycle = -1;
       start = cycle;
@@ -1829,7 +1840,7 @@ module ldpc_tb;
         recover(slot0, slot1);
         wait_answered(200000);
         write_register(ADDR_CTRL, {30'b0, et_enable, 1'b0}, RESP_OKAY);
-        forbid_accept(8);
+        forbid_accept(FORBID_AFTER_WRITE);
         wait_status(32'h1 << STATUS_DRAINED, 32'h1 << STATUS_DRAINED, 60000, "drain in the sweep");
       end
       $display("reset sweep %0d over %0d cycles done", kind, length + 1);
@@ -1870,7 +1881,7 @@ module ldpc_tb;
     answered = accept_tail;
     $display("power-down and at once power-up at cycle %0d with %0d codewords in flight", cycle, accept_tail - answer_head);
     write_register(ADDR_POWER, 32'h0, RESP_OKAY);
-    forbid_accept(8);
+    forbid_accept(FORBID_AFTER_WRITE);
     write_register(ADDR_POWER, 32'h1, RESP_OKAY);
     wait_request(1'b0, 60000, "power-down with POWER_REQ back at 1");
     if (answer_head < answered) begin
@@ -1891,7 +1902,7 @@ module ldpc_tb;
     answered = accept_tail;
     $display("power-down at cycle %0d with %0d codewords in flight", cycle, accept_tail - answer_head);
     write_register(ADDR_POWER, 32'h0, RESP_OKAY);
-    forbid_accept(8);
+    forbid_accept(FORBID_AFTER_WRITE);
     wait_request(1'b0, 60000, "power-down");
     wait_answered_upto(accept_tail, 60000);
     if (!source_active || source_beat != 0) begin
@@ -1928,7 +1939,7 @@ module ldpc_tb;
     end
     answered = accept_tail;
     regulator_fault = 1'b1;
-    forbid_accept(8);
+    forbid_accept(FORBID_AFTER_PGOOD_LOSS);
     fall = cycle;
     wait_request(1'b0, 8, "dec_pwr_req after the loss");
     wait_cycles_for_source(3000);
@@ -1956,7 +1967,7 @@ module ldpc_tb;
     // quick power-down and power-up while the regulator is still slow to drop supply-good
     regulator_down_delay = 600;
     write_register(ADDR_POWER, 32'h0, RESP_OKAY);
-    forbid_accept(8);
+    forbid_accept(FORBID_AFTER_WRITE);
     wait_request(1'b0, 20000, "quick power-down");
     fall = cycle;
     write_register(ADDR_POWER, 32'h1, RESP_OKAY);
@@ -1979,7 +1990,7 @@ module ldpc_tb;
 
     // POWER_REQ falls during the power-up
     write_register(ADDR_POWER, 32'h0, RESP_OKAY);
-    forbid_accept(8);
+    forbid_accept(FORBID_AFTER_WRITE);
     wait_request(1'b0, 20000, "power-down");
     wait_pgood(1'b0, 2000, "supply-good low");
     regulator_up_delay = 400;
@@ -2008,6 +2019,146 @@ module ldpc_tb;
     configure(slot0, slot1, 1'b0);
     release_traffic(4);
     wait_answered(200000);
+  endtask
+
+  // first beats against each disabling event, offered from one edge of the window on
+  localparam int WINDOW_CTRL = 0;
+  localparam int WINDOW_POWER = 1;
+  localparam int WINDOW_CFG_RESET = 2;
+  localparam int WINDOW_PGOOD = 3;
+
+  longint window_reference;
+
+  function automatic int window_bound(input int kind);
+    if (kind == WINDOW_CFG_RESET) return FORBID_AFTER_CFG_RESET;
+    if (kind == WINDOW_PGOOD) return FORBID_AFTER_PGOOD_LOSS;
+    return FORBID_AFTER_WRITE;
+  endfunction
+
+  task automatic window_trial(input int kind, input logic phase, input int offer_edge, input logic [15:0] slot0,
+                              input logic [15:0] slot1);
+    string name;
+    int accepted;
+    int taken;
+
+    name = (kind == WINDOW_CTRL) ? "CTRL write" : (kind == WINDOW_POWER) ? "POWER write" :
+           (kind == WINDOW_CFG_RESET) ? "s_axil_aresetn" : "dec_pgood loss";
+
+    // every engine idle and TREADY at 1
+    wait_answered(200000);
+    repeat (40) @(posedge clk);
+    expect_register(ADDR_STATUS, 32'h0000_FF01, 32'h0000_FF01, "before the window trial");
+    do begin
+      @(posedge clk);
+      #0.05;
+    end while (cfg_phase !== phase);
+    if (s_axis_tready !== 1'b1) begin
+      fail($sformatf("%s window: s_axis_tready not 1 before the event", name));
+    end
+    accepted = accept_tail;
+    taken = -1;
+    window_reference = -1;
+
+    fork
+      begin
+        case (kind)
+          WINDOW_CTRL: begin
+            write_register(ADDR_CTRL, {30'b0, et_enable, 1'b0}, RESP_OKAY);
+            window_reference = cycle;
+            forbid_accept(FORBID_AFTER_WRITE);
+          end
+          WINDOW_POWER: begin
+            write_register(ADDR_POWER, 32'h0, RESP_OKAY);
+            window_reference = cycle;
+            forbid_accept(FORBID_AFTER_WRITE);
+          end
+          WINDOW_CFG_RESET: begin
+            window_reference = cycle;
+            apply_resets(0, 0, 0, 8, 1'b1);
+          end
+          default: begin
+            @(negedge clk);
+            #0.05;
+            relax_mode = 1'b1;
+            relaxed_changed_seen = 1'b0;
+            regulator_fault = 1'b1;
+            window_reference = cycle;
+            forbid_accept(FORBID_AFTER_PGOOD_LOSS);
+          end
+        endcase
+      end
+
+      // the source offers from edge k on and holds the beat until it is taken
+      begin
+        wait (window_reference >= 0);
+        while (cycle < window_reference + offer_edge - 1) begin
+          @(posedge clk);
+          #0.05;
+        end
+        release_traffic(1);
+        while (cycle < window_reference + window_bound(kind) + 4) begin
+          @(posedge clk);
+          #0.05;
+          if (cycle == window_reference + offer_edge && s_axis_tvalid !== 1'b1) begin
+            fail($sformatf("%s window: no first beat offered at edge %0d", name, offer_edge));
+          end
+          if (taken < 0 && accept_tail > accepted) taken = int'(cycle - window_reference);
+        end
+      end
+    join
+    if (taken >= 0) begin
+      $display("%s, cfg_phase %0d: first beat offered from edge %0d, taken at edge %0d", name, phase, offer_edge, taken);
+    end else begin
+      $display("%s, cfg_phase %0d: first beat offered from edge %0d, refused", name, phase, offer_edge);
+    end
+
+    // back to decoding, where a refused codeword is taken
+    case (kind)
+      WINDOW_CTRL: begin
+        configure(slot0, slot1, 1'b0);
+      end
+      WINDOW_POWER: begin
+        wait_request(1'b0, 60000, "power-down in the window trial");
+        wait_status(32'h1 << STATUS_PWR_ON, 32'h0, 20000, "engines off in the window trial");
+        power_up();
+        configure(slot0, slot1, 1'b0);
+      end
+      WINDOW_CFG_RESET: begin
+        recover(slot0, slot1);
+      end
+      default: begin
+        relax_mode = 1'b0;
+        regulator_fault = 1'b0;
+        repeat (50) @(posedge clk);
+        power_up();
+        configure(slot0, slot1, 1'b0);
+      end
+    endcase
+  endtask
+
+  // A write is performed only at a cfg_clk edge, so its window has one phase. The reset and the loss of supply-good
+  // come in either phase of cfg_clk.
+  task automatic run_window();
+    logic [15:0] slot0;
+    logic [15:0] slot1;
+    int bound;
+
+    pick_traffic();
+    slot0 = slot_info[traffic_words[0]][15:0];
+    slot1 = slot_info[traffic_words[0]][31:16];
+    power_up();
+    configure(slot0, slot1, 1'b0);
+    release_traffic(2);
+    wait_answered(100000);
+
+    for (int kind = WINDOW_CTRL; kind <= WINDOW_PGOOD; kind++) begin
+      bound = window_bound(kind);
+      for (int phase = 0; phase < ((kind >= WINDOW_CFG_RESET) ? 2 : 1); phase++) begin
+        for (int offer_edge = bound - 3; offer_edge <= bound + 2; offer_edge++) begin
+          window_trial(kind, 1'(phase), offer_edge, slot0, slot1);
+        end
+      end
+    end
   endtask
 
   task automatic wait_answered_upto(input int count, input int limit);
@@ -2174,6 +2325,9 @@ module ldpc_tb;
       sink_wait_valid = 1'b1;
       axil_random = 1'b1;
     end
+    if (test_name == "window") begin
+      set_name = "et";
+    end
     if (test_name == "resets" || test_name == "power") begin
       set_name = "et";
       source_gap_percent = 10;
@@ -2216,6 +2370,8 @@ module ldpc_tb;
       run_resets();
     end else if (test_name == "power") begin
       run_power();
+    end else if (test_name == "window") begin
+      run_window();
     end else begin
       fatal($sformatf("unknown test %s", test_name));
     end
