@@ -229,3 +229,39 @@ register, then on their port registers, then station branches on the 53% engine)
 rule; each station's own spread, 35 to 85 ps on estimates and after routing, is above the 30 ps on its own, and the
 rule stays pending. It needs a station placed beside its engines with its relay to the spine's ends pipelined, and a
 tree whose station leaves are balanced on the extracted layout.
+
+Trunk, bands and station branches
+---------------------------------
+
+Three trials on their own builds, all on the engine views of the 478ff42 release build and the parasitics of
+runs/parasitic_correlation.rst, each from synthesis to the end of the global route stage at 6 or 8 threads.
+
+- Trunk and parasitics alone: the clock pin's net to one fixed buffer at the spine's edge and fixed roots at the
+  middle. The first call stopped at the tree stage on a root that the flow had made untouchable while the tree
+  builder had to reconnect it (``ODB-0370``, the configuration root), and the second on the trunk buffer placed over
+  a tap cell at the row's end (``DPL-0033``); both were fixed in the tree stage. It was stopped at the tree stage when
+  the next trial superseded it.
+- Bands: each station's band registers placed in a band that spanned every signal pin of its two engines (98 um, the
+  scan pins included), on the register branch as before. At the tree stage setup read -3.8 ps and hold -0.3 ps at
+  SS after repair, and the stations against their engines spread over 29.6 to 82.6 ps at SS.
+- Bands and station branches: the band spans the pins other than the scan pins (54 um, as the specification gives
+  it), and each station's band registers hang on a root of their own with a delay line to the mean of its engines'
+  port registers. At the tree stage the band registers of one station lie within 8 to 13 ps of each other at SS
+  (station 0 698.5 to 707.3 ps, station 1 626.6 to 639.9 ps, station 2 663.5 to 676.8 ps, station 3 694.8 to
+  702.6 ps), and each engine's port registers within -1.0 to +8.3 ps of its station's mean after the engine lines.
+  Setup read +0.1 ps at SS after repair, and hold at FF +19.7 ps after the hold stage.
+
+=================================  ===============================  ===============================  =========
+trial                              global route, before repair      global route, after repair       overflow
+=================================  ===============================  ===============================  =========
+bands                              -172.6 ps, TNS 35,656 ps         -86.1 ps, TNS 6,328 ps           none
+bands and station branches         -177.8 ps, TNS 14,963 ps         -94.0 ps, TNS 5,686 ps           none
+=================================  ===============================  ===============================  =========
+
+In both, the worst paths at global route are the LLR data inputs into ``llr_in``'s capture registers, with ten hold
+buffers on each input from the tree stage and the input budget's reference register on the south port branch 44 ps
+after the mean of all registers (``u_gather.u_output.out_data[67]`` at 719.7 ps against a mean of 675.5 ps). The
+repair at global route had put buffers (``wire8701``, ``wire8702``) on the long nets from the port branches' delay
+lines at the middle of the spine to the branches' first buffers, and the estimate then took those nets with the
+layers' values, not the trunk's, so the two branches, balanced at the tree stage, came 64 ps apart. The trunk's
+nets in ``flow/top/rc.tcl`` now take in the buffers that repair puts on them.
