@@ -71,17 +71,21 @@ Change to the flow
 - The trunk is built as a structure of its own in the tree stage (see the specification, Clock tree): the pin's net
   to one buffer at the spine's edge, and that buffer's net to the four branch roots at the middle of the spine,
   fixed in place and kept from repair.
-- After each estimate of the whole design, the pin's net, the trunk, the roots' nets and the delay lines at the
-  roots are estimated again with the sparse values (0.073 fF/um across, 0.117 fF/um along the spine, the layers'
-  resistances), as straight runs. ``est::estimate_parasitic_net`` does this for one net; ``rc.tcl`` wraps
-  ``estimate_parasitics`` so that every stage does it.
+- After each estimate of the whole design, the pin's net and the trunk buffer's net are estimated again with the
+  capacitance of a wire with few neighbours (0.073 fF/um, and 0.117 fF/um along the spine) and the layers'
+  resistances, as straight runs. ``est::estimate_parasitic_net`` does this for one net; ``rc.tcl`` wraps
+  ``estimate_parasitics`` so that every stage does it. A first version took the roots' nets, the delay lines at the
+  roots and the long nets from them to the branches into the same class. On the first layout with the trunk (below)
+  those long nets extract at 0.10 to 0.22 fF/um, 0.15 fF/um on average, and with the sparse value the tree stage
+  read the branches 27 to 47 ps early, so they keep the clock's values.
 
 Results on the release layout
 -----------------------------
 
 Leaf arrival, estimate less extraction, at SS (ps, mean and range), 4,547 register clock pins and the 8 engine
-clock pins. "After" uses the new settings with the trunk class named for that layout (the pin's net, the
-``wire69*`` repeaters, the roots and the delay lines).
+clock pins. "After" uses the new layer and wire values with the pin's net, the ``wire69*`` repeaters, the roots and
+the delay lines of that layout in the sparse class, which on that layout ran along the middle of the spine and
+extracted at 0.09 to 0.17 fF/um.
 
 ====================  ========================  ========================  ========================
 pins                  placement, before         global route, before      placement, after

@@ -60,3 +60,5 @@ release_7_engine,ldpc_engine,make signoff from a clean checkout of 478ff42 (rele
 release_7_top,ldpc_top,make signoff from a clean checkout of 478ff42 (release 1.0),0.000,0.000,0.006,0,0,4316,release.rst,SIGNOFF PASS with 30 checks; final layout byte-identical to the judging run top_eco_rules_flow; port registers within 31.2 ps; flat timing passes setup and hold but fails its 30 ps rule (96.3 ps); every other project check passes
 release_7_engine_release,ldpc_engine,signoff run --release on the build of the make signoff of 478ff42,0.031,0.000,0.008,0,0,7015,release.rst,SIGNOFF PASS with 29 checks in 1986 s; control mutants 17 of 20 by the design's own bench
 release_7_top_release,ldpc_top,signoff run --release -j 10 on the build of the make signoff of 478ff42,0.000,0.000,0.006,0,0,4316,release.rst,SIGNOFF PASS with 30 checks in 3097 s; a first call was killed out of memory beside other runs and a second at -j 4 stopped in DRC for time
+top_trunk_bands,ldpc_top,global route (bands over every engine pin; stations on the register branch),-0.086,-6.328,0.021,0,,,top_closure.rst,trial on the engine of 478ff42; tree stage setup -3.8 ps hold -0.3 ps; stations against engines spread 29.6 to 82.6 ps at SS on estimates
+top_trunk_station_branches,ldpc_top,global route (bands of 54 um; a root for each station's band registers),-0.094,-5.686,0.021,0,,,top_closure.rst,trial on the engine of 478ff42; band registers of one station within 8 to 13 ps at the tree stage; LLR capture registers worst at global route

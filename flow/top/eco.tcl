@@ -4,6 +4,8 @@ set eco_folder [expr {[info exists ::env(TOP_ECO)] ? $::env(TOP_ECO) : "$build/e
 read_db $eco_base/final/6_final.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
+set micron [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] timing_summary.tcl]
 
 # The tables name cells and pins as the timer does; the database escapes the brackets in its names.
 proc sta_name {name} {
@@ -33,8 +35,8 @@ proc sta_pin {iterm} {
 #    through each changed cell in its combinational fan-in and fan-out;
 #  - port skew: a port register more than 34.4 ps after the mean clock arrival moves to the nearest leaf net within
 #    40 um whose registers lie within 10 ps of the mean;
-#  - station skew: a station register more than 12 ps from its engines' port registers moves to the nearest leaf net
-#    within 40 um whose registers lie within 6 ps of them;
+#  - station skew: a station whose band registers lie more than 12 ps from its engines' port registers takes buffers
+#    out of its root's delay line, or more in, at the delay that the timing stage measured for one;
 #  - clock slew: a register clock pin over the mark moves to the nearest leaf net fed through the same gate at an
 #    arrival within 8 ps;
 #  - data slew: a buffer goes halfway between the driver and a pin over the mark;
@@ -282,17 +284,50 @@ foreach row [read_table $eco_folder/ports.slow.tsv] {
     puts $output "port\t$pin\t$target\t$lag ps after the mean\t"
     dict incr counts port
 }
-# station registers far from their engines' port registers onto a leaf net near those, where one is near
+# station lines: buffers out of a station root's line where the station comes after its engines, in where before
+# The whole branch moves with its root, so its band registers keep their spread.
+set station_mark 12.0
 foreach row [read_table $eco_folder/stations.slow.tsv] {
-    lassign $row pin offset net target
-    set iterm [sta::sta_to_db_pin [get_pins $pin]]
-    if {$target eq "" || [[$iterm getNet] getName] ne $net} {
-        puts $output "station\t$pin\t\t$offset ps from its engines, left: [expr {$target eq "" ? "no leaf near them" : "moved already"}]\t"
+    lassign $row station offset count step
+    if {abs($offset) <= $station_mark || $step <= 0} {
         continue
     }
-    move_clock_pin $iterm [$block findNet $target]
-    puts $output "station\t$pin\t$target\t$offset ps from its engines\t"
-    dict incr counts station
+    set buffers [expr {int(round(abs($offset) / $step))}]
+    set line [station_line $station]
+    if {$offset > 0} {
+        set buffers [expr {min($buffers, [llength $line])}]
+        foreach inst [lrange $line 0 [expr {$buffers - 1}]] {
+            set input_net [[$inst findITerm A] getNet]
+            set output_net [[$inst findITerm Y] getNet]
+            foreach iterm [$output_net getITerms] {
+                if {[$iterm getInst] ne $inst} {
+                    $iterm disconnect
+                    $iterm connect $input_net
+                }
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output_net
+            if {[$input_net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$input_net getWire]
+            }
+        }
+    } else {
+        set root [$block findNet clock_station_$station]
+        lassign [[$block findInst clock_root_station_$station] getLocation] x y
+        for {set index 0} {$index < $buffers} {incr index} {
+            set loads [lmap iterm [lsearch -all -inline -not [lmap iterm [$root getITerms] \
+                {expr {[$iterm getIoType] eq "INPUT" ? $iterm : ""}}] {}] \
+                {get_pins [sta_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]}]
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets clock_station_$station] -load_pins $loads \
+                -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+                -buffer_name eco_station_${station}_delay -net_name eco_station_${station}_delay
+        }
+        if {[$root getWire] ne "NULL"} {
+            odb::dbWire_destroy [$root getWire]
+        }
+    }
+    puts $output "station\t$station\t[expr {$offset > 0 ? "-" : "+"}]$buffers\t$offset ps from its engines, $step ps a buffer\t"
+    dict incr counts station $buffers
 }
 proc centre {iterms} {
     set x 0.0
@@ -460,7 +495,7 @@ if {[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] e
 }
 puts "eco: [dict get $counts remove] hold buffers out, [dict get $counts swap] cells to the low threshold,\
       [dict get $counts clock] clock pins moved or buffers put in, [dict get $counts port] port registers moved nearer\
-      the mean clock arrival, [dict get $counts station] station registers moved nearer their engines,\
+      the mean clock arrival, [dict get $counts station] buffers out of or into the station lines,\
       [dict get $counts slew] slew buffers,\
       [dict get $counts moved] clamp gates moved towards their engine pins,\
       [dict get $counts hold] hold buffers put in;\

@@ -5,8 +5,8 @@
 #                cells.slow.tsv     those cells: the worst hold slack through each and its delay on that path
 #                clock.slow.tsv     register clock pins over the clock slew mark, each with a nearer leaf net
 #                ports.slow.tsv     port registers over the port skew mark, each with a leaf net near the mean
-#                stations.slow.tsv  station registers over the mark from their engines' port registers, each with
-#                                   a leaf net near those
+#                stations.slow.tsv  each station's band registers less its engines' port registers, and its
+#                                   root's delay line
 #                slew.slow.tsv      data pins over the slew mark
 #                setup.slow.tsv     setup slack of every register input
 #                hold.slow.tsv      register inputs under the hold margin
@@ -277,49 +277,31 @@ if {$corners eq "slow"} {
     }
     close $output
 
-    # station registers more than the mark from their engines' port registers, each with the nearest leaf net within
-    # 40 um, fed from the same root, whose registers lie within 6 ps of those port registers on average
-    # The flat timing check holds a station's registers and its engines' port registers within 30 ps, and an engine's
-    # own port registers spread over some 11 ps at SS.
-    set station_mark 12.0
+    # each station against its engines' port registers, with the delay of a buffer of its root's line
+    # A station's band registers lie within some 15 ps of each other on their own branch, so the round moves the
+    # whole station by buffers of that line.
     set output [open $eco_folder/stations.slow.tsv w]
-    set targets {}
-    foreach row [station_arrivals slow] {
-        lassign $row index times engine
-        dict for {name time} $times {
-            dict lappend targets $name $engine
-            dict set station_times $name $time
+    set rows [station_arrivals slow]
+    for {set station 0} {$station < 4} {incr station} {
+        set times {}
+        set engines {}
+        foreach row [lrange $rows [expr {2 * $station}] [expr {2 * $station + 1}]] {
+            lassign $row index registers engine
+            set times [dict merge $times $registers]
+            lappend engines $engine
         }
-    }
-    dict for {name engines} $targets {
-        set target [expr {[tcl::mathop::+ {*}$engines] / [llength $engines]}]
-        set offset [expr {[dict get $station_times $name] - $target}]
-        if {abs($offset) <= $station_mark} {
-            continue
+        set values [dict values $times]
+        set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - [tcl::mathop::+ {*}$engines] / 2.0}]
+        set line [station_line $station]
+        set step 0.0
+        if {[llength $line]} {
+            set first [get_pins [[lindex $line 0] getName]/A]
+            set last [get_pins [[lindex $line end] getName]/Y]
+            set step [expr {([dict get [::clock_arrival::at_vertex [lindex [$last vertices] 0] rise] clk slow]
+                - [dict get [::clock_arrival::at_vertex [lindex [$first vertices] 0] rise] clk slow]) * 1e12
+                / [llength $line]}]
         }
-        set iterm [sta::sta_to_db_pin [get_pins $name]]
-        set net [$iterm getNet]
-        set root [expr {[dict exists $leaves [$net getName]] ? [lindex [dict get $leaves [$net getName]] 3] : ""}]
-        lassign [[$iterm getInst] getLocation] x y
-        set best {}
-        set best_distance 40001
-        dict for {leaf data} $leaves {
-            lassign $data leaf_x leaf_y leaf_arrival leaf_root sinks
-            if {$leaf eq [$net getName] || [dict exists $crowded $leaf] || $leaf_root ne $root || $sinks >= 24
-                    || ![dict exists $leaf_arrivals $leaf]} {
-                continue
-            }
-            set values [dict get $leaf_arrivals $leaf]
-            if {abs([tcl::mathop::+ {*}$values] / [llength $values] - $target) > 6.0} {
-                continue
-            }
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$distance < $best_distance} {
-                set best $leaf
-                set best_distance $distance
-            }
-        }
-        puts $output [join [list $name [format %.1f $offset] [$net getName] $best] \t]
+        puts $output [join [list $station [format %.1f $offset] [llength $line] [format %.1f $step]] \t]
     }
     close $output
     station_table $eco_folder/stations_before.slow.tsv slow

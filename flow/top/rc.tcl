@@ -19,11 +19,12 @@ set_wire_rc -signal -resistance 3.64e-2 -capacitance 1.64e-1
 set_wire_rc -clock -resistance 2.40e-2 -capacitance 1.56e-1
 
 # clock trunk
-# The clock pin's net crosses the empty channel beside it, and the trunk, the roots' nets and the delay lines at the
-# roots run along the middle of the spine, where sign-off's extraction gives 0.073 fF/um on M4 and 0.117 fF/um on
-# M5: wires with few neighbours. With the layers' values the pin's net alone was 13 fF over, 54 ps at SS behind the
-# port's driving cell. These nets are estimated again with their own values after each estimate of the whole design.
-set trunk_drivers {clock_trunk clock_root_* clock_delay_* north_clock_delay_* south_clock_delay_* station_*_clock_delay_*}
+# The clock pin's net crosses the empty channel beside it, where sign-off's extraction gives 0.073 fF/um on M4, a
+# wire without neighbours; with the layers' values it was 13 fF over, 54 ps at SS behind the port's driving cell. It
+# and the trunk buffer's net are estimated again with their own values after each estimate of the whole design. The
+# long nets from the delay lines at the middle of the spine to the branches extract at 0.10 to 0.22 fF/um and keep
+# the clock's values.
+set trunk_drivers {clock_trunk}
 # the pin's net and the nets that the trunk's cells drive, with the buffers that repair puts on them
 proc trunk_nets {} {
     global trunk_drivers

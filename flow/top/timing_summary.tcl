@@ -151,3 +151,23 @@ proc station_table {file corner} {
     }
     close $report
 }
+
+# the buffers of a station root's delay line, from the root on
+proc station_line {station} {
+    set block [ord::get_db_block]
+    set line {}
+    set net [$block findNet clock_station_$station]
+    while {$net ne "NULL"} {
+        set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : ""}}] {}]
+        if {[llength $loads] != 1} {
+            break
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {![string match station_${station}_clock_delay_* [$inst getName]]} {
+            break
+        }
+        lappend line $inst
+        set net [[$inst findITerm Y] getNet]
+    }
+    return $line
+}
