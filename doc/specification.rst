@@ -833,11 +833,12 @@ The least insertion is set by the engines. At SS the trunk and the roots take ab
 that the tree builder gives, and the engine's own tree about 0.24 ns to its port registers, so the stations and with
 them the mean of all registers come at about 0.65 to 0.70 ns at SS.
 
-The routed layout moves the leaves against the tree stage's estimate by amounts that differ from net to net, since
-the extraction's capacitance depends on the neighbours of each wire. The ECO rounds on the routed layout therefore
-read sign-off's extraction and move the clock pin of each band register that lies more than 12 ps from its engines'
-port registers onto a leaf within 40 um whose registers lie within 6 ps of them. The tree stage, the end of each ECO
-round and the final layout report each station's registers against its engines' port registers at SS and FF.
+The routed layout moves the branches against the tree stage's estimate by amounts that differ from net to net,
+since the extraction's capacitance depends on the neighbours of each wire. A station's band registers keep their
+spread, so the ECO rounds on the routed layout read sign-off's extraction and move each station that lies more than
+12 ps from its engines' port registers as a whole, taking buffers out of its root's delay line or putting more in,
+at the delay of one buffer (about 26 ps at SS). The tree stage, each ECO round and the final layout report each
+station's registers against its engines' port registers at SS and FF.
 
 Resets
 ------
@@ -1013,6 +1014,34 @@ rail has no engine share below it, and it is held to the same 2.00%. Over the en
 VDD_DEC and VSS, the bump grid's origin puts one column on the spine's center line, M8 and M9 are wide straps for both
 rails, and each bump feeds the straps under its whole pad. A grid-only IR run at the estimated currents comes before
 placement.
+
+The drop analysis draws each engine's current from the middle of its 35 M6 supply pins, which lie on a line through
+the engine's center, 20 um from one bump column and 30 um from the other. The worst nodes of both rails are these
+pin middles. Most of their drop lies in the M8 straps that carry the current across the engine column to the bump
+columns, and the next largest part in the engine's M6 pins between their middle and the nearest M7 strap of the same
+rail. M8 and M9 already use the deck's widest strap (2 um) at its least spacing (1 um), so the top's grid takes its
+margin from two choices.
+
+* The M7 pair over each engine straddles the pins' middle, so each rail's strap begins 0.04 um from the point where
+  the rail's current enters. The straps keep their width and pitch and lie over the engines only, where the top
+  routes no signal.
+* VDD needs M8 only to join its M7 and M9 straps in the spine, so it takes one M8 strap in 24, and VSS and VDD_DEC
+  alternate in the other 23.
+
+The first grid placed the M7 pair with the VSS strap on the pins' middle and the VDD_DEC strap 0.31 um away, and gave
+VDD one M8 strap in 12, VDD_DEC six and VSS five. Its release layout came within 0.02% of the limit.
+
+=========  ====================  =======================  =======
+rail       first grid (release)  this grid                limit
+=========  ====================  =======================  =======
+VDD        0.89%                 0.87%                    2.00%
+VDD_DEC    1.98%                 1.78%                    2.00%
+VSS        1.99%                 1.74%                    2.00%
+=========  ====================  =======================  =======
+
+Both columns are sign-off's drop at the workload's power (estimates). The second is the release layout with its grid
+from M7 up replaced by this one. M9, the bumps and their pads are the same in both, and the vias keep their cut
+pitches.
 
 The SRAM powers are estimates of 1.6 mW (``fakeregfile_64x64``), 1.9 mW (``fakeregfile_128x64``) and 0.9 mW
 (``fakeram7_256x32``) a macro, added to what the macros' Liberty gives. Power and IR figures that rest on them
