@@ -1040,8 +1040,8 @@ VSS        1.99%                 1.74%                    2.00%
 =========  ====================  =======================  =======
 
 Both columns are sign-off's drop at the workload's power (estimates). The second is the release layout with its grid
-from M7 up replaced by this one. M9, the bumps and their pads are the same in both, and the vias keep their cut
-pitches.
+from M7 up replaced by this one. The M9 straps keep their places and widths (their ends follow the outermost M8
+strap of their rail), the bumps and their pads are the same, and the vias keep their cut pitches.
 
 The SRAM powers are estimates of 1.6 mW (``fakeregfile_64x64``), 1.9 mW (``fakeregfile_128x64``) and 0.9 mW
 (``fakeram7_256x32``) a macro, added to what the macros' Liberty gives. Power and IR figures that rest on them

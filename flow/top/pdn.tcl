@@ -53,13 +53,18 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offse
 # wide straps for both rails
 # Every M8 strap runs the full width, so VSS is joined in metal between the engines and the spine. Over the engines
 # the VDD straps feed nothing, and over the spine the VDD_DEC straps feed nothing. The engines' current crosses each
-# column on M8, from the middle of their pins to the columns of bumps, so VDD_DEC and VSS take eleven straps in
-# twelve and VDD, which needs M8 only to join M7 to M9 in the spine, the last. M8 straps are at most 2 um wide, and
-# straps 1 um wide or more need 1 um of spacing on M8 and M9.
+# column on M8, from the middle of their pins to the columns of bumps, and these straps carry most of the drop on
+# both rails. VDD needs M8 only to join M7 to M9 in the spine, so it takes one strap in 24 and VSS and VDD_DEC
+# alternate in the other 23. M8 straps are at most 2 um wide, and straps 1 um wide or more need 1 um of spacing on
+# M8 and M9.
 set strap 2.0
 set spacing 1.0
-add_pdn_stripe -grid top -layer M8 -width $strap -spacing $spacing -pitch [expr {12 * ($strap + $spacing)}] \
-    -offset 1.0 -nets {VSS VDD_DEC VSS VDD_DEC VDD_DEC VSS VDD_DEC VSS VDD_DEC VSS VDD_DEC VDD}
+set m8_nets VDD
+for {set track 1} {$track < 24} {incr track} {
+    lappend m8_nets [expr {$track % 2 ? "VSS" : "VDD_DEC"}]
+}
+add_pdn_stripe -grid top -layer M8 -width $strap -spacing $spacing -pitch [expr {24 * ($strap + $spacing)}] \
+    -offset 1.0 -nets $m8_nets
 
 # M9 carries VDD_DEC over the engine columns and VDD over the spine, each beside VSS, in straps of the deck's
 # largest width of 2 um
@@ -87,15 +92,16 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # engine supply pins
 # The drop analysis draws a macro's current from the middle of each of its supply pin shapes, so a VDD_DEC and a VSS
 # strap on M7 stand side by side, at the least spacing, around the middle of the engine's pins, and the current of
-# both rails climbs to M8 within 0.35 um of where it enters. The pairs repeat every 1.4 um over the engines, where
-# the top routes no signal.
+# both rails climbs to M7 within 0.04 um of where it enters. The offset places a strap's center, not its edge, so
+# the pair's middle goes on the pins' middle. The pairs repeat every 1.4 um over the engines, where the top routes
+# no signal.
 set engine [[ord::get_db] findMaster ldpc_engine]
 set pin_box [lindex [[lindex [[$engine findMTerm VDD_DEC] getMPins] 0] getGeometry] 0]
 set pin_middle [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $micron}]
 set strap 0.544
 set gap 0.072
 set pitch 1.4
-set offset [expr {fmod($pin_middle - $strap - $gap / 2, $pitch)}]
+set offset [expr {fmod($pin_middle - ($strap + $gap) / 2, $pitch)}]
 define_pdn_grid -name engine -macro -instances $engines -grid_over_boundary -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_stripe -grid engine -layer M7 -width $strap -spacing $gap -pitch $pitch -offset $offset -nets {VDD_DEC VSS}
 add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch 0.078
