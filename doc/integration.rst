@@ -257,8 +257,8 @@ While ``test_mode`` is 1, ``dec_pwr_req`` is held at 1, so VDD_DEC must be on fo
 Bumps
 -----
 
-The bumps are 25 um pads on a 50 um grid whose origin puts one column on the spine's center line, 154.5 um from the
-west edge. Each column holds 16 bumps from 37.3 to 787.3 um from the south edge, and the rails alternate along each
+The bumps are 25 um pads on a 50 um grid whose origin puts one column on the spine's center line, 151.3 um from the
+west edge. Each column holds 16 bumps, centred from 27.6 to 777.6 um from the south edge, and the rails alternate along each
 column, starting at the south end as below. No VDD_DEC bump lies outside the engine columns. The grid is drawn by the
 top's bump stage, which lists each bump with its rail in ``bumps.csv`` of the top's build.
 
@@ -269,23 +269,23 @@ top's bump stage, which lists each bump with its rail in ``bumps.csv`` of the to
      - over
      - southernmost bump
      - bumps
-   * - 54.5
+   * - 51.3
      - west engines
      - VDD_DEC
      - 8 VDD_DEC, 8 VSS
-   * - 104.5
+   * - 101.3
      - west engines
      - VSS
      - 8 VDD_DEC, 8 VSS
-   * - 154.5
+   * - 151.3
      - spine
      - VDD
      - 8 VDD, 8 VSS
-   * - 204.5
+   * - 201.3
      - east engines
      - VSS
      - 8 VDD_DEC, 8 VSS
-   * - 254.5
+   * - 251.3
      - east engines
      - VDD_DEC
      - 8 VDD_DEC, 8 VSS
