@@ -106,3 +106,27 @@ register and macro clock pins). The placement estimate lies +6.2 ps from the ext
 sparse trunk: the engine's tree runs 120 um at most among dense wiring. Its clock nets fit 0.151 to 0.189 fF/um.
 The gap is a near-uniform offset of the tree, 16 ps across its registers at global route, and the engine's
 stages keep the platform's values; the engine was not rebuilt.
+
+Results on the first layout with the trunk
+------------------------------------------
+
+The same comparison on the final layout of the first build with the trunk, the bands and the station branches
+(runs/top_closure.rst) and sign-off's extraction of it, at SS (ps, mean and range). "First version" took the delay
+lines and the long nets from them into the sparse class, as the build itself did; "now" is ``flow/top/rc.tcl`` as it
+stands, with the pin's net and the trunk net alone.
+
+====================  ========================  ========================  ========================
+pins                  placement, first version  placement, now            global route, now
+====================  ========================  ========================  ========================
+all registers         -36.7 (-51.1 to +13.2)    +1.4 (-22.6 to +23.3)     +11.2 (-13.7 to +29.2)
+station registers     -34.9 (-51.1 to -6.5)     -4.1 (-22.6 to +14.9)     +3.7 (-13.7 to +23.7)
+``u_gather``          -37.9 (-48.2 to -25.0)    +3.1 (-9.9 to +23.3)      +13.4 (+3.8 to +29.2)
+``u_llr_in``          -37.3 (-45.9 to -27.9)    +7.0 (-1.6 to +16.3)      +18.9 (+11.0 to +25.8)
+engine clock pins     +1.1 (-9.6 to +13.2)      +2.6 (-8.2 to +14.7)      +7.4 (+2.5 to +12.7)
+====================  ========================  ========================  ========================
+
+On average the tree stage's estimate now lies within 15 ps of sign-off's extraction, and the global route's within
+19 ps, but single leaves still lie up to 23 ps and 29 ps off, since the extraction's capacitance varies from net to
+net with the neighbours of each wire (0.10 to 0.22 fF/um on the long clock nets). The ECO rounds correct what
+remains at the stations on sign-off's extraction. No tree has yet been built on the settings as they stand: the
+build above used the first version.

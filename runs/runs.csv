@@ -62,3 +62,5 @@ release_7_engine_release,ldpc_engine,signoff run --release on the build of the m
 release_7_top_release,ldpc_top,signoff run --release -j 10 on the build of the make signoff of 478ff42,0.000,0.000,0.006,0,0,4316,release.rst,SIGNOFF PASS with 30 checks in 3097 s; a first call was killed out of memory beside other runs and a second at -j 4 stopped in DRC for time
 top_trunk_bands,ldpc_top,global route (bands over every engine pin; stations on the register branch),-0.086,-6.328,0.021,0,,,top_closure.rst,trial on the engine of 478ff42; tree stage setup -3.8 ps hold -0.3 ps; stations against engines spread 29.6 to 82.6 ps at SS on estimates
 top_trunk_station_branches,ldpc_top,global route (bands of 54 um; a root for each station's band registers),-0.094,-5.686,0.021,0,,,top_closure.rst,trial on the engine of 478ff42; band registers of one station within 8 to 13 ps at the tree stage; LLR capture registers worst at global route
+top_stations_make_signoff,ldpc_top,make signoff of 785aa67 with the release engine build copied in,-0.090,-4.525,0.024,0,,,top_closure.rst,stopped in the second ECO round (ODB-1200 on a station register moved by the round itself); global route figures given; engine SIGNOFF PASS as in the release
+top_stations_line_trims,ldpc_top,ECO rounds of b120727 on the final layout of top_stations_make_signoff; full sign-off and flat timing,-0.056,-4.561,-0.012,0,0,4464,top_closure.rst,SIGNOFF FAIL on slack (LLR input -55.6 ps at SS; shift output hold -12.1 ps at FF) and record; flat 30 ps rule passes (12.6 ps at SS; 26.0 ps at FF); IR 1.48/1.98/1.99%

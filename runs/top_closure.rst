@@ -265,3 +265,96 @@ repair at global route had put buffers (``wire8701``, ``wire8702``) on the long 
 lines at the middle of the spine to the branches' first buffers, and the estimate then took those nets with the
 layers' values, not the trunk's, so the two branches, balanced at the tree stage, came 64 ps apart. The trunk's
 nets in ``flow/top/rc.tcl`` now take in the buffers that repair puts on them.
+
+First build with the trunk, the bands and the station branches
+--------------------------------------------------------------
+
+``make THREADS=8 ENGINE_THREADS=8 TOP_THREADS=6 CHECK_THREADS=3 signoff`` ran on a checkout of 785aa67 with the
+engine's build of the 478ff42 release copied in (its stages all read "inputs unchanged"). The engine's sign-off run
+gave SIGNOFF PASS with its release figures. The top went from synthesis through the first ECO round and stopped in
+the second:
+
+.. code-block:: text
+
+   [ERROR ODB-1200] InsertBufferBeforeLoads: Load pin 'u_station_0.ld_out_data\[15\]$_DFF_P_/CLK' is not connected to net 'clknet_leaf_4_clock_north'.
+   Error: eco.tcl, 352 ODB-1200
+
+The ECO rounds then moved each band register more than 12 ps from its engines onto a leaf near them. The first round
+moved 231, all of station 0 and some of station 3, onto leaves of the north port branch, which came later once they
+carried them: station 0 spread from 729.9 to 735.8 ps over 682.6 to 818.0 ps. The second round planned a clock-slew
+buffer on a pin that its own station step had just moved. The rounds now move a whole station by buffers of its
+root's delay line instead.
+
+Station and engine port registers on that build, at SS (ps, station mean less engines' mean, and the spread of both
+as the flat check counts it):
+
+====================================  ==========================  ==========================
+layout, parasitics                    station less engines        spread
+====================================  ==========================  ==========================
+tree stage, placement estimate        -8.8 to +3.9                12.7 to 19.2
+final layout, sign-off's extraction   +25.5 to +53.9              37.4 to 65.7
+====================================  ==========================  ==========================
+
+The tree stage had taken the long nets from the delay lines at the middle of the spine to the branches with the
+capacitance of a wire with few neighbours, and they extract at 0.10 to 0.22 fF/um (runs/parasitic_correlation.rst).
+Its setup at the tree stage read 0.0 ps after repair and at global route -89.9 ps (TNS 4,525 ps), worst on the LLR
+inputs, with seven to ten hold buffers on each from the tree stage. The mean clock arrival at SS is 679 ps on
+sign-off's extraction, against 577 ps in the release, since every register now follows stations that follow the
+engines' port registers, and the LLR input pays the derates on it.
+
+The first ECO round with the station lines (b120727) ran on the final layout of that build and sign-off's extraction
+of it, in a folder of its own, and the second round, sign-off and flat timing followed there (below). That layout is
+a trial: its stages up to the final layout are those of 785aa67, and its rounds those of b120727. The first round took two buffers
+out of the lines of stations 0 and 3 and one out of those of stations 1 and 2, at the 26.1 to 26.5 ps that its
+timing stage measured for one. On the flow's own extraction of the result:
+
+======  =========================  =========================  =========================  =========================
+corner  station 0 (engines 0, 1)   station 1 (engines 2, 3)   station 2 (engines 4, 5)   station 3 (engines 6, 7)
+======  =========================  =========================  =========================  =========================
+SS      -1.4 ps, spread 10.9 ps    +2.6 ps, spread 15.0 ps    +1.1 ps, spread 13.0 ps    +1.9 ps, spread 13.6 ps
+FF      -2.2 ps, spread 8.5 ps     -6.2 ps, spread 15.8 ps    -18.2 ps, spread 25.5 ps   -3.9 ps, spread 10.5 ps
+======  =========================  =========================  =========================  =========================
+
+Every station now lies within 30 ps of its engines' port registers at both corners on that extraction. The delay
+lines at the roots scale with the corner as the engines' own trees do not: at FF station 2 comes 18.2 ps before its
+engines where it sits on them at SS. The LLR inputs still missed setup by up to 57.8 ps at SS after that round
+(``s_axis_tvalid`` into ``u_llr_in.at_boundary``). The flow's final timing report reads about -190 ps on paths into
+the configuration registers, at both corners; it loads both corners in one session, where the divided clock takes
+the other corner's latency up to its divider (the tree stage's first comment), and sign-off, one corner a session,
+is the measure for those paths.
+
+The second round moved no station (each within 2.6 ps of its engines on sign-off's extraction of the first round's
+layout), put in 677 hold buffers for the 12 ps margin and left 132 endpoints short of its setup target. Sign-off of
+the result (``signoff run signoff/ldpc_top.toml -j 8`` on the trial's layout and the engine of the make signoff
+above) fails on slack alone, with every other check that had run passing:
+
+.. code-block:: text
+
+   FAIL  slack        49 of 54 items passed, 269 s
+           fail setup/func/SS: -0.05561 ns (at least 0), s_axis_tvalid to u_llr_in.at_boundary$_DFF_P_/D; 135 of 10492 endpoints miss, by 4.561 ns in all
+           fail setup/sleep/SS: -0.05561 ns (at least 0), s_axis_tvalid to u_llr_in.at_boundary$_DFF_P_/D; 135 of 9149 endpoints miss, by 4.561 ns in all
+           fail output_hold/shift/SS: -0.007731 ns (at least 0), u_regs.s_axil_rresp[1]$_SDFFE_PN0P_/QN to s_axil_rresp[1]; 8 of 112 endpoints miss, by 0.03119 ns in all
+           fail output_hold/shift/TT: -0.009324 ns (at least 0), u_regs.s_axil_rresp[1]$_SDFFE_PN0P_/QN to s_axil_rresp[1]; 14 of 112 endpoints miss, by 0.07072 ns in all
+           fail output_hold/shift/FF: -0.012085 ns (at least 0), u_regs.s_axil_rresp[1]$_SDFFE_PN0P_/QN to s_axil_rresp[1]; 18 of 112 endpoints miss, by 0.1242 ns in all
+
+The LLR inputs lose the setup that the deeper tree costs in derates; the ECO rounds list register inputs for hold
+and not output ports, so the AXI4-Lite outputs in shift, whose reference register moved with the mean, were not
+repaired. Static drop on that layout is 1.48% on VDD, 1.98% on VDD_DEC and 1.99% on VSS, on the release grid.
+DRC passed on 503 of 2,511 windows and LVS, IR, equivalence, gate-level simulation and mutants all passed; the
+record check fails on the figures that the layout changed (cell area 4,464.4 um2 against 4,315.8, wire length
+452,780 um against 428,130, and the setup slack). The flat timing check on the same outputs passes its 30 ps rule
+for the first time, and fails on the same setup and shift hold as sign-off:
+
+.. code-block:: text
+
+   mode   corner engine      station: count    min      max     mean  engine: count    min      max     mean   spread    pair
+   func   SS     u_engine_0             238    678.7    685.1    682.3           237    680.4    691.3    687.7     12.6    12.3
+   func   FF     u_engine_4             238    383.8    391.7    388.0           237    401.4    409.8    407.0     26.0    24.6
+   FAIL setup func SS: worst -55.6 ps, TNS -4560.9 ps, s_axis_tvalid to u_llr_in.at_boundary$_DFF_P_/D
+   FAIL hold shift FF: worst -12.1 ps, TNS -124.2 ps, u_regs.s_axil_rresp[1]$_SDFFE_PN0P_/QN to s_axil_rresp[1]
+   FLAT FAIL
+
+Across every mode and corner the stations and their engines' port registers now spread over at most 12.6 ps at SS
+and 26.0 ps at FF (96.3 ps and 64.4 ps in release 1.0). What remains is the insertion: the LLR inputs need either a
+tree whose mean comes earlier or hold delay that sees less of the derates, and the ECO rounds have to take in the
+output ports' hold.

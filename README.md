@@ -74,32 +74,75 @@ synthesis to GDS and views by its own stages, SIGNOFF PASS; the top from synthes
 scripted ECO rounds, SIGNOFF PASS, its timing met at sign-off in every mode at every corner and flat across the
 levels; scan shift through both levels on the final netlists; `make signoff` from a clean checkout in one call; exit
 checks on the final netlists run by `make signoff`; `make handoff` (views of both levels from the databases that
-sign-off judged, with their own load and timing checks); the integration notes (doc/integration.rst).
+sign-off judged, with their own load and timing checks); the integration notes (doc/integration.rst). After the
+release: the top's parasitics fitted to sign-off's extraction, the ECO rounds' timing of scan shift as sign-off
+times it, and the bench's first-beat bounds by event with their run.
 
-Open (signoff/pending has the miss with its figure and cause):
-- flat timing's 30 ps rule: each station's registers spread over 60 to 85 ps of arrival (they lie over some 450 um
-  of the spine, towards the units they relay to) and six engines' port registers come 38 to 59 ps after their
-  stations' on mean at SS; the flow's estimates put the tree's north and south halves tens of picoseconds apart
-  from sign-off's extraction. Stations held beside their engines left the relay paths 361.7 ps short at placement,
-  and station branches of their own spread as widely (runs/top_closure.rst). Closing it needs the stations beside
-  their engines with pipelined relays to the spine's ends, an RTL and floorplan change;
+Open in release 1.0 (signoff/pending then had the 30 ps row alone):
+- flat timing's 30 ps rule, 96.3 ps at SS and 64.4 ps at FF; the commits after the release meet it on a trial
+  layout (below) but not yet on a build of one commit;
 - small margins that one layout change can break: top setup 0.0 ps at SS (a lockup latch that borrows), hold
   +6.1 ps at FF, VDD_DEC and VSS drop 1.98% and 1.99% of 2.00% (estimates), data slew 294.6 of 320 ps;
-- the tree's insertion is about 0.58 ns at the registers of the core clock at SS, against the 0.43 ns that the
-  specification's LLR input budget assumed; a tree with less insertion (a trunk on the upper layers) is not built,
-  and the register branch and the end branches scale differently between SS and FF (the LLR capture registers
-  come about 36 ps after the mean at FF where they sit on it at SS), which the hold delay on the LLR inputs pays;
-- in shift the ECO rounds' sessions leave the registers behind clock gates untimed, which sign-off times
-  (runs/top_hold_correlation.rst);
 - the engine's own stages read their constraints before their parasitics, as the top's did until 1e01089; the
   engine is signed off and its stages were left as they are;
 - DRC samples 46 of 228 windows of the engine and 503 of 2,511 of the top.
 
-## Commits after the release
+Open on main after the release (signoff/pending has both misses with their figures and causes):
+- the LLR input misses setup by 55.6 ps at SS on the trial layout with the station branches, since the tree's mean
+  arrival rose from 577 ps to 679 ps at SS; the tree needs a mean that comes earlier, or the input's hold delay
+  placed where it sees less of the derates;
+- the AXI4-Lite outputs miss hold by up to 12.1 ps at FF in shift on that layout; the ECO rounds list register
+  inputs for hold and not output ports;
+- the estimates of single clock leaves still lie up to 23 ps (tree stage) and 29 ps (global route) from sign-off's
+  extraction, against the 15 ps aimed for; the ECO rounds correct the stations on sign-off's extraction;
+- at FF the stations come up to 18 ps before their engines where they sit on them at SS, since the delay lines and
+  the engines' own trees scale differently between the corners;
+- the margins aimed for (+10 ps of setup and hold, 1.90% drop, 300 ps of data slew) are not yet shown on a routed
+  layout; the new grid has not been through the router;
+- the engine's estimates lie +20 ps from its extraction at global route, a near-uniform offset; its stages keep the
+  platform's values.
 
-Commits after 478ff42 change records and documents only: the release record, the run table, the README, the
-integration notes, the verification record's mutant table (numbers of the release run), the pending row's figures
-and the top's layout picture.
+## Work after the release
+
+Release 1.0 stays as above, buildable from 478ff42; every figure of the table comes from it. The commits after it
+work towards a release 1.1 in which the top is signed off in full, with margin, and change the top's flow, the
+bench and the documents. None of them is signed off yet.
+
+- Parasitics: the top's layer resistances and capacitances are fitted net by net to sign-off's extraction of the
+  release layout, and the clock pin's net, which crosses an empty channel, takes the capacitance of a wire without
+  neighbours (runs/parasitic_correlation.rst). On the release layout the tree stage's estimate of the leaves moved
+  from +109 ps to +2 ps of sign-off's extraction on average; on the first layout with the trunk it lies +1.4 ps from
+  it (-22.6 to +23.3 ps), and the global-route estimate +11.2 ps (-13.7 to +29.2 ps).
+- Clock tree: a designed trunk (the pin's net to one fixed buffer at the spine's edge, then fixed roots at the
+  middle of the spine, kept from repair) puts the roots at about 120 ps at SS; each station's band registers, the
+  registers that the flat check counts, stand in a band beside their engines' pins and hang on a root of their own,
+  delayed to the engines' port registers; the ECO rounds move a whole station by buffers of that delay line
+  (specification, Clock tree and Load bus and relays). No RTL change is needed: every hop of the band registers fits
+  a cycle at SS on the specification's estimate, and no latency at the ports changes.
+- ECO rounds: their sessions time scan shift as sign-off does, since the clock gates' views no longer disable their
+  arc (runs/top_hold_correlation.rst), and they aim at +10 ps of setup and hold and 300 ps of data slew.
+- Bench: the first-beat check starts at the edge that the interface gives for each event (6 after a write response,
+  10 after `s_axil_aresetn`, 11 after a supply loss); it was 8 for all, which the design misses by up to three
+  edges after a reset or a loss, in a window that no run had offered a beat in. A new run, `window`, offers a first
+  beat on each edge around each bound, and fails on the old bounds.
+- Specification: the bands and the relays, the trunk, and three findings of a review of those sections (review
+  table rows 31 to 33).
+- Grid: the engines' M7 strap pairs centred on their pins and VDD on one M8 strap in 24; sign-off's IR check on the
+  release layout with that grid reads VDD_DEC 1.78% and VSS 1.74% (1.98% and 1.99%) (runs/top_ir_grid.rst). No
+  layout has been routed with it yet.
+
+The first build with these changes (runs/top_closure.rst, "First build with the trunk, the bands and the station
+branches") put every station within 30 ps of its engines' port registers at SS and FF after its ECO rounds, on the
+flow's own extraction (at most 15.0 ps at SS and 25.5 ps at FF), where release 1.0 had them 96.3 ps apart. The LLR
+inputs miss setup by about 57 ps at SS on that layout: the mean clock arrival at SS came to 679 ps against 577 ps,
+since every register now follows stations that follow the engines' port registers, and the input budget pays the
+derates on it. Sign-off of that layout (a trial: its stages up to the final layout are those of 785aa67 and its ECO
+rounds those of b120727) fails on slack and on the record's figures and passes every other check, DRC, LVS and
+mutants included: setup -55.6 ps at SS on the LLR input (135 endpoints), and output hold -12.1 ps at FF in shift on
+`s_axil_rresp`, which the ECO rounds do not repair. Flat timing on it passes the 30 ps rule (12.6 ps at SS, 26.0 ps
+at FF in every mode) and fails on the same setup and hold. Both misses stand in signoff/pending. No build has yet
+been made by one call from a commit with all of these changes, and `signoff run --release` and `make handoff` have
+not run on one. CI passed on da4cd85 (12 minutes).
 
 ## Building and testing
 
