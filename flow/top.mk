@@ -100,7 +100,7 @@ top-ir-grid: top-bumps
 	$(call top_stage,ir_grid,$(top_build)/2_5_bumps.odb,$(top_build)/ir_grid.rpt,flow/top/rc.tcl)
 
 top-place: top-bumps
-	$(call top_stage,place,$(top_build)/2_5_bumps.odb,$(top_build)/3_place.odb,flow/top/rc.tcl flow/top/pin_constraints.tcl sdc/ldpc_top.sdc)
+	$(call top_stage,place,$(top_build)/2_5_bumps.odb,$(top_build)/3_place.odb,flow/top/rc.tcl flow/top/timing_summary.tcl flow/top/pin_constraints.tcl sdc/ldpc_top.sdc)
 
 top-early: top-place
 	signoff run signoff/ldpc_top.toml --early $(top_build)/3_place.odb --out $(top_build)/so-early

@@ -210,12 +210,8 @@ remove_fillers
 global_route -start_incremental
 set counts {remove 0 swap 0 clock 0 port 0 station 0 slew 0 hold 0 moved 0}
 
-# hold buffers out
-dict for {name data} $changes {
-    if {[dict get $data kind] ne "remove"} {
-        continue
-    }
-    set inst [db_inst $name]
+# a buffer out, its loads onto its input net, which is routed again
+proc remove_buffer {inst} {
     set input_net [[$inst findITerm A] getNet]
     set output_net [[$inst findITerm Y] getNet]
     foreach iterm [$output_net getITerms] {
@@ -229,6 +225,14 @@ dict for {name data} $changes {
     if {[$input_net getWire] ne "NULL"} {
         odb::dbWire_destroy [$input_net getWire]
     }
+}
+
+# hold buffers out
+dict for {name data} $changes {
+    if {[dict get $data kind] ne "remove"} {
+        continue
+    }
+    remove_buffer [db_inst $name]
     dict incr counts remove
 }
 
@@ -297,19 +301,7 @@ foreach row [read_table $eco_folder/stations.slow.tsv] {
     if {$offset > 0} {
         set buffers [expr {min($buffers, [llength $line])}]
         foreach inst [lrange $line 0 [expr {$buffers - 1}]] {
-            set input_net [[$inst findITerm A] getNet]
-            set output_net [[$inst findITerm Y] getNet]
-            foreach iterm [$output_net getITerms] {
-                if {[$iterm getInst] ne $inst} {
-                    $iterm disconnect
-                    $iterm connect $input_net
-                }
-            }
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $output_net
-            if {[$input_net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$input_net getWire]
-            }
+            remove_buffer $inst
         }
     } else {
         set root [$block findNet clock_station_$station]

@@ -153,28 +153,14 @@ proc band_of {row_index} {
     list [expr {$low - 10 * $micron}] [expr {$high + 10 * $micron}]
 }
 
+source [file join [file dirname [info script]] timing_summary.tcl]
 proc station_cells {row_index} {
     set found {}
     foreach index [list [expr {2 * $row_index}] [expr {2 * $row_index + 1}]] {
-        foreach pin [get_pins u_engine_$index/*] {
-            # the supply pins have no timing vertex, and the fan-in search stops the session on them; the clock and
-            # scan pins are left out, as the flat timing check leaves them out
-            if {![llength [$pin vertices]] || [regexp {/(clk|scan_en|scan_in|scan_out)} [get_full_name $pin]]} {
-                continue
-            }
-            if {[get_property $pin direction] eq "input"} {
-                set ends [get_fanin -to $pin -startpoints_only -flat]
-            } else {
-                set ends [get_fanout -from $pin -endpoints_only -flat]
-            }
-            foreach end $ends {
-                if {[get_property $end is_port]} {
-                    continue
-                }
-                set inst [[sta::sta_to_db_pin $end] getInst]
-                if {[string match u_station_$row_index.* [$inst getName]]} {
-                    dict set found [$inst getName] $inst
-                }
+        dict for {name pin} [station_clock_pins $index] {
+            set inst [[sta::sta_to_db_pin $pin] getInst]
+            if {[string match u_station_$row_index.* [$inst getName]]} {
+                dict set found [$inst getName] $inst
             }
         }
     }
