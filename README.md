@@ -132,17 +132,17 @@ bench and the documents. None of them is signed off yet.
   layout has been routed with it yet.
 
 The first build with these changes (runs/top_closure.rst, "First build with the trunk, the bands and the station
-branches") put every station within 30 ps of its engines' port registers at SS and FF after its ECO rounds, on the
-flow's own extraction (at most 15.0 ps at SS and 25.5 ps at FF), where release 1.0 had them 96.3 ps apart. The LLR
-inputs miss setup by about 57 ps at SS on that layout: the mean clock arrival at SS came to 679 ps against 577 ps,
-since every register now follows stations that follow the engines' port registers, and the input budget pays the
-derates on it. Sign-off of that layout (a trial: its stages up to the final layout are those of 785aa67 and its ECO
-rounds those of b120727) fails on slack and on the record's figures and passes every other check, DRC, LVS and
-mutants included: setup -55.6 ps at SS on the LLR input (135 endpoints), and output hold -12.1 ps at FF in shift on
-`s_axil_rresp`, which the ECO rounds do not repair. Flat timing on it passes the 30 ps rule (12.6 ps at SS, 26.0 ps
-at FF in every mode) and fails on the same setup and hold. Both misses stand in signoff/pending. No build has yet
-been made by one call from a commit with all of these changes, and `signoff run --release` and `make handoff` have
-not run on one. CI passed on da4cd85 (12 minutes).
+branches") stopped in its second ECO round on a fault of the station step of that time, which has since been
+replaced. The present ECO rounds, run on that build's final layout, took the whole of that layout to sign-off in a
+trial (its stages up to the final layout are those of 785aa67, its ECO rounds those of b120727). Sign-off fails on
+slack and on the record's figures and passes every other check, DRC, LVS and mutants included: setup -55.6 ps at SS
+on the LLR input (135 endpoints), and output hold -12.1 ps at FF in shift on `s_axil_rresp`, which the ECO rounds do
+not repair. The mean clock arrival at SS came to 679 ps against 577 ps, since every register now follows stations
+that follow the engines' port registers, and the LLR input budget pays the derates on it. Flat timing on that layout
+passes its 30 ps rule for the first time (stations and their engines' port registers within 12.6 ps at SS and
+26.0 ps at FF in every mode, against 96.3 ps and 64.4 ps in release 1.0) and fails on the same setup and hold.
+Both misses stand in signoff/pending. No build has yet been made by one call from a commit with all of these
+changes, and `signoff run --release` and `make handoff` have not run on one. CI passed with an empty HOME on 5b37d96 (12 minutes).
 
 ## Building and testing
 
