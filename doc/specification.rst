@@ -800,7 +800,7 @@ part                        wire and load                            driver     
 ==========================  =======================================  ==================  ======================
 pin's net                   133 um of M4 alone in the channel,       the port's BUFx2    about 48 ps at the
                             9.7 fF, and the trunk buffer's 1.2 fF                        trunk buffer
-trunk net                   about 20 um, and nine roots' 10.4 fF     trunk buffer        about 90 ps at the roots
+trunk net                   about 20 um, and ten roots' 11.6 fF      trunk buffer        about 90 ps at the roots
 roots                       their branches' first nets               BUFx12 each         about 120 ps
 ==========================  =======================================  ==================  ======================
 
@@ -819,10 +819,19 @@ station 0 to 3         the band registers of one station (see      the mean of i
                        Load bus and relays)
 register               every other register of the top             the mean of the band registers
 north and south port   the registers on port paths at each end     10 ps before the mean of the band registers
+LLR capture            the registers that the LLR input ports      10 ps before the mean of the band registers
+                       drive, under their pins
 =====================  ==========================================  ==============================================
 
 Each branch is built by the tree builder from its root, and delay lines of buffers at the roots then set the
-arrivals in the table, measured on the placed tree at SS. An engine whose port registers come before its station's
+arrivals in the table, measured on the placed tree at SS. The lines of the port branches and of the LLR capture
+branch are laid along the spine from the root to the branch's first tree buffer at the end of the spine, a buffer at
+each equal step, and replace the repeaters that the tree builder put on that way: a line bunched at the root drove the
+last 140 um as one wire, whose delay scales less between SS and FF than a cell's. The LLR capture registers have a
+branch of their own because the input paths see the two corners at once: setup at SS pays the derates on the tree,
+and hold at FF asks for delay on the path as far as the capture register comes after the mean. On the north branch,
+whose tree spans 220 um with leaf nets of up to 18 loads, they came 10 ps before the mean at SS and 26 to 38 ps after
+it at FF, and the hold delay for FF cost up to 56 ps of setup at SS. Their own tree is as small as a station's. An engine whose port registers come before its station's
 band registers gets buffers of its own ahead of its clock gate. The ``cfg_clk`` domain follows the mean of the
 ``clk`` registers through a line ahead of the divider. A station's band registers stand within its 54 by 37 um band,
 so its branch is small and its leaves lie within about 15 ps of each other on the placed tree, where the register

@@ -79,18 +79,42 @@ foreach iterm [$clock_net getITerms] {
     }
 }
 
+# the registers that capture the LLR input ports
+# They lie within about 30 by 120 um under the pins, and a branch of their own keeps their tree as small as a
+# station's. On the north branch, whose tree spans 220 um of the spine with leaf nets of up to 18 loads, their clock
+# took about 140 ps at SS in that tree, mostly in its wires, which scale less between the corners than the cells that
+# set the mean arrival; so they came 10 ps before the mean at SS and 26 to 38 ps after it at FF, and the hold delay
+# that FF then asked of the input paths cost them the setup that the input budget leaves at SS.
+set llr_capture {}
+foreach path [find_timing_paths -from [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid}] \
+        -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[llength [get_ports -quiet [get_full_name $pin]]]} {
+        continue
+    }
+    foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"] {
+        set iterm [sta::sta_to_db_pin $clock_pin]
+        if {[$iterm getNet] eq $clock_net} {
+            dict set llr_capture $iterm 1
+        }
+    }
+}
+
 set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set north_pins {}
 set south_pins {}
-foreach iterm [lsort -unique [dict values $port_pins]] {
+set llr_pins {}
+foreach iterm [lsort -unique [concat [dict values $port_pins] [dict keys $llr_capture]]] {
     lassign [[$iterm getInst] getLocation] x y
-    if {$y > $middle_y} {
+    if {[dict exists $llr_capture $iterm]} {
+        lappend llr_pins $iterm
+    } elseif {$y > $middle_y} {
         lappend north_pins $iterm
     } else {
         lappend south_pins $iterm
     }
 }
-puts "cts: [llength $north_pins] north and [llength $south_pins] south registers on port paths and in the units at the ends"
+puts "cts: [llength $llr_pins] LLR capture, [llength $north_pins] north and [llength $south_pins] south registers on port paths and in the units at the ends"
 
 # registers behind the clock gates other than the engines'
 set gated_registers {}
@@ -179,7 +203,7 @@ for {set station 0} {$station < 4} {incr station} {
 }
 puts "cts: [dict size $band_pins] band registers of the stations on roots of their own"
 
-foreach {name offset} {engine 0 register 1 north -1 south -2 station_0 2 station_1 3 station_2 4 station_3 5} {
+foreach {name offset} {engine 0 register 1 north -1 south -2 llr -3 station_0 2 station_1 3 station_2 4 station_3 5} {
     set root [odb::dbInst_create $block $buffer_master clock_root_$name]
     set net [odb::dbNet_create $block clock_$name]
     $net setSigType CLOCK
@@ -199,6 +223,8 @@ foreach iterm [$trunk_net getITerms] {
         $iterm connect $roots(station_[dict get $band_pins $iterm])
     } elseif {[lsearch -exact $early_pins $iterm] >= 0} {
         $iterm connect $roots(engine)
+    } elseif {[lsearch -exact $llr_pins $iterm] >= 0} {
+        $iterm connect $roots(llr)
     } elseif {[lsearch -exact $north_pins $iterm] >= 0} {
         $iterm connect $roots(north)
     } elseif {[lsearch -exact $south_pins $iterm] >= 0} {
@@ -255,7 +281,7 @@ for {set index 0} {$index < 8} {incr index} {
 }
 
 # nets behind the other clock gates and the configuration clock mux get trees of their own
-set tree_nets [list clock_engine clock_register clock_north clock_south \
+set tree_nets [list clock_engine clock_register clock_north clock_south clock_llr \
     clock_station_0 clock_station_1 clock_station_2 clock_station_3]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -271,7 +297,7 @@ puts "cts: trees on [llength $tree_nets] nets, [llength $engine_gates] engine cl
 global_connect
 set_dont_touch [get_nets [list [$clock_net getName] clock_trunk]]
 set_dont_touch [get_cells {clock_trunk clock_root_engine clock_root_register clock_root_north clock_root_south
-    clock_root_station_*}]
+    clock_root_llr clock_root_station_*}]
 
 # tree of BUFx12, with no dummy loads, because the tree builder's dummy cell has no layout in the library
 clock_tree_synthesis \
@@ -517,7 +543,69 @@ proc port_gap {registers} {
     estimate_parasitics -placement
     return [expr {[mean_arrival $registers] - [mean_arrival $all_station_registers]}]
 }
-foreach end {north south} {
+# a delay line from a root, spread along the way to what it drives
+# The port branches' registers lie at the ends of the spine, some 300 um from the roots at its middle. A line
+# bunched at the root drove that way through one repeater of the tree builder and then 140 um of wire to the tree's
+# first buffer (about 170 ps at SS and 127 ps at FF on sign-off's extraction of the first build with the station
+# branches), a delay that scales less between the corners than the cells that set the mean arrival. Each buffer of a
+# spread line drives a short piece of the way, along the spine first and then across, and the repeater goes.
+proc spread_line {root} {
+    global block
+    set chain {}
+    set net $root
+    while {1} {
+        set loads [loads_of $net]
+        if {[llength $loads] != 1} {
+            break
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {[string match wire* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+            # a repeater that the tree builder's net repair put on the long net; the spread line repeats it instead
+            undo_delay [$inst findITerm Y] $net
+            continue
+        }
+        if {![string match *_clock_delay_* [$inst getName]]} {
+            break
+        }
+        lappend chain $inst
+        set net [[$inst findITerm Y] getNet]
+    }
+    set count [llength $chain]
+    if {!$count} {
+        return
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [loads_of $net] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set box [[[$root getFirstOutput] getInst] getBBox]
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x1 [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y1 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set along [expr {abs($y1 - $y0)}]
+    set length [expr {$along + abs($x1 - $x0)}]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    for {set index 0} {$index < $count} {incr index} {
+        set distance [expr {$length * ($index + 1) / ($count + 1.0)}]
+        if {$distance <= $along} {
+            set x $x0
+            set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $distance}]
+        } else {
+            set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($distance - $along)}]
+            set y $y1
+        }
+        set inst [lindex $chain $index]
+        $inst setLocation [expr {int($x)}] [expr {(int($y) / $row_height) * $row_height}]
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+}
+
+foreach end {north south llr} {
     set registers [lmap iterm [set ${end}_pins] {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
     set root [$block findNet clock_$end]
     # the tree builder moves the branch's root towards its registers, so the line stands beside the root
@@ -526,12 +614,23 @@ foreach end {north south} {
     set gap [port_gap $registers]
     set before $gap
     set count 0
-    while {$gap < -$lead - 5e-12 && $count < 30} {
-        delay $root [loads_of $root] BUFx4_ASAP7_75t_L $location ${end}_clock_delay_$count
-        incr count
+    # the line is laid along the way from the root to the branch's tree, a buffer at each equal step, and grown at
+    # the root until it holds the lead again, since the wire it then drives in short pieces is faster
+    for {set pass 0} {$pass < 5} {incr pass} {
+        set added 0
+        while {$gap < -$lead - 5e-12 && $count < 40} {
+            delay $root [loads_of $root] BUFx4_ASAP7_75t_L $location ${end}_clock_delay_$count
+            incr count
+            incr added
+            set gap [port_gap $registers]
+        }
+        if {$pass > 0 && !$added} {
+            break
+        }
+        spread_line $root
         set gap [port_gap $registers]
     }
-    puts [format "cts: %d delay buffers at the %s port registers, which lead the station registers by %.1f ps, then %.1f ps" \
+    puts [format "cts: %d delay buffers on the way to the %s port registers, which led the station registers by %.1f ps, then %.1f ps" \
         $count $end [expr {-$before * 1e12}] [expr {-$gap * 1e12}]]
 }
 

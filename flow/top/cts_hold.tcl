@@ -16,6 +16,8 @@ set reports $build/reports
 estimate_parasitics -placement
 timing_summary $reports/4_2_cts_hold_before_repair.rpt
 station_table $reports/4_2_cts_stations.fast.tsv fast
+port_offsets $reports/4_2_cts_ports.fast.tsv
+puts [exec cat $reports/4_2_cts_ports.fast.tsv]
 repair_timing -hold -hold_margin 20 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

@@ -40,7 +40,8 @@ proc sta_pin {iterm} {
 #  - clock slew: a register clock pin over the mark moves to the nearest leaf net fed through the same gate at an
 #    arrival within 8 ps;
 #  - data slew: a buffer goes halfway between the driver and a pin over the mark;
-#  - hold: a register input under the hold margin gets delay buffers before it where its setup slack allows.
+#  - hold: a register input under the hold margin gets delay buffers before it where its setup slack allows, and an
+#    output port before the input of the buffer that drives it.
 # The figures of each change's gain and cost are estimates, written beside the plan in eco/plan.tsv; sign-off's
 # run on the result is the measure.
 
@@ -417,8 +418,9 @@ foreach row [read_table $eco_folder/slew.slow.tsv] {
     dict incr counts slew
 }
 
-# delay buffers (the low threshold's smallest) before register inputs under the hold margin, each taken as 8 ps at
-# the fast corner, 14 ps of hold and 24 ps of setup at the slow one, where the setup slack stays above 0
+# delay buffers (the low threshold's smallest) before register inputs and output ports' buffers under the hold
+# margin, each taken as 8 ps at the fast corner, 14 ps of hold and 24 ps of setup at the slow one, where the setup
+# slack stays above 0
 set setup {}
 foreach row [read_table $eco_folder/setup.slow.tsv] {
     dict set setup [lindex $row 0] [lindex $row 1]

@@ -8,10 +8,11 @@
 #                stations.slow.tsv  each station's band registers less its engines' port registers, and its
 #                                   root's delay line
 #                slew.slow.tsv      data pins over the slew mark
-#                setup.slow.tsv     setup slack of every register input
-#                hold.slow.tsv      register inputs under the hold margin
+#                setup.slow.tsv     setup slack of every register input and output port (named by the input of
+#                                   the port's buffer)
+#                hold.slow.tsv      register inputs and output ports under the hold margin
 #   fast, func and shift: cells.fast.tsv, cells.fast_shift.tsv, the hold figures of the same cells, and
-#                hold.fast.tsv, hold.fast_shift.tsv, register inputs under the hold margin
+#                hold.fast.tsv, hold.fast_shift.tsv, register inputs and output ports under the hold margin
 # The round reads the layout in TOP_ECO_BASE/final and writes into TOP_ECO (the build's final/ and eco/ unless set).
 if {![info exists corners]} {
     set corners slow
@@ -81,15 +82,39 @@ proc sequential {master} {
     regexp {^(S?DFF|SDF|DHL|DLL|ICG)} [$master getName]
 }
 
-# register inputs under the ECO round's hold margin (ps), as in eco.tcl
+# the pin before which a path's endpoint takes delay: a register input itself, and for an output port the input of
+# the buffer that drives it (the path's last cell); none for a port driven by other logic
+proc delay_pin {path} {
+    set pin [get_property $path endpoint]
+    if {![llength [get_ports -quiet [get_full_name $pin]]]} {
+        return [get_full_name $pin]
+    }
+    set points [get_property $path points]
+    if {[llength $points] < 3} {
+        return ""
+    }
+    set input [get_property [lindex $points end-2] pin]
+    set output [get_property [lindex $points end-1] pin]
+    if {[$input is_top_level_port] || [$output is_top_level_port]} {
+        return ""
+    }
+    set cell [get_cells -of_objects $output]
+    if {![string match BUF* [get_property $cell ref_name]]
+            || [llength [get_pins -of_objects $cell -filter "direction == input"]] != 1} {
+        return ""
+    }
+    return [get_full_name $input]
+}
+
+# register inputs and output ports under the ECO round's hold margin (ps), as in eco.tcl
 set hold_margin 12.0
 proc write_hold {file} {
     set output [open $file w]
     foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
                      -slack_max $::hold_margin] {
-        set pin [get_property $end endpoint]
-        if {![llength [get_ports -quiet [get_full_name $pin]]]} {
-            puts $output [join [list [get_full_name $pin] [get_property $end slack]] \t]
+        set pin [delay_pin $end]
+        if {$pin ne ""} {
+            puts $output [join [list $pin [get_property $end slack]] \t]
         }
     }
     close $output
@@ -100,9 +125,9 @@ write_hold $eco_folder/hold.$corners$suffix.tsv
 if {$corners eq "slow"} {
     set output [open $eco_folder/setup.slow.tsv w]
     foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-        set pin [get_property $end endpoint]
-        if {![llength [get_ports -quiet [get_full_name $pin]]]} {
-            puts $output [join [list [get_full_name $pin] [get_property $end slack]] \t]
+        set pin [delay_pin $end]
+        if {$pin ne ""} {
+            puts $output [join [list $pin [get_property $end slack]] \t]
         }
     }
     close $output
