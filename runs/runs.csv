@@ -64,3 +64,7 @@ top_trunk_bands,ldpc_top,global route (bands over every engine pin; stations on 
 top_trunk_station_branches,ldpc_top,global route (bands of 54 um; a root for each station's band registers),-0.094,-5.686,0.021,0,,,top_closure.rst,trial on the engine of 478ff42; band registers of one station within 8 to 13 ps at the tree stage; LLR capture registers worst at global route
 top_stations_make_signoff,ldpc_top,make signoff of 785aa67 with the release engine build copied in,-0.090,-4.525,0.024,0,,,top_closure.rst,stopped in the second ECO round (ODB-1200 on a station register moved by the round itself); global route figures given; engine SIGNOFF PASS as in the release
 top_stations_line_trims,ldpc_top,ECO rounds of b120727 on the final layout of top_stations_make_signoff; full sign-off and flat timing,-0.056,-4.561,-0.012,0,0,4464,top_closure.rst,SIGNOFF FAIL on slack (LLR input -55.6 ps at SS; shift output hold -12.1 ps at FF) and record; flat 30 ps rule passes (12.6 ps at SS; 26.0 ps at FF); IR 1.48/1.98/1.99%
+top_llr_window_probe,ldpc_top,LLR input paths of top_stations_line_trims read at SS and FF on its sign-off extraction,-0.056,,0.016,,,,top_closure.rst,no hold-buffer trade meets both corners; capture registers 10 ps before the mean at SS and 26 to 38 ps after it at FF
+top_lines_to_repeater,ldpc_top,global route (port lines spread as far as the tree builder's repeater) on the placed database of 6c2099a,-0.061,-3.247,0.022,0,,,top_closure.rst,trial on the engine of 478ff42; latest port register at FF 25.9 ps after the mean; 824 hold-line buffers
+top_llr_branch,ldpc_top,global route (LLR capture branch; port lines spread to their trees; dd11d10) on the placed database of 6c2099a,-0.011,-0.012,0.020,0,,,top_closure.rst,trial on the engine of 478ff42; latest port register at FF 5.9 ps after the mean; 768 hold-line buffers
+top_eco_output_ports,ldpc_top,third ECO round of dd11d10 on the layout of top_stations_line_trims,,,,,,,top_closure.rst,20 output-port buffer inputs under the hold margin in shift at FF took 55 hold buffers; not extracted or signed off

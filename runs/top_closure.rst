@@ -358,3 +358,74 @@ Across every mode and corner the stations and their engines' port registers now 
 and 26.0 ps at FF (96.3 ps and 64.4 ps in release 1.0). What remains is the insertion: the LLR inputs need either a
 tree whose mean comes earlier or hold delay that sees less of the derates, and the ECO rounds have to take in the
 output ports' hold.
+
+The LLR input between SS and FF
+-------------------------------
+
+On the trial layout above (its sign-off run's netlist and extraction, one corner a session, as sign-off times it), the
+LLR input paths were read at SS for setup and at FF for hold. The worst ones:
+
+=================================================  ===========  ==========  ==========  ==========================
+path                                               setup, SS    hold, SS    hold, FF    hold buffers (SS / FF)
+=================================================  ===========  ==========  ==========  ==========================
+``s_axis_tvalid`` to ``u_llr_in.at_boundary``      -55.6 ps     +91.6 ps    +22.1 ps    8, 153.9 ps / 72.3 ps
+``s_axis_tdata[78]`` to ``u_llr_in.capture[78]``   -51.0 ps     +99.2 ps    +16.4 ps    9, 207.4 ps / 93.6 ps
+``s_axis_tdata[114]`` to ``u_llr_in.capture[114]`` -50.7 ps     +97.5 ps    +19.8 ps    10, 207.2 ps / 96.3 ps
+=================================================  ===========  ==========  ==========  ==========================
+
+A hold buffer that the round takes out gives about 20 ps of setup at SS and costs about 9 ps of hold at FF, so no
+trade of hold buffers could meet both: each of these paths needed some 20 ps more than the two corners together
+left. At FF the capture register came late against the budget's reference, the register nearest the mean:
+
+.. code-block:: text
+
+   383.42 ^ u_gather.g_buffer[12].entry[2]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)       reference, early
+   469.99 ^ u_llr_in.capture[78]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)                 capture, late
+   mean 409.31716638273053
+
+At SS the same capture register came 10 ps before the mean, as the tree stage had set it. The north branch's clock
+ran through the trunk and root (131 ps at SS, 74 ps at FF), the delay line bunched at the root (276 / 157 ps), one
+repeater of the tree builder and 140 um of wire to the branch's first tree buffer (171 / 127 ps) and a tree that
+spans 220 um of the spine with leaf nets of up to 18 loads (132 / 112 ps). The cells scale by about 0.57 between the
+corners and the wires by 0.74 to 0.85, while the mean, set mostly by the stations' small trees and cell lines,
+scales by 0.60; so the LLR capture registers came 26 to 38 ps after the mean at FF, and the hold delay that FF asked
+of every input path cost its setup at SS twice over.
+
+Two changes followed (dd11d10). The port branches' delay lines are laid along the spine from the root to the
+branch's first tree buffer, a buffer at each equal step, and take the place of the tree builder's repeater; and the
+LLR capture registers (148: the registers that the LLR input ports drive) have a root and a branch of their own,
+whose tree under the pins is as small as a station's. Both runs below started from the placed database of 6c2099a
+(the trunk-only parasitics and the new grid) with the engine of the 478ff42 release:
+
+==============================  ==========  ============================  ============================  ===============
+trial                           hold lines  global route, before repair   global route, after repair    latest port
+                                                                                                        register at FF
+==============================  ==========  ============================  ============================  ===============
+the trial above (bunched        915         -196.5 ps, TNS 15,584 ps      -89.9 ps, TNS 4,525 ps        +26.0 ps
+lines, 785aa67)
+lines spread as far as the      824         -138.1 ps, TNS 11,664 ps      -61.0 ps, TNS 3,247 ps        +25.9 ps
+repeater (6c2099a and a first
+form of the change)
+LLR capture branch, lines       768         -37.6 ps, TNS 1,644 ps        -10.8 ps, TNS 11.5 ps         +5.9 ps
+spread to the tree (dd11d10)
+==============================  ==========  ============================  ============================  ===============
+
+The first form of the change found the tree builder's repeater (``wire8592``) on the line's way and spread the line
+only as far as that, so the 140 um beyond it stayed one wire; with the repeater taken out and the LLR capture
+registers on their own branch the ports' latest register at FF came from 25.9 ps to 5.9 ps after the mean at global
+route, and setup from -61.0 ps to -10.8 ps, worst on ``s_axis_tdata[116]`` into its capture register. The global
+route's figures are estimates; the trial's layout gained about 34 ps from there to sign-off on the same paths.
+
+Output ports in the ECO rounds
+------------------------------
+
+The rounds' hold step took register inputs only, so the AXI4-Lite outputs, which miss hold in shift on the trial
+layout, were never repaired. The timing stage now names an output port by the input of the buffer that drives it,
+in the hold and setup tables, and the round puts delay buffers before that input. A third round on the trial's layout
+and its sign-off extraction (the ECO rounds of dd11d10, in a folder of its own) listed 20 such inputs under its 12 ps
+margin in shift at FF and put in one to four buffers before each (55 in all)::
+
+   hold	output9052/A	eco_hold_4818749 eco_hold_4918750 eco_hold_5018751 eco_hold_5118752	724.3 ps of setup
+   hold	output9040/A	eco_hold_5218753 eco_hold_5318754 eco_hold_5418755	725.0 ps of setup
+
+That round's result was not extracted or signed off; the build below is the measure.
