@@ -101,3 +101,20 @@ there, with 94 ps of skew, 50 ps of clock derates and the estimate's error of 70
 into band 0 where the release layout placed it, leaves 46 ps. The change needs no RTL change, and no latency at the
 ports changes. It is a change of the top's placement and clock tree stages. Flat timing and the top's sign-off on the
 first layout with the bands show whether the stations come within 30 ps (Top closure trials).
+
+TREADY register: TLAST's choice kept apart
+------------------------------------------
+
+The top's sign-off of a layout with the LLR capture branch (the build of dd11d10 on the placed database of
+6c2099a, runs/top_closure.rst) fails on setup alone, worst on the TREADY register::
+
+   fail setup/func/SS: -0.014704 ns (at least 0), s_axis_tvalid to u_llr_in.ready_q$_DFF_P_/D; 4 of 10492 endpoints miss, by 0.0254 ns in all
+
+TVALID reached the register through three gates (an AND3, a NOR2 and an OA21; 108 ps at SS), and the register's
+hold paths at FF ran through the last two of them with 5.7 ps of slack, so neither the hold buffers on TVALID's
+input nor the gates' threshold could be traded for setup. ``llr_in`` now keeps TLAST's choice between the last-beat
+and the next-beat terms as a net of its own (``ready_taken``), so that TVALID selects between it and the
+register-side term in the last gate. The function is unchanged: the register still loads
+``s_axis_tvalid ? (s_axis_tlast ? ready_last : ready_more) : ready_stay``. The sign-off run of the build with this
+change (its equivalence, bench, coverage and mutants checks among them) is the measure; its figures are in
+runs/top_closure.rst.

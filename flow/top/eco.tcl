@@ -2,6 +2,13 @@ source [file join [file dirname [info script]] setup.tcl]
 set eco_base [expr {[info exists ::env(TOP_ECO_BASE)] ? $::env(TOP_ECO_BASE) : $build}]
 set eco_folder [expr {[info exists ::env(TOP_ECO)] ? $::env(TOP_ECO) : "$build/eco"}]
 read_db $eco_base/final/6_final.odb
+# sign-off's slow parasitics and the constraints, for the setup slack of the cell inputs where hold delay may go
+# (read before the first change; the round's own figures come from the tables of its timing stages)
+source [file join [file dirname [info script]] rc.tcl]
+read_spef $::env(TOP_SIGNOFF_RUN)/parasitics/SS.spef
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+read_spef $::env(TOP_SIGNOFF_RUN)/parasitics/SS.spef
 set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
@@ -41,7 +48,8 @@ proc sta_pin {iterm} {
 #    arrival within 8 ps;
 #  - data slew: a buffer goes halfway between the driver and a pin over the mark;
 #  - hold: a register input under the hold margin gets delay buffers before it where its setup slack allows, and an
-#    output port before the input of the buffer that drives it.
+#    output port before the input of the buffer that drives it; where that pin has no setup room, before the cell
+#    input nearest it on its worst hold path that has.
 # The figures of each change's gain and cost are estimates, written beside the plan in eco/plan.tsv; sign-off's
 # run on the result is the measure.
 
@@ -426,17 +434,60 @@ foreach row [read_table $eco_folder/setup.slow.tsv] {
     dict set setup [lindex $row 0] [lindex $row 1]
 }
 set short {}
+set hold_paths {}
 foreach {file step} {hold.slow.tsv 14.0 hold.fast.tsv 8.0 hold.fast_shift.tsv 8.0} {
     foreach row [read_table $eco_folder/$file] {
-        lassign $row pin slack
+        lassign $row pin slack inputs
         set count [expr {int(ceil(($hold_margin - $slack) / $step))}]
         if {![dict exists $short $pin] || [dict get $short $pin] < $count} {
             dict set short $pin $count
+            dict set hold_paths $pin [split $inputs { }]
         }
     }
 }
+# Where the endpoint has no setup room for the whole margin, the delay goes before a cell input further back on its
+# worst hold path that has the room at the slow corner, the one nearest the endpoint: a hold path that leaves the
+# setup path at a gate takes its delay there (the TREADY register's short path from s_axis_tvalid and s_axis_tlast
+# leaves its setup path at the first gates after the input buffer). Every slack is read before the first change.
+set input_room {}
+dict for {pin inputs} $hold_paths {
+    foreach input [lrange $inputs 1 end] {
+        if {![dict exists $input_room $input]} {
+            set slack [get_property [get_pins $input] slack_max]
+            set net [[sta::sta_to_db_pin [get_pins $input]] getNet]
+            set driver [$net getFirstOutput]
+            if {$slack eq "" || [$net isDoNotTouch] || $driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+                set slack -1e6
+            }
+            dict set input_room $input $slack
+        }
+    }
+}
+set delayed {}
 dict for {pin count} $short {
     set room [expr {[dict exists $setup $pin] ? [dict get $setup $pin] : 0.0}]
+    if {$room - 24.0 * $count < 0.0} {
+        set before ""
+        foreach input [lrange [dict get $hold_paths $pin] 1 end] {
+            set spent [expr {[dict exists $delayed $input] ? 24.0 * [dict get $delayed $input] : 0.0}]
+            if {[dict get $input_room $input] - $spent - 24.0 * $count >= 0.0} {
+                set before $input
+                break
+            }
+        }
+        if {$before ne ""} {
+            set had [expr {[dict exists $delayed $before] ? [dict get $delayed $before] : 0}]
+            puts $output "hold\t$pin\t\tno setup room for $count buffers ([format %.1f $room] ps), so before $before\
+                ([format %.1f [dict get $input_room $before]] ps of setup, $had buffers there already)\t"
+            if {$had >= $count} {
+                continue
+            }
+            dict set delayed $before $count
+            set count [expr {$count - $had}]
+            set room [dict get $input_room $before]
+            set pin $before
+        }
+    }
     # where the setup slack has no room for the whole margin, as many buffers as it has room for
     if {$room - 24.0 * $count < 0.0} {
         set fits [expr {int(floor($room / 24.0))}]

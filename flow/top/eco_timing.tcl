@@ -10,7 +10,8 @@
 #                slew.slow.tsv      data pins over the slew mark
 #                setup.slow.tsv     setup slack of every register input and output port (named by the input of
 #                                   the port's buffer)
-#                hold.slow.tsv      register inputs and output ports under the hold margin
+#                hold.slow.tsv      register inputs and output ports under the hold margin, with the cell
+#                                   inputs on each one's worst hold path
 #   fast, func and shift: cells.fast.tsv, cells.fast_shift.tsv, the hold figures of the same cells, and
 #                hold.fast.tsv, hold.fast_shift.tsv, register inputs and output ports under the hold margin
 # The round reads the layout in TOP_ECO_BASE/final and writes into TOP_ECO (the build's final/ and eco/ unless set).
@@ -106,16 +107,25 @@ proc delay_pin {path} {
     return [get_full_name $input]
 }
 
-# register inputs and output ports under the ECO round's hold margin (ps), as in eco.tcl
+# register inputs and output ports under the ECO round's hold margin (ps), as in eco.tcl, each with the cell inputs
+# of its worst hold path from the endpoint back, where the round may put the delay if the endpoint has no setup room
 set hold_margin 12.0
 proc write_hold {file} {
     set output [open $file w]
     foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
                      -slack_max $::hold_margin] {
         set pin [delay_pin $end]
-        if {$pin ne ""} {
-            puts $output [join [list $pin [get_property $end slack]] \t]
+        if {$pin eq ""} {
+            continue
         }
+        set inputs {}
+        foreach point [lrange [get_property $end points] 1 end] {
+            set point_pin [get_property $point pin]
+            if {![$point_pin is_top_level_port] && [sta::pin_direction $point_pin] eq "input"} {
+                set inputs [linsert $inputs 0 [get_full_name $point_pin]]
+            }
+        }
+        puts $output [join [list $pin [get_property $end slack] [join $inputs { }]] \t]
     }
     close $output
 }
