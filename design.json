@@ -7,6 +7,7 @@
     "rtl/common/reset_sync.sv",
     "rtl/common/bit_sync.sv",
     "rtl/common/clock_mux.sv",
+    "rtl/common/select_gate.sv",
     "rtl/common/clock_div.sv",
     "rtl/engine/app_mem.sv",
     "rtl/engine/c2v_mem.sv",

@@ -40,6 +40,7 @@ module llr_in (
   (* keep *) logic ready_more;
   (* keep *) logic ready_last;
   (* keep *) logic ready_taken;
+  logic ready_next;
   (* keep *) logic boundary_stay;
 
   assign s_axis_tready = ready_q && handshake_n;
@@ -59,9 +60,16 @@ module llr_in (
   assign ready_stay = reset_n && room && (start_allowed || !at_boundary);
   assign ready_more = taking ? reset_n && room : ready_stay;
   assign ready_last = taking ? reset_n && room && start_allowed : ready_stay;
-  // TLAST's choice is kept apart from TVALID's, so that TVALID meets only the last gate ahead of the register: with
-  // both choices in one cone, synthesis gave TVALID three gates to TREADY and the register missed setup at SS
+  // TLAST's choice is kept apart from TVALID's, and TVALID selects in one and-or cell ahead of the register: with
+  // both choices in one cone, synthesis gave TVALID three gates to TREADY (108 ps at SS), kept nets or not, and the
+  // register missed setup at SS
   assign ready_taken = s_axis_tlast ? ready_last : ready_more;
+  select_gate u_ready_select (
+    .select(s_axis_tvalid),
+    .when_1(ready_taken),
+    .when_0(ready_stay),
+    .out(ready_next)
+  );
   assign boundary_stay = at_boundary || !reset_n;
 
   // the data capture registers load without looking at tvalid, which keeps the pins' fanout at one register each
@@ -73,7 +81,7 @@ module llr_in (
   // llr_pack makes the final decision when the beat reaches the head. The reset is in the register terms (TREADY 0,
   // boundary 1), so no reset gate follows the pins' selection.
   always_ff @(posedge clk) begin
-    ready_q <= s_axis_tvalid ? ready_taken : ready_stay;
+    ready_q <= ready_next;
     at_boundary <= (s_axis_tvalid && taking) ? s_axis_tlast : boundary_stay;
     capture_valid <= s_axis_tvalid && taking;
   end
