@@ -144,7 +144,7 @@ define top_eco_round
 	$(call top_stage,eco_timing,$(2)/final/6_final.odb,$(1)/timing.slow.tsv,$(3)/parasitics/SS.spef $(top_timing_inputs),TOP_ECO_BASE=$(2) TOP_ECO=$(1) TOP_SIGNOFF_RUN=$(abspath $(3)),$(1)/logs)
 	$(call top_stage,eco_timing_fast,$(1)/timing.slow.tsv,$(1)/cells.fast.tsv,$(2)/final/6_final.odb $(3)/parasitics/FF.spef flow/top/eco_timing.tcl $(top_timing_inputs),TOP_ECO_BASE=$(2) TOP_ECO=$(1) TOP_SIGNOFF_RUN=$(abspath $(3)),$(1)/logs)
 	$(call top_stage,eco_timing_shift,$(1)/timing.slow.tsv,$(1)/cells.fast_shift.tsv,$(2)/final/6_final.odb $(3)/parasitics/FF.spef flow/top/eco_timing.tcl $(top_timing_inputs),TOP_ECO_BASE=$(2) TOP_ECO=$(1) TOP_SIGNOFF_RUN=$(abspath $(3)),$(1)/logs)
-	$(call top_stage,eco,$(2)/final/6_final.odb,$(1)/5_4_eco.odb,$(addprefix $(1)/,timing.slow.tsv cells.slow.tsv cells.fast.tsv cells.fast_shift.tsv clock.slow.tsv ports.slow.tsv stations.slow.tsv slew.slow.tsv setup.slow.tsv hold.slow.tsv hold.fast.tsv hold.fast_shift.tsv) $(3)/parasitics/SS.spef flow/top/timing_summary.tcl $(top_timing_inputs),TOP_ECO_BASE=$(2) TOP_ECO=$(1) TOP_SIGNOFF_RUN=$(abspath $(3)),$(1)/logs)
+	$(call top_stage,eco,$(2)/final/6_final.odb,$(1)/5_4_eco.odb,$(addprefix $(1)/,timing.slow.tsv cells.slow.tsv cells.fast.tsv cells.fast_shift.tsv clock.slow.tsv ports.slow.tsv stations.slow.tsv stations_before.slow.tsv stations_before.fast.tsv slew.slow.tsv setup.slow.tsv hold.slow.tsv hold.fast.tsv hold.fast_shift.tsv) $(3)/parasitics/SS.spef flow/top/timing_summary.tcl $(top_timing_inputs),TOP_ECO_BASE=$(2) TOP_ECO=$(1) TOP_SIGNOFF_RUN=$(abspath $(3)),$(1)/logs)
 	$(call top_stage,eco_final,$(1)/5_4_eco.odb,$(1)/final/6_final.odb,flow/top/final.tcl $(top_timing_inputs),TOP_ECO=$(1),$(1)/logs)
 	@ln -sfn ../synth $(1)/synth
 endef

@@ -42,8 +42,8 @@ proc sta_pin {iterm} {
 #    through each changed cell in its combinational fan-in and fan-out;
 #  - port skew: a port register more than 34.4 ps after the mean clock arrival moves to the nearest leaf net within
 #    40 um whose registers lie within 10 ps of the mean;
-#  - station skew: a station whose band registers lie more than 12 ps from its engines' port registers takes buffers
-#    out of its root's delay line, or more in, at the delay that the timing stage measured for one;
+#  - station skew: a station whose band registers lie more than 12 ps from its engines' port registers at SS or FF
+#    takes buffers out of its root's delay line, or more in, as many as bring the worse corner nearest;
 #  - clock slew: a register clock pin over the mark moves to the nearest leaf net fed through the same gate at an
 #    arrival within 8 ps;
 #  - data slew: a buffer goes halfway between the driver and a pin over the mark;
@@ -299,16 +299,52 @@ foreach row [read_table $eco_folder/ports.slow.tsv] {
 }
 # station lines: buffers out of a station root's line where the station comes after its engines, in where before
 # The whole branch moves with its root, so its band registers keep their spread.
+# Both corners count: the lines scale with the cells between SS and FF and the engines' trees somewhat less, so a
+# station may sit on its engines at SS and 20 ps before them at FF (station 1 of the build of dd11d10: -9.3 ps at
+# SS, -21.1 ps at FF). The line takes the number of buffers out or in that brings the worse of the two corners
+# nearest its engines, each buffer at the step measured at SS and, at FF, that step scaled by the station's
+# arrival at FF over its arrival at SS.
 set station_mark 12.0
+set fast_rows [read_table $eco_folder/stations_before.fast.tsv]
+set slow_rows [read_table $eco_folder/stations_before.slow.tsv]
+proc station_figures {rows station} {
+    set engines {}
+    set mean ""
+    foreach row [lrange $rows 1 end] {
+        lassign $row engine registers low high station_mean engine_ports
+        if {$engine / 2 == $station} {
+            lappend engines $engine_ports
+            set mean $station_mean
+        }
+    }
+    list [expr {$mean - [tcl::mathop::+ {*}$engines] / double([llength $engines])}] $mean
+}
 foreach row [read_table $eco_folder/stations.slow.tsv] {
     lassign $row station offset count step
-    if {abs($offset) <= $station_mark || $step <= 0} {
+    if {$step <= 0} {
         continue
     }
-    set buffers [expr {int(round(abs($offset) / $step))}]
+    lassign [station_figures $fast_rows $station] fast_offset fast_mean
+    lassign [station_figures $slow_rows $station] slow_offset slow_mean
+    set fast_step [expr {$step * $fast_mean / $slow_mean}]
     set line [station_line $station]
-    if {$offset > 0} {
-        set buffers [expr {min($buffers, [llength $line])}]
+    set best 0
+    set worst [expr {max(abs($offset), abs($fast_offset))}]
+    if {$worst <= $station_mark} {
+        continue
+    }
+    for {set change [expr {-[llength $line]}]} {$change <= 4} {incr change} {
+        set figure [expr {max(abs($offset + $change * $step), abs($fast_offset + $change * $fast_step))}]
+        if {$figure < $worst - 0.5} {
+            set best $change
+            set worst $figure
+        }
+    }
+    if {!$best} {
+        continue
+    }
+    set buffers [expr {abs($best)}]
+    if {$best < 0} {
         foreach inst [lrange $line 0 [expr {$buffers - 1}]] {
             remove_buffer $inst
         }
@@ -327,7 +363,8 @@ foreach row [read_table $eco_folder/stations.slow.tsv] {
             odb::dbWire_destroy [$root getWire]
         }
     }
-    puts $output "station\t$station\t[expr {$offset > 0 ? "-" : "+"}]$buffers\t$offset ps from its engines, $step ps a buffer\t"
+    puts $output "station\t$station\t[expr {$best < 0 ? "-" : "+"}]$buffers\t[format %.1f $offset] ps from its engines at SS and\
+        [format %.1f $fast_offset] ps at FF, $step and [format %.1f $fast_step] ps a buffer, [format %.1f $worst] ps after\t"
     dict incr counts station $buffers
 }
 proc centre {iterms} {
