@@ -68,3 +68,5 @@ top_llr_window_probe,ldpc_top,LLR input paths of top_stations_line_trims read at
 top_lines_to_repeater,ldpc_top,global route (port lines spread as far as the tree builder's repeater) on the placed database of 6c2099a,-0.061,-3.247,0.022,0,,,top_closure.rst,trial on the engine of 478ff42; latest port register at FF 25.9 ps after the mean; 824 hold-line buffers
 top_llr_branch,ldpc_top,global route (LLR capture branch; port lines spread to their trees; dd11d10) on the placed database of 6c2099a,-0.011,-0.012,0.020,0,,,top_closure.rst,trial on the engine of 478ff42; latest port register at FF 5.9 ps after the mean; 768 hold-line buffers
 top_eco_output_ports,ldpc_top,third ECO round of dd11d10 on the layout of top_stations_line_trims,,,,,,,top_closure.rst,20 output-port buffer inputs under the hold margin in shift at FF took 55 hold buffers; not extracted or signed off
+top_llr_branch_signoff,ldpc_top,full sign-off of the build of dd11d10 (LLR capture branch) after both ECO rounds,-0.015,-0.025,0.004,0,0,4325,top_closure.rst,SIGNOFF FAIL on slack (TREADY register -14.7 ps at SS; 4 endpoints) and record (wire length 440198 um against 428131); DRC LVS IR (1.78%) mutants pass; hold met everywhere
+top_llr_branch_flat,ldpc_top,flat timing of top_llr_branch_signoff with the engine of 478ff42,-0.015,-0.032,0.004,,,,top_closure.rst,FLAT FAIL: setup as sign-off; 30 ps rule 30.8 ps at FF on station 1 (-9.3 ps at SS and -20.8 ps at FF from its engines); every other station within 24.4 ps at SS and 18.7 ps at FF

@@ -429,3 +429,52 @@ margin in shift at FF and put in one to four buffers before each (55 in all)::
    hold	output9040/A	eco_hold_5218753 eco_hold_5318754 eco_hold_5418755	725.0 ps of setup
 
 That round's result was not extracted or signed off; the build below is the measure.
+
+Sign-off of the build with the LLR capture branch
+-------------------------------------------------
+
+The build of dd11d10 on the placed database of 6c2099a (the second row of the global-route table above) went on
+through routing, the final stage and both ECO rounds, at six threads, and ``signoff run signoff/ldpc_top.toml -j 8``
+then ran on its layout with the engine of the 478ff42 release. It fails on slack and record and passes the other 27
+checks, DRC (on 503 of 2,511 windows), LVS, IR, equivalence, gate-level simulation and mutants among them:
+
+.. code-block:: text
+
+   FAIL  slack        52 of 54 items passed, 121 s
+           fail setup/func/SS: -0.014704 ns (at least 0), s_axis_tvalid to u_llr_in.ready_q$_DFF_P_/D; 4 of 10492 endpoints miss, by 0.0254 ns in all
+           fail setup/sleep/SS: -0.014704 ns (at least 0), s_axis_tvalid to u_llr_in.ready_q$_DFF_P_/D; 4 of 9149 endpoints miss, by 0.0254 ns in all
+   FAIL  record       19 of 20 items passed, 0 s
+           fail wire_length_um: 4.402e+05, recorded as 4.2813e+05 (within 8.56e+03)
+
+Hold is met in every mode at every corner (+4.1 ps at FF in shift, +4.3 ps in func, +12.5 ps at SS), the AXI4-Lite
+outputs in shift among them; the worst static drop is 1.78% (the new grid's first routed layout); cell area
+4,324.5 um2 against 4,315.8 in release 1.0. The LLR capture registers' setup, -51.0 ps on the trial layout, is met;
+the four endpoints that miss are the TREADY register (-14.7 ps) and three others by 3.0 to 4.6 ps
+(``u_gather.acc[136]``, ``u_llr_pack.hold[84]``, ``u_llr_in.capture[77]``). Flat timing on the same layout (the
+engine of the 478ff42 release) misses setup by the same 14.7 ps, meets hold (+4.1 ps), and misses its 30 ps rule at
+FF by 0.8 ps on station 1, which the second round left at -9.3 ps at SS and -20.8 ps at FF:
+
+.. code-block:: text
+
+   func   FF     u_engine_2             238    352.8    363.3    359.2           237    375.1    383.6    380.7     30.8    28.5
+   FAIL arrival func FF: station and engine port registers of 2 engines spread over more than 30 ps, worst u_engine_2 30.8 ps (pair 28.5 ps, u_station_1.res_out_data[9]$_DFF_P_/CLK and u_engine_2/u_res_i
+   FLAT FAIL
+
+At SS every station lay within 24.4 ps of its engines' port registers and at FF the others within 18.7 ps.
+
+Three changes followed, each from these figures:
+
+- The TREADY register. TVALID reached it through three gates (an AND3, a NOR2 and an OA21, 108 ps at SS), and its
+  hold paths at FF ran through the last two with 5.7 ps of slack, so the round could neither take hold buffers off
+  TVALID's input nor swap the gates' threshold. A kept net for TLAST's choice alone did not change the depth
+  (AND3, AO21, OA21 in the synthesis of 5729e1b), so ``llr_in`` now selects with a ``select_gate``, an inverter and
+  an AO22 instantiated like the clock mux, and TVALID meets one gate (27 ps on the synthesized netlist without
+  wires, 83 ps before); runs/rtl_freeze.rst has the change, and the bench passes on it.
+- Hold delay where the setup path leaves. An endpoint short of hold whose own setup has no room for the buffers now
+  takes them before the cell input nearest it on its worst hold path that has the room at SS, the round reading
+  sign-off's slow extraction for those slacks. On the second round's tables of this build, 18 entry registers of
+  the LLR queue, which had been left short, took them at a multiplexer input with 641 to 671 ps of setup, and the
+  boundary register at a gate input with 46.3 ps.
+- Stations at both corners. A station's line takes out or puts in as many buffers as bring the worse of SS and FF
+  nearest its engines. On the same tables station 1 takes one buffer, for an estimated 17.0 ps at the worse corner
+  (-9.3 ps at SS and -20.8 ps at FF before).
