@@ -37,6 +37,7 @@
       "rtl/common/reset_sync.sv",
       "rtl/common/bit_sync.sv",
       "rtl/common/clock_mux.sv",
+      "rtl/common/select_gate.sv",
       "rtl/common/clock_div.sv",
       "rtl/top/dispatch.sv",
       "rtl/top/gather.sv",
