@@ -70,3 +70,4 @@ top_llr_branch,ldpc_top,global route (LLR capture branch; port lines spread to t
 top_eco_output_ports,ldpc_top,third ECO round of dd11d10 on the layout of top_stations_line_trims,,,,,,,top_closure.rst,20 output-port buffer inputs under the hold margin in shift at FF took 55 hold buffers; not extracted or signed off
 top_llr_branch_signoff,ldpc_top,full sign-off of the build of dd11d10 (LLR capture branch) after both ECO rounds,-0.015,-0.025,0.004,0,0,4325,top_closure.rst,SIGNOFF FAIL on slack (TREADY register -14.7 ps at SS; 4 endpoints) and record (wire length 440198 um against 428131); DRC LVS IR (1.78%) mutants pass; hold met everywhere
 top_llr_branch_flat,ldpc_top,flat timing of top_llr_branch_signoff with the engine of 478ff42,-0.015,-0.032,0.004,,,,top_closure.rst,FLAT FAIL: setup as sign-off; 30 ps rule 30.8 ps at FF on station 1 (-9.3 ps at SS and -20.8 ps at FF from its engines); every other station within 24.4 ps at SS and 18.7 ps at FF
+top_make_signoff_c0a8354,ldpc_top,make signoff of c0a8354 with the engine build of dd11d10 copied in,-0.003,,0.011,0,,,top_closure.rst,stopped after the engine's sign-off failed on its bench (select_gate not in the engine's bench list; fixed in bfa217d); top layout complete; figures from the ECO rounds' extraction after the first round; station 2 -11.1 ps at SS and -29.2 ps at FF

@@ -478,3 +478,23 @@ Three changes followed, each from these figures:
 - Stations at both corners. A station's line takes out or puts in as many buffers as bring the worse of SS and FF
   nearest its engines. On the same tables station 1 takes one buffer, for an estimated 17.0 ps at the worse corner
   (-9.3 ps at SS and -20.8 ps at FF before).
+
+The make signoff of c0a8354
+---------------------------
+
+``make THREADS=8 ENGINE_THREADS=8 TOP_THREADS=6 CHECK_THREADS=3 signoff`` ran on a checkout of c0a8354 (the
+``select_gate`` in ``llr_in``, the hold step at the cell inputs and the two-corner station step not yet in) with the
+engine's build of the dd11d10 run copied in. The top went from synthesis to the final layout after both ECO rounds
+in 61 minutes: global route read 0.0 ps of setup at SS after repair (TNS 0), and sign-off's extraction of the
+routed layout -32.9 ps on ``u_llr_in.at_boundary`` before the first round and -2.7 ps on ``u_gather.acc[71]``
+after it, with hold at least +10.9 ps at every corner; the TREADY register no longer appears among the misses. The
+command then stopped, because the engine's sign-off run failed on its bench, which builds the whole top and found
+the new module by its include path without the cells' models::
+
+   ERROR bench        0 of 1 items passed, 172 s
+           error run: the bench does not build: %Error-MODMISSING: rtl/common/select_gate.sv:12:3: Cannot find file containing module: 'INVx1_ASAP7_75t_L' (a macro needs its [[macro]] entry, a pad its corners' extra_lib); see /var/cache/ataraxy/rel10bui
+
+The engine's bench list now names the module (bfa217d); the engine's synthesis list is unchanged. The same run's
+tables show station 2 at -11.1 ps from its engines at SS, inside the station step's 12 ps, and -29.2 ps at FF,
+which the step of that commit did not read; the two-corner step of 8a5ecfe takes that case. The top's sign-off was
+not run on this layout.
