@@ -71,3 +71,6 @@ top_eco_output_ports,ldpc_top,third ECO round of dd11d10 on the layout of top_st
 top_llr_branch_signoff,ldpc_top,full sign-off of the build of dd11d10 (LLR capture branch) after both ECO rounds,-0.015,-0.025,0.004,0,0,4325,top_closure.rst,SIGNOFF FAIL on slack (TREADY register -14.7 ps at SS; 4 endpoints) and record (wire length 440198 um against 428131); DRC LVS IR (1.78%) mutants pass; hold met everywhere
 top_llr_branch_flat,ldpc_top,flat timing of top_llr_branch_signoff with the engine of 478ff42,-0.015,-0.032,0.004,,,,top_closure.rst,FLAT FAIL: setup as sign-off; 30 ps rule 30.8 ps at FF on station 1 (-9.3 ps at SS and -20.8 ps at FF from its engines); every other station within 24.4 ps at SS and 18.7 ps at FF
 top_make_signoff_c0a8354,ldpc_top,make signoff of c0a8354 with the engine build of dd11d10 copied in,-0.003,,0.011,0,,,top_closure.rst,stopped after the engine's sign-off failed on its bench (select_gate not in the engine's bench list; fixed in bfa217d); top layout complete; figures from the ECO rounds' extraction after the first round; station 2 -11.1 ps at SS and -29.2 ps at FF
+top_make_signoff_bfa217d_engine,ldpc_engine,make signoff of bfa217d (engine build of c0a8354 copied in): engine sign-off,0.031,0.000,0.008,0,0,7015,top_closure.rst,SIGNOFF PASS with 29 checks; figures as in release 1.0
+top_make_signoff_bfa217d,ldpc_top,make signoff of bfa217d (engine build of c0a8354 copied in): top sign-off,0.000,0.000,0.012,0,0,4210,top_closure.rst,SIGNOFF FAIL on record alone (cell area 4210 um2; synth cells 21031; wire 438049 um; renewed from this run); every other check passes; setup 0.0 ps at SS (lockup latches borrow); flop-to-flop +2.6 ps; hold +12.1 ps at FF; IR 0.90/1.78/1.74%; data slew 284.4 ps
+top_make_signoff_bfa217d_flat,ldpc_top,flat timing and the other project checks of top_make_signoff_bfa217d,0.000,0.000,0.005,,,,top_closure.rst,FLAT PASS: stations within 21.9 ps of their engines at SS and 24.4 ps at FF; hold +4.7 ps in shift at FF (scan_in[1] into engine 6); clamps rails xsim xreset clock tree utilization scan floorplan pass

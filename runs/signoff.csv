@@ -19,7 +19,7 @@ ldpc_top,bench_codeword_cycles,1400
 ldpc_top,bench_cycles,4324
 ldpc_top,bench_workload_end_ns,2558
 ldpc_top,bench_workload_start_ns,1203
-ldpc_top,cell_area_um2,4315.77
+ldpc_top,cell_area_um2,4209.98
 ldpc_top,core_area_um2,241260
 ldpc_top,die_area_um2,243648
 ldpc_top,excepted_endpoints,106
@@ -29,7 +29,7 @@ ldpc_top,max_delays_ns,0.8888
 ldpc_top,period_ns,0.8888
 ldpc_top,power_mw,1255.83
 ldpc_top,setup_slack_ns,-0.000654
-ldpc_top,synth_cells,21691
+ldpc_top,synth_cells,21031
 ldpc_top,throughput_gbps,10.4153
 ldpc_top,timed_endpoints,30553
-ldpc_top,wire_length_um,428131
+ldpc_top,wire_length_um,438049

@@ -498,3 +498,64 @@ The engine's bench list now names the module (bfa217d); the engine's synthesis l
 tables show station 2 at -11.1 ps from its engines at SS, inside the station step's 12 ps, and -29.2 ps at FF,
 which the step of that commit did not read; the two-corner step of 8a5ecfe takes that case. The top's sign-off was
 not run on this layout.
+
+The make signoff of bfa217d
+---------------------------
+
+``make THREADS=8 ENGINE_THREADS=8 TOP_THREADS=6 CHECK_THREADS=3 signoff`` ran on a checkout of bfa217d with the
+engine's build of the c0a8354 run copied in (its stages all read "inputs unchanged"); it took 1 h 51 min. The
+engine's sign-off gives SIGNOFF PASS with 29 checks, its figures those of release 1.0. The top's stages up to the
+global route gave the same figures as the run of c0a8354; the first ECO round moved station 2 by one buffer
+(-11.3 ps from its engines at SS and -29.2 ps at FF before, 14.4 ps at the worse corner by the round's estimate)
+and the second repaired the hold that the move cost (``u_station_2.credit_q[0]``, -10.7 ps at SS). The top's
+sign-off fails on the record alone, and passes every other check:
+
+.. code-block:: text
+
+   FAIL  record       17 of 20 items passed, 0 s
+           fail cell_area_um2: 4210, recorded as 4315.8 (within 86.3)
+           fail synth_cells: 21031, recorded as 21691 (within 434)
+           fail wire_length_um: 4.3805e+05, recorded as 4.2813e+05 (within 8.56e+03)
+   SIGNOFF FAIL ldpc_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+The three figures moved with the changes since release 1.0 (the ``select_gate`` and the LLR capture branch among
+them), and were recorded again from this run (``signoff run signoff/ldpc_top.toml --only size,design,routing
+--record`` and ``--only placement --record`` on its build). Every project check after the sign-off runs passes,
+flat timing's 30 ps rule among them:
+
+.. code-block:: text
+
+   mode   corner  setup WNS   setup TNS   hold WNS    hold TNS    (ps)
+   func   SS             0.0         0.0        12.2         0.0
+   sleep  SS             1.1         0.0        12.2         0.0
+   shift  SS           264.7         0.0        12.2         0.0
+   func   FF           118.5         0.0        10.4         0.0
+   sleep  FF           118.5         0.0        10.4         0.0
+   shift  FF           494.8         0.0         4.7         0.0
+   FLAT PASS
+
+Stations and their engines' port registers spread over at most 21.9 ps at SS (``u_engine_5``) and 24.4 ps at FF
+(``u_engine_4``), against 96.3 ps and 64.4 ps in release 1.0. The figures against the margins that the release aims
+for, from the top's sign-off run:
+
+================================  ===============  ==================================================================
+figure                            aim              this run
+================================  ===============  ==================================================================
+hold at FF                        +10 ps           +12.1 ps (func, sleep and shift; +12.2 ps at SS); flat timing
+                                                   +10.4 ps in func and +4.7 ps in shift
+setup at SS, flop to flop         +10 ps           +2.6 ps (``u_gather.buffer_read_pointer[2]`` to ``u_gather.acc[58]``);
+                                                   not met
+setup at SS, ports                                 +1.1 ps (``s_axis_tdata[41]`` into its capture register)
+setup at SS, latches                               0.0 ps: the lockup latches after ``u_station_2.clamp_out`` borrow
+                                                   41.8 to 50.4 ps
+static drop                       1.90%            VDD 0.90%, VDD_DEC 1.78%, VSS 1.74%
+data slew                         300 ps           284.4 ps at SS (``place7974/A``)
+================================  ===============  ==================================================================
+
+The ECO rounds aim at +12 ps of setup on their own estimates; the LLR capture registers and ``u_gather.acc`` end
+within 3 ps of zero because the rounds trade hold buffers and thresholds only up to the hold margin, and the rounds'
+estimates of a swap's gain run high (a swap estimated at 13.6 ps gave about 7 ps on ``u_llr_pack.hold[84]`` in the
+run of dd11d10). Flat timing's 4.7 ps of hold in shift lies on the path from the port ``scan_in[1]`` into the first
+flop of engine 6's chain (``u_engine_6/u_seq/u_fetch/entry[1][13]``), which the top's sign-off reads through the
+engine's views. ``make signoff`` from a clean checkout with the renewed record, and
+``signoff run --release`` at both levels, have not run.

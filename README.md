@@ -11,22 +11,30 @@ shared bus, gathers the answers in input order, and holds the AXI4-Lite register
 <img src="doc/images/ldpc_engine.png" height="420" alt="routed engine: APP banks north, C2V banks south">
 
 The pictures show M2 to M4 of the routed top (left, 302.6 x 805.1 um) and of the routed engine (right, 118.8 x
-189.54 um), both from the GDS that `make signoff` built from a clean checkout of commit 478ff42 (runs/release.rst).
-The memories have no layout in the kit and show as gaps. The clock enters on the west edge, in the channel between
-the middle rows of engines.
+189.54 um). The top's is from the GDS that `make signoff` built from a checkout of bfa217d (with the engine's build of
+an earlier run copied in; runs/top_closure.rst, "The make signoff of bfa217d"), the engine's from that of release
+1.0 (478ff42, runs/release.rst), whose engine is unchanged since. The memories have no layout in the kit and show as
+gaps. The clock enters on the west edge, in the channel between the middle rows of engines.
 
 **Release 1.0 is commit 478ff42.** `make signoff` ran once, uninterrupted, from a clean checkout of that commit at
 pinned thread counts (3 h 22 min; runs/release.rst). Both levels' full `signoff run` give **SIGNOFF PASS**: the
 engine with 29 checks, the top with 30 (setup and hold met in every mode at every corner, port registers within
 31.2 ps, DRC, LVS, IR, equivalence, mutants and the recorded figures among them). `signoff run --release` on the same build gives SIGNOFF PASS at both levels too.
 
-**The top is not signed off in full**: one project check fails. Flat timing across both levels meets setup and hold
-in every mode, but its rule that station and engine port registers lie within 30 ps of each other (the architecture's
-budget for the engine boundary) fails: up to 96.3 ps apart at SS and 64.4 ps at FF. Four attempts did not close it
-(runs/top_closure.rst); it stands in signoff/pending with its cause. Every path across the engine boundary passes
-flat all the same (worst +22.3 ps). All other project checks pass: the exit checks on the final netlists (clamps,
-rails, four-state power cycle and reset), the clock trees, utilization and SLVT share, scan shift through both levels
-and the floorplans. `make handoff` on the release build wrote every view of both levels and its load, timing and UPF checks passed.
+**In release 1.0 the top is not signed off in full**: one project check fails. Flat timing across both levels
+meets setup and hold in every mode, but its rule that station and engine port registers lie within 30 ps of each
+other (the architecture's budget for the engine boundary) fails: up to 96.3 ps apart at SS and 64.4 ps at FF. All
+other project checks pass. `make handoff` on the release build wrote every view of both levels and its load, timing
+and UPF checks passed.
+
+**Release 1.1 is not yet made.** On main, the make signoff of bfa217d (the engine's build copied in, 1 h 51 min;
+runs/top_closure.rst) gives SIGNOFF PASS for the engine (29 checks) and, for the top, passes every check but the
+record, whose figures the changes since release 1.0 moved (cell area 4,210 against 4,316 um2, synthesized cells
+21,031 against 21,691, wire 438,049 against 428,131 um); those three were recorded again from that run. Every
+project check passes on it, flat timing's 30 ps rule included (stations within 21.9 ps of their engines at SS and
+24.4 ps at FF). signoff/pending is empty. Open for 1.1: one `make signoff` from a clean checkout of the commit that
+carries the renewed record, `signoff run --release` at both levels and `make handoff` on that build, and the aim of
++10 ps of setup at SS (+2.6 ps flop to flop, +1.1 ps on the LLR input, 0.0 ps on lockup latches that borrow).
 
 ## Targets and results
 
@@ -61,88 +69,78 @@ times setup and hold at SS, TT and FF, with extracted parasitics, 25 ps setup an
 | coverage | 90% of lines and branches | top lines 99.8%, branches 99.2%; engine lines 100%, branches 99.0% | sign-off runs |
 | mutants | 26 of 30 and 14 of 20 in control logic | pass at both levels (top 27 of 30 and 19 of 20; engine 30 of 30 and 18 of 20); every survivor answered by a test, a proof or written reasoning (doc/verification.rst) | sign-off runs |
 
+The top's figures in the make signoff of bfa217d (runs/top_closure.rst, "The make signoff of bfa217d"), where they
+differ from release 1.0; the engine's are unchanged:
+
+| target | specification | bfa217d | release 1.0 |
+|---|---|---|---|
+| core clock, top, setup | 0.8888 ns at SS | 0.0 ps at SS (lockup latches after `u_station_2.clamp_out` borrow 41.8 to 50.4 ps); flop to flop +2.6 ps; ports +1.1 ps (LLR input); +77.1 ps at TT, +118.5 ps at FF | 0.0 ps at SS (a borrowing latch), +86.1 ps at TT, +129.1 ps at FF |
+| core clock, top, hold | met at every corner | +12.1 ps at FF, +12.2 ps at SS, every mode | +6.1 ps at FF, +17.9 ps at SS |
+| mean clock arrival | | 650.4 ps at SS, 387.2 ps at FF | 577.3 ps at SS |
+| station and engine port registers | within 30 ps | 21.9 ps at SS, 24.4 ps at FF; passes | 96.3 ps, 64.4 ps; fails |
+| flat timing | every mode and corner | setup 0.0 ps at SS, hold +10.4 ps at FF in func and +4.7 ps in shift (`scan_in[1]` into engine 6); passes | setup 0.0 ps, hold +6.1 ps |
+| port registers | within 5% of the period of their mean | 15.2 ps at SS, 0 of 243 over | 31.2 ps |
+| clock pin slew | 60 ps at TT | 52.0 ps | 53.8 ps |
+| data slew | 320 ps | 284.4 ps at SS | 294.6 ps |
+| static IR, top | 2.00% | VDD 0.90%, VDD_DEC 1.78%, VSS 1.74% | 0.89%, 1.98%, 1.99% |
+| DRC and LVS, top | no error beyond a stock block's | DRC passes on 503 of 2,511 windows (1,587,399 markers in the 19 unjudged rules); LVS passes | pass |
+| cells, top | | 21,031 synthesized, 32,025 placed, cell area 4,210 um2, wire 438,049 um | 21,691, cell area 4,316 um2, wire 428,131 um |
+| mutants, top | 26 of 30 and 14 of 20 in control logic | 27 of 30 and 19 of 20 (90% and 95%) | the same |
+
 The power and IR figures rest on the specification's SRAM power estimates (1.6, 1.9 and 0.9 mW a macro); they are
 estimates. The engine's measured 155 mW is over three times the planned 47 mW; the top's grid was widened for it.
 
 ## Closed and open
 
-Closed: the specification and interface documents, the review table (with the review of the 53% outline and the
-clock plan, rows 23 to 30), the reference model and its vectors, the RTL of both levels at full size; the
-self-checking bench with coverage, mutants and the four-state checks in CI; proofs behind the mutants that no bench
-can tell apart (`make formal`); constraints for every mode; the engine at the specification's 53% outline, from
-synthesis to GDS and views by its own stages, SIGNOFF PASS; the top from synthesis to GDS by its own stages with two
-scripted ECO rounds, SIGNOFF PASS, its timing met at sign-off in every mode at every corner and flat across the
-levels; scan shift through both levels on the final netlists; `make signoff` from a clean checkout in one call; exit
-checks on the final netlists run by `make signoff`; `make handoff` (views of both levels from the databases that
-sign-off judged, with their own load and timing checks); the integration notes (doc/integration.rst). After the
-release: the top's parasitics fitted to sign-off's extraction, the ECO rounds' timing of scan shift as sign-off
-times it, and the bench's first-beat bounds by event with their run.
+Closed: the specification and interface documents, the review table (rows 1 to 33), the reference model and its
+vectors, the RTL of both levels at full size; the self-checking bench with coverage, mutants and the four-state
+checks in CI; proofs behind the mutants that no bench can tell apart (`make formal`); constraints for every mode;
+the engine at the specification's 53% outline, from synthesis to GDS and views by its own stages, SIGNOFF PASS; the
+top from synthesis to GDS by its own stages with two scripted ECO rounds; scan shift through both levels on the
+final netlists; exit checks on the final netlists run by `make signoff`; `make handoff`; the integration notes
+(doc/integration.rst); release 1.0 (478ff42). Since release 1.0, on the make signoff of bfa217d: flat timing's 30 ps
+rule; hold +12.1 ps at FF; static drop at most 1.78%; data slew 284.4 ps; the top's parasitics fitted to sign-off's
+extraction; the ECO rounds timing scan shift as sign-off does and repairing output ports.
 
-Open in release 1.0 (signoff/pending then had the 30 ps row alone):
-- flat timing's 30 ps rule, 96.3 ps at SS and 64.4 ps at FF; the commits after the release meet it on a trial
-  layout (below) but not yet on a build of one commit;
-- small margins that one layout change can break: top setup 0.0 ps at SS (a lockup latch that borrows), hold
-  +6.1 ps at FF, VDD_DEC and VSS drop 1.98% and 1.99% of 2.00% (estimates), data slew 294.6 of 320 ps;
-- the engine's own stages read their constraints before their parasitics, as the top's did until 1e01089; the
-  engine is signed off and its stages were left as they are;
-- DRC samples 46 of 228 windows of the engine and 503 of 2,511 of the top.
-
-Open on main after the release (signoff/pending has both misses with their figures and causes):
-- the LLR input misses setup by 55.6 ps at SS on the trial layout with the station branches, since the tree's mean
-  arrival rose from 577 ps to 679 ps at SS; the tree needs a mean that comes earlier, or the input's hold delay
-  placed where it sees less of the derates;
-- the AXI4-Lite outputs miss hold by up to 12.1 ps at FF in shift on that layout; the ECO rounds list register
-  inputs for hold and not output ports;
-- the estimates of single clock leaves still lie up to 23 ps (tree stage) and 29 ps (global route) from sign-off's
-  extraction, against the 15 ps aimed for; the ECO rounds correct the stations on sign-off's extraction;
-- at FF the stations come up to 18 ps before their engines where they sit on them at SS, since the delay lines and
-  the engines' own trees scale differently between the corners;
-- the margins aimed for (+10 ps of setup and hold, 1.90% drop, 300 ps of data slew) are not yet shown on a routed
-  layout; the new grid has not been through the router;
+Open (signoff/pending is empty):
+- release 1.1: one `make signoff` from a clean checkout of the commit with the renewed record, `signoff run
+  --release` at both levels and `make handoff` on that build; the make signoff of bfa217d ran with the engine's build
+  of an earlier run copied in, and its top failed on the record before it was renewed from that run;
+- setup margin: +2.6 ps flop to flop and +1.1 ps on the LLR input at SS against the +10 ps aimed for; the ECO
+  rounds' swap estimates run high, and their hold margin limits what they trade; the lockup latches after
+  `u_station_2.clamp_out` borrow up to 50.4 ps;
+- flat timing's hold in shift, +4.7 ps from `scan_in[1]` into engine 6's chain, against +10 ps aimed for;
+- the estimates of single clock leaves lie up to 23 ps (tree stage) and 29 ps (global route) from sign-off's
+  extraction, against the 15 ps aimed for; the ECO rounds correct the stations on sign-off's extraction at both
+  corners;
 - the engine's estimates lie +20 ps from its extraction at global route, a near-uniform offset; its stages keep the
-  platform's values.
+  platform's values; the engine's own stages read their constraints before their parasitics;
+- DRC samples 46 of 228 windows of the engine and 503 of 2,511 of the top.
 
 ## Work after the release
 
-Release 1.0 stays as above, buildable from 478ff42; every figure of the table comes from it. The commits after it
-work towards a release 1.1 in which the top is signed off in full, with margin, and change the top's flow, the
-bench and the documents. None of them is signed off yet.
+Release 1.0 stays as above, buildable from 478ff42. The commits after it change the top's RTL in one place, its
+flow, the bench and the documents:
 
-- Parasitics: the top's layer resistances and capacitances are fitted net by net to sign-off's extraction of the
-  release layout, and the clock pin's net, which crosses an empty channel, takes the capacitance of a wire without
-  neighbours (runs/parasitic_correlation.rst). On the release layout the tree stage's estimate of the leaves moved
-  from +109 ps to +2 ps of sign-off's extraction on average; on the first layout with the trunk it lies +1.4 ps from
-  it (-22.6 to +23.3 ps), and the global-route estimate +11.2 ps (-13.7 to +29.2 ps).
-- Clock tree: a designed trunk (the pin's net to one fixed buffer at the spine's edge, then fixed roots at the
-  middle of the spine, kept from repair) puts the roots at about 120 ps at SS; each station's band registers, the
-  registers that the flat check counts, stand in a band beside their engines' pins and hang on a root of their own,
-  delayed to the engines' port registers; the ECO rounds move a whole station by buffers of that delay line
-  (specification, Clock tree and Load bus and relays). No RTL change is needed: every hop of the band registers fits
-  a cycle at SS on the specification's estimate, and no latency at the ports changes.
-- ECO rounds: their sessions time scan shift as sign-off does, since the clock gates' views no longer disable their
-  arc (runs/top_hold_correlation.rst), and they aim at +10 ps of setup and hold and 300 ps of data slew.
-- Bench: the first-beat check starts at the edge that the interface gives for each event (6 after a write response,
-  10 after `s_axil_aresetn`, 11 after a supply loss); it was 8 for all, which the design misses by up to three
-  edges after a reset or a loss, in a window that no run had offered a beat in. A new run, `window`, offers a first
-  beat on each edge around each bound, and fails on the old bounds.
-- Specification: the bands and the relays, the trunk, and three findings of a review of those sections (review
-  table rows 31 to 33).
-- Grid: the engines' M7 strap pairs centred on their pins and VDD on one M8 strap in 24; sign-off's IR check on the
-  release layout with that grid reads VDD_DEC 1.78% and VSS 1.74% (1.98% and 1.99%) (runs/top_ir_grid.rst). No
-  layout has been routed with it yet.
+- Parasitics: the top's layer resistances and capacitances fitted net by net to sign-off's extraction, and the clock
+  pin's net, which crosses an empty channel, with the capacitance of a wire without neighbours
+  (runs/parasitic_correlation.rst).
+- Clock tree: a designed trunk to fixed roots at the middle of the spine; each station's band registers in a band
+  beside their engines' pins, on a root of their own delayed to the engines' port registers; the LLR capture
+  registers on a branch of their own; the port branches' delay lines laid along the spine to their trees
+  (specification, Clock tree).
+- ECO rounds: scan shift timed as sign-off times it (runs/top_hold_correlation.rst); output ports in the hold step;
+  hold delay before the cell input nearest an endpoint on its hold path where the endpoint has no setup room; each
+  station moved by buffers of its root's delay line to the nearest of its engines at the worse of SS and FF.
+- RTL: TVALID selects the TREADY register's next value in one and-or cell (`select_gate`), where synthesis had
+  three gates (runs/rtl_freeze.rst); the bench passes unchanged.
+- Bench: the first-beat check starts at the edge that the interface gives for each event, with a run `window` that
+  offers a first beat on each edge around each bound.
+- Grid: the engines' M7 strap pairs centred on their pins and VDD on one M8 strap in 24 (runs/top_ir_grid.rst).
 
-The first build with these changes (runs/top_closure.rst, "First build with the trunk, the bands and the station
-branches") stopped in its second ECO round on a fault of the station step of that time, which has since been
-replaced. The present ECO rounds, run on that build's final layout, took the whole of that layout to sign-off in a
-trial (its stages up to the final layout are those of 785aa67, its ECO rounds those of b120727). Sign-off fails on
-slack and on the record's figures and passes every other check, DRC, LVS and mutants included: setup -55.6 ps at SS
-on the LLR input (135 endpoints), and output hold -12.1 ps at FF in shift on `s_axil_rresp`, which the ECO rounds do
-not repair. The mean clock arrival at SS came to 679 ps against 577 ps, since every register now follows stations
-that follow the engines' port registers, and the LLR input budget pays the derates on it. Flat timing on that layout
-passes its 30 ps rule for the first time (stations and their engines' port registers within 12.6 ps at SS and
-26.0 ps at FF in every mode, against 96.3 ps and 64.4 ps in release 1.0) and fails on the same setup and hold.
-Both misses stand in signoff/pending. No build has yet been made by one call from a commit with all of these
-changes, and `signoff run --release` and `make handoff` have not run on one. CI passed with an empty HOME on 5b37d96 (12 minutes).
+The trials on the way (runs/top_closure.rst) found, in order: the LLR input's setup at SS and hold at FF could not
+both be met while the north branch's wires put the capture registers 26 to 38 ps after the mean at FF; the TREADY
+register's three gates; and station 2 within the station step's mark at SS but 29.2 ps before its engines at FF.
 
 ## Building and testing
 
@@ -157,7 +155,7 @@ netlist. It takes about 15 minutes with `make -j 2 THREADS=6 ci`.
 
 Other targets: `make signoff` (both levels from synthesis to GDS and views, the engine's full `signoff run` beside
 the top's build, the top's, then the project's exit checks on the final netlists and its flat timing, clock tree,
-utilization, floorplan and scan shift checks on sign-off's outputs; 2 h 40 min in the run of d4bcb22 and 3 h 22 min in that of 478ff42, with other runs beside it, at 8 threads),
+utilization, floorplan and scan shift checks on sign-off's outputs; 2 h 40 min in the run of d4bcb22 and 3 h 22 min in that of 478ff42, with other runs beside it, at 8 threads; 1 h 51 min in that of bfa217d with the engine's build copied in),
 `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and UPF of both levels from the
 databases that sign-off judged, under build/handoff), `make formal` (the sequencer proofs, outside CI),
 `make all` (both levels to GDS, the top through two ECO rounds, each of which reads the parasitics of a
@@ -177,7 +175,7 @@ Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy
 
 | folder | content |
 |---|---|
-| rtl/ | SystemVerilog: rtl/engine, rtl/top, rtl/common (package, wrappers of clock gates, synchronizers and the clock mux), rtl/macros (own models of the SRAM macros at their LEF pins) |
+| rtl/ | SystemVerilog: rtl/engine, rtl/top, rtl/common (package, wrappers of clock gates, synchronizers, the clock mux and the select gate), rtl/macros (own models of the SRAM macros at their LEF pins) |
 | tb/ | the self-checking top-level bench |
 | model/ | the bit-exact reference model, the control-word generator and the vector generator |
 | tests/ | tests/cases (vectors written by the model), tests/unit (engine unit check), tests/xsim (four-state and scan benches) |
