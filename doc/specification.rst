@@ -291,6 +291,7 @@ unit                  function
                       from plain cells beside each engine's pins.
 ``clock_div``         The divide-by-two for ``cfg_clk``, behind a wrapper like the units below.
 ``clock_mux``         The test bypass of ``cfg_clk``.
+``select_gate``       A two-way choice in one and-or cell, for the TREADY register's next value in ``llr_in``.
 ``reset_sync``        A reset synchronizer, two stages.
 ``reset_release``     Holds the ``clk`` domain and the ``cfg_clk`` domain in reset for 8 ``clk`` cycles after the
                       ``rst_n`` synchronizer releases.
@@ -706,7 +707,8 @@ The LLR input leaves 888.8 - 578 = 311 ps inside the top, 286 ps after the 25 ps
 delay and the setup of the first flop. The data pins of ``llr_in`` therefore go straight into capture registers that
 load in every cycle, with no multiplexer or enable ahead of them, and the queue takes the captured beat one cycle
 later; TVALID and TLAST only select, in one gate or two, between values that registers give for the TREADY and
-TLAST-tracking registers. At FF the derates on about 0.43 ns of insertion ask for about 43 ps of data delay from the
+TLAST-tracking registers. For the TREADY register the last of these is a ``select_gate`` (an inverter and an AO22
+instantiated like ``clock_mux``), since synthesis mapped the same choice to three gates from TVALID. At FF the derates on about 0.43 ns of insertion ask for about 43 ps of data delay from the
 pin to the register, and 53 ps with the hold uncertainty, of which the input buffer gives part, so hold repair adds a
 few tens of picoseconds on these paths, which the 204 ps at SS can carry. The ``tready`` register and the north reset
 synchronizer that gates it are placed under the ``tready`` pin by the flow. Its TREADY comes straight from a flop,
