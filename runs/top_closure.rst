@@ -191,7 +191,7 @@ port-leaf step stopped the stage with EST-0104 (stale parasitics of the moved ne
 the moved nets estimated again, it runs.
 
 Stations beside their engines, and station branches again
---------------------------------------------------------
+---------------------------------------------------------
 
 The flat check's 30 ps rule (runs/flat_timing.rst) failed on the release layout of 9df6fbf with each station's
 registers over 60 to 85 ps of arrival, since they lay on some 60 leaves each, and with the engines' port registers
@@ -365,13 +365,13 @@ The LLR input between SS and FF
 On the trial layout above (its sign-off run's netlist and extraction, one corner a session, as sign-off times it), the
 LLR input paths were read at SS for setup and at FF for hold. The worst ones:
 
-=================================================  ===========  ==========  ==========  ==========================
-path                                               setup, SS    hold, SS    hold, FF    hold buffers (SS / FF)
-=================================================  ===========  ==========  ==========  ==========================
-``s_axis_tvalid`` to ``u_llr_in.at_boundary``      -55.6 ps     +91.6 ps    +22.1 ps    8, 153.9 ps / 72.3 ps
-``s_axis_tdata[78]`` to ``u_llr_in.capture[78]``   -51.0 ps     +99.2 ps    +16.4 ps    9, 207.4 ps / 93.6 ps
-``s_axis_tdata[114]`` to ``u_llr_in.capture[114]`` -50.7 ps     +97.5 ps    +19.8 ps    10, 207.2 ps / 96.3 ps
-=================================================  ===========  ==========  ==========  ==========================
+==================================================  =========  ========  ========  ======================
+path                                                setup, SS  hold, SS  hold, FF  hold buffers (SS / FF)
+==================================================  =========  ========  ========  ======================
+``s_axis_tvalid`` to ``u_llr_in.at_boundary``       -55.6 ps   +91.6 ps  +22.1 ps  8, 153.9 ps / 72.3 ps
+``s_axis_tdata[78]`` to ``u_llr_in.capture[78]``    -51.0 ps   +99.2 ps  +16.4 ps  9, 207.4 ps / 93.6 ps
+``s_axis_tdata[114]`` to ``u_llr_in.capture[114]``  -50.7 ps   +97.5 ps  +19.8 ps  10, 207.2 ps / 96.3 ps
+==================================================  =========  ========  ========  ======================
 
 A hold buffer that the round takes out gives about 20 ps of setup at SS and costs about 9 ps of hold at FF, so no
 trade of hold buffers could meet both: each of these paths needed some 20 ps more than the two corners together
