@@ -52,16 +52,16 @@ finished tree afterwards. The tree is of BUFx12 with the clock wire on M5. The f
 4. One buffer for each pin, side by side in that row, clear of the taps (a first try overlapped
    two taps, ``DPL-0033``). This is the stage as it stands.
 
-===============================  ==========  ==========  ==========
-figure                           trial 2     trial 3     stage
-===============================  ==========  ==========  ==========
-memory buffers                   17          17          33
-setup WNS, SS, before repair     +49.4 ps    +44.3 ps    +45.8 ps
-hold WNS, FF, before repair      -73.6 ps    -58.8 ps    -39.2 ps
-hold TNS, before repair          -52.0 ns    -38.4 ns    -25.8 ns
-hold buffers                     8,980       7,628       6,541
-hold WNS, SS and FF, repaired    +23.8, +14.3  +22.7, +11.7  +27.2, +12.3
-===============================  ==========  ==========  ==========
+=============================  ============  ============  ============
+figure                         trial 2       trial 3       stage
+=============================  ============  ============  ============
+memory buffers                 17            17            33
+setup WNS, SS, before repair   +49.4 ps      +44.3 ps      +45.8 ps
+hold WNS, FF, before repair    -73.6 ps      -58.8 ps      -39.2 ps
+hold TNS, before repair        -52.0 ns      -38.4 ns      -25.8 ns
+hold buffers                   8,980         7,628         6,541
+hold WNS, SS and FF, repaired  +23.8, +14.3  +22.7, +11.7  +27.2, +12.3
+=============================  ============  ============  ============
 
 Trials 2 and 3 had earlier RTL. The memory clock pins now arrive 150 to 171 ps after the clock
 port at FF, while the registers that read them take theirs near 199 ps, so the memories are

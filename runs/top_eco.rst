@@ -1,5 +1,5 @@
 Top ECO rounds on sign-off's parasitics
-======================================
+=======================================
 
 The top's last recorded sign-off run (stages of commit 6231354, after the hold buffer round; see the record of the
 top's clock and hold rework) left setup at SS (-98.5 ps, 406 endpoints), clock pin slew at TT (101.1 ps against
@@ -62,9 +62,9 @@ second round). Figures from ``signoff run --only parasitics,slack,clocks,electri
                        before       after round 1      after round 2
 =====================  ===========  =================  =================
 changes                             134 buffers out,   1 buffer out,
-                                    219 swaps, 2 clock 37 swaps, 5 clock
-                                    buffers, 4 slew    buffers, 1 slew
-                                    buffers            and 1 hold buffer
+                                    219 swaps, 2       37 swaps, 5 clock
+                                    clock buffers,     buffers, 1 slew
+                                    4 slew buffers     and 1 hold buffer
 setup SS (func)        -98.5 ps     -53.3 ps           -50.5 ps
 endpoints over         406          183                111
 TNS                    8.77 ns      1.68 ns            1.00 ns

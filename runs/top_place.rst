@@ -40,19 +40,19 @@ Synthesis gave 20,069 cells (4,300 flops, 1,583 buffers, no SLVT). Before setup 
    s_axis_tready (output)                285.80  279.56    6.24 (MET)
    u_reset_sync_north.u_second/SETN (DFFASRHQNx1_ASAP7_75t_L)  894.94  635.75  259.18 (MET)
 
-==========================  ==============
-figure                      value
-==========================  ==============
-worst setup, func and sleep +0.73 ps
-worst setup, shift          +259 ps
-total negative slack        0
-worst hold (ideal clocks)   +12.7 ps
-output stream ports         +188 ps
-AXI4-Lite ports             +308 ps
-into the engines            +77 ps
-out of the engines          +135 ps
-global route overflow       0 (6% usage)
-==========================  ==============
+===========================  ============
+figure                       value
+===========================  ============
+worst setup, func and sleep  +0.73 ps
+worst setup, shift           +259 ps
+total negative slack         0
+worst hold (ideal clocks)    +12.7 ps
+output stream ports          +188 ps
+AXI4-Lite ports              +308 ps
+into the engines             +77 ps
+out of the engines           +135 ps
+global route overflow        0 (6% usage)
+===========================  ============
 
 ``signoff run --early`` on the placed database gave SIGNOFF PARTIAL with lock, placement taps, sdc (32 of 32),
 constrained and exceptions passed; paths into and out of the engines were not judged, since no engine Liberty of the

@@ -169,17 +169,17 @@ setup WNS, FF (own stage)              +56.1 ps        +50.6 ps
 ``reports/4_cts_arrivals.tsv`` gives the slow-corner arrivals after the lines (engines at their pin arrival plus
 the view's insertion delay):
 
-=====================  ==========  ==========  ==========
-group                  mean        min         max
-=====================  ==========  ==========  ==========
-engines 0 to 7         825.2 to 860.8 ps
-station 0 registers    834.5 ps    814.6 ps    866.3 ps
-station 1 registers    828.3 ps    814.1 ps    910.3 ps
-station 2 registers    830.9 ps    815.8 ps    865.0 ps
-station 3 registers    840.6 ps    816.6 ps    877.1 ps
-north port registers   872.2 ps    823.4 ps    882.8 ps
-south port registers   868.8 ps    834.3 ps    878.5 ps
-=====================  ==========  ==========  ==========
+====================  =================  ========  ========
+group                 mean               min       max
+====================  =================  ========  ========
+engines 0 to 7        825.2 to 860.8 ps
+station 0 registers   834.5 ps           814.6 ps  866.3 ps
+station 1 registers   828.3 ps           814.1 ps  910.3 ps
+station 2 registers   830.9 ps           815.8 ps  865.0 ps
+station 3 registers   840.6 ps           816.6 ps  877.1 ps
+north port registers  872.2 ps           823.4 ps  882.8 ps
+south port registers  868.8 ps           834.3 ps  878.5 ps
+====================  =================  ========  ========
 
 The station means lie within 10 ps of their engines, but the tree leaves 50 to 95 ps between a station's earliest
 and latest registers, so not every station register lies within 30 ps of the engine's port registers. The port
