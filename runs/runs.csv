@@ -74,3 +74,4 @@ top_make_signoff_c0a8354,ldpc_top,make signoff of c0a8354 with the engine build 
 top_make_signoff_bfa217d_engine,ldpc_engine,make signoff of bfa217d (engine build of c0a8354 copied in): engine sign-off,0.031,0.000,0.008,0,0,7015,top_closure.rst,SIGNOFF PASS with 29 checks; figures as in release 1.0
 top_make_signoff_bfa217d,ldpc_top,make signoff of bfa217d (engine build of c0a8354 copied in): top sign-off,0.000,0.000,0.012,0,0,4210,top_closure.rst,SIGNOFF FAIL on record alone (cell area 4210 um2; synth cells 21031; wire 438049 um; renewed from this run); every other check passes; setup 0.0 ps at SS (lockup latches borrow); flop-to-flop +2.6 ps; hold +12.1 ps at FF; IR 0.90/1.78/1.74%; data slew 284.4 ps
 top_make_signoff_bfa217d_flat,ldpc_top,flat timing and the other project checks of top_make_signoff_bfa217d,0.000,0.000,0.005,,,,top_closure.rst,FLAT PASS: stations within 21.9 ps of their engines at SS and 24.4 ps at FF; hold +4.7 ps in shift at FF (scan_in[1] into engine 6); clamps rails xsim xreset clock tree utilization scan floorplan pass
+top_make_signoff_bfa217d_handoff,both,make handoff HANDOFF_THREADS=2 on the build of top_make_signoff_bfa217d,,,,,,,top_closure.rst,every view of both levels written; load and timing checks pass in every mode at SS TT FF; UPF checks pass; 11 min 25 s

@@ -557,5 +557,6 @@ within 3 ps of zero because the rounds trade hold buffers and thresholds only up
 estimates of a swap's gain run high (a swap estimated at 13.6 ps gave about 7 ps on ``u_llr_pack.hold[84]`` in the
 run of dd11d10). Flat timing's 4.7 ps of hold in shift lies on the path from the port ``scan_in[1]`` into the first
 flop of engine 6's chain (``u_engine_6/u_seq/u_fetch/entry[1][13]``), which the top's sign-off reads through the
-engine's views. ``make signoff`` from a clean checkout with the renewed record, and
-``signoff run --release`` at both levels, have not run.
+engine's views. ``make handoff HANDOFF_THREADS=2`` on the same build wrote every view of
+both levels in 11 min 25 s, and its load, timing and UPF checks pass at every corner and mode. ``make signoff`` from
+a clean checkout with the renewed record, and ``signoff run --release`` at both levels, have not run.

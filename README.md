@@ -32,7 +32,8 @@ runs/top_closure.rst) gives SIGNOFF PASS for the engine (29 checks) and, for the
 record, whose figures the changes since release 1.0 moved (cell area 4,210 against 4,316 um2, synthesized cells
 21,031 against 21,691, wire 438,049 against 428,131 um); those three were recorded again from that run. Every
 project check passes on it, flat timing's 30 ps rule included (stations within 21.9 ps of their engines at SS and
-24.4 ps at FF). signoff/pending is empty. Open for 1.1: one `make signoff` from a clean checkout of the commit that
+24.4 ps at FF). `make handoff` on that build passes (load, timing and UPF checks of both levels).
+signoff/pending is empty. Open for 1.1: one `make signoff` from a clean checkout of the commit that
 carries the renewed record, `signoff run --release` at both levels and `make handoff` on that build, and the aim of
 +10 ps of setup at SS (+2.6 ps flop to flop, +1.1 ps on the LLR input, 0.0 ps on lockup latches that borrow).
 
@@ -141,6 +142,7 @@ flow, the bench and the documents:
 The trials on the way (runs/top_closure.rst) found, in order: the LLR input's setup at SS and hold at FF could not
 both be met while the north branch's wires put the capture registers 26 to 38 ps after the mean at FF; the TREADY
 register's three gates; and station 2 within the station step's mark at SS but 29.2 ps before its engines at FF.
+CI passed with an empty HOME on 25943ca (12 minutes); the commits after it change documents and records only.
 
 ## Building and testing
 
