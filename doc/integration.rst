@@ -7,11 +7,12 @@ engines is built into the block, so the chip adds no isolation and no level shif
 describes both rails and is loaded into the chip's UPF at the instance's scope, following IEEE Std 1801-2013 (UPF
 2.1).
 
-The block's sign-off run in ``make signoff`` of commit 478ff42, release 1.0 (the run record "Make signoff from a
-clean checkout"), gives SIGNOFF PASS, with the engine at its 53% outline of 118.8 x 189.54 um: setup and hold are met
-in every mode at every corner, every output budget is met and the port registers lie within 31.2 ps of their mean
-(44.4 ps allowed). The plan's 30 ps between the stations' and the engines' port registers is not met (see Estimates
-and open risks), so the block is not signed off in full.
+The block's sign-off run in ``make signoff`` of commit 086de78, release 1.1 (the run record "Releases", section
+"Release 1.1: make signoff of 086de78"), gives SIGNOFF PASS, with the engine at its 53% outline of 118.8 x 189.54 um:
+setup and hold are met in every mode at every corner, every output budget is met and the port registers lie within
+15.2 ps of their mean (44.4 ps allowed). Timed flat across both levels, the stations' port registers lie within
+21.9 ps of their engines' at the slow corner and 24.4 ps at the fast one, within the plan's 30 ps. Release 1.0
+(478ff42) missed that rule (96.3 ps).
 
 The tables of this note come from that run and from ``make handoff`` on its build, which wrote and checked every
 view. Each table names its run.
@@ -134,7 +135,7 @@ The signal pins of the north and south edges lie over the spine, between 134 and
 block's routing uses up to M7, and its abstract blocks all layers from M1 to M9 over the whole outline.
 
 .. list-table:: Mean clock arrival at the top's registers in ``func``, sign-off run of the top in ``make signoff`` of
-   commit 478ff42
+   commit 086de78
    :header-rows: 1
 
    * - clock
@@ -142,13 +143,13 @@ block's routing uses up to M7, and its abstract blocks all layers from M1 to M9 
      - TT
      - FF
    * - ``clk``
-     - 577.3 ps
-     - 431.4 ps
-     - 349.4 ps
+     - 650.4 ps
+     - 483.1 ps
+     - 387.2 ps
    * - ``cfg_clk``
-     - 616.0 ps
-     - 449.5 ps
-     - 357.1 ps
+     - 748.6 ps
+     - 552.5 ps
+     - 442.3 ps
 
 Clocks and resets
 -----------------
@@ -199,7 +200,7 @@ budgets).
 Supplies and the regulator
 --------------------------
 
-.. list-table:: Loads at the workload, ``make signoff`` of commit 478ff42
+.. list-table:: Loads at the workload, ``make signoff`` of commit 086de78
    :header-rows: 1
    :widths: 12 14 30 22 22
 
@@ -211,18 +212,18 @@ Supplies and the regulator
    * - VDD
      - 0.7 V
      - the top's logic, the clamps, ``pwr_seq`` and the clock root
-     - 13.9 mW, 19.9 mA
-     - 0.89%
+     - 13.5 mW, 19.2 mA
+     - 0.90%
    * - VDD_DEC
      - 0.7 V, cut in power save
      - the eight engines
      - 8 x 155.2 mW = 1,242 mW, 1.77 A (estimate)
-     - 1.98% in the top (estimate), with 0.240% inside each engine (estimate, limit 0.40%)
+     - 1.78% in the top (estimate), with 0.240% inside each engine (estimate, limit 0.40%)
    * - VSS
      - 0 V
      - both domains
      - the sum of both
-     - 1.99% (estimate)
+     - 1.74% (estimate)
 
 The loads are from sign-off's power check of each level on the workload of the specification (eight engines
 decoding rate-1/2, 1944-bit codewords back to back with early termination off), at the typical corner, with the
@@ -325,7 +326,7 @@ The block has eight chains. Chain *k* enters at ``scan_in[k]``, passes chain *k*
 flops, and leaves at ``scan_out[k]``. Every flop is a scan flop except the reset and ``dec_pgood`` synchronizers.
 ``test_mode`` is set while ``rst_n`` is asserted.
 
-.. list-table:: Chains, scan shift check of both levels on the final netlists of ``make signoff`` of commit 478ff42
+.. list-table:: Chains, scan shift check of both levels on the final netlists of ``make signoff`` of commit 086de78
    :header-rows: 1
 
    * - level
@@ -382,15 +383,14 @@ power, and the static IR drop of the engine and of the top on VDD_DEC and VSS. T
 timing view, derated by 10% at each corner, so each setup and hold figure on a path through a macro inside the
 engine is an estimate as well. No arc of the engine's Liberty view passes through a macro.
 
-The following risks are open, with the figures of ``make signoff`` of commit 478ff42.
+The following risks are open, with the figures of ``make signoff`` of commit 086de78.
 
-* Timed flat across both levels, the station and engine port registers lie up to 96.3 ps apart at the slow corner
-  and 64.4 ps at the fast one, against the plan's 30 ps. Setup and hold of the whole pass flat (setup 0.0 ps at the
-  slow corner, hold +6.1 ps at the fast one), and so does every path into and out of the engines (worst +22.3 ps
-  out of ``u_engine_4`` at the fast corner, hold).
-* Several margins are small: setup 0.0 ps at the slow corner on a lockup latch that borrows, hold +6.1 ps at the fast
-  corner, static drop 1.98% on VDD_DEC and 1.99% on VSS of 2.00% (estimates), data slew 294.6 ps of 320 ps on a clamp
-  gate input.
+* Several margins are small: setup 0.0 ps at the slow corner on lockup latches after ``u_station_2.clamp_out``
+  that borrow up to 50.4 ps, +2.6 ps on the worst flop-to-flop path and +1.1 ps on the LLR input
+  (``s_axis_tdata[41]``, in ``sleep``); hold +12.1 ps at the fast corner, and +4.7 ps timed flat in scan shift from
+  ``scan_in[1]`` into ``u_engine_6``'s chain; static drop 1.78% on VDD_DEC and 1.74% on VSS of 2.00% (estimates);
+  data slew 284.4 ps of 320 ps. Every path into and out of the engines passes flat (worst +6.8 ps, setup into
+  ``u_engine_1`` at the slow corner).
 * The base matrix of the 1296-bit, rate-2/3 code at block row 3, column 10 (shift 22) rests on public
   transcriptions of the standard's table, as given in the specification (Codes). No test can find it wrong. The
   engines hold no matrix, so a correction changes only the reference model's table and the control words that

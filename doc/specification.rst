@@ -313,7 +313,7 @@ idle flags travel both ways, north to a register of ``dispatch`` and south to a 
 The registers of a station fall into two groups. The band registers lie on the paths to and from its engines' pins
 other than the clock and scan pins, which the flat-timing check counts, and they stand in the station's band beside
 those pins (see Floorplan). The relay registers pass a value on to the next station or to an end unit, and the placer
-puts them between the bands and the ends, as on the release layout. ``clock_enable_q`` feeds only the engines' clock
+puts them between the bands and the ends, as on release 1.0's layout. ``clock_enable_q`` feeds only the engines' clock
 gates and goes with the relay registers.
 
 .. list-table::
@@ -390,21 +390,21 @@ With the band registers in their bands and the end units beyond the outer bands,
 (255 um along the spine and 37 um across it), a hop between band 0 and a north unit at most 151 um, and one between
 band 3 and a south unit at most 177 um. A stage is estimated at SS from these parts.
 
-* 80 ps of clock to output and 45 ps of setup of the scan flop, or 82 ps for the enable of a clock gate, as the
-  release layout gives them with their loads.
+* 80 ps of clock to output and 45 ps of setup of the scan flop, or 82 ps for the enable of a clock gate, as release
+  1.0's layout gives them with their loads.
 * Every gate of the path. A register with a synchronous reset has a reset gate (60 ps), the result lines pass the merge
   (90 ps) and the engine credits the decode of their station (95 ps), so the result valid and the engine credits pass
   two gates.
-* 90 ps for each 100 um of placed length, as the flow buffers the relays for slew and load on the release layout.
+* 90 ps for each 100 um of placed length, as the flow buffers the relays for slew and load on release 1.0's layout.
 * 94 ps of skew between the two ends of a hop. A station lies within 30 ps of its engines' port registers, the mean
-  arrivals of the port registers of different engines lie up to 34 ps apart at SS on the release layout, and the other
+  arrivals of the port registers of different engines lie up to 34 ps apart at SS on release 1.0's layout, and the other
   row's station lies within 30 ps of its own engines. The tree clocks the registers of the end units and the relay
   registers with the stations (see Clock tree), so the same 94 ps hold for a hop to an end unit. Two band registers of
   one station lie within 30 ps of each other.
-* 50 ps of derates on the clock paths, 5% on the parts of the two paths that are not shared. On the release layout they
+* 50 ps of derates on the clock paths, 5% on the parts of the two paths that are not shared. On release 1.0's layout they
   came to at most 50 ps between registers whose clocks part at the root of their branch.
 
-A stage must fit the cycle at SS with the 25 ps of setup uncertainty and the error of the estimate. On the release
+A stage must fit the cycle at SS with the 25 ps of setup uncertainty and the error of the estimate. On release 1.0's
 layout the estimate fell short of the timed path (clock to output, data and setup at SS with derates) by at most 70 ps
 on nine in ten of the 506 relay paths of 100 um or more. Every path that it missed by more had at least 277 ps of slack,
 and the largest miss, 173 ps, was on a load-bus line with 420 ps of slack that the flow had buffered for slew and load
@@ -432,7 +432,7 @@ only. A stage therefore fits when its estimate is at most 888.8 - 25 - 70 = 793.
      - 112 ps
    * - result bus, station 3 into ``gather``'s write and credit pointers
      - 177 um
-     - 714 ps, valid through 283 ps of ``gather``'s logic as on the release layout
+     - 714 ps, valid through 283 ps of ``gather``'s logic as on release 1.0's layout
      - 80 ps
    * - idle flags, station to station
      - 292 um
@@ -467,14 +467,14 @@ only. A stage therefore fits when its estimate is at most 888.8 - 25 - 70 = 793.
      - about 0.5 ns, in shift at 100 MHz
      - about 9.5 ns of the 10 ns period
 
-The two paths from relay registers into the band are the tightest, because the placer sets their length. On the
-release layout the credit relay of station 1 stood 360 um from the far end of band 0, and that hop fits up to 411 um.
-The reset register of a station stands among its relay registers, and on the release layout the registers of each
+The two paths from relay registers into the band are the tightest, because the placer sets their length. On release
+1.0's layout the credit relay of station 1 stood 360 um from the far end of band 0, and that hop fits up to 411 um.
+The reset register of a station stands among its relay registers, and on release 1.0's layout the registers of each
 station lay within 316 um of it. Band 0 reaches up to 33 um beyond the stretch of spine that station 0 covered there,
 and the other bands lie inside the stretches of their stations. The flow buffered that reset tree for slew only, and it
 took up to 744 ps, with at least 107 ps of slack at the skew of that layout.
 
-The relay registers keep the placement of the release layout, where every path through them met at SS. ``relay_up``
+The relay registers keep the placement of release 1.0's layout, where every path through them met at SS. ``relay_up``
 reached the north units through ``dispatch``'s start decision in up to 831 ps with at least 64 ps of slack, the reset
 release reached the north units in up to 727 ps with 97 ps, ``relay_down`` reached ``gather``'s queue entries in up to
 611 ps with 209 ps, and the relay hops between stations had at least 204 ps. Every hop fits, so no stage is added and no
@@ -667,15 +667,15 @@ the engines' pins, the gates that synthesis flattens into the top between them (
 the credit decode) and the buffers on their nets follow them there. The clock gates with the BUFx12 at each engine's
 clock pin stand beside the clock pins. The scan pins lie 18 to 34 um south of the band, and their gates and the
 lockup latches are left to the placer. The relay
-registers of the stations are placed by the placer between the bands and the ends, as on the release layout. On the
-release layout a station's cells took 280 to 360 um2 with their buffers, relay registers included, and a band has
+registers of the stations are placed by the placer between the bands and the ends, as on release 1.0's layout. On release
+1.0's layout a station's cells took 280 to 360 um2 with their buffers, relay registers included, and a band has
 2,007 um2 of rows.
 
 The units at the ends stay beyond the outer bands. ``llr_in``, ``llr_pack`` and ``dispatch`` stand in the 60 um of rows
-north of band 0 (2,222 um2) and in the rows of band 0 that station 0 leaves free. They took about 1,380 um2 on the
-release layout. ``gather``, ``regs``, ``pwr_seq``, the clock divider and the synchronizers at the south end stand in the
+north of band 0 (2,222 um2) and in the rows of band 0 that station 0 leaves free. They took about 1,380 um2 on release
+1.0's layout. ``gather``, ``regs``, ``pwr_seq``, the clock divider and the synchronizers at the south end stand in the
 86 um of rows south of band 3 (3,181 um2) and in the free rows of band 3, and took about 1,730 um2. These places set the
-lengths of the hops (see Load bus and relays). On the release layout each station's registers lay over some 450 um of
+lengths of the hops (see Load bus and relays). On release 1.0's layout each station's registers lay over some 450 um of
 the spine, pulled towards the units they relay to. A trial that moved the stations into their bands after placement
 left their relays to the ends of the spine long (setup -361.7 ps with ideal clocks), so the end units and the relay
 registers are placed with the band registers already in their bands.
@@ -1040,19 +1040,20 @@ margin from two choices.
   alternate in the other 23.
 
 The first grid placed the M7 pair with the VSS strap on the pins' middle and the VDD_DEC strap 0.31 um away, and gave
-VDD one M8 strap in 12, VDD_DEC six and VSS five. Its release layout came within 0.02% of the limit.
+VDD one M8 strap in 12, VDD_DEC six and VSS five. On release 1.0's layout it came within 0.02% of the limit.
 
 =========  ====================  =======================  =======
-rail       first grid (release)  this grid                limit
+rail       first grid (1.0)      this grid                limit
 =========  ====================  =======================  =======
 VDD        0.89%                 0.87%                    2.00%
 VDD_DEC    1.98%                 1.78%                    2.00%
 VSS        1.99%                 1.74%                    2.00%
 =========  ====================  =======================  =======
 
-Both columns are sign-off's drop at the workload's power (estimates). The second is the release layout with its grid
+Both columns are sign-off's drop at the workload's power (estimates). The second is release 1.0's layout with its grid
 from M7 up replaced by this one. The M9 straps keep their places and widths (their ends follow the outermost M8
-strap of their rail), the bumps and their pads are the same, and the vias keep their cut pitches.
+strap of their rail), the bumps and their pads are the same, and the vias keep their cut pitches. Release 1.1's
+own layout with this grid reads VDD 0.90%, VDD_DEC 1.78% and VSS 1.74% in its sign-off run.
 
 The SRAM powers are estimates of 1.6 mW (``fakeregfile_64x64``), 1.9 mW (``fakeregfile_128x64``) and 0.9 mW
 (``fakeram7_256x32``) a macro, added to what the macros' Liberty gives. Power and IR figures that rest on them

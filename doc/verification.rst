@@ -359,8 +359,9 @@ Design review
 Mutants
 -------
 
-The table gives the full sign-off runs of the ``make signoff`` call of the release (runs/release.rst); the mutant draw
-and its numbers were the same in the runs of d4bcb22 and 478ff42.
+The table gives the full sign-off runs of the ``make signoff`` call of release 1.1, commit 086de78 (runs/release.rst).
+The mutant draw numbers its sites over the design: the select gate of c0a8354 added sites, so the top's survivors
+25 and 28 of release 1.0 (478ff42) are 26 and 29 here, the same mutations at the same cells.
 
 .. list-table::
    :header-rows: 1
@@ -380,11 +381,11 @@ and its numbers were the same in the runs of d4bcb22 and 478ff42.
        configuration, catches 106)
      - 102, 108
    * - ``ldpc_top``
-     - 99.83% (1,157 of 1,159)
-     - 99.17% (479 of 483)
+     - 99.83% (1,158 of 1,160)
+     - 99.17% (477 of 481)
      - 27 of 30, 1 set aside
      - 19 of 20, 1 proved equivalent
-     - 7, 25, 28, 103
+     - 7, 26, 29, 103
 
 Some mutants are caught by one check of one run only, and some cannot be caught from the ports. Each of the following
 was read against the RTL and the specification. The formal checks named in the tables are described below them.
@@ -401,7 +402,7 @@ was read against the RTL and the specification. The formal checks named in the t
    * - ``seq`` keeps ``pass_update`` when a header arrives
      - caught by the et run: after a stop in the update pass the next codeword skips the minimum pass of its first
        layer and takes 7 cycles less than the same codeword after a stop in the minimum pass
-   * - test enable of a lane write gate inverted (top survivor 25)
+   * - test enable of a lane write gate inverted (top survivor 26, 25 in release 1.0)
      - not observable. The gate then runs in ``func``, and the lane's write registers load in every cycle. Memory
        writes come exactly one cycle after each cycle in which the gate is enabled, so every write takes the value
        loaded in the cycle before, as without the mutant. With ``scan_en`` at 1 the gate follows its enable, which
@@ -423,7 +424,7 @@ was read against the RTL and the specification. The formal checks named in the t
        checks that both read 0 from the third cycle after a header and fails on this mutant (``error: parity 0
        iterations 1 three cycles after a header``). The engine's configuration runs the unit bench as an extra bench,
        which catches it and gives 18 of 20 in control logic.
-   * - input of a scan lockup latch after an engine's chain stuck at 0 (top survivor 28)
+   * - input of a scan lockup latch after an engine's chain stuck at 0 (top survivor 29, 28 in release 1.0)
      - not observable in the RTL. The engine's ``scan_out`` is 0 in its RTL, so every bit that a chain carries out of
        an engine is 0 before the clamp and the latch. The chains through the engines exist only after stitching, and
        the scan shift simulation covers them.

@@ -11,7 +11,7 @@ engine_place_rtl_fixes,ldpc_engine,global place,0.103,0.000,0.017,0,,,engine_pla
 engine_cts_1,ldpc_engine,cts and repair,0.046,0.000,0.012,,,,,own tree stage: slow setup +45.8 ps; hold +27.2 slow +12.3 fast; not yet official
 top_place_1,ldpc_top,global place,0.001,0.000,0.013,0,,,top_place.rst,placed engine abstract and budget timing model; 309.1 x 824.6 um die
 top_place_2,ldpc_top,global place,0.001,0.000,0.013,,,,top_place.rst,make place at 339398a on views of the placed engine; 4 threads
-engine_route_1,ldpc_engine,detailed route and sign-off,0.040,0.000,0.006,0,0,11593,engine_route.rst,SS setup +39.7 ps; FF hold +6.2 ps; router violations 0; sign-off 25 passed, failed ir (VDD_DEC 0.70% VSS 1.49%) and electrical (5 slew pins)
+engine_route_1,ldpc_engine,detailed route and sign-off,0.040,0.000,0.006,0,0,11593,engine_route.rst,"SS setup +39.7 ps; FF hold +6.2 ps; router violations 0; sign-off 25 passed, failed ir (VDD_DEC 0.70% VSS 1.49%) and electrical (5 slew pins)"
 engine_close_1,ldpc_engine,detailed route and sign-off,0.029,0.000,0.002,0,0,11582,engine_close.rst,grid with memory straps of 0.216 um at 1.08 um and core M5 at 2.7 um; slew margin 20% at tree and global route; IR VDD_DEC 0.23% VSS 0.24%; worst slew 0.251 ns; SIGNOFF PASS with 28 checks
 top_ir_grid_3,ldpc_top,grid only,,,,,,,top_route.rst,engine at its measured 155 mW on the grid sized for 47 mW: VDD_DEC 3.21% VSS 3.72% at the workload's power
 top_ir_grid_4,ldpc_top,grid only,,,,,,,top_route.rst,M7 pairs every 1.4 um; M8 11 of 12 straps for the engines' rails; M9 8 um; pads 25 um: VDD 0.55% VDD_DEC 1.96% VSS 1.95% at the workload's power (estimates)
@@ -44,7 +44,7 @@ top_terms_root,ldpc_top,tree stage (judging run),-0.056,-21.452,0.020,,,,top_clo
 top_terms_sdc,ldpc_top,global route (judging run),-0.066,-26.464,0.024,0,,,top_closure.rst,the same with the constraints read on the estimated wires; open: queue entry enables; result buffer pointer; station clamp nets
 top_size_idle,ldpc_top,global route (judging run),-0.039,-0.660,0.034,0,,,top_closure.rst,scan flops sized in the layout stages; dispatch idle registers by llr_pack; open: LLR data inputs; power-good synchronizer 48.6 ps after the mean
 release_4_engine,ldpc_engine,make signoff from a clean checkout of 9df6fbf,0.031,0.000,0.008,0,0,7015,release.rst,SIGNOFF PASS with 29 checks; final database byte-identical to release_3_engine
-release_4_top,ldpc_top,make signoff from a clean checkout of 9df6fbf,0.000,0.000,0.002,0,0,4315,release.rst,SIGNOFF FAIL (26 passed; slack by its empty pending row; clocks: cfg_phase register 71.1 ps after the mean; electrical: two engine scan outputs 353.5 and 332.2 ps slew; record renewed): timing met in every mode and corner; mean clock arrival 576.6 ps at SS; flat setup and hold met, flat 30 ps rule fails (96.2 ps); scan check passes
+release_4_top,ldpc_top,make signoff from a clean checkout of 9df6fbf,0.000,0.000,0.002,0,0,4315,release.rst,"SIGNOFF FAIL (26 passed; slack by its empty pending row; clocks: cfg_phase register 71.1 ps after the mean; electrical: two engine scan outputs 353.5 and 332.2 ps slew; record renewed): timing met in every mode and corner; mean clock arrival 576.6 ps at SS; flat setup and hold met, flat 30 ps rule fails (96.2 ps); scan check passes"
 top_own_leaves,ldpc_top,tree stage (judging run),,,,,,,top_closure.rst,end-branch registers over 20 um from their leaf on leaves of their own (53): south port registers later (latest 753.0 against 730.3 ps); stopped and not kept
 top_eco3_clamps,ldpc_top,third ECO round on the release layout of 9df6fbf (judging run),0.001,0.000,0.006,,,,top_eco.rst,clamp gates of engine outputs over the slew mark moved halfway to their pins (3): electrical passes (298.7 ps); clocks still fails on the cfg_phase register; DRC and LVS not run
 top_late_ports,ldpc_top,global route (judging run),-0.033,-0.631,,,,,top_closure.rst,port registers over 30 ps after the mean moved to a leaf near the mean (phase register and power-good synchronizer): latest port register 28.5 ps after the mean (was 48.6 ps)
@@ -54,7 +54,7 @@ release_5_stopped,both,make signoff from a clean checkout of 04d806b,,,,,,,relea
 release_5_engine,ldpc_engine,make signoff from a clean checkout of d4bcb22,0.031,0.000,0.008,0,0,7015,release.rst,SIGNOFF PASS with 29 checks; final database byte-identical to release_4_engine
 release_5_top,ldpc_top,make signoff from a clean checkout of d4bcb22,-0.001,-0.001,0.005,0,0,4316,release.rst,SIGNOFF FAIL (27 passed; slack: s_axis_tdata[110] -0.65 ps at SS; clocks: u_pwr_seq.request 49.8 ps after the mean; record: timed endpoints of an older run): electrical and the cfg_phase register now pass; flat 30 ps rule fails (96.3 ps); scan check passes
 top_eco4_ports,ldpc_top,third ECO round on the release layout of d4bcb22 (judging run),0.000,0.000,0.005,,,,top_eco.rst,rules of 1c4d51a: u_pwr_seq.request moved to a leaf near the mean and a kept hold buffer swapped to the low threshold: slack clocks and electrical pass (port registers within 31.2 ps); DRC and LVS not run
-release_6_stopped,both,make signoff from a clean checkout of 1c4d51a,,,,,,,release.rst,stopped after 25 minutes in the engine's detail route: its recorded figures still held an older run's endpoint count (renewed after it), and it could not end before these records were written
+release_6_stopped,both,make signoff from a clean checkout of 1c4d51a,,,,,,,release.rst,"stopped after 25 minutes in the engine's detail route: its recorded figures still held an older run's endpoint count (renewed after it), and it could not end before these records were written"
 top_eco_rules_flow,ldpc_top,both ECO rounds of 1c4d51a on the build of d4bcb22 and a full top sign-off run (judging run),0.000,0.000,0.006,,,,top_eco.rst,u_pwr_seq.request moved and the LLR hold buffer swapped in the first round: every check passes but slack and clocks which fail only on their pending rows (then taken out); not a make signoff
 release_7_engine,ldpc_engine,make signoff from a clean checkout of 478ff42 (release 1.0),0.031,0.000,0.008,0,0,7015,release.rst,SIGNOFF PASS with 29 checks; final database byte-identical to release_5_engine
 release_7_top,ldpc_top,make signoff from a clean checkout of 478ff42 (release 1.0),0.000,0.000,0.006,0,0,4316,release.rst,SIGNOFF PASS with 30 checks; final layout byte-identical to the judging run top_eco_rules_flow; port registers within 31.2 ps; flat timing passes setup and hold but fails its 30 ps rule (96.3 ps); every other project check passes
@@ -75,3 +75,9 @@ top_make_signoff_bfa217d_engine,ldpc_engine,make signoff of bfa217d (engine buil
 top_make_signoff_bfa217d,ldpc_top,make signoff of bfa217d (engine build of c0a8354 copied in): top sign-off,0.000,0.000,0.012,0,0,4210,top_closure.rst,SIGNOFF FAIL on record alone (cell area 4210 um2; synth cells 21031; wire 438049 um; renewed from this run); every other check passes; setup 0.0 ps at SS (lockup latches borrow); flop-to-flop +2.6 ps; hold +12.1 ps at FF; IR 0.90/1.78/1.74%; data slew 284.4 ps
 top_make_signoff_bfa217d_flat,ldpc_top,flat timing and the other project checks of top_make_signoff_bfa217d,0.000,0.000,0.005,,,,top_closure.rst,FLAT PASS: stations within 21.9 ps of their engines at SS and 24.4 ps at FF; hold +4.7 ps in shift at FF (scan_in[1] into engine 6); clamps rails xsim xreset clock tree utilization scan floorplan pass
 top_make_signoff_bfa217d_handoff,both,make handoff HANDOFF_THREADS=2 on the build of top_make_signoff_bfa217d,,,,,,,top_closure.rst,every view of both levels written; load and timing checks pass in every mode at SS TT FF; UPF checks pass; 11 min 25 s
+release_11_engine,ldpc_engine,make signoff from a clean checkout of 086de78 (release 1.1),0.031,0.000,0.008,0,0,7015,release.rst,SIGNOFF PASS with 29 checks; final database byte-identical to that of top_make_signoff_bfa217d_engine; figures as in release 1.0
+release_11_top,ldpc_top,make signoff from a clean checkout of 086de78 (release 1.1),0.000,0.000,0.012,0,0,4210,release.rst,SIGNOFF PASS with 30 checks; final layout byte-identical to that of top_make_signoff_bfa217d; setup 0.0 ps at SS (lockup latches borrow); flop-to-flop +2.6 ps; hold +12.1 ps at FF; port registers 15.2 ps; IR 0.90/1.78/1.74%; data slew 284.4 ps; record passes
+release_11_flat,ldpc_top,flat timing and the other project checks of release_11_top,0.000,0.000,0.005,,,,release.rst,FLAT PASS: stations within 21.9 ps of their engines at SS and 24.4 ps at FF; hold +4.7 ps in shift at FF (scan_in[1] into engine 6); clamps rails xsim xreset clock tree utilization scan floorplan pass; make signoff exit 0 in 8381 s
+release_11_engine_release,ldpc_engine,signoff run --release -j 4 on the build of the make signoff of 086de78,0.031,0.000,0.008,0,0,7015,release.rst,SIGNOFF PASS with 29 checks in 1296 s (beside the top's build); control mutants 17 of 20 by the design's own bench
+release_11_handoff,both,make HANDOFF_THREADS=2 handoff on the build of release_11_top,,,,,,,release.rst,every view of both levels written; load and timing checks pass in every mode at SS TT FF (15); UPF checks pass; 703 s
+release_11_top_release,ldpc_top,signoff run --release -j 10 on the build of the make signoff of 086de78,0.000,0.000,0.012,0,0,4210,release.rst,SIGNOFF PASS with 30 checks in 2002 s (beside make handoff); every item and figure as in release_11_top

@@ -559,4 +559,5 @@ run of dd11d10). Flat timing's 4.7 ps of hold in shift lies on the path from the
 flop of engine 6's chain (``u_engine_6/u_seq/u_fetch/entry[1][13]``), which the top's sign-off reads through the
 engine's views. ``make handoff HANDOFF_THREADS=2`` on the same build wrote every view of
 both levels in 11 min 25 s, and its load, timing and UPF checks pass at every corner and mode. ``make signoff`` from
-a clean checkout with the renewed record, and ``signoff run --release`` at both levels, have not run.
+a clean checkout with the renewed record, and ``signoff run --release`` at both levels, had not run then; they ran
+on 086de78, release 1.1, whose final layouts are byte for byte those of this run (runs/release.rst).

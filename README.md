@@ -11,82 +11,62 @@ shared bus, gathers the answers in input order, and holds the AXI4-Lite register
 <img src="doc/images/ldpc_engine.png" height="420" alt="routed engine: APP banks north, C2V banks south">
 
 The pictures show M2 to M4 of the routed top (left, 302.6 x 805.1 um) and of the routed engine (right, 118.8 x
-189.54 um). The top's is from the GDS that `make signoff` built from a checkout of bfa217d (with the engine's build of
-an earlier run copied in; runs/top_closure.rst, "The make signoff of bfa217d"), the engine's from that of release
-1.0 (478ff42, runs/release.rst), whose engine is unchanged since. The memories have no layout in the kit and show as
-gaps. The clock enters on the west edge, in the channel between the middle rows of engines.
+189.54 um), drawn from the GDS of each level that `make signoff` of release 1.1 (086de78, runs/release.rst) built;
+they are the same, pixel for pixel, as those drawn before from the runs of bfa217d and 478ff42. The memories have no
+layout in the kit and show as gaps. The clock enters on the west edge, in the channel between the middle rows of
+engines.
 
-**Release 1.0 is commit 478ff42.** `make signoff` ran once, uninterrupted, from a clean checkout of that commit at
-pinned thread counts (3 h 22 min; runs/release.rst). Both levels' full `signoff run` give **SIGNOFF PASS**: the
-engine with 29 checks, the top with 30 (setup and hold met in every mode at every corner, port registers within
-31.2 ps, DRC, LVS, IR, equivalence, mutants and the recorded figures among them). `signoff run --release` on the same build gives SIGNOFF PASS at both levels too.
+**Release 1.1 is commit 086de78, and it is signed off in full.** `make signoff` ran once, uninterrupted, from a clean
+checkout of that commit with an empty build folder at pinned thread counts (2 h 20 min; runs/release.rst, "Release
+1.1"). Both levels' full `signoff run` give **SIGNOFF PASS**: the engine with 29 checks, the top with 30 (setup and
+hold met in every mode at every corner, port registers within 15.2 ps, DRC, LVS, IR, equivalence, mutants and the
+recorded figures among them). Every project check passes, flat timing's rule that station and engine port registers
+lie within 30 ps included (21.9 ps at SS, 24.4 ps at FF). `signoff run --release` on the same build gives SIGNOFF
+PASS at both levels (engine 29 checks, top 30), and `make handoff` on it passes (every view of both
+levels written; load, timing and UPF checks of both levels). signoff/pending is empty.
 
-**In release 1.0 the top is not signed off in full**: one project check fails. Flat timing across both levels
-meets setup and hold in every mode, but its rule that station and engine port registers lie within 30 ps of each
-other (the architecture's budget for the engine boundary) fails: up to 96.3 ps apart at SS and 64.4 ps at FF. All
-other project checks pass. `make handoff` on the release build wrote every view of both levels and its load, timing
-and UPF checks passed.
-
-**Release 1.1 is not yet made.** On main, the make signoff of bfa217d (the engine's build copied in, 1 h 51 min;
-runs/top_closure.rst) gives SIGNOFF PASS for the engine (29 checks) and, for the top, passes every check but the
-record, whose figures the changes since release 1.0 moved (cell area 4,210 against 4,316 um2, synthesized cells
-21,031 against 21,691, wire 438,049 against 428,131 um); those three were recorded again from that run. Every
-project check passes on it, flat timing's 30 ps rule included (stations within 21.9 ps of their engines at SS and
-24.4 ps at FF). `make handoff` on that build passes (load, timing and UPF checks of both levels).
-signoff/pending is empty. Open for 1.1: one `make signoff` from a clean checkout of the commit that
-carries the renewed record, `signoff run --release` at both levels and `make handoff` on that build, and the aim of
-+10 ps of setup at SS (+2.6 ps flop to flop, +1.1 ps on the LLR input, 0.0 ps on lockup latches that borrow).
+**Release 1.0 is commit 478ff42** and stays buildable from it. Both levels gave SIGNOFF PASS there, also under the
+release bars, but the project's flat timing check failed on the 30 ps rule (96.3 ps at SS, 64.4 ps at FF), so its
+top was not signed off in full.
 
 ## Targets and results
 
-Figures are from the `make signoff` run of commit 478ff42 (runs/release.rst) unless a row names another run. Sign-off
-times setup and hold at SS, TT and FF, with extracted parasitics, 25 ps setup and 10 ps hold uncertainty and 5% OCV.
+Figures are from the `make signoff` run of commit 086de78, release 1.1 (runs/release.rst), unless a row names another
+run. Sign-off times setup and hold at SS, TT and FF, with extracted parasitics, 25 ps setup and 10 ps hold
+uncertainty and 5% OCV. The last column gives release 1.0's figure (478ff42) where it differs. The margins marked
+"aim" are the release's own aims beyond the specification's limits, and are not signed off.
 
-| target | specification | measured | from |
-|---|---|---|---|
-| core clock, engine | 0.8888 ns at SS | setup +30.7 ps at SS, hold +7.5 ps at FF, TNS 0, func and shift | engine sign-off |
-| core clock, top | 0.8888 ns at SS | setup 0.0 ps at SS (a lockup latch that borrows; +3.2 ps in sleep), +86.1 ps at TT, +129.1 ps at FF; hold +17.9 ps at SS, +6.1 ps at FF; func, sleep and shift; mean clock arrival 577.3 ps at SS | top sign-off |
-| LLR input | 578 ps in, 578 ps out on ready | inputs met at every corner (`s_axis_tdata[110]`, 0.65 ps short in the run of d4bcb22, passes); `s_axis_tready` +12.3 ps at SS | top sign-off |
-| flat timing across the levels | every mode and corner | setup 0.0 ps at SS (+3.2 ps in sleep), hold +6.1 ps at FF; every path into and out of the engines passes (worst +22.3 ps, hold out of `u_engine_4` at FF) | check-flat-timing |
-| station and engine port registers | within 30 ps | up to 96.3 ps apart at SS, 64.4 ps at FF; fails (four attempts, runs/top_closure.rst) | check-flat-timing |
-| one engine, 1944 bits, rate 5/6, 8 iterations | at most 2,000 cycles with load and unload | 1,400 cycles (`FIGURE codeword_cycles`) | bench run `throughput` |
-| throughput, eight engines | at least 7.29 Gbit/s | 10.4 Gbit/s at 0.8888 ns | top sign-off figure |
-| port registers | within 5% of the period of their mean arrival | top 31.2 ps at SS against 44.4 ps, 0 of 243 over (`u_pwr_seq.request`, 49.8 ps in the run of d4bcb22, moved to a leaf near the mean by the first ECO round); engine 13.3 ps | sign-off runs |
-| clock pin slew | 60 ps at TT | engine 34.6 ps; top 53.8 ps | sign-off runs |
-| data slew | 320 ps (the Liberty's limit) | engine 251.9 ps; top 294.6 ps at SS | sign-off runs |
-| SLVT share | at most 35% of cells per level | 0% at both levels (LVT and RVT only) | check-utilization |
-| engine outline | near 1:1.6 at 53%, at most 22,525 um2 | 118.8 x 189.54 um (1:1.60, 22,517 um2), 52.6% after routing | engine sign-off, check-utilization |
-| top outline | at most 248,000 um2 | 302.6 x 805.1 um (243,648 um2), channels 11.34 um, engine rows on the M4 pitch | top sign-off, check-top-floorplan |
-| engine cells | estimate 26,000, limit 52,000 | 49,450 synthesized; 57,344 routed with tree, hold and tap cells | engine sign-off, check-utilization |
-| scan | every flop a scan flop but the synchronizers; lockup latches | engine: 8 chains of 726 and 727 flops pass; top: 8 chains of 6,383 to 6,391 stages through the engines' chains shift (SCAN PASS) | check-scan-levels |
-| static IR, engine | 0.40% at the workload's power | VDD_DEC 0.240%, VSS 0.232% (estimate) | engine sign-off |
-| static IR, top | 2.00% at the workload's power | VDD 0.89%, VDD_DEC 1.98%, VSS 1.99% (estimate) | top sign-off |
-| power, workload | 47 mW an engine planned | 155.2 mW an engine, most of it the memories' estimates | engine sign-off |
-| DRC and LVS, engine | no error beyond a stock block's | pass (DRC on 46 of 228 windows) | engine sign-off |
-| DRC and LVS, top | no error beyond a stock block's | DRC passes on 503 of 2,511 windows (1,478,345 markers in 19 rules that stock blocks break too, not judged); LVS passes | top sign-off |
-| isolation and rails on the final netlists | every engine output through a clamp, every cell on its rail | pass: 97 outputs of each engine clamped at the pin, no buffer between; the 32,176 top cells and 55,511 engine cells of the final netlists in the databases, every one on its rail | check-final-clamps, check-final-rails |
-| four-state checks on the final netlist | no unknown at top outputs or always-on flops; decode after power-up; no unknown control output after reset | pass: 2,399 cycles of power cycle with 8 codewords compared (engines by their RTL, backed by the engine's proof of its layout); reset run of 328 cycles passes | check-final-xsim, check-final-xreset |
-| bench | every run passes | every run passes on the RTL and on both netlists | sign-off runs, checks bench and gatesim |
-| coverage | 90% of lines and branches | top lines 99.8%, branches 99.2%; engine lines 100%, branches 99.0% | sign-off runs |
-| mutants | 26 of 30 and 14 of 20 in control logic | pass at both levels (top 27 of 30 and 19 of 20; engine 30 of 30 and 18 of 20); every survivor answered by a test, a proof or written reasoning (doc/verification.rst) | sign-off runs |
-
-The top's figures in the make signoff of bfa217d (runs/top_closure.rst, "The make signoff of bfa217d"), where they
-differ from release 1.0; the engine's are unchanged:
-
-| target | specification | bfa217d | release 1.0 |
-|---|---|---|---|
-| core clock, top, setup | 0.8888 ns at SS | 0.0 ps at SS (lockup latches after `u_station_2.clamp_out` borrow 41.8 to 50.4 ps); flop to flop +2.6 ps; ports +1.1 ps (LLR input); +77.1 ps at TT, +118.5 ps at FF | 0.0 ps at SS (a borrowing latch), +86.1 ps at TT, +129.1 ps at FF |
-| core clock, top, hold | met at every corner | +12.1 ps at FF, +12.2 ps at SS, every mode | +6.1 ps at FF, +17.9 ps at SS |
-| mean clock arrival | | 650.4 ps at SS, 387.2 ps at FF | 577.3 ps at SS |
-| station and engine port registers | within 30 ps | 21.9 ps at SS, 24.4 ps at FF; passes | 96.3 ps, 64.4 ps; fails |
-| flat timing | every mode and corner | setup 0.0 ps at SS, hold +10.4 ps at FF in func and +4.7 ps in shift (`scan_in[1]` into engine 6); passes | setup 0.0 ps, hold +6.1 ps |
-| port registers | within 5% of the period of their mean | 15.2 ps at SS, 0 of 243 over | 31.2 ps |
-| clock pin slew | 60 ps at TT | 52.0 ps | 53.8 ps |
-| data slew | 320 ps | 284.4 ps at SS | 294.6 ps |
-| static IR, top | 2.00% | VDD 0.90%, VDD_DEC 1.78%, VSS 1.74% | 0.89%, 1.98%, 1.99% |
-| DRC and LVS, top | no error beyond a stock block's | DRC passes on 503 of 2,511 windows (1,587,399 markers in the 19 unjudged rules); LVS passes | pass |
-| cells, top | | 21,031 synthesized, 32,025 placed, cell area 4,210 um2, wire 438,049 um | 21,691, cell area 4,316 um2, wire 428,131 um |
-| mutants, top | 26 of 30 and 14 of 20 in control logic | 27 of 30 and 19 of 20 (90% and 95%) | the same |
+| target | specification | release 1.1 | release 1.0, where different | from |
+|---|---|---|---|---|
+| core clock, engine | 0.8888 ns at SS | setup +30.7 ps at SS, hold +7.5 ps at FF, TNS 0, func and shift | | engine sign-off |
+| core clock, top, setup | 0.8888 ns at SS; aim +10 ps at SS on every flop-to-flop path | 0.0 ps at SS in func, on lockup latches after `u_station_2.clamp_out` that borrow 41.8 to 50.4 ps; worst flop-to-flop path +2.6 ps (`u_gather.buffer_read_pointer[2]` to `u_gather.acc[58]`), **aim not met**; +1.1 ps in sleep; +77.1 ps at TT, +118.5 ps at FF | 0.0 ps at SS (a borrowing latch; flop to flop not reported), +3.2 ps in sleep, +86.1 ps at TT, +129.1 ps at FF | top sign-off, flop to flop from its endpoint table |
+| core clock, top, hold | met at every corner; aim +10 ps at FF | +12.1 ps at FF, +14.8 ps at TT, +12.2 ps at SS, every mode | +6.1 ps at FF, +17.9 ps at SS | top sign-off |
+| LLR input | 578 ps in, 578 ps out on ready | inputs met at every corner (worst `s_axis_tdata[41]`, +1.1 ps at SS); `s_axis_tready` +33.8 ps at SS | `s_axis_tready` +12.3 ps | top sign-off |
+| flat timing across the levels | every mode and corner; aim +10 ps of hold | setup 0.0 ps at SS (+1.1 ps in sleep); hold +10.4 ps at FF in func and +4.7 ps in shift (`scan_in[1]` into engine 6's chain), **aim not met in shift**; every path into and out of the engines passes (worst +6.8 ps, setup into `u_engine_1` at SS) | hold +6.1 ps; engine paths worst +22.3 ps | check-flat-timing |
+| station and engine port registers | within 30 ps | 21.9 ps at SS, 24.4 ps at FF; passes | 96.3 ps at SS, 64.4 ps at FF; failed | check-flat-timing |
+| one engine, 1944 bits, rate 5/6, 8 iterations | at most 2,000 cycles with load and unload | 1,400 cycles (`FIGURE codeword_cycles`) | | bench run `throughput` |
+| throughput, eight engines | at least 7.29 Gbit/s | 10.4 Gbit/s at 0.8888 ns | | top sign-off figure |
+| port registers | within 5% of the period of their mean arrival | top 15.2 ps at SS (18.1 ps at TT, 21.5 ps at FF) against 44.4 ps, 0 of 243 over; engine 13.3 ps | top 31.2 ps | sign-off runs |
+| mean clock arrival, top | | 650.4 ps at SS, 483.1 ps at TT, 387.2 ps at FF | 577.3, 431.4, 349.4 ps | top sign-off |
+| clock pin slew | 60 ps at TT | engine 34.6 ps; top 52.0 ps | top 53.8 ps | sign-off runs |
+| data slew | 320 ps (the Liberty's limit); aim 300 ps | engine 251.9 ps; top 284.4 ps at SS | top 294.6 ps | sign-off runs |
+| SLVT share | at most 35% of cells per level | 0% at both levels (LVT and RVT only) | | check-utilization |
+| engine outline | near 1:1.6 at 53%, at most 22,525 um2 | 118.8 x 189.54 um (1:1.60, 22,517 um2), 52.6% after routing | | engine sign-off, check-utilization |
+| top outline | at most 248,000 um2 | 302.6 x 805.1 um (243,648 um2), channels 11.34 um, engine rows on the M4 pitch | | top sign-off, check-top-floorplan |
+| engine cells | estimate 26,000, limit 52,000 | 49,450 synthesized; 57,344 routed with tree, hold and tap cells | | engine sign-off, check-utilization |
+| top cells | | 21,031 synthesized; cell area 4,210 um2; wire 438,049 um | 21,691; 4,316 um2; 428,131 um | top sign-off (record) |
+| scan | every flop a scan flop but the synchronizers; lockup latches | engine: 8 chains of 726 and 727 flops pass; top: 8 chains of 6,383 to 6,391 stages through the engines' chains shift (SCAN PASS) | | check-scan-levels |
+| static IR, engine | 0.40% at the workload's power | VDD_DEC 0.240%, VSS 0.232% (estimate) | | engine sign-off |
+| static IR, top | 2.00% at the workload's power; aim 1.90% on VDD_DEC and VSS | VDD 0.90%, VDD_DEC 1.78%, VSS 1.74% (estimate) | 0.89%, 1.98%, 1.99% | top sign-off |
+| power, workload | 47 mW an engine planned | 155.2 mW an engine, most of it the memories' estimates; 1,255.4 mW in all, 13.5 mW of it on VDD | 1,256 mW in all | sign-off runs |
+| DRC and LVS, engine | no error beyond a stock block's | pass (DRC on 46 of 228 windows) | | engine sign-off |
+| DRC and LVS, top | no error beyond a stock block's | DRC passes on 503 of 2,511 windows (1,587,399 markers in 19 rules that stock blocks break too, not judged); LVS passes | 1,478,345 unjudged markers | top sign-off |
+| isolation and rails on the final netlists | every engine output through a clamp, every cell on its rail | pass: 97 outputs of each engine clamped at the pin, no buffer between; the 32,033 top cells and 55,511 engine cells of the final netlists in the databases, every one on its rail | 32,176 top cells | check-final-clamps, check-final-rails |
+| four-state checks on the final netlist | no unknown at top outputs or always-on flops; decode after power-up; no unknown control output after reset | pass: 2,399 cycles of power cycle with 8 codewords compared (engines by their RTL, backed by the engine's proof of its layout); reset run of 328 cycles passes | | check-final-xsim, check-final-xreset |
+| bench | every run passes | every run passes on the RTL and on both netlists | | sign-off runs, checks bench and gatesim |
+| coverage | 90% of lines and branches | top lines 99.8% (1,158 of 1,160), branches 99.2% (477 of 481); engine lines 100%, branches 99.0% | top 1,157 of 1,159 and 479 of 483 | sign-off runs |
+| mutants | 26 of 30 and 14 of 20 in control logic | pass at both levels (top 27 of 30 and 19 of 20; engine 30 of 30 and 18 of 20); every survivor answered by a test, a proof or written reasoning (doc/verification.rst) | the same scores; the top's survivors 25 and 28 are numbered 26 and 29 now | sign-off runs |
+| release bars | `signoff run --release` passes | engine SIGNOFF PASS (29 checks); top SIGNOFF PASS (30 checks); `make handoff` passes | | runs/release.rst |
 
 The power and IR figures rest on the specification's SRAM power estimates (1.6, 1.9 and 0.9 mW a macro); they are
 estimates. The engine's measured 155 mW is over three times the planned 47 mW; the top's grid was widened for it.
@@ -97,31 +77,34 @@ Closed: the specification and interface documents, the review table (rows 1 to 3
 vectors, the RTL of both levels at full size; the self-checking bench with coverage, mutants and the four-state
 checks in CI; proofs behind the mutants that no bench can tell apart (`make formal`); constraints for every mode;
 the engine at the specification's 53% outline, from synthesis to GDS and views by its own stages, SIGNOFF PASS; the
-top from synthesis to GDS by its own stages with two scripted ECO rounds; scan shift through both levels on the
-final netlists; exit checks on the final netlists run by `make signoff`; `make handoff`; the integration notes
-(doc/integration.rst); release 1.0 (478ff42). Since release 1.0, on the make signoff of bfa217d: flat timing's 30 ps
-rule; hold +12.1 ps at FF; static drop at most 1.78%; data slew 284.4 ps; the top's parasitics fitted to sign-off's
-extraction; the ECO rounds timing scan shift as sign-off does and repairing output ports.
+top from synthesis to GDS by its own stages with two scripted ECO rounds, SIGNOFF PASS; scan shift through both
+levels on the final netlists; exit checks on the final netlists and flat timing across both levels, 30 ps rule
+included, run by `make signoff`; `make handoff`; the integration notes (doc/integration.rst); release 1.0 (478ff42)
+and release 1.1 (086de78). Of release 1.1's own aims: hold +12.1 ps at FF (aim +10 ps), static drop at most 1.78%
+(aim 1.90%), data slew 284.4 ps (aim 300 ps); the top's parasitics fitted to sign-off's extraction; the ECO rounds
+timing scan shift as sign-off does and repairing output ports.
 
-Open (signoff/pending is empty):
-- release 1.1: one `make signoff` from a clean checkout of the commit with the renewed record, `signoff run
-  --release` at both levels and `make handoff` on that build; the make signoff of bfa217d ran with the engine's build
-  of an earlier run copied in, and its top failed on the record before it was renewed from that run;
-- setup margin: +2.6 ps flop to flop and +1.1 ps on the LLR input at SS against the +10 ps aimed for; the ECO
-  rounds' swap estimates run high, and their hold margin limits what they trade; the lockup latches after
-  `u_station_2.clamp_out` borrow up to 50.4 ps;
-- flat timing's hold in shift, +4.7 ps from `scan_in[1]` into engine 6's chain, against +10 ps aimed for;
+Open (signoff/pending is empty; none of these is a sign-off limit):
+- setup margin at SS: +2.6 ps flop to flop (`u_gather.buffer_read_pointer[2]` to `u_gather.acc[58]`) and +1.1 ps
+  on the LLR input against the +10 ps aimed for. The ECO rounds trade hold buffers and thresholds only up to the
+  hold margin, and their estimates of a swap's gain run high (13.6 ps estimated, about 7 ps measured). The lockup
+  latches after `u_station_2.clamp_out` borrow up to 50.4 ps and report 0.0 ps;
+- flat timing's hold in shift, +4.7 ps from `scan_in[1]` into engine 6's chain, against +10 ps aimed for; the top's
+  sign-off reads this path through the engine's views;
 - the estimates of single clock leaves lie up to 23 ps (tree stage) and 29 ps (global route) from sign-off's
   extraction, against the 15 ps aimed for; the ECO rounds correct the stations on sign-off's extraction at both
   corners;
 - the engine's estimates lie +20 ps from its extraction at global route, a near-uniform offset; its stages keep the
   platform's values; the engine's own stages read their constraints before their parasitics;
-- DRC samples 46 of 228 windows of the engine and 503 of 2,511 of the top.
+- the divergence hold step of the ECO rounds reads setup in func only; shift's setup, which has large slack, is not
+  checked there;
+- DRC samples 46 of 228 windows of the engine and 503 of 2,511 of the top;
+- the SRAM powers, and the power and IR figures built on them, are estimates.
 
-## Work after the release
+## Changes in release 1.1
 
-Release 1.0 stays as above, buildable from 478ff42. The commits after it change the top's RTL in one place, its
-flow, the bench and the documents:
+Release 1.0 stays as above, buildable from 478ff42. Release 1.1 changes the top's RTL in one place, its flow, the
+bench and the documents:
 
 - Parasitics: the top's layer resistances and capacitances fitted net by net to sign-off's extraction, and the clock
   pin's net, which crosses an empty channel, with the capacitance of a wire without neighbours
@@ -142,7 +125,8 @@ flow, the bench and the documents:
 The trials on the way (runs/top_closure.rst) found, in order: the LLR input's setup at SS and hold at FF could not
 both be met while the north branch's wires put the capture registers 26 to 38 ps after the mean at FF; the TREADY
 register's three gates; and station 2 within the station step's mark at SS but 29.2 ps before its engines at FF.
-CI passed with an empty HOME on 25943ca (12 minutes); the commits after it change documents and records only.
+CI (`.ci/run` with an empty HOME) is run on the commit that declares release 1.1; its result is recorded in
+runs/release.rst.
 
 ## Building and testing
 
@@ -157,7 +141,8 @@ netlist. It takes about 15 minutes with `make -j 2 THREADS=6 ci`.
 
 Other targets: `make signoff` (both levels from synthesis to GDS and views, the engine's full `signoff run` beside
 the top's build, the top's, then the project's exit checks on the final netlists and its flat timing, clock tree,
-utilization, floorplan and scan shift checks on sign-off's outputs; 2 h 40 min in the run of d4bcb22 and 3 h 22 min in that of 478ff42, with other runs beside it, at 8 threads; 1 h 51 min in that of bfa217d with the engine's build copied in),
+utilization, floorplan and scan shift checks on sign-off's outputs; 2 h 20 min in that of 086de78, release 1.1,
+and 3 h 22 min in that of 478ff42 with other runs beside it, at 8 threads),
 `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and UPF of both levels from the
 databases that sign-off judged, under build/handoff), `make formal` (the sequencer proofs, outside CI),
 `make all` (both levels to GDS, the top through two ECO rounds, each of which reads the parasitics of a
