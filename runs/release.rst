@@ -125,6 +125,11 @@ the recovery path from ``rst_n``, +264.7 ps at SS, which sign-off lists under re
 its run (setup +30.7 ps at SS, hold +7.5 ps at FF), and both UPF checks passed (the top's: 9 domains,
 19 supply ports, 776 clamps).
 
+CI
+~~
+
+``.ci/run`` passed with an empty HOME in a fresh clone of 246cc12, the commit that declares this release, in 536 s.
+
 Not run
 ~~~~~~~
 

@@ -125,8 +125,8 @@ bench and the documents:
 The trials on the way (runs/top_closure.rst) found, in order: the LLR input's setup at SS and hold at FF could not
 both be met while the north branch's wires put the capture registers 26 to 38 ps after the mean at FF; the TREADY
 register's three gates; and station 2 within the station step's mark at SS but 29.2 ps before its engines at FF.
-CI (`.ci/run` with an empty HOME) is run on the commit that declares release 1.1; its result is recorded in
-runs/release.rst.
+CI (`.ci/run` with an empty HOME) passed on 246cc12, the commit that declares release 1.1, in 9 minutes; the
+commits after it change documents only.
 
 ## Building and testing
 
