@@ -7,8 +7,10 @@ were found when the fixed plan was read a second time. Rows 23 and 24 are change
 pin after first synthesis. Rows 25 to 29 were found when the engine outline at 53% and the top's clock tree with a
 branch for each engine's station registers were reviewed, with only the requirements and the revised floorplan,
 timing budget, clocking and IR sections in hand, and that review also covered rows 23 and 24. Rows 31 to 33 were found
-in review of the specification when it placed the stations in bands beside their engines. Testbench runs are named by
-their run name.
+in review of the specification when it placed the stations in bands beside their engines. Rows 34 to 38 were found in
+the review of release 1.2's statistics counters and ECO plan, with only the requirements and the revised register,
+counter, reset, clocking and ECO sections in hand, and row 39 when the testbench was written from those sections.
+Testbench runs are named by their run name.
 
 .. list-table::
    :header-rows: 1
@@ -255,3 +257,51 @@ their run name.
        fits (the tightest 46 ps inside the limit), so no register stage is added.
      - the estimate in the specification (Load bus and relays), then flat timing and setup at SS in the top's
        sign-off on the first layout with the bands
+   * - 34
+     - Two clears performed at ``cfg_clk`` edges 10 and 12 would hold ``count_clear`` high from 10 to 14, so only edge
+       11 would act and an answer accepted at 11 would survive the second clear.
+     - none
+     - Not a fault of the design: after a performed write both ready outputs stay 0 until the response is taken, so
+       performed writes are at least two ``cfg_clk`` cycles apart and ``count_clear`` falls between two clears. The
+       specification (Statistics counters) now says so.
+     - bench run ``errors`` (clears at W - 1, W and W + 1 around answers, back to back), the wrap proof's model of the
+       clear (``make eco-formal``)
+   * - 35
+     - A last beat presented with parity_ok 1 and error 0 and held by ``m_axis_tready`` while the supply is lost
+       either changes its TUSER under TVALID or is counted as no failure, against the text that a cut answer counts
+       in both counters.
+     - minor
+     - Fixed in the interface specification: an answer whose last beat had already been formed in ``gather``'s output
+       stage is not cut, keeps its TUSER and is counted by its own fields.
+     - bench run ``power`` (answers cut by a loss of supply counted in FAIL_COUNT), and the scoreboard's check of every
+       counter read against the beats seen on ``m_axis``
+   * - 36
+     - The plan routed only nets without wires, so the new leaf buffers on existing clock nets and the cones' loads on
+       existing register and port nets would stay open, and a new leaf buffer of the reference's cell would carry a
+       different load.
+     - serious
+     - Fixed in the plan: every net whose pins changed loses its wires and is routed again, and no new leaf buffer
+       drives more flops than the reference's leaf buffer.
+     - sign-off's routing check of the ECO (no open net), its clock and port skew checks, the project's clock tree check
+   * - 37
+     - The plan called the new flops' segments single-branch although ``counted`` and ``failed`` follow the south port
+       branch and the counters the register branch, and nothing would check the chains.
+     - minor
+     - Fixed in the plan: a segment stays on one clock net of the stitching stage, as release 1.1's segments do, and
+       the project's scan shift simulation runs through every chain of the final netlist.
+     - check-scan-levels on the ECO's final netlist, sign-off's shift hold
+   * - 38
+     - The plan left the size of the change and the [frozen] goals unwritten, and nothing showed that the ECO's start
+       is the database that release 1.1's sign-off judged.
+     - minor
+     - Fixed: the size and the goals are derived in the specification (Release 1.2 ECO), and ``make signoff`` checks
+       the start's digest against release 1.1's sign-off report.
+     - ``make signoff``
+   * - 39
+     - In simulation ``cfg_clk`` rises a delta after ``clk``, so a counter that changes at a ``cfg_clk`` edge was read
+       with its new value: a read at B + 1 showed an answer accepted at B, one edge earlier than the layout and the
+       interface specification give.
+     - serious
+     - Fixed in the RTL: the counters change only at the ``clk`` edges between ``cfg_clk`` edges, and a beat taken at a
+       ``cfg_clk`` edge is held until the next edge.
+     - bench runs ``errors`` and ``throughput`` (reads at B - 1 to B + 3), the wrap proof

@@ -161,6 +161,8 @@ address  name         type   reset
 0x008    POWER        RW     0
 0x00C    OFFSET       RW     1
 0x010    ITER_LIMIT   RW     8
+0x014    CW_COUNT     RO     0, by ``rst_n`` only, cleared by a write (release 1.2)
+0x018    FAIL_COUNT   RO     0, by ``rst_n`` only, cleared by a write (release 1.2)
 0x020    SLOT0        RW     0
 0x024    SLOT1        RW     0
 0x400    CW window    WO     256 words, to 0x7FC
@@ -168,7 +170,8 @@ address  name         type   reset
 
 Bits not named below read 0 and are ignored on a write. Any address not in the table, and any address whose bits 1:0 are
 not 0, reads 0 with SLVERR and ignores a write with SLVERR. A write to STATUS is ignored with OKAY, and a read of the
-control-word window returns 0 with OKAY.
+control-word window returns 0 with OKAY. A write to CW_COUNT or FAIL_COUNT clears both counters whatever its data, is
+answered OKAY, and, like every register write, takes effect only when ``s_axil_wstrb[0]`` is 1.
 
 ==============  =====  ===========  =========================================================================
 register        bits   field        function
@@ -191,6 +194,10 @@ POWER           0      POWER_REQ    1 requests the engines on. Cleared by a loss
 OFFSET          3:0    OFFSET       offset of the min-sum update, sampled when a codeword's dispatch starts
 ITER_LIMIT      3:0    ITER_LIMIT   iteration limit for a TUSER limit of 0, sampled in the cycle before a
                                     codeword's dispatch starts. With both at 0 the codeword is an error codeword.
+CW_COUNT        31:0   COUNT        answers delivered, modulo 2^32: one for each ``clk`` edge at which
+                                    ``m_axis_tvalid``, ``m_axis_tready`` and ``m_axis_tlast`` are all 1
+FAIL_COUNT      31:0   COUNT        those answers whose ``m_axis_tuser`` at that edge has parity_ok 0 or
+                                    error 1, modulo 2^32
 SLOT0, SLOT1    0      VALID        the slot holds a code. Cleared by a power-down and by a loss of
                                     supply.
 SLOT0, SLOT1    2:1    LENGTH       the slot's length code, as in TUSER
@@ -208,6 +215,38 @@ edge that performs it. Otherwise it is dropped and answered with SLVERR, which c
 engines that are off or powering up or down, a busy engine and a load in progress. Unstrobed bytes of a window
 write are written as 0. The control-word format and the slot layout are given in the specification (Control words
 and code slots).
+
+Statistics counters
+~~~~~~~~~~~~~~~~~~~
+
+CW_COUNT and FAIL_COUNT are registers of the ``clk`` domain in the always-on top (unit ``stats``), added in release 1.2.
+Each counts the answers whose last beat is accepted and wraps from 2^32 - 1 to 0, so software takes differences. A
+read reaches them without a synchronizer, because ``cfg_clk`` is derived from ``clk``. The read data register of the
+``cfg_clk`` domain samples the selected counter at the edge of the address handshake, as for every other register.
+
+A read whose address handshake completes at a ``cfg_clk`` edge shows every answer whose last beat was accepted at
+least two ``clk`` edges earlier, and none accepted at the edge before or later. A last beat held by ``m_axis_tready``
+at 0 is counted once, at the edge that accepts it.
+
+A clear performed at ``cfg_clk`` edge W drops every answer accepted before W and keeps every answer accepted at W or
+later, so an answer accepted at the clearing edge itself is counted once after the clear, and one accepted at the edge
+before W is shown by no read. A read with its address handshake at W returns the counts from before the clear, and a
+read at any later edge returns the counts after it.
+
+``rst_n`` clears both counters. While it is asserted the AXI4-Lite port is in reset too and accepts no read, and no
+answer can be delivered before software has powered the engines up again, so the first read after ``rst_n`` returns 0.
+``s_axil_aresetn`` alone leaves the counters alone. They go on counting the answers that are still delivered, no read
+is accepted while it is asserted, and the first read after it returns every answer delivered since the last clear. A
+clear whose write was performed before ``s_axil_aresetn`` asserted takes effect even when its response is dropped.
+
+The counters are on VDD, so they keep their values through a power-down and a loss of supply. An answer cut by a loss
+of supply keeps its length and its TLAST, and its remaining beats, the last one included, carry error 1, so it is
+counted once in both counters. An answer whose last beat had already been formed in ``gather``'s output stage when the
+supply was lost is not cut. It is delivered as decoded, a beat held by ``m_axis_tready`` keeps its TUSER, and it is
+counted by its own fields.
+The two counters are read by two transactions, and their values can differ by the answers delivered between the two
+address handshakes. The share of failures over an interval is the ratio of the two counters' differences, and is exact
+only to within the answers delivered between the reads.
 
 Software brings the decoder up as follows.
 

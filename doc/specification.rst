@@ -286,6 +286,7 @@ unit                  function
 ``gather``            Grants the result credits in the order of the queue, buffers up to 16 result beats and packs
                       the 81-bit columns into 64-bit beats.
 ``regs``              The AXI4-Lite slave and the registers, on ``cfg_clk``.
+``stats``             The statistics counters CW_COUNT and FAIL_COUNT, on ``clk`` (release 1.2).
 ``pwr_seq``           The power sequencer, always on.
 ``iso``               One clamp gate on each engine output and one gating gate on each engine data input, built
                       from plain cells beside each engine's pins.
@@ -576,6 +577,47 @@ Error handling
 
 A reserved length is an error even when a slot holds length code 3. While the decoder is disabled no codeword is
 started, error codewords included.
+
+Statistics counters
+-------------------
+
+Release 1.2 adds CW_COUNT and FAIL_COUNT, whose behaviour at the registers is given in the interface specification
+(Statistics counters). ``stats`` holds both counters on ``clk`` in the always-on top, beside ``gather`` and ``regs`` at
+the south end.
+
+``stats`` first registers the accepted last beat, as ``counted`` (``m_axis_tvalid``, ``m_axis_tready`` and
+``m_axis_tlast`` at 1) and ``failed`` (the same with parity_ok 0 or error 1). This keeps ``m_axis_tready``, which
+arrives 400 ps into the cycle, off the 32-bit carry chains.
+
+The counters change only at the ``clk`` edges between ``cfg_clk`` edges, which end a cycle with ``cfg_phase`` at 0.
+At a ``cfg_clk`` edge the registered beat moves to ``counted_held`` and the counters keep their values, and at the
+next edge each counter adds both bits. The read data register samples a counter only at ``cfg_clk`` edges, so it
+never samples it at an edge that changes it. In a zero-delay simulation ``cfg_clk`` rises a delta after ``clk``,
+because it comes from the divider register, and a register that changed at that ``clk`` edge would be read with its
+new value, one edge earlier than in the layout. With the counters still at those edges, simulation and layout agree.
+
+The clear is ``count_clear``, a register of ``regs`` on ``cfg_clk`` that is set for one ``cfg_clk`` cycle by a
+performed write to either address with ``s_axil_wstrb[0]`` at 1. Outside test mode it lasts two ``clk`` cycles, so
+``stats`` keeps its last value in ``clear_seen`` and acts only in the first cycle that sees it, which ends on the edge
+after the write's ``cfg_clk`` edge W. At that edge each counter loads the registered bit of the beat accepted at W and
+drops the held bit of the beat accepted at W - 1, so a beat accepted at W is counted after the clear and every earlier
+beat is cleared. In test mode ``cfg_clk`` is ``clk`` and ``count_clear`` lasts one cycle. A clear that falls in a cycle
+that ends on a held edge is kept in ``clear_held`` and acts at the next edge, so it is taken once but one edge later.
+Two clears never merge, because the slave performs at most one write in two ``cfg_clk`` cycles: after a performed
+write both ready outputs are 0 until the response has been taken, so ``count_clear`` is 0 for at least one
+``cfg_clk`` cycle between two clears and ``clear_seen`` falls in between.
+
+A read selects the counter in the read multiplexer of ``regs``, and ``s_axil_rdata`` samples it at the ``cfg_clk``
+edge of the address handshake. A counter is launched at the ``clk`` edge before that ``cfg_clk`` edge, so the path
+from a counter to ``s_axil_rdata`` is an ordinary ``clk`` to ``cfg_clk`` path of one ``clk`` period, timed with no
+multicycle exception.
+
+``stats`` is reset with the ``clk`` domain of the top (``release_n``), and ``count_clear`` with the ``cfg_clk`` domain.
+A clear performed before ``s_axil_aresetn`` asserts has already set ``count_clear``, and ``stats`` takes it at the next
+``clk`` edge, because that reset clears ``count_clear`` only at a ``cfg_clk`` edge.
+
+The size of the change, from the synthesis of the patched RTL with release 1.1's settings, is given under Release 1.2
+ECO.
 
 Floorplan
 ---------
@@ -1060,15 +1102,116 @@ The SRAM powers are estimates of 1.6 mW (``fakeregfile_64x64``), 1.9 mW (``faker
 are marked as estimates, and so are timing figures on macro paths, because the macros have only a typical
 view.
 
+Release 1.2 ECO
+---------------
+
+Release 1.1 is frozen. Release 1.2 changes its top by a functional ECO on release 1.1's routed top database, and the
+engines are not touched. The RTL and testbench changes are patches in eco/ against release 1.1's files, which make
+applies to a copy under the build folder, so rtl/ and tb/ stay those of release 1.1 and make still rebuilds release
+1.1's databases.
+
+The size of the change comes from the synthesis of the patched RTL with release 1.1's settings and the routed engine's
+views (21,691 cells against release 1.1's 21,039). The cones are traced by ``scripts/eco_cone.py`` back to register
+outputs, ports and constants, with synthesis's buffers left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - part
+     - new flops
+     - gates
+     - replaces
+   * - ``stats``: 64 counter bits, ``counted``, ``failed``, ``counted_held``, ``failed_held``, ``clear_seen``,
+       ``clear_held``; the two adders with their clears
+     - 70
+     - 327
+     - nothing
+   * - ``regs``: ``count_clear``, and ``s_axil_rdata`` bits 5 to 7 and 16 to 31, which read 0 in release 1.1; the
+       read multiplexer with words 5 and 6, the write decode of both addresses
+     - 20
+     - 210
+     - the cones of ``s_axil_rdata`` bits 0 to 4 and 8 to 15, ``s_axil_rresp[1]`` and ``s_axil_bresp[1]`` (128 gates
+       in release 1.1's synthesis, of which those that drive nothing else go), and the tie cells of the 19 read data
+       outputs that were constant
+   * - drivers of the 36 read data and response outputs
+     - 0
+     - 35
+     - the 16 drivers of release 1.1; a driver that is the same cell on the same nets stays
+   * - total
+     - 90
+     - 572
+     - at most 144 gates, the flow's buffers on those paths and 19 tie cells
+
+The 15 flops whose next state changes (``s_axil_rdata`` bits 0 to 4 and 8 to 15, ``s_axil_rresp[1]``,
+``s_axil_bresp[1]``) keep their cells and places and take new cones. ``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` stay
+constant.
+
+The [frozen] goals follow from these counts.
+
+=================  =========  =================================================================================
+figure             goal       derivation
+=================  =========  =================================================================================
+``cells_added``    740        90 flops, 572 gates, up to 8 leaf buffers (one for each 16 flops of a group at the
+                              usual leaf load), and 10% for delay buffers of an ECO timing round
+``cells_removed``  220        the 144 gates of release 1.1's cones, 19 tie cells, and one buffer of the flow's
+                              repair for each of the 51 registers and outputs whose cones change
+``cells_moved``    0          every existing cell is locked
+``nets_rerouted``  1,125      572 gate outputs and 90 flop outputs, 125 nets of registers and ports that the cones
+                              read, up to 97 nets of release 1.1's cones that lose a pin, 14 clock and scan nets,
+                              and 25% for neighbours that the detailed router moves
+=================  =========  =================================================================================
+
+The ECO is a sequence of scripted stages on the routed database, each of which saves a database.
+
+#. The start is release 1.1's final top database, the one that release 1.1's sign-off judged, as make rebuilds it.
+   make signoff runs release 1.1's sign-off on that same file, and sign-off's report records its digest, which the
+   first stage compares where the report exists.
+#. The patched RTL is synthesized with release 1.1's synthesis settings and the same engine views.
+#. The fan-in cones of the changed registers, and of the output ports that they drive, are copied from the new
+   netlist into the database. Register and port names match between the two, and gate and net names do not, so each
+   cone is traced back to register outputs, ports and constants and joined to the database's nets there. The
+   changed registers' old cones then drive nothing and are removed, with the tie cells of the output bits that read 0
+   in release 1.1.
+#. The new cells are placed in free sites beside the logic that they join. Every existing cell is LOCKED, fill is
+   taken out only in the windows where new cells go, and only the new cells are legalized.
+#. The new flops become scan flops of their drive and threshold, as in release 1.1. Release 1.1 stitched its chains
+   before the tree was built and changes chains only between the clock nets of that stage (``clk``, ``cfg_clk`` and
+   the divider), with a lockup latch at each change. The new flops on ``clk`` form one segment and those on
+   ``cfg_clk`` another, each inserted between two consecutive flops of the same clock net, so no chain changes clock
+   net there and no lockup latch is needed. Within a segment the tree's branches differ by at most the 10 ps by which
+   the port branches lead the register branch, as they do in release 1.1's segments, and sign-off times shift hold on
+   every link. Each segment goes into the shortest chain that passes a flop of its clock net near the new flops.
+#. Each new flop is clocked by a new leaf buffer of the same cell as the leaf buffer of a reference register of its
+   group, driven from the same net, and no new leaf buffer drives more flops than the reference's leaf buffer does, so
+   its insertion delay follows that branch. The ``clk`` flops of ``stats`` follow the register branch of ``regs``,
+   ``counted`` and ``failed``, which read ``m_axis_tready``, follow the south port branch, and the ``cfg_clk`` flops
+   follow the leaf of the existing ``s_axil_rdata`` flops.
+#. Every net whose pins changed loses its wires, the clock nets that feed the new leaf buffers included, and only
+   these nets are routed again, by an incremental global route and a detailed route. Antenna repair and fill of the
+   freed sites follow.
+#. An ECO timing round on sign-off's extraction follows only if sign-off's timing of the routed ECO misses.
+
+The ECO's sign-off configuration includes the same limits as the top, runs the patched testbench on the patched RTL
+and on both netlists, with coverage and mutants, proves the final netlist equal to the resynthesized RTL, and holds
+the layout to release 1.1's by a [frozen] table, whose goals are derived below. Sign-off's routing check finds any net
+left open, and the project's scan shift simulation runs through every chain of the final netlist, the new flops
+included.
+
 Sign-off levels
 ---------------
 
-===============  ========================  ==============================================================
-level            design                    configuration
-===============  ========================  ==============================================================
-``ldpc_engine``  designs/ldpc_engine.json  signoff/ldpc_engine.toml, with signoff/ldpc_engine.limits.toml
-``ldpc_top``     design.json               signoff/ldpc_top.toml, with signoff/ldpc_top.limits.toml
-===============  ========================  ==============================================================
+================  =============================  ==============================================================
+level             design                         configuration
+================  =============================  ==============================================================
+``ldpc_engine``   designs/ldpc_engine.json       signoff/ldpc_engine.toml, with signoff/ldpc_engine.limits.toml
+``ldpc_top``      design.json                    signoff/ldpc_top.toml, with signoff/ldpc_top.limits.toml
+``ldpc_top_eco``  design.json of the patched     signoff/ldpc_top_eco.toml, with signoff/ldpc_top.limits.toml
+                  copy, written by make
+================  =============================  ==============================================================
+
+``ldpc_top`` is release 1.1's top and ``ldpc_top_eco`` release 1.2's, the same top after the ECO (see Release 1.2
+ECO).
 
 The engine is tested where it stands by the top's testbench, and its power is that of ``u_engine_0`` in the top's
 workload run. SLVT must be at most 35% of the cells of each level, which the project's own script measures.
