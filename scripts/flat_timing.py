@@ -2,6 +2,7 @@
 import argparse
 import os
 import sys
+from collections import Counter
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from sta_session import CannotRun, facts, fail, liberty, parallel, require, run, spef  # noqa: E402
@@ -102,12 +103,42 @@ def main():
                 failures.append(f"{check} {mode} {corner}: worst {float(values[0]):.1f} ps, TNS {float(values[1]):.1f} ps, "
                                 f"{values[2]} to {values[3]}")
 
+        # drivers without parasitics by class, and any timed path through them
+        drivers = [row[1:] for row in rows if row[0] == "driver"]
+        count = [int(row[1]) for row in rows if row[0] == "unannotated"]
+        if count != [len(drivers)]:
+            fail(f"flat_timing: cannot run: {count} drivers without parasitics counted and {len(drivers)} listed "
+                 f"in {mode} {corner}\nFLAT FAIL")
+        with open(os.path.join(arguments.out, f"{mode}_{corner}", "unannotated.tsv"), "w") as handle:
+            handle.writelines(f"{level} {kind}\t{pin}\n" for level, kind, pin in drivers)
+        classes = Counter(f"{level} {kind}" for level, kind, _ in drivers)
+        carried = {}
+        for row in rows:
+            if row[0] == "carried":
+                carried[(f"{row[1]} {row[2]}", row[3])] = row[4:]
+        timed = []
+        for name in sorted(classes):
+            for check in ("setup", "hold"):
+                if (name, check) not in carried:
+                    fail(f"flat_timing: cannot run: no {check} search through the {name} drivers in {mode} {corner}"
+                         "\nFLAT FAIL")
+                slack, start, end, through = carried[(name, check)]
+                if slack == "none":
+                    continue
+                timed.append(name)
+                # without the top's SPEF its nets are expected to go unannotated
+                if arguments.top_parasitics or name.startswith("engine"):
+                    failures.append(f"parasitics {mode} {corner}: {name} driver {through} has no parasitics and is on "
+                                    f"a {check} path of {float(slack):.1f} ps slack, {start} to {end}")
+        counts = ", ".join(f"{classes[name]} {name}" for name in sorted(classes)) or "none"
+        carrying = ", ".join(sorted(set(timed))) or "none"
+        notes.append(f"{mode} {corner}: {len(drivers)} drivers without parasitics ({counts}), "
+                     f"classes on timed paths: {carrying}")
+
         # one row of boundary slack for each engine, and the worst path of each kind by name
         boundary = {}
         worst = {}
         for row in rows:
-            if row[0] == "unannotated":
-                notes.append(f"{mode} {corner}: {row[1]} drivers without parasitics")
             if row[0] == "partial" and int(row[1]) and arguments.top_parasitics:
                 failures.append(f"parasitics {mode} {corner}: {row[1]} drivers with part of their net annotated")
             if row[0] == "engine":

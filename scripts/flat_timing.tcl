@@ -36,13 +36,45 @@ foreach engine $engines {
     read_spef -path $engine $::env(FLAT_ENGINE_SPEF)
 }
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-foreach {kind pattern} {unannotated {Found (\d+) unannotated drivers} partial {Found (\d+) partially unannotated}} {
-    if {![regexp $pattern $annotation -> count]} {
-        error "flat_timing: no count of $kind drivers in the annotation report"
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated} $annotation -> count listed partial]} {
+    error "flat_timing: no count of drivers in the annotation report"
+}
+emit unannotated $count
+emit partial $partial
+
+# class of each unannotated driver, by its level and its loads across the hierarchy
+set classes {}
+foreach driver [split [string trim $listed] \n] {
+    set driver [string trim $driver]
+    set pin [sta::find_pin $driver]
+    if {$pin eq "NULL"} {
+        error "flat_timing: unannotated driver $driver is not in the netlist"
     }
-    emit $kind $count
+    set loads 0
+    set iterator [$pin connected_pin_iterator]
+    while {[$iterator has_next]} {
+        set other [$iterator next]
+        if {$other ne $pin && ([$other is_leaf] || [$other is_top_level_port])} {
+            incr loads
+        }
+    }
+    $iterator finish
+    set level [expr {[lindex [split [name $pin] /] 0] in $engines ? "engine" : "top"}]
+    if {[$pin is_top_level_port]} {
+        set kind [expr {$loads ? "port" : "unloaded"}]
+    } elseif {[$pin net] eq "NULL"} {
+        set kind unconnected
+    } elseif {$loads == 0} {
+        set kind unloaded
+    } elseif {[string match TIE* [get_property [$pin instance] ref_name]]} {
+        set kind tie
+    } else {
+        set kind loaded
+    }
+    emit driver $level $kind $driver
+    dict lappend classes "$level $kind" $pin
 }
 
 # port reference
@@ -119,6 +151,28 @@ foreach clock [all_clocks] {
 # flat netlist those are hierarchical pins that no path ends on, so the same cut is made through them.
 if {$mode ne "shift"} {
     set_false_path -through [get_pins u_engine_*/scan_in*]
+}
+
+# unannotated drivers on timed paths, the worst of each class
+dict for {class pins} $classes {
+    set names [lmap pin $pins {name $pin}]
+    foreach {check side} {setup max hold min} {
+        set paths [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack]
+        if {[llength $paths] == 0} {
+            emit carried {*}$class $check none - - -
+            continue
+        }
+        set path [lindex $paths 0]
+        set through -
+        foreach point [get_property $path points] {
+            if {[name [get_property $point pin]] in $names} {
+                set through [name [get_property $point pin]]
+                break
+            }
+        }
+        emit carried {*}$class $check [get_property $path slack] \
+            [name [get_property $path startpoint]] [name [get_property $path endpoint]] $through
+    }
 }
 
 # slack of every endpoint
