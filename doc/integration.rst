@@ -246,10 +246,10 @@ The board's regulator for VDD_DEC must behave as follows with ``dec_pwr_req`` an
 
 ``dec_pwr_req`` is a register on ``clk``, ORed with ``test_mode``. On a power-up the block raises it, waits for the
 synchronized ``dec_pgood``, and then starts the engine clocks in reset, releases the reset after 16 cycles and the
-clamps 16 cycles later, and reports PWR_ON after 16 more, about 50 ``clk`` cycles after ``dec_pgood`` rises. On a
-power-down it drains the engines (at least 16 cycles with dispatch stopped, and until every answer has left the
-engines), clamps them, resets them for 4 cycles, stops their clocks and then drops ``dec_pwr_req``. The states are
-given in the specification (Power sequence).
+clamps 16 cycles later, and enters ON after 16 more. The edge from which a read shows PWR_ON is given in the
+interface specification (Power pins). On a power-down it drains the engines, clamps them, resets them for 4 cycles,
+stops their clocks and then drops ``dec_pwr_req``. The states, and the time a power-down takes, are given in the
+specification (Power sequence).
 
 ``dec_pgood`` needs no timing relation to ``clk``, because it enters a two-stage synchronizer. A drop of ``dec_pgood``
 while the engines are on is treated as a loss of supply, so every codeword in the engines is answered with error 1.

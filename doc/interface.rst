@@ -141,9 +141,10 @@ address and write data may come in either order. A write is performed at the ``c
 address and data handshakes completes, and ``s_axil_bvalid`` rises in the next cycle. A read returns the value that the
 register held at the edge of its address handshake, and ``s_axil_rvalid`` rises in the next cycle. The ready outputs
 rise when the slave can take a new address or data, and a master must not depend on their timing. Every field of a
-read-write register lies in byte 0, and a register write takes effect only when ``s_axil_wstrb[0]`` is 1. A write with
-``s_axil_wstrb[0]`` at 0 changes nothing and is answered OKAY. A transaction in progress when the ``cfg_clk`` domain
-enters reset is dropped without a response.
+read-write register lies in byte 0, and a register write takes effect only when ``s_axil_wstrb[0]`` is 1. A register
+write with ``s_axil_wstrb[0]`` at 0 changes nothing and is answered OKAY. A control-word window write is performed
+whatever its strobes, and its unstrobed bytes, byte 0 included, are written as 0. A transaction in progress when the
+``cfg_clk`` domain enters reset is dropped without a response.
 
 While ``test_mode`` is 1, ``cfg_clk`` is ``clk`` itself, so every ``clk`` rising edge is a ``cfg_clk`` edge and a
 master launches and samples at every edge. ``cfg_phase`` does not mark these edges. It comes from the divider, which
@@ -185,7 +186,7 @@ STATUS          1      DRAINED      ENABLE is 0, PWR_ON is 1, dispatch has been 
                                     pending in ``gather``
 STATUS          2      PGOOD        ``dec_pgood`` after its synchronizer
 STATUS          3      PGOOD_LOST   set by a loss of supply (``pwr_seq`` LOST), sticky, cleared by a write
-                                    of POWER with bit 0 at 1
+                                    of POWER with bit 0 at 1 and by ``s_axil_aresetn``
 STATUS          4      PWR_BUSY     0 only while ``pwr_seq`` rests in OFF with POWER_REQ at 0 or in ON with
                                     POWER_REQ at 1
 STATUS          15:8   ENGINE_IDLE  bit 8 + e is the idle output of engine e after its clamp, as seen at
@@ -212,9 +213,8 @@ write in the same ``cfg_clk`` cycle. The states of ``pwr_seq`` and the loss of s
 
 A control-word window write is broadcast to the control memory of all eight engines only when DRAINED is 1 at the
 edge that performs it. Otherwise it is dropped and answered with SLVERR, which covers a decoder that is enabled,
-engines that are off or powering up or down, a busy engine and a load in progress. Unstrobed bytes of a window
-write are written as 0. The control-word format and the slot layout are given in the specification (Control words
-and code slots).
+engines that are off or powering up or down, a busy engine and a load in progress. The control-word format and the
+slot layout are given in the specification (Control words and code slots).
 
 Statistics counters
 ~~~~~~~~~~~~~~~~~~~
@@ -241,9 +241,9 @@ clear whose write was performed before ``s_axil_aresetn`` asserted takes effect 
 
 The counters are on VDD, so they keep their values through a power-down and a loss of supply. An answer cut by a loss
 of supply keeps its length and its TLAST, and its remaining beats, the last one included, carry error 1, so it is
-counted once in both counters. An answer whose last beat had already been formed in ``gather``'s output stage when the
-supply was lost is not cut. It is delivered as decoded, a beat held by ``m_axis_tready`` keeps its TUSER, and it is
-counted by its own fields.
+counted once in both counters. An answer whose last beat leaves as decoded after a loss of supply, by the rule given
+in the specification (Power sequence), is not cut. A beat of it held by ``m_axis_tready`` keeps its TUSER, and the
+answer is counted by its own fields.
 The two counters are read by two transactions, and their values can differ by the answers delivered between the two
 address handshakes. The share of failures over an interval is the ratio of the two counters' differences, and is exact
 only to within the answers delivered between the reads.
@@ -269,6 +269,10 @@ Power pins
 at the second ``clk`` edge after ``rst_n`` asserts. After it falls it stays 0, and the clamps stay on, until the
 synchronized ``dec_pgood`` has been seen 0. A ``dec_pgood`` level must last at least 3 ``clk`` cycles to be seen by the
 two-stage synchronizer. While ``test_mode`` is 1, ``dec_pwr_req`` is 1.
+
+On a power-up ``pwr_seq`` enters ON at the 50th ``clk`` edge after the first synchronizer stage takes ``dec_pgood``
+at 1. PWR_ON then passes a ``clk`` register and a ``cfg_clk`` register, so a read shows it from no earlier than the
+53rd and no later than the 55th edge, by the phase of ``cfg_clk``.
 
 Test mode
 ---------
@@ -373,10 +377,12 @@ Where requests meet
        reach the north end of the spine through four stations. Between the two the order is free. A codeword
        already dispatched keeps its values to the end.
    * - first beat of a codeword against a write that clears ENABLE (CTRL, or POWER with bit 0 at 0 while POWER_REQ is
-       1)
+       1), or a write of CTRL that sets it
      - The beat can be taken up to the 7th ``clk`` edge after the ``cfg_clk`` edge that performs the write, and it is
        refused from the 8th on. ENABLE passes seven registers to ``s_axis_tready``: its ``clk`` copy in the registers,
-       the four stations, the start condition in ``dispatch`` and the TREADY register of ``llr_in``.
+       the four stations, the start condition in ``dispatch`` and the TREADY register of ``llr_in``. A write that sets
+       ENABLE passes the same seven registers, so a first beat can be taken from the 8th ``clk`` edge after the
+       ``cfg_clk`` edge that performs it.
    * - first beat of a codeword against ``s_axil_aresetn``
      - ENABLE reads 0 from the first ``cfg_clk`` edge that takes ``s_axil_aresetn`` low. The reset synchronizer
        asserts at once, so this is the 1st or 2nd ``clk`` edge after the fall. The seven registers of the row above

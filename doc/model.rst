@@ -206,7 +206,7 @@ and is kept.
      - 0
      - 0
 
-The last column is the stall of the change from the last layer to the first, which a parity pass also sees.
+The last column is the stall of the change from the last layer to the first.
 
 Channel
 -------

@@ -111,8 +111,8 @@ equals "the delivered hard decisions satisfy all checks", which the reference mo
 With early termination enabled, the next iteration starts while the decision on the last one is pending. When
 decoding stops, every block in flight is cancelled before its write and its rotation are committed, so the
 cancelled reads change nothing. An iteration therefore takes the same number of cycles with early termination on or
-off: exactly 2B + S, where B is the code's number of nonzero blocks and S its stall cycles per iteration under the
-interlock rule.
+off: exactly 2B + S + E, where B is the code's number of nonzero blocks, S its stall cycles per iteration under the
+interlock rule and E its number of layers of a single block, which no code of the standard has.
 
 The iteration limit of a codeword is its TUSER limit, or the ITER_LIMIT register when that field is 0, sampled at
 dispatch. The effective limit is 1 to 15, and a codeword whose effective limit is 0 is an error codeword. Early
@@ -136,7 +136,9 @@ bits   field      content
 
 The largest code of the standard has 88 nonzero blocks, so each of the two code slots holds 128 words. Slot s
 occupies control-memory words s x 128 to s x 128 + 127. The words of a code are in layer order, and the order of the
-blocks within a layer is free. Software orders them to keep interlock stalls few under the rule below.
+blocks within a layer is free. Software orders them to keep interlock stalls few under the rule below. The engine
+decodes any words by these rules, not only the standard's codes, as long as no layer names a column twice and a code
+has at most 128 words.
 
 Interlock
 ~~~~~~~~~
@@ -149,11 +151,12 @@ update-pass read. It counts 8 cycles whatever the pipeline's depth, so the stall
 implementation.
 
 The update pass of layer l issues position p at cycle T + p, and the minimum pass of the next layer issues position k at
-cycle T + d + k. This holds because the update pass reads the lane state in the same stage in which the next minimum
-pass writes it, so one copy of the state serves both passes. A column at position p of a layer of d blocks can therefore
-be read at position k of the next layer without a stall when (d - p) + k >= 8. The same rule holds from the last layer
-of an iteration to the first layer of the next. Two layers apart the distance is at least the degree of the layer
-between, which is 7 or more in all codes, and only adjacent layers can stall.
+cycle T + d + k, and at T + 2 + k after a layer of one block. This holds because the update pass reads the lane state
+in the same stage in which the next minimum pass writes it, so one copy of the state serves both passes. A column at
+position p of a layer of d blocks can therefore be read at position k of the next layer without a stall when its
+distance (d - p) + k, plus the idle cycle after a layer of one block, is at least 8. The same rule holds from the last
+layer of an iteration to the first layer of the next. Two layers apart the distance is at least the degree of the layer
+between, which is 7 or more in every code of the standard, so in those codes only adjacent layers can stall.
 
 At rates 2/3 to 5/6 the order of the standard has no stall. At rate 1/2 every order stalls in each iteration, and
 the best orders found take 8 cycles (648 bits), 2 (1296) and 3 (1944, the workload's code). The 648-bit code cannot
@@ -181,11 +184,15 @@ step                                                                            
 load, 9,720 LLR bits at 128 bits a cycle                                        76
 8 iterations of 2 x 79 block reads                                              1,264
 interlock, at most 7 for each of 32 layer changes                               0 to 224
-parity pass of 79 reads, only when the last iteration changed a decision        0 to 79
+parity pass, 79 + 9, only when the last iteration changed a decision            0 to 88
 load bus, pipeline and unload latency                                           about 30
 unload, 1,620 bits at 64 bits a cycle                                           26
-total                                                                           1,396 to 1,699
+total                                                                           1,396 to 1,708
 ==============================================================================  ============
+
+A parity pass starts after the decision on the last iteration and adds B + 9 cycles. The cycles from a codeword's last
+LLR beat to its first answer beat are free and can differ between engines by a few cycles. On each engine an
+iteration takes the cycles given under Early termination and parity result.
 
 The limit is 2,000 cycles for each engine, load and unload included. Eight engines then deliver 8 x 1,620 bits in
 2,000 x 0.8888 ns = 1,777.6 ns, which is 7.29 Gbit/s. The loads share one input, but 8 x 76 = 608 cycles of load in
@@ -541,7 +548,8 @@ until the codeword's load ends. A register write therefore applies only to codew
 of the codeword, column 0 sub-block 0 first. It counts an engine as busy from the cycle it sends the header, because
 the engine's idle output falls only up to 2 cycles later and reaches ``dispatch`` through the station registers and
 a register of its own. The order queue has eight entries, each with the engine, the tag, the number of information
-bits and the error flags of one codeword.
+bits and the error flags of one codeword. An entry frees when the last beat of its answer enters ``gather``'s output
+stage.
 
 The engine starts decoding after its last LLR beat. When it is done, ``gather`` takes its result only when its entry
 is at the head of the order queue, so answers leave in input order whatever order the engines finish in. An engine
@@ -1021,6 +1029,11 @@ later. A count of N cycles is N ``clk`` cycles in the state.
      - clamp 1, engine reset 1, clock 0
      - OFF after one cycle, which drops ``dec_pwr_req`` and clears the flag of OFF
 
+A write of POWER with bit 0 at 0 reaches ``pwr_seq`` at the 2nd ``clk`` edge after the ``cfg_clk`` edge that performs
+it. Dispatch counts as stopped from the first ``clk`` edge at which ``run`` is 0, so with nothing to drain
+``dec_pwr_req`` falls at the 9th edge after the write when ``run`` had been 0 for 16 cycles, and at the 24th when the
+write itself cleared ENABLE.
+
 In UP_RESET, UP_SETTLE, UP_OPEN, ON and DRAIN, a synchronized ``dec_pgood`` of 0 is a loss of supply (LOST). LOST is
 a transition of one cycle to OFF, in which the clamps close, the engine reset asserts, the clock stops and
 ``dec_pwr_req`` falls together. A ``dec_pgood`` of 0 in UP_WAIT is not a loss, because the engines are not yet
@@ -1042,6 +1055,9 @@ A loss of supply also clears POWER_REQ and sets PGOOD_LOST, and the answers are 
 * The load in progress is cut, and the codeword is consumed from the input to its end.
 * ``gather``'s result buffer is discarded.
 * A packet already started at the output is completed with zero data and error 1 on its remaining beats.
+  ``gather``'s output stage holds two beats, the one on ``m_axis`` and one behind it. Counted from the ``clk`` edge at
+  which the first synchronizer stage takes ``dec_pgood`` low, a beat that has entered the output stage by the 3rd edge
+  leaves as decoded, and every later beat of the packet is cut.
 * Every other codeword that was dispatched and not yet started at the output is answered in order by a single error
   beat, as an error codeword. This includes codewords whose results had already reached ``gather``, and a codeword
   dispatched in the 4 cycles before the loss reaches the north end of the spine.
