@@ -13,16 +13,17 @@ ENGINE_VIEWS ?= views-placed
 TOP_ENGINE_LEF ?= $(ENGINE_BUILD)/$(ENGINE_VIEWS)/ldpc_engine.lef
 TOP_ENGINE_LIB ?= $(ENGINE_BUILD)/$(ENGINE_VIEWS)/ldpc_engine_SS.lib
 
-.PHONY: pictures all place vectors model-test formal bench engine-placed-views ci-top-synth early checks ci signoff clean
+.PHONY: pictures all place vectors model-test formal bench bench-eco engine-placed-views ci-top-synth early checks ci signoff clean
 
-# both levels to GDS, the top on the routed engine's views
+# both levels to GDS, the top on the routed engine's views, and release 1.2's ECO on the top
 all: engine-gds engine-views
-	$(MAKE) --no-print-directory top-eco-gds ENGINE_VIEWS=views
+	$(MAKE) --no-print-directory eco-gds ENGINE_VIEWS=views
 
 include flow/engine.mk
 include flow/top.mk
 include mk/checks.mk
 include mk/handoff.mk
+include mk/eco.mk
 
 place: engine-placed-views
 	$(MAKE) --no-print-directory top-place
@@ -43,6 +44,11 @@ bench:
 	$(SIGNOFF) run signoff/ldpc_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench-top
 	$(SIGNOFF) run signoff/ldpc_engine.toml -j $(THREADS) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench-engine
 
+# the same for release 1.2's patched copy
+bench-eco: eco-src
+	$(SIGNOFF) run signoff/ldpc_top_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	    -D eco=$(ECO_BUILD) --out $(BUILD)/signoff/bench-eco
+
 # views of the placed engine, with ideal clocks, for the top's synthesis before the engine is routed
 placed_views := $(ENGINE_BUILD)/views-placed
 
@@ -62,11 +68,11 @@ early: engine-place ci-top-synth
 checks: engine-check engine-vt ci-top-synth
 	$(MAKE) --no-print-directory check-clamps check-xreset check-xsim
 
-ci: model-test bench early checks
+ci: model-test bench bench-eco eco-formal early checks
 
-# both levels to GDS and their full sign-off runs, then the project's checks on sign-off's final netlists and
-# parasitics; the engine's run goes alongside the top's build, and the top's, on its layout after the ECO rounds,
-# reads the engine's for its levels and decks
+# both levels to GDS, release 1.2's ECO on the top, and their full sign-off runs, then the project's checks on
+# sign-off's final netlists and parasitics of the engine and the ECO'd top. The engine's run goes alongside the top's
+# build, and release 1.1's top run alongside the ECO; the top's runs read the engine's for its levels and decks.
 ENGINE_SIGNOFF_THREADS ?= 4
 
 signoff: engine-gds engine-views
@@ -79,12 +85,23 @@ signoff: engine-gds engine-views
 	cat $(BUILD)/signoff/ldpc_engine.log; \
 	[ $$status = 0 ] || exit 1; \
 	$(SIGNOFF) run signoff/ldpc_top.toml -j $(THREADS) -D top=$(TOP_BUILD)/eco2 -D engine=$(ENGINE_BUILD) \
-	    -D engine_report=$(BUILD)/signoff/ldpc_engine/report.json --out $(BUILD)/signoff/ldpc_top || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	    -D engine_report=$(BUILD)/signoff/ldpc_engine/report.json --out $(BUILD)/signoff/ldpc_top \
+	    > $(BUILD)/signoff/ldpc_top.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory eco-gds eco-formal ENGINE_VIEWS=views || status=1; \
+	wait $$top || status=1; \
+	cat $(BUILD)/signoff/ldpc_top.log; \
+	[ $$status = 0 ] || exit 1; \
+	grep -q $$(sha256sum $(TOP_BUILD)/eco2/final/6_final.odb | cut -d ' ' -f 1) $(BUILD)/signoff/ldpc_top/report.json \
+	    && echo "eco: the ECO started from the top database that release 1.1's sign-off judged" \
+	    || { echo "eco: the ECO's start is not the database that release 1.1's sign-off judged"; status=1; }; \
+	$(SIGNOFF) run signoff/ldpc_top_eco.toml -j $(THREADS) -D eco=$(ECO_BUILD) -D top=$(TOP_BUILD) \
+	    -D engine=$(ENGINE_BUILD) -D engine_report=$(BUILD)/signoff/ldpc_engine/report.json \
+	    --out $(BUILD)/signoff/ldpc_top_eco || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts SIGNOFF_TOP_RUN=$(BUILD)/signoff/ldpc_top_eco || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/ldpc_engine $(BUILD)/ldpc_top $(BUILD)/signoff
+	rm -rf $(BUILD)/ldpc_engine $(BUILD)/ldpc_top $(BUILD)/ldpc_top_eco $(BUILD)/signoff
 
 # layout pictures of the placed levels and of the routed top for the documents
 pictures: place

@@ -266,7 +266,7 @@ Iteration cycles
 ~~~~~~~~~~~~~~~~
 
 The specification fixes the issue of every block read, so an iteration of a code with B blocks and S stall cycles
-takes 2B + S cycles. For two codewords of one code that stopped early (fewer iterations than their limit, so with no
+takes 2B + S cycles, since no code of the standard has a layer of a single block. For two codewords of one code that stopped early (fewer iterations than their limit, so with no
 parity pass) on the same engine, alone in the decoder, the time from the last input beat to the first output beat
 must differ by exactly (t2 - t1)(2B + S). B is counted from the control words and S read from stalls.hex. The
 dispatch is round-robin and every engine is idle when a codeword arrives, so the n-th codeword sent goes to the same
@@ -546,6 +546,79 @@ compares the interlock stalls of each job with early termination off against the
 sequencer, and ``run_engine.sh icarus`` runs the same in Icarus Verilog. It passes in 0.2 s of Verilator simulation
 and 40 s in Icarus. With the expected stall count of the last job raised by one it fails (``error: 12 stalls,
 expected 13``), and it fails on engine mutant 106 and top survivor 103 as the tables above give.
+
+Release 1.2 counters
+--------------------
+
+Release 1.2's testbench is release 1.1's with the patch eco/tb.patch, which make applies to a copy under the build
+folder (``make eco-src``). The ECO's configuration, signoff/ldpc_top_eco.toml, runs it on the patched RTL and on both
+netlists. It keeps release 1.1's twelve runs and adds no run, because the bench may have at most twelve.
+
+A scoreboard watches the AXI4-Lite handshakes at the ports, not the bench's own master, and records every last beat
+taken on ``m_axis`` with its ``clk`` edge and its failure condition. Every read of CW_COUNT or FAIL_COUNT in every run
+is checked against that record: a read whose address is taken at edge R must show the answers taken from the last
+clear up to edge R - 2 and none after. A clear counts at the edge of the later of its address and data handshakes and
+only with ``s_axil_wstrb[0]`` at 1, ``rst_n`` clears the record and ``s_axil_aresetn`` does not. Any mismatch, or a
+counter response other than OKAY, fails the run. While a test waits for traffic the counters are also read at random
+gaps, which gives 17 to 351 checked reads a run. Each run ends by reading both counters and checks that the cases
+below that it holds were reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - added stimulus and checks
+   * - ``codes``, ``codes`` shuffled, ``backpressure`` with the codes set
+     - counts over all twelve codes, with failures at iteration limit 1 (8 seen)
+   * - ``marginal``
+     - parity failures from the noisy vectors (37)
+   * - ``errors``
+     - counters read 0 after reset and are cleared by writes; answers with error 1 from early and late TLAST and
+       from error codewords, a late-TLAST answer with parity_ok 1 included; a last beat held for over 200 cycles and
+       counted once; 20 timed trials with reads at B - 1 to B + 3 and clears with an answer at W - 1, W and W + 1 and a
+       read at the clear's own edge; a write with ``s_axil_wstrb[0]`` at 0 and writes to 0x016 and 0x01A clear
+       nothing; bursts of 2 to 8 one-beat answers held and released on each phase, so that last beats fall at
+       consecutive edges (44 pairs ending on a ``cfg_clk`` edge, 41 starting on one), with reads between and after
+       them and clears beside them
+   * - ``backpressure``
+     - random TREADY stalls, on last beats too
+   * - ``resets``
+     - the first access after ``rst_n`` alone and after ``s_axil_aresetn`` alone, each in mid-traffic, is a CW_COUNT
+       read; a clear whose response ``s_axil_aresetn`` drops still takes effect
+   * - ``power``
+     - counter accesses in test mode, with the engines off and just after power-up; answers cut by a loss of supply
+       counted in FAIL_COUNT
+
+The ``errors`` and ``power`` runs of release 1.1 expected SLVERR at 0x014 and 0x018. They now expect OKAY there, and
+their unmapped addresses include 0x016 and 0x019 instead. The whole bench took 32.7 s of simulation against 32.2 s for
+release 1.1's.
+
+The scoreboard was seen to fail on four faults put into a copy of ``stats``: failures counted without the error bit,
+a clear that drops the answer at its own edge, counting without TREADY, and both edges of a clear acting. It also
+fails on a draft of ``stats`` that added two held beats as 0 (``errors``: ``CW_COUNT read with its address taken at
+cycle 5329 returned 00000004 (00), expected 00000008``). The wrap from 2^32 - 1 to 0 is not reached by a test. It
+is proved by ``make eco-formal`` (eco/stats_wrap.sby, ``smtbmc z3``): the prove task shows by induction, from any
+state, that each counter changes only at an edge that ends a cycle with ``cfg_phase`` at 0, by the beats taken at
+the two edges before it, modulo 2^32, and to the last beat alone after a clear; the cover task reaches both wraps; and
+the fault task, with a saturating model in place of the wrap, fails at step 5. The same proof refuted a draft of the
+adder whose two one-bit terms were summed in one bit.
+
+On the patched RTL (``make bench-eco``, runs/release_1_2.rst), coverage is 1,192 of 1,194 lines and 486 of 490
+branches, and mutants 26 of 30 over all modules and 19 of 20 in control logic. The draw moves with
+the new module: release 1.1's survivors 7, 26, 29 and 103 are 7, 27, 30 and 103 here, the same mutations, and one
+more survives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - outcome
+   * - ``s_axil_wstrb[3]`` stuck at 0 in the held strobe of a write whose data came before its address (survivor 9)
+     - not observable. The strobes gate only the bytes of a control-word window write, and byte 3 of a control word
+       holds bits 31:24, which the control-word format leaves at 0 and ``seq_fetch`` never reads (it takes bits 13:0).
+       The mutant changes only those stored bits. This is reasoning.
 
 Not covered
 -----------

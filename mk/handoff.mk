@@ -1,12 +1,13 @@
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= $(THREADS)
 
-# sign-off's runs of both levels, and the layouts and engine views that they read
+# sign-off's runs of the engine and of the top after release 1.2's ECO, and the layouts and engine views that they
+# read
 HANDOFF_ENGINE_SIGNOFF ?= $(BUILD)/signoff/ldpc_engine
-HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/ldpc_top
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/ldpc_top_eco
 HANDOFF_ENGINE_FINAL ?= $(ENGINE_BUILD)/final
 HANDOFF_ENGINE_VIEWS ?= $(ENGINE_BUILD)/views
-HANDOFF_TOP_FINAL ?= $(TOP_BUILD)/eco2/final
+HANDOFF_TOP_FINAL ?= $(ECO_BUILD)/final
 
 handoff_dir := $(abspath $(HANDOFF_DIR))
 handoff_corners := SS TT FF
