@@ -13,8 +13,8 @@ foreach file {touched_nets.txt touched_clock_scan.txt} {
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 
-# the edits were saved by earlier stages, so the incremental router has not seen them: each touched net is taken off
-# its pins and put back, which marks it for routing
+# the edits were saved by earlier stages, and the incremental router routes only nets that change in its own
+# session, so each touched net moves its pins to a new net of the same kind and name
 set rerouted 0
 foreach name [lsort -unique $names] {
     set net [$block findNet $name]
@@ -24,20 +24,24 @@ foreach name [lsort -unique $names] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    set iterms [$net getITerms]
-    set bterms [$net getBTerms]
-    foreach iterm $iterms {
+    set fresh [odb::dbNet_create $block eco_route_net]
+    $fresh setSigType [$net getSigType]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $fresh setNonDefaultRule [$net getNonDefaultRule]
+    }
+    set keep [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
         $iterm disconnect
+        $iterm connect $fresh
     }
-    foreach bterm $bterms {
+    foreach bterm [$net getBTerms] {
         $bterm disconnect
+        $bterm connect $fresh
     }
-    foreach iterm $iterms {
-        $iterm connect $net
-    }
-    foreach bterm $bterms {
-        $bterm connect $net
-    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
+    $fresh setDoNotTouch $keep
     incr rerouted
 }
 global_route -end_incremental -congestion_report_file $build/reports/7_4_congestion.rpt
