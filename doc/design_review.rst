@@ -282,21 +282,23 @@ Testbench runs are named by their run name.
      - serious
      - Fixed in the plan: every net whose pins changed loses its wires and is routed again, and no new leaf buffer
        drives more flops than the reference's leaf buffer.
-     - sign-off's routing check of the ECO (no open net), its clock and port skew checks, the project's clock tree check
+     - sign-off's routing check of the ECO (no open net), its clock and port skew checks, the project's clock tree
+       check, all passing in runs/release_1_2.rst
    * - 37
      - The plan called the new flops' segments single-branch although ``counted`` and ``failed`` follow the south port
        branch and the counters the register branch, and nothing would check the chains.
      - minor
      - Fixed in the plan: a segment stays on one clock net of the stitching stage, as release 1.1's segments do, and
        the project's scan shift simulation runs through every chain of the final netlist.
-     - check-scan-levels on the ECO's final netlist, sign-off's shift hold
+     - the scan shift simulation and check-scan-levels on the ECO's final netlist, which pass, and sign-off's shift
+       hold, which misses on the new links (runs/release_1_2.rst)
    * - 38
      - The plan left the size of the change and the [frozen] goals unwritten, and nothing showed that the ECO's start
        is the database that release 1.1's sign-off judged.
      - minor
      - Fixed: the size and the goals are derived in the specification (Release 1.2 ECO), and ``make signoff`` checks
        the start's digest against release 1.1's sign-off report.
-     - ``make signoff``
+     - ``make signoff``, not yet run with the ECO; the same comparison on the build of runs/release_1_2.rst matched
    * - 39
      - In simulation ``cfg_clk`` rises a delta after ``clk``, so a counter that changes at a ``cfg_clk`` edge was read
        with its new value: a read at B + 1 showed an answer accepted at B, one edge earlier than the layout and the

@@ -1127,8 +1127,8 @@ applies to a copy under the build folder, so rtl/ and tb/ stay those of release 
 1.1's databases.
 
 The size of the change comes from the synthesis of the patched RTL with release 1.1's settings and the routed engine's
-views (21,691 cells against release 1.1's 21,039). The cones are traced by ``scripts/eco_cone.py`` back to register
-outputs, ports and constants, with synthesis's buffers left out.
+views (21,683 cells against release 1.1's 21,031 in runs/release_1_2.rst). The cones are traced by
+``scripts/eco_cone.py`` back to register outputs, ports and constants, with synthesis's buffers left out.
 
 .. list-table::
    :header-rows: 1
@@ -1181,8 +1181,8 @@ figure             goal       derivation
 The ECO is a sequence of scripted stages on the routed database, each of which saves a database.
 
 #. The start is release 1.1's final top database, the one that release 1.1's sign-off judged, as make rebuilds it.
-   make signoff runs release 1.1's sign-off on that same file, and sign-off's report records its digest, which the
-   first stage compares where the report exists.
+   make signoff runs release 1.1's sign-off on that same file, and compares the digest that sign-off's report records
+   with the start's before it runs the ECO's sign-off.
 #. The patched RTL is synthesized with release 1.1's synthesis settings and the same engine views.
 #. The fan-in cones of the changed registers, and of the output ports that they drive, are copied from the new
    netlist into the database. Register and port names match between the two, and gate and net names do not, so each
@@ -1206,7 +1206,8 @@ The ECO is a sequence of scripted stages on the routed database, each of which s
 #. Every net whose pins changed loses its wires, the clock nets that feed the new leaf buffers included, and only
    these nets are routed again, by an incremental global route and a detailed route. Antenna repair and fill of the
    freed sites follow.
-#. An ECO timing round on sign-off's extraction follows only if sign-off's timing of the routed ECO misses.
+#. An ECO timing round on sign-off's extraction follows only if sign-off's timing of the routed ECO misses. The
+   first routed ECO misses (runs/release_1_2.rst), and the flow has no such round yet.
 
 The ECO's sign-off configuration includes the same limits as the top, runs the patched testbench on the patched RTL
 and on both netlists, with coverage and mutants, proves the final netlist equal to the resynthesized RTL, and holds

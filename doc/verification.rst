@@ -552,7 +552,7 @@ Release 1.2 counters
 
 Release 1.2's testbench is release 1.1's with the patch eco/tb.patch, which make applies to a copy under the build
 folder (``make eco-src``). The ECO's configuration, signoff/ldpc_top_eco.toml, runs it on the patched RTL and on both
-netlists. It keeps release 1.1's twelve runs and adds no run, because the bench may have at most twelve.
+netlists, and on the first routed ECO (runs/release_1_2.rst) it passes on both netlists (gatesim, 24 items). It keeps release 1.1's twelve runs and adds no run, because the bench may have at most twelve.
 
 A scoreboard watches the AXI4-Lite handshakes at the ports, not the bench's own master, and records every last beat
 taken on ``m_axis`` with its ``clk`` edge and its failure condition. Every read of CW_COUNT or FAIL_COUNT in every run

@@ -81,3 +81,7 @@ release_11_flat,ldpc_top,flat timing and the other project checks of release_11_
 release_11_engine_release,ldpc_engine,signoff run --release -j 4 on the build of the make signoff of 086de78,0.031,0.000,0.008,0,0,7015,release.rst,SIGNOFF PASS with 29 checks in 1296 s (beside the top's build); control mutants 17 of 20 by the design's own bench
 release_11_handoff,both,make HANDOFF_THREADS=2 handoff on the build of release_11_top,,,,,,,release.rst,every view of both levels written; load and timing checks pass in every mode at SS TT FF (15); UPF checks pass; 703 s
 release_11_top_release,ldpc_top,signoff run --release -j 10 on the build of the make signoff of 086de78,0.000,0.000,0.012,0,0,4210,release.rst,SIGNOFF PASS with 30 checks in 2002 s (beside make handoff); every item and figure as in release_11_top
+eco_bench,ldpc_top_eco,make THREADS=4 bench-eco (lock design bench coverage mutants on the patched copy),,,,,,,release_1_2.rst,bench 15 of 15; coverage 1192 of 1194 lines and 486 of 490 branches; mutants 26 of 30 and 19 of 20 in control logic; 12 min
+eco_route_trial,ldpc_top_eco,ECO stages to detailed route on an earlier build of release 1.1,,,,0,0,,release_1_2.rst,660 nets that the netlist and clock stages created left open: the incremental global route made no guides for them
+release_11_rebuild,both,make THREADS=8 ENGINE_THREADS=8 TOP_THREADS=6 CHECK_THREADS=3 signoff of 942a43b,0.000,0.000,0.012,0,0,4210,release_1_2.rst,engine SIGNOFF PASS (29) and top SIGNOFF PASS (30); every project check passes; 2 h 53 min
+eco_1,ldpc_top_eco,ECO stages (d3afb9c) and full signoff run -j 12 on the build of release_11_rebuild,-0.255,-39.826,-0.066,0,0,4290,release_1_2.rst,SIGNOFF FAIL with 27 passed: slack (counters' increment; new scan links; cfg_phase); electrical (scan enable slew 0.634 ns); frozen before its except list; record; goals pass (660 added; 111 removed; 0 moved; 1046 rerouted)

@@ -11,9 +11,10 @@ shared bus, gathers the answers in input order, and holds the AXI4-Lite register
 <img src="doc/images/ldpc_engine.png" height="420" alt="routed engine: APP banks north, C2V banks south">
 
 The pictures show M2 to M4 of the routed top (left, 302.6 x 805.1 um) and of the routed engine (right, 118.8 x
-189.54 um), drawn from the GDS of each level that `make signoff` of release 1.1 (086de78, runs/release.rst) built;
-they are the same, pixel for pixel, as those drawn before from the runs of bfa217d and 478ff42. The memories have no
-layout in the kit and show as gaps. The clock enters on the west edge, in the channel between the middle rows of
+189.54 um) of release 1.1. The top's was drawn from the GDS of the make signoff of bfa217d and the engine's from that
+of f99e1eb; drawn again from the GDS that the make signoff of release 1.1 (086de78, runs/release.rst) built, both
+came out the same, pixel for pixel. The top's picture differs from release 1.0's. The memories have no layout in the
+kit and show as gaps. The clock enters on the west edge, in the channel between the middle rows of
 engines.
 
 **Release 1.1 is commit 086de78, and it is signed off in full.** `make signoff` ran once, uninterrupted, from a clean
@@ -23,7 +24,20 @@ hold met in every mode at every corner, port registers within 15.2 ps, DRC, LVS,
 recorded figures among them). Every project check passes, flat timing's rule that station and engine port registers
 lie within 30 ps included (21.9 ps at SS, 24.4 ps at FF). `signoff run --release` on the same build gives SIGNOFF
 PASS at both levels (engine 29 checks, top 30), and `make handoff` on it passes (every view of both
-levels written; load, timing and UPF checks of both levels). signoff/pending is empty.
+levels written; load, timing and UPF checks of both levels). signoff/pending was empty at that commit.
+
+**Release 1.2 is not built in full and not signed off.** It adds two read-only statistics counters, CW_COUNT
+(0x014) and FAIL_COUNT (0x018), as a functional ECO on release 1.1's routed top. The RTL and bench changes are
+patches in eco/ that make applies to a copy under the build folder, so rtl/ and tb/ stay release 1.1's, and the ECO
+is a sequence of scripted stages on release 1.1's final top database (mk/eco.mk, flow/eco/). The patched bench passes
+with coverage and mutants (`make bench-eco`, in CI), and the counters' wrap is proved (`make eco-formal`). The first
+build of the ECO, by stage commands on a rebuild of release 1.1 (runs/release_1_2.rst, ECO scripts of d3afb9c), routes
+with no open net and passes equivalence with the resynthesized patched RTL, the patched bench on both netlists, DRC,
+LVS, IR, clocks, frozen and the ECO's own goals (660 cells added, 111 removed, 0 moved, 1,046 nets rerouted). It
+misses setup by 255.1 ps at SS in the counters' increment, hold by 65.8 ps at FF on the new scan links, the
+`cfg_phase` output by 81.2 ps, and slew on the new flops' scan enable pins (0.634 ns against 0.32 ns). These misses
+stand in signoff/pending, with the causes and the planned repair in the run record. Release 1.1 stays the signed-off
+release, and `make signoff` now builds the ECO after it and fails until the ECO closes.
 
 **Release 1.0 is commit 478ff42** and stays buildable from it. Both levels gave SIGNOFF PASS there, also under the
 release bars, but the project's flat timing check failed on the 30 ps rule (96.3 ps at SS, 64.4 ps at FF), so its
@@ -80,11 +94,19 @@ the engine at the specification's 53% outline, from synthesis to GDS and views b
 top from synthesis to GDS by its own stages with two scripted ECO rounds, SIGNOFF PASS; scan shift through both
 levels on the final netlists; exit checks on the final netlists and flat timing across both levels, 30 ps rule
 included, run by `make signoff`; `make handoff`; the integration notes (doc/integration.rst); release 1.0 (478ff42)
-and release 1.1 (086de78). Of release 1.1's own aims: hold +12.1 ps at FF (aim +10 ps), static drop at most 1.78%
+and release 1.1 (086de78); release 1.2's function, its patches, bench and wrap proof, its ECO stages, sign-off
+configuration and [frozen] table, and the flat timing check's classes of drivers without parasitics (576 unloaded
+memory read bits and placement buffers in the engines and 2 unloaded gates in the top, none on a timed path). Of
+release 1.1's own aims: hold +12.1 ps at FF (aim +10 ps), static drop at most 1.78%
 (aim 1.90%), data slew 284.4 ps (aim 300 ps); the top's parasitics fitted to sign-off's extraction; the ECO rounds
 timing scan shift as sign-off does and repairing output ports.
 
-Open (signoff/pending is empty; none of these is a sign-off limit):
+Open in release 1.2, each a row of signoff/pending: the ECO's setup, hold and output misses and the scan enable
+slew above, the ECO's recorded figures, flat timing on the ECO (the same misses), and one `make signoff` from a
+clean checkout with the ECO, `signoff run --release` and `make handoff` on the ECO'd top, none of which has run.
+The ECO has no repair stage yet.
+
+Open in release 1.1 (none of these is a sign-off limit):
 - setup margin at SS: +2.6 ps flop to flop (`u_gather.buffer_read_pointer[2]` to `u_gather.acc[58]`) and +1.1 ps
   on the LLR input against the +10 ps aimed for. The ECO rounds trade hold buffers and thresholds only up to the
   hold margin, and their estimates of a swap's gain run high (13.6 ps estimated, about 7 ps measured). The lockup
@@ -134,18 +156,22 @@ The test command, which CI runs (`.ci/run`):
 
     make ci
 
-It runs the model's self-test, the bench with coverage and mutants through `signoff`, the engine from synthesis to
+It runs the model's self-test, the bench with coverage and mutants through `signoff`, release 1.2's patched bench
+with coverage and mutants through the ECO's configuration, the counters' wrap proof, the engine from synthesis to
 global placement with its floorplan, supply and SLVT checks, the top's synthesis on views of the placed engine,
 `signoff run --early` on both levels, and the clamp, four-state reset and four-state power-cycle checks on the top's
 netlist. It takes about 15 minutes with `make -j 2 THREADS=6 ci`.
 
 Other targets: `make signoff` (both levels from synthesis to GDS and views, the engine's full `signoff run` beside
-the top's build, the top's, then the project's exit checks on the final netlists and its flat timing, clock tree,
-utilization, floorplan and scan shift checks on sign-off's outputs; 2 h 20 min in that of 086de78, release 1.1,
-and 3 h 22 min in that of 478ff42 with other runs beside it, at 8 threads),
+the top's build, release 1.2's ECO beside release 1.1's top sign-off, a check that the ECO started from the database
+that sign-off judged, the ECO's full `signoff run`, then the project's exit checks on the final netlists and its flat
+timing, clock tree, utilization, floorplan and scan shift checks on the engine's and the ECO's sign-off outputs; not
+yet run with the ECO, and 2 h 20 min without it in that of 086de78, release 1.1, at 8 threads),
+`make eco-gds` (release 1.2's ECO stages: patched copy, synthesis, cones, placement, clock and scan, route, final views
+and GDS, each saving a database), `make bench-eco` and `make eco-formal` (release 1.2's bench and wrap proof),
 `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and UPF of both levels from the
 databases that sign-off judged, under build/handoff), `make formal` (the sequencer proofs, outside CI),
-`make all` (both levels to GDS, the top through two ECO rounds, each of which reads the parasitics of a
+`make all` (both levels to GDS, the top through two ECO rounds and release 1.2's ECO, each of which reads the parasitics of a
 `signoff run --only parasitics` of the layout before it), `make place` (both levels to global placement), `make vectors` (regenerates
 tests/cases from the model), `make pictures`, `make project-checks` (the netlist checks, on the latest databases).
 
@@ -164,10 +190,12 @@ Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy
 |---|---|
 | rtl/ | SystemVerilog: rtl/engine, rtl/top, rtl/common (package, wrappers of clock gates, synchronizers, the clock mux and the select gate), rtl/macros (own models of the SRAM macros at their LEF pins) |
 | tb/ | the self-checking top-level bench |
+| eco/ | release 1.2's RTL and bench patches against release 1.1, and the counters' wrap proof |
 | model/ | the bit-exact reference model, the control-word generator and the vector generator |
 | tests/ | tests/cases (vectors written by the model), tests/unit (engine unit check), tests/xsim (four-state and scan benches) |
 | sdc/, upf/ | constraints by mode for both levels, and the power intent |
-| flow/ | ORFS synthesis settings and the own stages of both levels |
+| flow/ | ORFS synthesis settings and the own stages of both levels, and release 1.2's ECO stages (flow/eco) |
+| mk/ | make rules of the project checks, the hand-off and release 1.2's ECO |
 | signoff/ | sign-off configurations and the locked limits |
 | scripts/ | the project's own checks |
 | doc/ | specification, interface, review table, integration notes, model and verification |
