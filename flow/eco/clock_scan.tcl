@@ -95,6 +95,7 @@ foreach register $eco_new_registers {
 # new leaf buffers of the reference's leaf cell, on the reference leaf's input net, each with no more flops than
 # the reference leaf has, and the flops split along the spine
 set buffers {}
+set enable_buffers {}
 set record [open $build/clock_eco.tsv w]
 puts $record "buffer\tmaster\treference_leaf\treference_register\tflops\treference_flops"
 set number 0
@@ -130,14 +131,30 @@ foreach leaf $leaves {
         set target($buffer) [list [expr {$xs / [llength $sinks_of_part]}] [expr {$ys / [llength $sinks_of_part]}]]
         lappend buffers $buffer
         lappend touched [$net getName]
+
+        # each group's scan enable pins get a buffer beside it, since the netlist stage hung them all on one net
+        set enable_input [[[lindex $sinks_of_part 0] findITerm SE] getNet]
+        set enable_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] eco_scan_enable_$number]
+        set enable_net [odb::dbNet_create $block eco_scan_enable_net_$number]
+        [$enable_buffer findITerm A] connect $enable_input
+        [$enable_buffer findITerm Y] connect $enable_net
+        foreach flop $sinks_of_part {
+            set pin [$flop findITerm SE]
+            $pin disconnect
+            $pin connect $enable_net
+            set leaf_of($flop) $number
+        }
+        set target($enable_buffer) $target($buffer)
+        lappend enable_buffers $enable_buffer
+        lappend touched [$enable_input getName] [$enable_net getName]
         puts $record [join [list eco_clock_$number [[$leaf getMaster] getName] [$leaf getName] \
             [$reference($leaf) getName] [llength $sinks_of_part] $sinks] \t]
         incr number
     }
 }
 close $record
-clear_fill $buffers target $build/fill_removed_clock.txt
-legalize $buffers target
+clear_fill [concat $buffers $enable_buffers] target $build/fill_removed_clock.txt
+legalize [concat $buffers $enable_buffers] target
 
 # The chains of release 1.1, in shift order. Each segment of new flops goes between two consecutive flops of its
 # clock net, in the shortest chain that has such a pair within 60 um of the segment, or else the nearest pair.
@@ -211,7 +228,8 @@ foreach clock [lsort -unique $clocks] {
     }
     lassign $choice chain first second gap length
 
-    # the segment in nearest-neighbour order from the flop before it
+    # the segment in nearest-neighbour order from the flop before it, one leaf's flops after another, so that a link
+    # changes leaf only between groups
     set order {}
     set here [center [$block findInst $first]]
     set left $segment
@@ -222,9 +240,24 @@ foreach clock [lsort -unique $clocks] {
                 set best $flop
             }
         }
-        lappend order $best
-        set here [center $best]
-        set left [lsearch -all -inline -exact -not $left $best]
+        set group {}
+        foreach flop $left {
+            if {$leaf_of($flop) == $leaf_of($best)} {
+                lappend group $flop
+            }
+        }
+        while {[llength $group]} {
+            set best [lindex $group 0]
+            foreach flop $group {
+                if {[distance [center $flop] $here] < [distance [center $best] $here]} {
+                    set best $flop
+                }
+            }
+            lappend order $best
+            set here [center $best]
+            set group [lsearch -all -inline -exact -not $group $best]
+            set left [lsearch -all -inline -exact -not $left $best]
+        }
     }
 
     # the flop after the pair's first takes its data from the last new flop, and the first new flop where that
@@ -251,6 +284,6 @@ close $scan
 set output [open $build/touched_clock_scan.txt w]
 puts $output [join [lsort -unique $touched] \n]
 close $output
-puts "clock_scan: [llength $buffers] leaf buffers for [llength $new_flops] new flops"
+puts "clock_scan: [llength $buffers] leaf buffers and [llength $enable_buffers] scan enable buffers for [llength $new_flops] new flops"
 
 write_db $build/7_3_clock_scan.odb
