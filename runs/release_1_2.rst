@@ -98,7 +98,7 @@ already shows, and can take a two-cycle path with that proof as its reason.
 Project checks on the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff-scripts`` on the ECO's sign-off outputs: clamps, rails, the four-state power-cycle and reset runs,
+``make signoff-scripts`` on the first build's sign-off outputs: clamps, rails, the four-state power-cycle and reset runs,
 clock tree, utilization, SLVT share, floorplan and scan shift pass. Scan shift ran through all eight chains of the
 final netlist, chain 0 with 6,403 flops and chain 7 with 6,460, the new flops included. Flat timing fails on the same
 setup and hold misses as sign-off; its 30 ps rule passes (stations within 24.5 ps of their engines at FF).
@@ -110,7 +110,56 @@ path:
   buffers whose outputs drive nothing. The engine's SPEF writes no net without a load.
 * 2 in the top: the AND3 cells of ``u_llr_in``'s ``ready_more`` and ``ready_last``, whose outputs drive nothing.
 
-The release 1.1 build gave the same 578, counted by the script of that commit, which printed only the total.
+The script of this commit, run on release 1.1's sign-off outputs of the same build, gives the same two classes and
+passes (FLAT PASS).
 
 Not run on the ECO: ``make signoff`` from a clean checkout with the ECO, ``signoff run --release`` and ``make
 handoff``.
+
+Scan enable buffers and scan order
+----------------------------------
+
+The clock and scan stage now gives each group of new flops that shares a new leaf buffer a scan enable buffer
+(BUFx4) beside it, fed from the net that the netlist stage used, and orders each scan segment one leaf's flops after
+another, so that a link changes leaf only between groups. The stages from clock and scan onwards (8c7ee9c) ran again on the
+same build (10 min 50 s), and ``signoff run --only frozen,goals,routing,parasitics,slack,electrical,clocks`` on the
+result, then the full run (below). Scan shift (``check-scan-levels``) passes through all eight chains of its final
+netlist.
+
+.. code-block:: text
+
+   clock_scan: 14 leaf buffers and 14 scan enable buffers for 90 new flops
+   fail slew/func/SS: 191 pins over; worst eco_cell_191/A2 0.5485 ns (at most 0.32)
+   fail setup/func/SS: -0.27458 ns (at least 0), u_regs.count_clear$_SDFF_PN0_/QN to
+        u_stats.fail_count[31]$_SDFFE_PN0N_/D; 354 of 10672 endpoints miss, by 38.85 ns in all
+   fail hold/func/FF: -0.041277 ns (at least 0), u_gather.acc[42]$_SDFFE_PN0P_/QN to
+        u_stats.cw_count[16]$_SDFFE_PN0N_/SI; 5 of 10671 endpoints miss
+   fail hold/func/SS: -0.024212 ns (at least 0), m_axis_tready to u_stats.counted$_SDFF_PN0_/D
+
+==========================  ==================  ==================
+figure                      first build         scan enable buffers
+==========================  ==================  ==================
+cells added                 660                 674
+nets rerouted               1,046               1,057
+setup at SS                 -255.1 ps           -274.6 ps
+hold at FF                  -65.8 ps            -41.3 ps
+hold at SS                  -36.8 ps            -25.2 ps (shift)
+cfg_phase output at SS      -81.2 ps            -77.6 ps
+slew at SS                  633.5 ps, 256 pins  548.5 ps, 191 pins
+slew at TT                  625.8 ps, 141 pins  361.4 ps, 70 pins
+slew at FF                  648.1 ps, 71 pins   267.7 ps, none over
+==========================  ==================  ==================
+
+The scan enable pins are no longer over the limit. The slew that remains is on the inputs of the counters' own
+gates (``eco_cell_191`` is an OA222 of ``fail_count``'s read path), driven by synthesis's gates of high fanout that no
+stage repairs. Hold now misses where the segment joins the chain (``u_gather.acc[42]`` into the first counter bit) and
+on ``m_axis_tready`` into ``u_stats.counted``, whose new gate taps the input after release 1.1's hold buffer. Setup
+lost 19.5 ps on the same path, which the legalization of 14 more cells beside the counters' gates changed. The
+planned repair stage still stands, with the increment built from the counters alone.
+
+The full run gives SIGNOFF OPEN with 28 checks passed, DRC on 503 of 2,511 windows and LVS among them, and only
+slack, electrical and record open, each on its row of signoff/pending.
+
+.. code-block:: text
+
+   SIGNOFF OPEN ldpc_top_eco (not signed off): 28 passed; open: slack, electrical, record

@@ -85,3 +85,4 @@ eco_bench,ldpc_top_eco,make THREADS=4 bench-eco (lock design bench coverage muta
 eco_route_trial,ldpc_top_eco,ECO stages to detailed route on an earlier build of release 1.1,,,,0,0,,release_1_2.rst,660 nets that the netlist and clock stages created left open: the incremental global route made no guides for them
 release_11_rebuild,both,make THREADS=8 ENGINE_THREADS=8 TOP_THREADS=6 CHECK_THREADS=3 signoff of 942a43b,0.000,0.000,0.012,0,0,4210,release_1_2.rst,engine SIGNOFF PASS (29) and top SIGNOFF PASS (30); every project check passes; 2 h 53 min
 eco_1,ldpc_top_eco,ECO stages (d3afb9c) and full signoff run -j 12 on the build of release_11_rebuild,-0.255,-39.826,-0.066,0,0,4290,release_1_2.rst,SIGNOFF FAIL with 27 passed: slack (counters' increment; new scan links; cfg_phase); electrical (scan enable slew 0.634 ns); frozen before its except list; record; goals pass (660 added; 111 removed; 0 moved; 1046 rerouted)
+eco_2,ldpc_top_eco,ECO clock and scan stage onwards (8c7ee9c) and full signoff run -j 14 on the build of release_11_rebuild,-0.275,-38.850,-0.041,0,0,4292,release_1_2.rst,SIGNOFF OPEN with 28 passed: slack (counters' increment; segment entry and m_axis_tready hold; cfg_phase) and electrical (slew 548.5 ps at the counters' gates) pending; scan enable slew fixed; goals pass (674 added; 111 removed; 0 moved; 1057 rerouted)

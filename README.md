@@ -14,7 +14,9 @@ The pictures show M2 to M4 of the routed top (left, 302.6 x 805.1 um) and of the
 189.54 um) of release 1.1. The top's was drawn from the GDS of the make signoff of bfa217d and the engine's from that
 of f99e1eb; drawn again from the GDS that the make signoff of release 1.1 (086de78, runs/release.rst) built, both
 came out the same, pixel for pixel. The top's picture differs from release 1.0's. The memories have no layout in the
-kit and show as gaps. The clock enters on the west edge, in the channel between the middle rows of
+kit and show as gaps. The picture of release 1.2's ECO (doc/images/ldpc_top_eco.png, `make eco-picture`
+from the GDS of its second build in runs/release_1_2.rst) shows no difference at this scale, since the ECO's 674
+cells stand in free sites of the spine's south end (x 145 to 159 um, y 4 to 142 um), beside the logic that they join. The clock enters on the west edge, in the channel between the middle rows of
 engines.
 
 **Release 1.1 is commit 086de78, and it is signed off in full.** `make signoff` ran once, uninterrupted, from a clean
@@ -30,13 +32,14 @@ levels written; load, timing and UPF checks of both levels). signoff/pending was
 (0x014) and FAIL_COUNT (0x018), as a functional ECO on release 1.1's routed top. The RTL and bench changes are
 patches in eco/ that make applies to a copy under the build folder, so rtl/ and tb/ stay release 1.1's, and the ECO
 is a sequence of scripted stages on release 1.1's final top database (mk/eco.mk, flow/eco/). The patched bench passes
-with coverage and mutants (`make bench-eco`, in CI), and the counters' wrap is proved (`make eco-formal`). The first
-build of the ECO, by stage commands on a rebuild of release 1.1 (runs/release_1_2.rst, ECO scripts of d3afb9c), routes
-with no open net and passes equivalence with the resynthesized patched RTL, the patched bench on both netlists, DRC,
-LVS, IR, clocks, frozen and the ECO's own goals (660 cells added, 111 removed, 0 moved, 1,046 nets rerouted). It
-misses setup by 255.1 ps at SS in the counters' increment, hold by 65.8 ps at FF on the new scan links, the
-`cfg_phase` output by 81.2 ps, and slew on the new flops' scan enable pins (0.634 ns against 0.32 ns). These misses
-stand in signoff/pending, with the causes and the planned repair in the run record. Release 1.1 stays the signed-off
+with coverage and mutants (`make bench-eco`, in CI), and the counters' wrap is proved (`make eco-formal`). The latest
+build of the ECO, by stage commands on a rebuild of release 1.1 (runs/release_1_2.rst, ECO scripts
+of 8c7ee9c), routes with no open net and passes equivalence with the resynthesized patched RTL, the patched bench on
+both netlists, DRC, LVS, IR, clocks, frozen and the ECO's own goals (674 cells added, 111 removed, 0 moved, 1,057 nets
+rerouted). It misses setup by 274.6 ps at SS in the counters' increment, hold by 41.3 ps at FF where the new scan
+segment joins its chain and by 25.2 ps at SS on `m_axis_tready` into the counters, the `cfg_phase` output by 77.6 ps,
+and slew at the counters' gates (548.5 ps against 320 ps), because no ECO stage repairs the synthesized gates
+yet. These misses stand in signoff/pending, with the causes and the planned repair in the run record. Release 1.1 stays the signed-off
 release, and `make signoff` now builds the ECO after it and fails until the ECO closes.
 
 **Release 1.0 is commit 478ff42** and stays buildable from it. Both levels gave SIGNOFF PASS there, also under the
@@ -101,8 +104,8 @@ release 1.1's own aims: hold +12.1 ps at FF (aim +10 ps), static drop at most 1.
 (aim 1.90%), data slew 284.4 ps (aim 300 ps); the top's parasitics fitted to sign-off's extraction; the ECO rounds
 timing scan shift as sign-off does and repairing output ports.
 
-Open in release 1.2, each a row of signoff/pending: the ECO's setup, hold and output misses and the scan enable
-slew above, the ECO's recorded figures, flat timing on the ECO (the same misses), and one `make signoff` from a
+Open in release 1.2, each a row of signoff/pending: the ECO's setup, hold and output misses and the slew at the
+counters' gates above, the ECO's recorded figures, flat timing on the ECO (the same misses), and one `make signoff` from a
 clean checkout with the ECO, `signoff run --release` and `make handoff` on the ECO'd top, none of which has run.
 The ECO has no repair stage yet.
 
@@ -160,7 +163,7 @@ It runs the model's self-test, the bench with coverage and mutants through `sign
 with coverage and mutants through the ECO's configuration, the counters' wrap proof, the engine from synthesis to
 global placement with its floorplan, supply and SLVT checks, the top's synthesis on views of the placed engine,
 `signoff run --early` on both levels, and the clamp, four-state reset and four-state power-cycle checks on the top's
-netlist. It takes about 15 minutes with `make -j 2 THREADS=6 ci`.
+netlist. It takes about 21 minutes with `make -j 2 THREADS=6 ci` (a clean clone of d3afb9c with an empty HOME, with other runs on the machine).
 
 Other targets: `make signoff` (both levels from synthesis to GDS and views, the engine's full `signoff run` beside
 the top's build, release 1.2's ECO beside release 1.1's top sign-off, a check that the ECO started from the database
